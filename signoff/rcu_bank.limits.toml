@@ -1,0 +1,26 @@
+kind = "block"
+kit = "asap7"
+cells = 38000
+
+[[timing.clock]]
+name = "*"
+modes = ["func"]
+period_ns = 1.04
+uncertainty_ns = [0.008, 0.0312]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+[limits]
+ir_drop_pct = 0.7
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 1.6
+macro_mw.fakeram_256x64 = 0.9
