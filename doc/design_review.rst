@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed from the requirements alone by working concrete cases
+through it: ordinary operation, limits and mode changes, and budgets. Each
+finding below was shown with a failing case and has been fixed in the
+specification. The last column names the test or run that covers it. Where
+that test or run does not exist yet, the row says so and gives the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - high
+     - A ray picked at ``x0 = 23`` needs a second beat that is found two
+       stages later, when two more rays already follow it. Either a request
+       is lost or the issue stages stall and the loop passes 18 cycles.
+     - The ray table keeps the position and the beat-count flags, so the
+       arbiter knows at pick time how many beats a request takes and reserves
+       them.
+     - Bench run ``straddle``; RTL assertions in the top that each sample
+       returns 11 cycles after its pick (12 after a two-beat pick) and that
+       no pick is lost.
+   * - R2
+     - medium
+     - With ``x0 = 23`` and ``fx = 0.4`` the first beat sees only brick 2 and
+       the second only brick 3. A stateless bank cannot form the
+       interpolation or its valid flag.
+     - An indirection word holds the eight bricks of an x row segment, so one
+       read translates both bricks. Only at ``x0 mod 64 = 63`` does a request
+       take two beats, and the partition keeps the first beat's entry.
+     - Bench run ``straddle`` and the model's cases at ``x0 mod 8 = 7`` and
+       ``x0 mod 64 = 63`` with mapped and unmapped neighbours.
+   * - R3
+     - medium
+     - Counting every gather straddle in the throughput figure would let a
+       design spend ten slots on a hit and still report 100%.
+     - The figure counts what the requirement allows: one slot a sample, four
+       a hit and one a sample whose cell straddles a brick in x.
+     - Bench run ``workload`` (``FIGURE throughput_pct``) with the counts from
+       the reference model.
+   * - R4
+     - medium
+     - The last indirection beat of tile N+1 is accepted and the next
+       configuration and ray follow at once. The ray reads the table before
+       the write lands and uses the old mapping.
+     - A fence packet carries a tile number, and a configuration waits until
+       the loader has passed the fence with its tile.
+     - Bench run ``fill_traffic``: a tile's fill and its configuration back to
+       back, the first ray reading a newly mapped brick.
+   * - R5
+     - high
+     - ``rst_n`` falls in the middle of a brick. After the reset the loader
+       decodes a data beat as a header and writes voxel bits into the
+       indirection table.
+     - ``fill_first`` marks each packet's first beat, and the loader discards
+       beats until it sees one after any reset.
+     - Bench runs ``reset_core``, ``reset_fill`` and ``reset_both``, each
+       reset in mid-brick and mid-ray traffic, then a clean brick.
+   * - R6
+     - medium
+     - A hit at window cell (0, 37, 20) gathers ``x0 - 1 = -1``, which wraps
+       to an unrelated brick, and the normal is reported valid.
+     - Coordinates outside the window are flagged, never wrapped. Every gather
+       response has a valid flag, and a normal is valid only when all 32
+       voxels are usable and the gradient is not zero.
+     - Bench run ``faces``: hits at each window face and beside unmapped and
+       zero-weight bricks.
+   * - R7
+     - medium
+     - After power-up the indirection macro holds random data, so rays sample
+       random slots.
+     - After ``rst_n`` the loader writes every indirection word of the four
+       copies to zero, with ``ray_ready`` and ``fill_ready`` low until it has
+       finished.
+     - Bench runs ``reset_core`` and ``reset_both`` (an access in the first
+       cycle after the reset) and signoff's gate-level runs from random and
+       all-ones starts.
+   * - R8
+     - high
+     - A 72 um spine that holds the sampling partition only in its north half
+       leaves a 72 x 114 um top region, against the 12 um channel limit.
+     - The sampling partition is a full-height column between the bank
+       columns, and the top's logic lives only in channels of at most 12 um.
+     - The floorplan check in CI, which measures every channel between
+       partitions.
+   * - R9
+     - high
+     - A 0.096 um M7 strap centred between two tracks is not a legal width,
+       and its spacing reaches into the reserved tracks.
+     - Top M7 supply straps are minimum-width wires on tracks ``3k`` and
+       ``3k + 1``, and track ``3k + 2`` stays free.
+     - The layer check of the floorplan check, and signoff's drc once the top
+       is routed. Open: the top is not routed yet.
+   * - R10
+     - medium
+     - Two ECO rounds that each insert 2.5% of a bank's cells add up to 5%.
+     - The 3% applies to each level across all rounds, and each round records
+       the running count.
+     - The ECO sign-off configuration's ``[frozen]`` figures. Open: no ECO
+       round has been run yet.
+   * - R11
+     - medium
+     - An SRAM clock pin attached to a leaf after the tree is built pushes
+       that leaf's slew to about 88 ps and skews the macro against its
+       registers.
+     - Every macro clock pin is a sink of the register tree, sized and
+       balanced with it.
+     - signoff's clock slew and port-register skew at each partition, and the
+       flat timing run. Open: clock trees are not built yet.
+   * - R12
+     - high
+     - Truncation 4, a flat surface at x = 11.3, brick 0 unmapped and brick 1
+       mapped. A ray along +x samples x = 7.9, which is invalid, advances the
+       full truncation to x = 11.9 behind the surface, and retires as a miss.
+       About one in six perpendicular rays is lost this way.
+     - An invalid sample advances by the truncation distance less one cell
+       diagonal (1.75 voxels), and the truncation is at least 2 voxels, so
+       the advance stays at or above the minimum step.
+     - Bench run ``faces`` and the model's directed case.
+   * - R13
+     - medium
+     - A surface at x = 12, truncation 4, scale 1, ray along +x from x = 9.
+       The sample 0.75 gives a step of 3, the ray lands on the surface and
+       reads exactly 0, and the next negative sample follows a zero, which
+       the literal rule does not count as a hit.
+     - A valid zero sample counts as positive in the step and hit rules, and
+       in the refinement.
+     - Bench run ``faces`` and the model's directed case.
+   * - R14
+     - medium
+     - The x-outer gather beat reads ``x0 - 1`` and ``x0 + 2``. At
+       ``x0 mod 64`` of 62 or 0 that pair crosses an indirection word, but a
+       one-beat request reads only one word, so one voxel takes another
+       brick's entry and the normal is wrong or wrongly invalid.
+     - The beat count follows the pair that is read. The x-outer beat takes
+       two beats when ``x0 mod 64`` is 62, 63 or 0, and the arbiter reserves
+       them at pick time.
+     - Bench run ``straddle`` with hits at ``x0 mod 64`` of 62, 63 and 0.
