@@ -1,0 +1,125 @@
+// Stage 2: cell base, fractions and in-window flags
+module rcu_address #(
+    parameter RAYS = 18
+) (
+    input                 clk,
+    input                 rst_n,
+
+    input      [15:0]     origin_x,
+    input      [15:0]     origin_y,
+    input      [15:0]     origin_z,
+
+    input                 issue_valid,
+    input                 issue_write,
+    input      [RAYS-1:0] issue_ray,
+    input      [2:0]      issue_op,
+    input                 issue_first,
+    input                 issue_second,
+    input      [21:0]     issue_pos_x,
+    input      [21:0]     issue_pos_y,
+    input      [21:0]     issue_pos_z,
+    input                 issue_wr_ind,
+    input      [1:0]      issue_wr_part,
+    input                 issue_wr_bank,
+    input      [8:0]      issue_wr_addr,
+    input      [127:0]    issue_wr_data,
+
+    output reg            address_valid,
+    output reg            address_write,
+    output reg [RAYS-1:0] address_ray,
+    output reg [2:0]      address_op,
+    output reg            address_first,
+    output reg            address_second,
+    output reg [6:0]      address_x,
+    output reg [6:0]      address_y,
+    output reg [5:0]      address_z,
+    output reg [3:0]      address_x_inside,
+    output reg [3:0]      address_y_inside,
+    output reg [3:0]      address_z_inside,
+    output reg [7:0]      address_fx,
+    output reg [7:0]      address_fy,
+    output reg [7:0]      address_fz,
+    output reg            address_wr_ind,
+    output reg [1:0]      address_wr_part,
+    output reg            address_wr_bank,
+    output reg [8:0]      address_wr_addr,
+    output reg [127:0]    address_wr_data
+);
+
+    wire [6:0] cell_x;
+    wire [6:0] cell_y;
+    wire [5:0] cell_z;
+    wire [7:0] fraction_x;
+    wire [7:0] fraction_y;
+    wire [7:0] fraction_z;
+    wire [3:0] window_x;
+    wire [3:0] window_y;
+    wire [3:0] window_z;
+
+    rcu_cell_split #(.BITS(7)) u_split_x (
+        .position   (issue_pos_x),
+        .origin     (origin_x),
+        .coordinate (cell_x),
+        .fraction   (fraction_x),
+        .in_window  (window_x)
+    );
+
+    rcu_cell_split #(.BITS(7)) u_split_y (
+        .position   (issue_pos_y),
+        .origin     (origin_y),
+        .coordinate (cell_y),
+        .fraction   (fraction_y),
+        .in_window  (window_y)
+    );
+
+    rcu_cell_split #(.BITS(6)) u_split_z (
+        .position   (issue_pos_z),
+        .origin     (origin_z),
+        .coordinate (cell_z),
+        .fraction   (fraction_z),
+        .in_window  (window_z)
+    );
+
+    wire issue_read = issue_valid & ~issue_write;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            address_valid <= 1'b0;
+            address_write <= 1'b0;
+        end else begin
+            address_valid <= issue_valid;
+            address_write <= issue_write;
+        end
+    end
+
+    // read beat
+    always @(posedge clk) begin
+        if (issue_read) begin
+            address_ray <= issue_ray;
+            address_op <= issue_op;
+            address_first <= issue_first;
+            address_second <= issue_second;
+            address_x <= cell_x;
+            address_y <= cell_y;
+            address_z <= cell_z;
+            address_x_inside <= window_x;
+            address_y_inside <= window_y;
+            address_z_inside <= window_z;
+            address_fx <= fraction_x;
+            address_fy <= fraction_y;
+            address_fz <= fraction_z;
+        end
+    end
+
+    // write beat
+    always @(posedge clk) begin
+        if (issue_valid & issue_write) begin
+            address_wr_ind <= issue_wr_ind;
+            address_wr_part <= issue_wr_part;
+            address_wr_bank <= issue_wr_bank;
+            address_wr_addr <= issue_wr_addr;
+            address_wr_data <= issue_wr_data;
+        end
+    end
+
+endmodule

@@ -1,0 +1,255 @@
+// Stage 3: request registers of the four bank partitions and the tag bus.
+// Partition K reads the rows of y parity K[0] and z parity K[1]. Its corner
+// row is whichever of y0 and y0 + 1 has that parity, and its outer row lies
+// beyond the corner row (y0 + 2 or y0 - 1), likewise in z. A slot carries
+// either a read beat to all four partitions or a write to its target.
+module rcu_request #(
+    parameter RAYS = 18
+) (
+    input                 clk,
+    input                 rst_n,
+
+    input                 address_valid,
+    input                 address_write,
+    input      [RAYS-1:0] address_ray,
+    input      [2:0]      address_op,
+    input                 address_first,
+    input                 address_second,
+    input      [6:0]      address_x,
+    input      [6:0]      address_y,
+    input      [5:0]      address_z,
+    input      [3:0]      address_x_inside,
+    input      [3:0]      address_y_inside,
+    input      [3:0]      address_z_inside,
+    input      [7:0]      address_fx,
+    input      [7:0]      address_fy,
+    input      [7:0]      address_fz,
+    input                 address_wr_ind,
+    input      [1:0]      address_wr_part,
+    input                 address_wr_bank,
+    input      [8:0]      address_wr_addr,
+    input      [127:0]    address_wr_data,
+
+    // ray table tag bus port
+    output     [RAYS-1:0] gather_select,
+    output     [RAYS-1:0] gather_release,
+    input      [7:0]      gather_tag,
+    input      [7:0]      gather_count,
+    input      [15:0]     gather_prev_sample,
+    input      [15:0]     gather_hit_sample,
+    input      [19:0]     gather_prev_t,
+    input      [19:0]     gather_hit_t,
+
+    // bank partitions, partition K in bits of index K
+    output     [3:0]      req_valid,
+    output     [11:0]     req_op,
+    output     [3:0]      req_first,
+    output     [3:0]      req_second,
+    output     [27:0]     req_xl,
+    output     [3:0]      req_xl_in,
+    output     [27:0]     req_xh,
+    output     [3:0]      req_xh_in,
+    output     [27:0]     req_y,
+    output     [3:0]      req_y_in,
+    output     [23:0]     req_z,
+    output     [3:0]      req_z_in,
+    output     [31:0]     req_fx,
+    output     [31:0]     req_fy,
+    output     [31:0]     req_fz,
+    output     [3:0]      req_yup,
+    output     [3:0]      req_zup,
+    output     [3:0]      wr_valid,
+    output     [3:0]      wr_ind,
+    output     [3:0]      wr_bank,
+    output     [35:0]     wr_addr,
+    output reg [127:0]    wr_data,
+
+    // sampling partition
+    output reg            tag_valid,
+    output reg [2:0]      tag_op,
+    output reg            tag_first,
+    output reg [4:0]      tag_ray,
+    output reg [7:0]      tag_fy,
+    output reg [7:0]      tag_fz,
+    output reg            tag_y0odd,
+    output reg            tag_z0odd,
+    output reg [7:0]      tag_rtag,
+    output reg [7:0]      tag_count,
+    output reg [15:0]     tag_prev_s,
+    output reg [15:0]     tag_cur_s,
+    output reg [19:0]     tag_prev_t,
+    output reg [19:0]     tag_cur_t
+);
+
+    wire address_read = address_valid & ~address_write;
+    wire address_store = address_valid & address_write;
+
+    // neighbour cells
+    wire [6:0] x_minus = address_x - 7'd1;
+    wire [6:0] x_plus = address_x + 7'd1;
+    wire [6:0] x_plus2 = address_x + 7'd2;
+    wire [6:0] y_minus = address_y - 7'd1;
+    wire [6:0] y_plus = address_y + 7'd1;
+    wire [6:0] y_plus2 = address_y + 7'd2;
+    wire [5:0] z_minus = address_z - 6'd1;
+    wire [5:0] z_plus = address_z + 6'd1;
+    wire [5:0] z_plus2 = address_z + 6'd2;
+
+    // x pair of the beat
+    wire       x_outer = address_op == 3'd5;
+    wire [6:0] pair_low = x_outer ? x_minus : address_x;
+    wire [6:0] pair_high = x_outer ? x_plus2 : x_plus;
+    wire       pair_low_in = x_outer ? address_x_inside[0] : address_x_inside[1];
+    wire       pair_high_in = x_outer ? address_x_inside[3] : address_x_inside[2];
+
+    wire y_outer = address_op == 3'd6;
+    wire z_outer = address_op == 3'd7;
+
+    genvar k;
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : part
+            localparam [1:0] PART = k;
+
+            // rows of this partition
+            wire       y_up = address_y[0] ^ PART[0];
+            wire       z_up = address_z[0] ^ PART[1];
+            wire [6:0] y_corner = y_up ? y_plus : address_y;
+            wire       y_corner_in = y_up ? address_y_inside[2] : address_y_inside[1];
+            wire [6:0] y_beyond = y_up ? y_minus : y_plus2;
+            wire       y_beyond_in = y_up ? address_y_inside[0] : address_y_inside[3];
+            wire [5:0] z_corner = z_up ? z_plus : address_z;
+            wire       z_corner_in = z_up ? address_z_inside[2] : address_z_inside[1];
+            wire [5:0] z_beyond = z_up ? z_minus : z_plus2;
+            wire       z_beyond_in = z_up ? address_z_inside[0] : address_z_inside[3];
+
+            reg       read_valid;
+            reg [2:0] read_op;
+            reg       read_first;
+            reg       read_second;
+            reg [6:0] read_xl;
+            reg       read_xl_in;
+            reg [6:0] read_xh;
+            reg       read_xh_in;
+            reg [6:0] read_y;
+            reg       read_y_in;
+            reg [5:0] read_z;
+            reg       read_z_in;
+            reg [7:0] read_fx;
+            reg [7:0] read_fy;
+            reg [7:0] read_fz;
+            reg       read_yup;
+            reg       read_zup;
+            reg       write_valid;
+            reg       write_ind;
+            reg       write_bank;
+            reg [8:0] write_addr;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    read_valid <= 1'b0;
+                    write_valid <= 1'b0;
+                end else begin
+                    read_valid <= address_read;
+                    write_valid <= address_store & (address_wr_ind | (address_wr_part == PART));
+                end
+            end
+
+            always @(posedge clk) begin
+                if (address_read) begin
+                    read_op <= address_op;
+                    read_first <= address_first;
+                    read_second <= address_second;
+                    read_xl <= pair_low;
+                    read_xl_in <= pair_low_in;
+                    read_xh <= pair_high;
+                    read_xh_in <= pair_high_in;
+                    read_y <= y_outer ? y_beyond : y_corner;
+                    read_y_in <= y_outer ? y_beyond_in : y_corner_in;
+                    read_z <= z_outer ? z_beyond : z_corner;
+                    read_z_in <= z_outer ? z_beyond_in : z_corner_in;
+                    read_fx <= address_fx;
+                    read_fy <= address_fy;
+                    read_fz <= address_fz;
+                    read_yup <= y_up;
+                    read_zup <= z_up;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (address_store) begin
+                    write_ind <= address_wr_ind;
+                    write_bank <= address_wr_bank;
+                    write_addr <= address_wr_addr;
+                end
+            end
+
+            assign req_valid[k] = read_valid;
+            assign req_op[3*k +: 3] = read_op;
+            assign req_first[k] = read_first;
+            assign req_second[k] = read_second;
+            assign req_xl[7*k +: 7] = read_xl;
+            assign req_xl_in[k] = read_xl_in;
+            assign req_xh[7*k +: 7] = read_xh;
+            assign req_xh_in[k] = read_xh_in;
+            assign req_y[7*k +: 7] = read_y;
+            assign req_y_in[k] = read_y_in;
+            assign req_z[6*k +: 6] = read_z;
+            assign req_z_in[k] = read_z_in;
+            assign req_fx[8*k +: 8] = read_fx;
+            assign req_fy[8*k +: 8] = read_fy;
+            assign req_fz[8*k +: 8] = read_fz;
+            assign req_yup[k] = read_yup;
+            assign req_zup[k] = read_zup;
+            assign wr_valid[k] = write_valid;
+            assign wr_ind[k] = write_ind;
+            assign wr_bank[k] = write_bank;
+            assign wr_addr[9*k +: 9] = write_addr;
+        end
+    endgenerate
+
+    // one shared data register, since every write goes to one target or to all four
+    always @(posedge clk) begin
+        if (address_store)
+            wr_data <= address_wr_data;
+    end
+
+    // ray index as a number
+    reg [4:0] ray_number;
+    integer   entry;
+
+    always @* begin
+        ray_number = 5'd0;
+        for (entry = 0; entry < RAYS; entry = entry + 1)
+            ray_number = ray_number | (entry[4:0] & {5{address_ray[entry]}});
+    end
+
+    // tag bus
+    assign gather_select = address_ray;
+    assign gather_release = address_ray & {RAYS{address_read & (address_op == 3'd7) & ~address_first}};
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            tag_valid <= 1'b0;
+        else
+            tag_valid <= address_read;
+    end
+
+    always @(posedge clk) begin
+        if (address_read) begin
+            tag_op <= address_op;
+            tag_first <= address_first;
+            tag_ray <= ray_number;
+            tag_fy <= address_fy;
+            tag_fz <= address_fz;
+            tag_y0odd <= address_y[0];
+            tag_z0odd <= address_z[0];
+            tag_rtag <= gather_tag;
+            tag_count <= gather_count;
+            tag_prev_s <= gather_prev_sample;
+            tag_cur_s <= gather_hit_sample;
+            tag_prev_t <= gather_prev_t;
+            tag_cur_t <= gather_hit_t;
+        end
+    end
+
+endmodule

@@ -1,0 +1,105 @@
+// Result queue: a ring of RAYS entries in front of the result register.
+// A miss and a hit can arrive in the same cycle and take two consecutive
+// entries. The ray input admits a ray only while rays in flight and queued
+// results stay within RAYS, so the ring never overflows.
+module rcu_result_queue #(
+    parameter RAYS = 18
+) (
+    input              clk,
+    input              rst_n,
+
+    input              miss_valid,
+    input      [7:0]   miss_tag,
+    input      [7:0]   miss_count,
+    input      [19:0]  miss_t,
+
+    input              hit_valid,
+    input      [7:0]   hit_tag,
+    input      [7:0]   hit_count,
+    input      [19:0]  hit_t,
+    input              hit_nvalid,
+    input      [15:0]  hit_nx,
+    input      [15:0]  hit_ny,
+    input      [15:0]  hit_nz,
+
+    output reg         result_valid,
+    input              result_ready,
+    output     [127:0] result_data,
+    output             result_pop
+);
+
+    // entry: {nz, ny, nx, t, count, normal valid, hit, tag}
+    localparam WIDTH = 86;
+
+    wire [WIDTH-1:0] miss_word = {48'd0, miss_t, miss_count, 1'b0, 1'b0, miss_tag};
+    wire [47:0]      normal = {hit_nz, hit_ny, hit_nx} & {48{hit_nvalid}};
+    wire [WIDTH-1:0] hit_word = {normal, hit_t, hit_count, hit_nvalid, 1'b1, hit_tag};
+
+    reg [RAYS-1:0]  write_point;
+    reg [RAYS-1:0]  read_point;
+    reg [4:0]       filled;
+    reg [WIDTH-1:0] result_word;
+
+    wire [RAYS-1:0] write_next = {write_point[RAYS-2:0], write_point[RAYS-1]};
+    wire [RAYS-1:0] write_after = {write_point[RAYS-3:0], write_point[RAYS-1:RAYS-2]};
+    wire [RAYS-1:0] read_next = {read_point[RAYS-2:0], read_point[RAYS-1]};
+
+    wire both = miss_valid & hit_valid;
+    wire any = miss_valid | hit_valid;
+    wire take = (filled != 5'd0) & (~result_valid | result_ready);
+
+    assign result_pop = result_valid & result_ready;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_point <= {{(RAYS-1){1'b0}}, 1'b1};
+            read_point <= {{(RAYS-1){1'b0}}, 1'b1};
+            filled <= 5'd0;
+            result_valid <= 1'b0;
+        end else begin
+            if (both)
+                write_point <= write_after;
+            else if (any)
+                write_point <= write_next;
+            if (take)
+                read_point <= read_next;
+            filled <= filled + {4'd0, any} + {4'd0, both} - {4'd0, take};
+            if (take)
+                result_valid <= 1'b1;
+            else if (result_ready)
+                result_valid <= 1'b0;
+        end
+    end
+
+    // ring
+    wire [WIDTH*RAYS-1:0] ring_data;
+    wire [WIDTH-1:0]      head;
+
+    genvar i;
+    generate
+        for (i = 0; i < RAYS; i = i + 1) begin : ring
+            reg [WIDTH-1:0] word;
+            always @(posedge clk) begin
+                if (any & write_point[i])
+                    word <= miss_valid ? miss_word : hit_word;
+                else if (both & write_next[i])
+                    word <= hit_word;
+            end
+            assign ring_data[WIDTH*i +: WIDTH] = word;
+        end
+    endgenerate
+
+    rcu_onehot_mux #(.WIDTH(WIDTH), .COUNT(RAYS)) u_head_mux (
+        .select (read_point),
+        .data   (ring_data),
+        .result (head)
+    );
+
+    always @(posedge clk) begin
+        if (take)
+            result_word <= head;
+    end
+
+    assign result_data = {32'd0, result_word[85:38], 4'd0, result_word[37:10], 6'd0, result_word[9:0]};
+
+endmodule

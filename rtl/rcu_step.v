@@ -1,0 +1,252 @@
+// Step unit, stages 12 to 16.
+// Stage 13 applies the step rules and decides hit and retire, stage 14
+// multiplies the step by the direction, stage 15 forms the new position, and
+// the ray state is written back at the end of stage 16. A hit is written
+// back with a zero step, so the ray keeps its cell for the gather, and its
+// previous sample stays in the table for the refinement.
+module rcu_step #(
+    parameter RAYS = 18
+) (
+    input                 clk,
+    input                 rst_n,
+
+    input      [5:0]      origin_x_low,
+    input      [15:0]     trunc_scale,
+    input      [12:0]     invalid_step,
+    input      [7:0]      step_limit,
+
+    // sampling partition
+    input                 smp_valid,
+    input      [4:0]      smp_ray,
+    input                 smp_ok,
+    input      [15:0]     smp_value,
+
+    // ray table reads
+    output     [RAYS-1:0] state_select,
+    input      [7:0]      state_tag,
+    input      [7:0]      state_count,
+    input                 state_prev_valid,
+    input                 state_prev_negative,
+    input      [19:0]     state_t,
+    output     [RAYS-1:0] dir_select,
+    input      [15:0]     dir_x,
+    input      [15:0]     dir_y,
+    input      [15:0]     dir_z,
+    output     [RAYS-1:0] pos_select,
+    input      [21:0]     pos_x,
+    input      [21:0]     pos_y,
+    input      [21:0]     pos_z,
+
+    // miss result and retire
+    output                miss_valid,
+    output     [7:0]      miss_tag,
+    output     [7:0]      miss_count,
+    output     [19:0]     miss_t,
+    output     [RAYS-1:0] retire,
+
+    // write-back
+    output     [RAYS-1:0] store,
+    output                store_hit,
+    output     [21:0]     store_pos_x,
+    output     [21:0]     store_pos_y,
+    output     [21:0]     store_pos_z,
+    output                store_wrap,
+    output                store_outer,
+    output     [19:0]     store_t,
+    output     [7:0]      store_count,
+    output                store_ok,
+    output     [15:0]     store_sample,
+    output     [19:0]     store_sample_t
+);
+
+    localparam [12:0] MIN_STEP = 13'd64;
+
+    integer entry;
+
+    // stage 12, sample input register
+    reg            sample_valid;
+    reg [RAYS-1:0] sample_ray;
+    reg            sample_ok;
+    reg [15:0]     sample_value;
+    reg [RAYS-1:0] smp_select;
+
+    always @* begin
+        for (entry = 0; entry < RAYS; entry = entry + 1)
+            smp_select[entry] = smp_ray == entry[4:0];
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            sample_valid <= 1'b0;
+        else
+            sample_valid <= smp_valid;
+    end
+
+    always @(posedge clk) begin
+        if (smp_valid) begin
+            sample_ray <= smp_select;
+            sample_ok <= smp_ok;
+            sample_value <= smp_value;
+        end
+    end
+
+    // stage 13, step rules
+    assign state_select = sample_ray;
+
+    wire        negative = sample_value[15];
+    wire        hit = sample_ok & negative & state_prev_valid & ~state_prev_negative;
+    wire [7:0]  count_next = state_count + 8'd1;
+    wire        last = count_next == step_limit;
+    wire [30:0] scaled = sample_value[14:0] * trunc_scale;
+    wire [12:0] scaled_step = scaled[30:18];
+    wire        scaled_short = scaled_step < MIN_STEP;
+    reg  [12:0] step;
+
+    always @* begin
+        if (!sample_ok)
+            step = invalid_step;
+        else if (hit)
+            step = 13'd0;
+        else if (negative | scaled_short)
+            step = MIN_STEP;
+        else
+            step = scaled_step;
+    end
+
+    reg            decide_valid;
+    reg [RAYS-1:0] decide_ray;
+    reg            decide_hit;
+    reg            decide_retire;
+    reg [12:0]     decide_step;
+    reg [19:0]     decide_t;
+    reg [7:0]      decide_count;
+    reg [7:0]      decide_tag;
+    reg            decide_ok;
+    reg [15:0]     decide_value;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            decide_valid <= 1'b0;
+        else
+            decide_valid <= sample_valid;
+    end
+
+    always @(posedge clk) begin
+        if (sample_valid) begin
+            decide_ray <= sample_ray;
+            decide_hit <= hit;
+            decide_retire <= ~hit & last;
+            decide_step <= step;
+            decide_t <= state_t;
+            decide_count <= count_next;
+            decide_tag <= state_tag;
+            decide_ok <= sample_ok;
+            decide_value <= sample_value;
+        end
+    end
+
+    // miss result, the entry is free from here
+    wire finished = decide_valid & decide_retire;
+
+    assign miss_valid = finished;
+    assign miss_tag = decide_tag;
+    assign miss_count = decide_count;
+    assign miss_t = decide_t;
+    assign retire = decide_ray & {RAYS{finished}};
+
+    // stage 14, step times direction
+    assign dir_select = decide_ray;
+
+    wire signed [13:0] step_signed = {1'b0, decide_step};
+    wire signed [29:0] move_x = step_signed * $signed(dir_x);
+    wire signed [29:0] move_y = step_signed * $signed(dir_y);
+    wire signed [29:0] move_z = step_signed * $signed(dir_z);
+
+    reg            move_valid;
+    reg [RAYS-1:0] move_ray;
+    reg            move_hit;
+    reg [15:0]     move_delta_x;
+    reg [15:0]     move_delta_y;
+    reg [15:0]     move_delta_z;
+    reg [19:0]     move_t_next;
+    reg [19:0]     move_t;
+    reg [7:0]      move_count;
+    reg            move_ok;
+    reg [15:0]     move_value;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            move_valid <= 1'b0;
+        else
+            move_valid <= decide_valid & ~decide_retire;
+    end
+
+    always @(posedge clk) begin
+        if (decide_valid) begin
+            move_ray <= decide_ray;
+            move_hit <= decide_hit;
+            move_delta_x <= move_x[29:14];
+            move_delta_y <= move_y[29:14];
+            move_delta_z <= move_z[29:14];
+            move_t_next <= decide_t + {7'd0, decide_step};
+            move_t <= decide_t;
+            move_count <= decide_count;
+            move_ok <= decide_ok;
+            move_value <= decide_value;
+        end
+    end
+
+    // stage 15, new position
+    assign pos_select = move_ray;
+
+    reg            update_valid;
+    reg [RAYS-1:0] update_ray;
+    reg            update_hit;
+    reg [21:0]     update_pos_x;
+    reg [21:0]     update_pos_y;
+    reg [21:0]     update_pos_z;
+    reg [19:0]     update_t_next;
+    reg [19:0]     update_t;
+    reg [7:0]      update_count;
+    reg            update_ok;
+    reg [15:0]     update_value;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            update_valid <= 1'b0;
+        else
+            update_valid <= move_valid;
+    end
+
+    always @(posedge clk) begin
+        if (move_valid) begin
+            update_ray <= move_ray;
+            update_hit <= move_hit;
+            update_pos_x <= pos_x + {{6{move_delta_x[15]}}, move_delta_x};
+            update_pos_y <= pos_y + {{6{move_delta_y[15]}}, move_delta_y};
+            update_pos_z <= pos_z + {{6{move_delta_z[15]}}, move_delta_z};
+            update_t_next <= move_t_next;
+            update_t <= move_t;
+            update_count <= move_count;
+            update_ok <= move_ok;
+            update_value <= move_value;
+        end
+    end
+
+    // stage 16, write-back with the beat-count flags of the new position
+    wire [5:0] cell_x_low = update_pos_x[13:8] - origin_x_low;
+
+    assign store = update_ray & {RAYS{update_valid}};
+    assign store_hit = update_hit;
+    assign store_pos_x = update_pos_x;
+    assign store_pos_y = update_pos_y;
+    assign store_pos_z = update_pos_z;
+    assign store_wrap = cell_x_low == 6'd63;
+    assign store_outer = (cell_x_low == 6'd62) | (cell_x_low == 6'd0);
+    assign store_t = update_t_next;
+    assign store_count = update_count;
+    assign store_ok = update_ok;
+    assign store_sample = update_value;
+    assign store_sample_t = update_t;
+
+endmodule
