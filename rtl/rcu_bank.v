@@ -1,0 +1,482 @@
+// Bank partition with one indirection copy and two x-parity voxel banks.
+// A read beat looks up the brick entries of its lower and upper voxel, reads
+// one word from each parity bank and interpolates along x. Gather beats also
+// form the x terms and weights and multiply them out one stage later. Fill
+// writes reach the indirection copy in stage 5 and the voxel banks in stage 6.
+module rcu_bank (
+    input              clk,
+    input              rst_n,
+    input              scan_en,
+    input      [3:0]   scan_in,
+    output     [3:0]   scan_out,
+    input              req_valid,
+    input      [2:0]   req_op,
+    input              req_first,
+    input              req_second,
+    input      [6:0]   req_xl,
+    input              req_xl_in,
+    input      [6:0]   req_xh,
+    input              req_xh_in,
+    input      [6:0]   req_y,
+    input              req_y_in,
+    input      [5:0]   req_z,
+    input              req_z_in,
+    input      [7:0]   req_fx,
+    input      [7:0]   req_fy,
+    input      [7:0]   req_fz,
+    input              req_yup,
+    input              req_zup,
+    input              wr_valid,
+    input              wr_ind,
+    input              wr_bank,
+    input      [8:0]   wr_addr,
+    input      [127:0] wr_data,
+    output reg         rsp_valid,
+    output reg         rsp_ok,
+    output reg [15:0]  rsp_sx,
+    output reg         grd_valid,
+    output reg         grd_ok,
+    output reg [17:0]  grd_x,
+    output reg [17:0]  grd_y,
+    output reg [17:0]  grd_z
+);
+
+    // Chains are stitched after synthesis
+    assign scan_out = 4'b0000;
+
+    // Stage 4: input register
+    reg         rst_q;
+    reg         s4_valid;
+    reg [2:0]   s4_op;
+    reg         s4_first;
+    reg         s4_second;
+    reg [6:0]   s4_xl;
+    reg         s4_xl_in;
+    reg [6:0]   s4_xh;
+    reg         s4_xh_in;
+    reg [6:0]   s4_y;
+    reg         s4_y_in;
+    reg [5:0]   s4_z;
+    reg         s4_z_in;
+    reg [7:0]   s4_fx;
+    reg [7:0]   s4_fy;
+    reg [7:0]   s4_fz;
+    reg         s4_yup;
+    reg         s4_zup;
+    reg         s4_wr_valid;
+    reg         s4_wr_ind;
+    reg         s4_wr_bank;
+    reg [8:0]   s4_wr_addr;
+    reg [127:0] s4_wr_data;
+
+    always @(posedge clk) begin
+        rst_q <= rst_n;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_q) begin
+            s4_valid <= 1'b0;
+            s4_wr_valid <= 1'b0;
+        end else begin
+            s4_valid <= req_valid;
+            s4_wr_valid <= wr_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        s4_op <= req_op;
+        s4_first <= req_first;
+        s4_second <= req_second;
+        s4_xl <= req_xl;
+        s4_xl_in <= req_xl_in;
+        s4_xh <= req_xh;
+        s4_xh_in <= req_xh_in;
+        s4_y <= req_y;
+        s4_y_in <= req_y_in;
+        s4_z <= req_z;
+        s4_z_in <= req_z_in;
+        s4_fx <= req_fx;
+        s4_fy <= req_fy;
+        s4_fz <= req_fz;
+        s4_yup <= req_yup;
+        s4_zup <= req_zup;
+        s4_wr_ind <= wr_ind;
+        s4_wr_bank <= wr_bank;
+        s4_wr_addr <= wr_addr;
+    end
+
+    // The write data registers only load on writes, so they sit behind clock
+    // gates instead of holding their value through a feedback mux.
+    wire write_input_clk;
+
+    rcu_clock_gate u_write_input_gate (
+        .clk       (clk),
+        .enable    (wr_valid),
+        .scan_en   (scan_en),
+        .gated_clk (write_input_clk)
+    );
+
+    always @(posedge write_input_clk) begin
+        s4_wr_data <= wr_data;
+    end
+
+    // Stage 5: indirection read or write
+    wire       yz_in = s4_y_in & s4_z_in;
+    wire       low_in = yz_in & s4_xl_in;
+    wire       high_in = yz_in & s4_xh_in;
+    wire       index_needed = s4_first ? low_in : (s4_second ? high_in : (low_in | high_in));
+    wire       index_read = s4_valid & index_needed;
+    wire       index_write = s4_wr_valid & s4_wr_ind;
+    wire       index_enable = index_read | index_write;
+    wire [6:0] index_x = s4_second ? s4_xh : s4_xl;
+    wire [7:0] index_read_address = {s4_z[5:3], s4_y[6:3], index_x[6]};
+    wire [7:0] index_address = s4_wr_valid ? s4_wr_addr[7:0] : index_read_address;
+    wire [63:0] index_word;
+
+    rcu_sram_256x64 u_index (
+        .clk        (clk),
+        .enable     (index_enable),
+        .write      (index_write),
+        .address    (index_address),
+        .write_data (s4_wr_data[63:0]),
+        .read_data  (index_word)
+    );
+
+    // lower and upper voxel to parity banks
+    wire       low_is_even = ~s4_xl[0];
+    wire [6:0] even_x = low_is_even ? s4_xl : s4_xh;
+    wire [6:0] odd_x = low_is_even ? s4_xh : s4_xl;
+    wire       even_in = low_is_even ? low_in : high_in;
+    wire       odd_in = low_is_even ? high_in : low_in;
+    wire       voxel_write = s4_wr_valid & ~s4_wr_ind;
+
+    reg         s5_read;
+    reg         s5_first;
+    reg [2:0]   s5_op;
+    reg [7:0]   s5_fx;
+    reg [7:0]   s5_fy;
+    reg [7:0]   s5_fz;
+    reg         s5_yup;
+    reg         s5_zup;
+    reg         s5_low_is_even;
+    reg         s5_low_in;
+    reg [2:0]   s5_low_lane;
+    reg [2:0]   s5_even_lane;
+    reg [2:0]   s5_odd_lane;
+    reg         s5_even_kept;
+    reg         s5_odd_kept;
+    reg         s5_even_in;
+    reg         s5_odd_in;
+    reg [2:0]   s5_word;
+    reg [2:0]   s5_even_voxel_lane;
+    reg [2:0]   s5_odd_voxel_lane;
+    reg         s5_wr_valid;
+    reg         s5_wr_bank;
+    reg [8:0]   s5_wr_addr;
+    reg [127:0] s5_wr_data;
+
+    always @(posedge clk) begin
+        if (!rst_q) begin
+            s5_read <= 1'b0;
+            s5_first <= 1'b0;
+            s5_wr_valid <= 1'b0;
+        end else begin
+            s5_read <= s4_valid & ~s4_first;
+            s5_first <= s4_valid & s4_first;
+            s5_wr_valid <= voxel_write;
+        end
+    end
+
+    always @(posedge clk) begin
+        s5_op <= s4_op;
+        s5_fx <= s4_fx;
+        s5_fy <= s4_fy;
+        s5_fz <= s4_fz;
+        s5_yup <= s4_yup;
+        s5_zup <= s4_zup;
+        s5_low_is_even <= low_is_even;
+        s5_low_in <= low_in;
+        s5_low_lane <= s4_xl[5:3];
+        s5_even_lane <= even_x[5:3];
+        s5_odd_lane <= odd_x[5:3];
+        s5_even_kept <= s4_second & low_is_even;
+        s5_odd_kept <= s4_second & ~low_is_even;
+        s5_even_in <= even_in;
+        s5_odd_in <= odd_in;
+        s5_word <= {s4_z[2:1], s4_y[2]};
+        s5_even_voxel_lane <= {s4_y[1], even_x[2:1]};
+        s5_odd_voxel_lane <= {s4_y[1], odd_x[2:1]};
+        s5_wr_bank <= s4_wr_bank;
+        s5_wr_addr <= s4_wr_addr;
+    end
+
+    wire write_voxel_clk;
+
+    rcu_clock_gate u_write_voxel_gate (
+        .clk       (clk),
+        .enable    (voxel_write),
+        .scan_en   (scan_en),
+        .gated_clk (write_voxel_clk)
+    );
+
+    always @(posedge write_voxel_clk) begin
+        s5_wr_data <= s4_wr_data;
+    end
+
+    // Stage 6: entry select and voxel read
+    // This is the critical stage, so it holds no more than the lane mux,
+    // the kept-entry mux and the address concatenation.
+    reg        kept_valid;
+    reg [5:0]  kept_slot;
+
+    wire [7:0] low_entry_read = index_word[8 * s5_low_lane +: 8];
+    wire [7:0] even_entry_read = index_word[8 * s5_even_lane +: 8];
+    wire [7:0] odd_entry_read = index_word[8 * s5_odd_lane +: 8];
+    wire [6:0] kept_entry = {kept_valid, kept_slot};
+    wire [6:0] even_entry = s5_even_kept ? kept_entry : {even_entry_read[7], even_entry_read[5:0]};
+    wire [6:0] odd_entry = s5_odd_kept ? kept_entry : {odd_entry_read[7], odd_entry_read[5:0]};
+
+    always @(posedge clk) begin
+        if (!rst_q) begin
+            kept_valid <= 1'b0;
+        end else if (s5_first) begin
+            kept_valid <= s5_low_in & low_entry_read[7];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (s5_first) begin
+            kept_slot <= low_entry_read[5:0];
+        end
+    end
+
+    wire       even_read = s5_read & s5_even_in & even_entry[6];
+    wire       odd_read = s5_read & s5_odd_in & odd_entry[6];
+    wire       even_write = s5_wr_valid & ~s5_wr_bank;
+    wire       odd_write = s5_wr_valid & s5_wr_bank;
+    wire       even_low_enable = (even_read & ~even_entry[5]) | (even_write & ~s5_wr_addr[8]);
+    wire       even_high_enable = (even_read & even_entry[5]) | (even_write & s5_wr_addr[8]);
+    wire       odd_low_enable = (odd_read & ~odd_entry[5]) | (odd_write & ~s5_wr_addr[8]);
+    wire       odd_high_enable = (odd_read & odd_entry[5]) | (odd_write & s5_wr_addr[8]);
+    wire [7:0] even_address = s5_wr_valid ? s5_wr_addr[7:0] : {even_entry[4:0], s5_word};
+    wire [7:0] odd_address = s5_wr_valid ? s5_wr_addr[7:0] : {odd_entry[4:0], s5_word};
+
+    wire [127:0] even_low_word;
+    wire [127:0] even_high_word;
+    wire [127:0] odd_low_word;
+    wire [127:0] odd_high_word;
+
+    rcu_sram_256x128 u_voxel_even_low (
+        .clk        (clk),
+        .enable     (even_low_enable),
+        .write      (s5_wr_valid),
+        .address    (even_address),
+        .write_data (s5_wr_data),
+        .read_data  (even_low_word)
+    );
+
+    rcu_sram_256x128 u_voxel_even_high (
+        .clk        (clk),
+        .enable     (even_high_enable),
+        .write      (s5_wr_valid),
+        .address    (even_address),
+        .write_data (s5_wr_data),
+        .read_data  (even_high_word)
+    );
+
+    rcu_sram_256x128 u_voxel_odd_low (
+        .clk        (clk),
+        .enable     (odd_low_enable),
+        .write      (s5_wr_valid),
+        .address    (odd_address),
+        .write_data (s5_wr_data),
+        .read_data  (odd_low_word)
+    );
+
+    rcu_sram_256x128 u_voxel_odd_high (
+        .clk        (clk),
+        .enable     (odd_high_enable),
+        .write      (s5_wr_valid),
+        .address    (odd_address),
+        .write_data (s5_wr_data),
+        .read_data  (odd_high_word)
+    );
+
+    reg         s6_valid;
+    reg [2:0]   s6_op;
+    reg [7:0]   s6_fx;
+    reg [7:0]   s6_fy;
+    reg [7:0]   s6_fz;
+    reg         s6_yup;
+    reg         s6_zup;
+    reg         s6_low_is_even;
+    reg         s6_even_mapped;
+    reg         s6_odd_mapped;
+    reg         s6_even_high;
+    reg         s6_odd_high;
+    reg [2:0]   s6_even_voxel_lane;
+    reg [2:0]   s6_odd_voxel_lane;
+
+    always @(posedge clk) begin
+        if (!rst_q) begin
+            s6_valid <= 1'b0;
+        end else begin
+            s6_valid <= s5_read;
+        end
+    end
+
+    always @(posedge clk) begin
+        s6_op <= s5_op;
+        s6_fx <= s5_fx;
+        s6_fy <= s5_fy;
+        s6_fz <= s5_fz;
+        s6_yup <= s5_yup;
+        s6_zup <= s5_zup;
+        s6_low_is_even <= s5_low_is_even;
+        s6_even_mapped <= s5_even_in & even_entry[6];
+        s6_odd_mapped <= s5_odd_in & odd_entry[6];
+        s6_even_high <= even_entry[5];
+        s6_odd_high <= odd_entry[5];
+        s6_even_voxel_lane <= s5_even_voxel_lane;
+        s6_odd_voxel_lane <= s5_odd_voxel_lane;
+    end
+
+    // Stage 7: lane select, difference and sum
+    wire [127:0] even_word = s6_even_high ? even_high_word : even_low_word;
+    wire [127:0] odd_word = s6_odd_high ? odd_high_word : odd_low_word;
+    wire [15:0]  even_voxel = even_word[16 * s6_even_voxel_lane +: 16];
+    wire [15:0]  odd_voxel = odd_word[16 * s6_odd_voxel_lane +: 16];
+    wire [15:0]  low_voxel = s6_low_is_even ? even_voxel : odd_voxel;
+    wire [15:0]  high_voxel = s6_low_is_even ? odd_voxel : even_voxel;
+    wire         low_mapped = s6_low_is_even ? s6_even_mapped : s6_odd_mapped;
+    wire         high_mapped = s6_low_is_even ? s6_odd_mapped : s6_even_mapped;
+    wire         pair_usable = low_mapped & high_mapped & (|low_voxel[3:0]) & (|high_voxel[3:0]);
+
+    wire signed [11:0] low_sdf = low_voxel[15:4];
+    wire signed [11:0] high_sdf = high_voxel[15:4];
+    wire signed [12:0] difference = high_sdf - low_sdf;
+    wire signed [12:0] sum = high_sdf + low_sdf;
+
+    // gather weights
+    wire               op_corner = (s6_op == 3'd4);
+    wire               op_x_outer = (s6_op == 3'd5);
+    wire               op_y_outer = (s6_op == 3'd6);
+    wire               op_z_outer = (s6_op == 3'd7);
+    wire        [8:0]  fy_wide = {1'b0, s6_fy};
+    wire        [8:0]  fz_wide = {1'b0, s6_fz};
+    wire        [8:0]  weight_row_y = s6_yup ? fy_wide : 9'd256 - fy_wide;
+    wire        [8:0]  weight_row_z = s6_zup ? fz_wide : 9'd256 - fz_wide;
+    wire signed [9:0]  centre_y = s6_yup ? 10'sd256 - $signed({2'b00, s6_fy}) : -$signed({2'b00, s6_fy});
+    wire signed [9:0]  outer_y = s6_yup ? $signed({2'b00, s6_fy}) - 10'sd256 : $signed({2'b00, s6_fy});
+    wire signed [9:0]  centre_z = s6_zup ? 10'sd256 - $signed({2'b00, s6_fz}) : -$signed({2'b00, s6_fz});
+    wire signed [9:0]  outer_z = s6_zup ? $signed({2'b00, s6_fz}) - 10'sd256 : $signed({2'b00, s6_fz});
+    wire signed [9:0]  coefficient_y = op_y_outer ? outer_y : centre_y;
+    wire signed [9:0]  coefficient_z = op_z_outer ? outer_z : centre_z;
+    wire        [17:0] product_yz = weight_row_y * weight_row_z;
+    wire signed [19:0] product_y = $signed({1'b0, weight_row_z}) * coefficient_y;
+    wire signed [19:0] product_z = $signed({1'b0, weight_row_y}) * coefficient_z;
+    wire               uses_x = op_corner | op_x_outer;
+    wire               uses_y = op_corner | op_y_outer;
+    wire               uses_z = op_corner | op_z_outer;
+
+    reg                s7_valid;
+    reg         [2:0]  s7_op;
+    reg                s7_usable;
+    reg         [7:0]  s7_fx;
+    reg signed  [11:0] s7_low_sdf;
+    reg signed  [11:0] s7_high_sdf;
+    reg signed  [12:0] s7_difference;
+    reg signed  [12:0] s7_sum;
+    reg         [8:0]  s7_weight_x;
+    reg signed  [9:0]  s7_weight_y;
+    reg signed  [9:0]  s7_weight_z;
+
+    always @(posedge clk) begin
+        if (!rst_q) begin
+            s7_valid <= 1'b0;
+        end else begin
+            s7_valid <= s6_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        s7_op <= s6_op;
+        s7_usable <= pair_usable;
+        s7_fx <= s6_fx;
+        s7_low_sdf <= low_sdf;
+        s7_high_sdf <= high_sdf;
+        s7_difference <= difference;
+        s7_sum <= sum;
+        s7_weight_x <= uses_x ? product_yz[16:8] : 9'd0;
+        s7_weight_y <= uses_y ? product_y[17:8] : 10'sd0;
+        s7_weight_z <= uses_z ? product_z[17:8] : 10'sd0;
+    end
+
+    // Stage 8: x-interpolation and x terms
+    wire signed [8:0]  fx_signed = $signed({1'b0, s7_fx});
+    wire signed [21:0] low_scaled = {{2{s7_low_sdf[11]}}, s7_low_sdf, 8'd0};
+    wire signed [21:0] high_scaled = {{2{s7_high_sdf[11]}}, s7_high_sdf, 8'd0};
+    wire signed [21:0] fx_difference = fx_signed * s7_difference;
+    wire signed [21:0] fx_sum = fx_signed * s7_sum;
+    wire signed [21:0] sample_full = low_scaled + fx_difference;
+    wire signed [21:0] centre_full = high_scaled - fx_sum;
+    wire signed [21:0] outer_full = fx_sum - low_scaled;
+    wire        [15:0] sample_x = sample_full[19:4];
+
+    // The outer term reaches +32768 for a = -2048 and fx = 0, so the x terms
+    // keep 17 bits.
+    wire        [16:0] x_term = (s7_op == 3'd5) ? outer_full[20:4] : centre_full[20:4];
+    wire               sample_response = s7_valid & (s7_op == 3'd0);
+    wire               gather_response = s7_valid & s7_op[2];
+
+    reg                s8_valid;
+    reg                s8_usable;
+    reg signed  [15:0] s8_sample;
+    reg signed  [16:0] s8_x_term;
+    reg         [8:0]  s8_weight_x;
+    reg signed  [9:0]  s8_weight_y;
+    reg signed  [9:0]  s8_weight_z;
+
+    always @(posedge clk) begin
+        if (!rst_q) begin
+            rsp_valid <= 1'b0;
+            s8_valid <= 1'b0;
+        end else begin
+            rsp_valid <= sample_response;
+            s8_valid <= gather_response;
+        end
+    end
+
+    always @(posedge clk) begin
+        rsp_ok <= sample_response & s7_usable;
+        rsp_sx <= (sample_response & s7_usable) ? sample_x : 16'd0;
+        s8_usable <= s7_usable;
+        s8_sample <= sample_x;
+        s8_x_term <= x_term;
+        s8_weight_x <= s7_weight_x;
+        s8_weight_y <= s7_weight_y;
+        s8_weight_z <= s7_weight_z;
+    end
+
+    // Stage 9: gather products
+    wire signed [26:0] gradient_x = $signed({1'b0, s8_weight_x}) * s8_x_term;
+    wire signed [25:0] gradient_y = s8_weight_y * s8_sample;
+    wire signed [25:0] gradient_z = s8_weight_z * s8_sample;
+    wire               gather_usable = s8_valid & s8_usable;
+
+    always @(posedge clk) begin
+        if (!rst_q) begin
+            grd_valid <= 1'b0;
+        end else begin
+            grd_valid <= s8_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        grd_ok <= gather_usable;
+        grd_x <= gather_usable ? gradient_x[25:8] : 18'd0;
+        grd_y <= gather_usable ? gradient_y[25:8] : 18'd0;
+        grd_z <= gather_usable ? gradient_z[25:8] : 18'd0;
+    end
+
+endmodule
