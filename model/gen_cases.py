@@ -96,6 +96,8 @@ class Tile:
                         continue
                     voxels, near = self.voxelize(brick, field, weight)
                     if near:
+                        if brick in self.bricks:
+                            raise CaseError("brick %r is filled twice" % (brick,))
                         self.bricks[brick] = voxels
 
     def assign(self, slots):
@@ -140,9 +142,16 @@ class Phase:
     def beat(self, first, data, wait=0):
         self.fill_lines.append((wait, first, data))
 
-    def brick(self, slot, voxels, wait=0, beats=64):
+    def brick(self, slot, voxels, wait=0, beats=64, tail_wait=None):
+        """A brick packet. With tail_wait the beats from beats on are held
+        until that many results; otherwise the packet stops after beats."""
         self.beat(1, rm.brick_header(slot), wait)
-        for word in rm.brick_beats(voxels)[:beats]:
+        words = rm.brick_beats(voxels)
+        for index, word in enumerate(words):
+            if index >= beats:
+                if tail_wait is None:
+                    break
+                wait = tail_wait
             self.beat(0, word, wait)
 
     def indirection(self, address, word, wait=0):
@@ -174,6 +183,11 @@ class Case:
         self.reset = reset
         self.phases = []
         self.table = [0] * 256
+        self.goals = []
+
+    def goal(self, text, test):
+        """A property of the results that the case exists for."""
+        self.goals.append((text, test))
 
     def phase(self, tag_base=0):
         phase = Phase(tag_base)
@@ -325,7 +339,24 @@ def evaluate(case):
         runs.append(run)
     if model.guards:
         raise CaseError("wrap-around reached: %s" % sorted(set(model.guards)))
+    for text, test in case.goals:
+        if not test(runs):
+            raise CaseError("%s: goal not met: %s" % (case.name, text))
     return runs
+
+
+def estimated_cycles(phase, run):
+    """Issue slots of a phase, or the ray loop bound when that is larger."""
+    slots = sum(1 for line in phase.fill_lines if line[1] == 0 or line[2] >> 126 == 1)
+    loop = 0
+    for trace in run.traces:
+        for cell, _ in trace.steps:
+            slots += 2 if cell[0] % 64 == 63 else 1
+        loop += len(trace.steps) * rm.LOOP_CYCLES
+        if trace.hit:
+            x0 = trace.hit_cell[0][0] % 64
+            slots += 4 + (x0 == 63) * 4 + (x0 in (62, 0))
+    return max(slots, loop // rm.RAYS)
 
 
 def counts(run):
@@ -357,6 +388,24 @@ def write_case(case, runs):
         info += [len(phase.ray_lines), len(phase.fill_lines), len(run.traces)]
         info += list(counts(run))
     write("info.hex", ["%08x" % value for value in info])
+
+
+# Goal helpers
+
+def hits(runs, phase=0):
+    return [t for t in runs[phase].traces if t.hit]
+
+
+def normal_valid(trace):
+    return bool((trace.packet >> 9) & 1)
+
+
+def hit_x0(trace):
+    return trace.hit_cell[0][0]
+
+
+def heading_x(trace_packet):
+    return rm.signed(trace_packet >> 74, 16)
 
 
 # Ray helpers
@@ -462,6 +511,11 @@ def build_workload(name, title, rays, seed, origin):
     phase.fence(1)
     phase.config(1, trunc=64, scale=128, limit=48, origin=origin)
     camera_rays(phase, random.Random(seed), targets, rays, 0.25)
+    case.goal("hits and misses both above 10 percent",
+              lambda runs: 0.1 < len(hits(runs)) / len(runs[0].traces) < 0.9)
+    case.goal("the pool holds the scene", lambda runs: len(mapping) <= 64)
+    case.goal("under 60,000 cycles",
+              lambda runs: estimated_cycles(case.phases[0], runs[0]) < 60000)
     return case
 
 
@@ -475,9 +529,473 @@ def case_backpressure():
                           300, 202, (12, -7, 5))
 
 
+def add_reads(run, kind):
+    keys = set()
+    for trace in run.traces:
+        keys |= {key for key in trace.reads if key[0] == kind}
+    return keys
+
+
+def straight_rays(phase, rng, start, direction, count, spread=(0.0, 0.0, 0.0), tilt=0.0):
+    """Rays from jittered starts along a jittered direction."""
+    for _ in range(count):
+        origin = [start[a] + rng.uniform(-spread[a], spread[a]) for a in range(3)]
+        heading = [direction[a] + rng.uniform(-tilt, tilt) for a in range(3)]
+        phase.ray(origin, heading)
+
+
+# Configuration changes
+
+CONFIG_TILE_ONE = [
+    ("sphere", (39.5, 39.5, 23.5), 4.0),
+    ("box", (63.5, 79.5, 23.5), (3.5, 3.5, 3.5)),
+    ("sphere", (87.5, 47.5, 31.5), 4.0),
+]
+CONFIG_TILE_TWO = [
+    ("sphere", (47.5, 87.5, 39.5), 5.0),
+    ("box", (87.5, 87.5, 23.5), (4.0, 2.5, 3.0)),
+]
+CONFIG_TILE_THREE = [
+    ("sphere", (63.5, 63.5, 31.5), 2.0),
+    ("box", (31.5, 31.5, 31.5), (1.5, 1.5, 2.0)),
+]
+
+
+def case_config():
+    case = Case("config", "configuration changes between rays, with later tiles held back by wait")
+    phase = case.phase()
+    rng = random.Random(303)
+
+    # Decoder corner cases ahead of the first packet
+    phase.beat(0, 0x1234 << 64)
+    tile, targets = object_scene(CONFIG_TILE_ONE, 4.0)
+    mapping = tile.assign(range(64))
+    case.load_bricks(phase, tile, mapping)
+    phase.beat(0, (1 << 126) | 0xDEAD)
+    order = case.load_table(phase, mapping)
+    phase.beat(0, 0xBEEF)
+    phase.beat(1, (3 << 126) | 0x55)
+    phase.beat(0, 0xFACE)
+    phase.fence(1)
+
+    # Defaults after reset: rays far outside the window read nothing
+    for offset in range(3):
+        phase.ray((-400.0 - offset, -400.5, -300.25 + offset), (-1.0, 0.1 * offset, 0.05))
+    phase.other(2, 0x77)
+    phase.other(3, 0x1234)
+
+    origin = (-20, 10, 4)
+    phase.config(1, trunc=64, scale=128, limit=64, origin=origin)
+    camera_rays(phase, rng, targets, 60, 0.2)
+    phase.config(1, trunc=48, scale=96, limit=40, origin=origin)
+    camera_rays(phase, rng, targets, 50, 0.2)
+    phase.config(1, trunc=64, scale=128, limit=24, origin=(-17, 5, 6))
+    camera_rays(phase, rng, targets, 50, 0.2)
+    phase.config(1, trunc=16, scale=255, limit=100, origin=(-17, 5, 6))
+    camera_rays(phase, rng, targets, 30, 0.1, distance=(8, 14))
+
+    held = phase.rays
+    tile, targets = object_scene(CONFIG_TILE_TWO, 5.0)
+    mapping = tile.assign(list(range(20, 64)) + list(range(20)))
+    case.load_bricks(phase, tile, mapping, wait=held)
+    case.load_table(phase, mapping, wait=held)
+    phase.fence(2, wait=held)
+    phase.config(2, trunc=80, scale=128, limit=50, origin=(30, -60, 0))
+    camera_rays(phase, rng, targets, 60, 0.2)
+
+    held = phase.rays
+    tile, targets = object_scene(CONFIG_TILE_THREE, 6.0)
+    mapping = tile.assign(range(64))
+    case.load_bricks(phase, tile, mapping, wait=held)
+    case.load_table(phase, mapping, wait=held)
+    phase.fence(3, wait=held)
+    phase.config(3, trunc=96, scale=64, limit=64, origin=(-64, -64, -32))
+    camera_rays(phase, rng, targets, 60, 0.2, distance=(20, 30))
+    phase.config(3, trunc=255, scale=200, limit=20, origin=(-64, -64, -32))
+    camera_rays(phase, rng, targets, 30, 0.2, distance=(2.8, 3.4))
+    case.goal("hits under every configuration", lambda runs: len(hits(runs)) > len(runs[0].traces) // 2)
+    return case
+
+
+# Fills under traffic with the fence
+
+FILL_TILE_ONE = [
+    ("sphere", (39.5, 39.5, 23.5), 4.0),
+    ("box", (87.5, 39.5, 23.5), (3.5, 3.0, 3.5)),
+]
+FILL_TILE_TWO = [
+    ("sphere", (39.5, 87.5, 39.5), 4.0),
+    ("box", (87.5, 87.5, 39.5), (3.0, 3.5, 3.5)),
+    ("sphere", (63.5, 47.5, 23.5), 3.5),
+]
+
+
+def case_fill_traffic():
+    case = Case("fill_traffic", "tile 2 loads under tile 1 traffic, fenced, first tile 2 ray on a new entry")
+    phase = case.phase()
+    rng = random.Random(404)
+
+    one, targets_one = object_scene(FILL_TILE_ONE, 4.0)
+    mapping_one = one.assign(range(64))
+    case.load_bricks(phase, one, mapping_one)
+    # A brick update cut short by the next packet, its first 16 words stay
+    first_brick = min(mapping_one, key=lambda b: mapping_one[b])
+    grown = union(sphere((39.5, 39.5, 23.5), 4.4), box((87.5, 39.5, 23.5), (3.5, 3.0, 3.5)))
+    phase.brick(mapping_one[first_brick], one.voxelize(first_brick, grown)[0], beats=16)
+    case.load_table(phase, mapping_one)
+    phase.beat(0, 0x0BAD)
+    phase.fence(1)
+    phase.config(1, trunc=64, scale=128, limit=48, origin=(8, 8, 8))
+    camera_rays(phase, rng, targets_one, 200, 0.2)
+    marching = phase.rays
+
+    runs = evaluate(case)
+    words_one = {key[1] for key in add_reads(runs[0], "i")}
+
+    two, targets_two = object_scene(FILL_TILE_TWO, 4.0)
+    used = set(mapping_one.values())
+    mapping_two = two.assign([slot for slot in range(64) if slot not in used])
+    bricks = sorted(mapping_two.items(), key=lambda item: item[1])
+    for number, (brick, slot) in enumerate(bricks):
+        phase.brick(slot, two.bricks[brick], wait=(number + 1) * marching // (len(bricks) + 4))
+
+    # The first tile 2 ray starts beside the sphere in a brick that tile 1 left unmapped
+    center = FILL_TILE_TWO[2][1]
+    start = (center[0] - 6.2, center[1] + 0.3, center[2] + 0.2)
+    first = tuple(int(c) // 8 for c in start)
+    if first not in mapping_two or first in mapping_one:
+        raise CaseError("first tile 2 ray does not start in a newly mapped brick")
+    case.load_table(phase, mapping_two, wait=marching // 2, last=first,
+                    held=words_one | {brick_address(first)}, held_wait=marching)
+    phase.fence(2, wait=marching)
+    phase.config(2, trunc=64, scale=128, limit=48, origin=(8, 8, 8))
+    phase.ray(start, (1.0, 0.02, 0.01))
+    camera_rays(phase, rng, targets_two, 150, 0.2)
+    return case
+
+
+# Resets
+
+RESET_TILE_ONE = [
+    ("sphere", (39.5, 39.5, 15.5), 4.0),
+    ("box", (79.5, 63.5, 15.5), (3.5, 3.5, 3.5)),
+]
+RESET_TILE_TWO = [
+    ("sphere", (55.5, 71.5, 47.5), 4.0),
+    ("box", (95.5, 39.5, 47.5), (3.0, 3.0, 3.5)),
+]
+
+
+def reset_phase_zero(case, rng, skip=()):
+    phase = case.phase(0)
+    one, targets = object_scene(RESET_TILE_ONE, 4.0)
+    mapping = one.assign(range(64))
+    case.load_bricks(phase, one, mapping)
+    case.load_table(phase, mapping)
+    phase.fence(1)
+    phase.config(1, trunc=64, scale=128, limit=32, origin=(0, 0, 0))
+    number = 0
+    for _ in range(170):
+        state = rng.getstate()
+        camera_rays(phase, rng, targets, 1, 0.2, distance=(14, 22))
+        if number in skip:
+            phase.ray_lines.pop()
+            phase.rays -= 1
+        number += 1
+    return phase, one, mapping
+
+
+def case_reset(name, title):
+    case = Case(name, title, reset=name)
+
+    # Drop phase 0 rays that would read the words phase 1 rewrites
+    trial = Case(name, title, reset=name)
+    reset_phase_zero(trial, random.Random(505))
+    run = evaluate(trial)[0]
+    skip = {n for n, trace in enumerate(run.traces)
+            if any(key[0] == "i" and key[1] >> 5 >= 4 for key in trace.reads)}
+    phase, one, mapping_one = reset_phase_zero(case, random.Random(505), skip)
+    rays = phase.rays
+
+    two, targets = object_scene(RESET_TILE_TWO, 4.0)
+    streaming = list(range(40, 64))
+    mapping_two = two.assign(streaming)
+    bricks = sorted(mapping_two.items(), key=lambda item: item[1])
+
+    # Phase 0 streams tile 2 bricks while rays march; the last one stays open
+    count = 6
+    for number, (brick, slot) in enumerate(bricks[:count]):
+        wait = (number + 1) * rays // (count + 3)
+        if number == count - 1:
+            phase.brick(slot, two.bricks[brick], wait=wait, beats=24, tail_wait=rays)
+        else:
+            phase.brick(slot, two.bricks[brick], wait=wait)
+
+    after = case.phase(128)
+    if name != "reset_fill":
+        case.table = [0] * 256
+        full = mapping_two
+    else:
+        full = dict(mapping_one)
+        full.update(mapping_two)
+    case.load_bricks(after, two, mapping_two)
+    center = RESET_TILE_TWO[0][1]
+    start = (center[0] + 0.4, center[1] - 6.3, center[2] + 0.3)
+    first = tuple(int(c) // 8 for c in start)
+    if first not in mapping_two:
+        raise CaseError("first phase 1 ray does not start in a mapped brick")
+    case.load_table(after, full, last=first)
+    after.fence(2)
+    after.config(2, trunc=64, scale=128, limit=40, origin=(-3, 2, 1))
+    after.ray(start, (-0.02, 1.0, 0.01))
+    camera_rays(after, random.Random(606), targets, 80, 0.2, distance=(14, 22))
+    return case
+
+
+def case_reset_core():
+    return case_reset("reset_core", "core reset during brick and ray traffic, then a fresh tile")
+
+
+def case_reset_fill():
+    return case_reset("reset_fill", "fill reset during brick and ray traffic, then a fresh tile")
+
+
+def case_reset_both():
+    return case_reset("reset_both", "both resets during brick and ray traffic, then a fresh tile")
+
+
+# Brick and word straddles
+
+def row_plane(tile, by, bz, surface, facing, skip_x=(), weight=default_weight):
+    field = plane(0, surface, facing)
+    tile.add_near(field, (0, by, bz), (15, by, bz), weight,
+                  skip={(bx, by, bz) for bx in skip_x})
+
+
+STRADDLE_ROWS = [
+    # (by, bz, surface, facing, unmapped x bricks, start x)
+    (1, 1, 63.3, -1, (), 48.0),
+    (3, 1, 62.45, -1, (), 47.0),
+    (5, 1, 64.3, -1, (), 49.0),
+    (7, 1, 63.7, 1, (), 80.0),
+    (9, 1, 64.7, 1, (), 81.0),
+    (11, 1, 62.75, 1, (), 79.0),
+    (13, 1, 60.5, -1, (8,), 44.0),
+    (15, 1, 66.5, -1, (7,), 50.0),
+    (1, 3, 24.6, -1, (), 6.0),
+    (3, 3, 17.5, -1, (1,), 2.0),
+    (5, 3, 40.3, 1, (4,), 56.0),
+    (7, 3, 56.2, 1, (), 75.0),
+    (9, 3, 88.6, -1, (10,), 70.0),
+    (11, 3, 71.3, 1, (), 90.0),
+]
+
+
+def case_straddle():
+    case = Case("straddle", "cells across x brick and indirection word boundaries, gathers across words")
+    phase = case.phase()
+    rng = random.Random(707)
+    tile = Tile(4.0)
+    for by, bz, surface, facing, skip_x, _ in STRADDLE_ROWS:
+        row_plane(tile, by, bz, surface, facing, skip_x)
+    ball = ("sphere", (63.8, 60.0, 44.0), 3.0)
+    field = sphere(ball[1], ball[2])
+    tile.add_near(field, (6, 6, 4), (9, 8, 6))
+    mapping = tile.assign(range(64))
+    case.load_bricks(phase, tile, mapping)
+    case.load_table(phase, mapping)
+    phase.fence(1)
+    phase.config(1, trunc=64, scale=128, limit=40, origin=(-64, 16, -8))
+
+    for by, bz, surface, facing, _, start_x in STRADDLE_ROWS:
+        heading = 1.0 if start_x < surface else -1.0
+        straight_rays(phase, rng, (start_x, by * 8 + 3.5, bz * 8 + 3.5), (heading, 0.0, 0.0),
+                      10, spread=(1.0, 1.5, 1.5), tilt=0.04)
+    camera_rays(phase, rng, [(ball[1], ball[2])], 60, 0.15, distance=(10, 16))
+
+    def gathers_across_words(runs):
+        found = {hit_x0(t) % 64 for t in hits(runs) if normal_valid(t)}
+        return {62, 63, 0} <= found
+
+    def word_crossings_both_ways(runs):
+        ways = set()
+        for number, trace in enumerate(runs[0].traces):
+            line = phase.ray_lines[[i for i, l in enumerate(phase.ray_lines) if l[1] >> 126 == 0][number]][1]
+            if any(cell[0] % 64 == 63 for cell, _ in trace.steps):
+                ways.add(heading_x(line) > 0)
+        return ways == {True, False}
+
+    def brick_straddles(runs):
+        kinds = set()
+        for trace in runs[0].traces:
+            for cell, value in trace.steps:
+                if cell[0] % 8 == 7 and 0 <= cell[0] < 127:
+                    kinds.add(value is not None)
+        return kinds == {True, False}
+
+    case.goal("hits at x0 mod 64 = 62, 63 and 0 with valid normals", gathers_across_words)
+    case.goal("samples at x0 mod 64 = 63 going +x and -x", word_crossings_both_ways)
+    case.goal("valid and invalid samples at x0 mod 8 = 7", brick_straddles)
+    case.goal("hits beside an unmapped brick with invalid normals",
+              lambda runs: any(not normal_valid(t) for t in hits(runs)))
+    return case
+
+
+# Window faces, unmapped and unobserved neighbours
+
+def face_region(tile, field, low, high, skip=(), weight=default_weight):
+    tile.add_near(field, low, high, weight, skip=set(skip))
+
+
+def case_faces():
+    case = Case("faces", "hits at the window faces and beside unmapped or unobserved voxels")
+    phase = case.phase()
+    rng = random.Random(808)
+    tile = Tile(4.0)
+
+    face_region(tile, plane(0, 0.6, 1), (0, 4, 1), (1, 4, 1))
+    face_region(tile, plane(0, 126.6, -1), (14, 4, 3), (15, 4, 3))
+    face_region(tile, plane(1, 0.6, 1), (4, 0, 1), (4, 1, 1))
+    face_region(tile, plane(1, 126.6, -1), (6, 14, 3), (6, 15, 3))
+    face_region(tile, plane(2, 0.6, 1), (8, 6, 0), (8, 6, 1))
+    face_region(tile, plane(2, 62.6, -1), (10, 8, 6), (10, 8, 7))
+    face_region(tile, plane(0, 12.0, -1), (0, 10, 1), (3, 10, 1))
+    face_region(tile, plane(0, 11.3, -1), (0, 12, 1), (2, 12, 1))
+    face_region(tile, plane(0, 8.6, 1), (0, 2, 5), (2, 2, 5), skip=[(0, 2, 5)])
+    face_region(tile, plane(0, 100.6, -1), (11, 6, 5), (13, 6, 5))
+
+    def unobserved_row(x, y, z):
+        return 0 if z == 42 else default_weight(x, y, z)
+    face_region(tile, plane(0, 100.6, -1), (11, 8, 5), (13, 8, 5), weight=unobserved_row)
+    face_region(tile, plane(0, 100.6, -1), (11, 10, 5), (13, 10, 5))
+
+    mapping = tile.assign(range(64))
+    if (1, 12, 1) not in mapping or (0, 12, 1) in mapping:
+        raise CaseError("the x = 11.3 surface needs brick 0 unmapped and brick 1 mapped")
+    if (0, 2, 5) in mapping or (5, 6, 5) not in tile.bricks and False:
+        raise CaseError("unmapped neighbour missing")
+    case.load_bricks(phase, tile, mapping)
+    case.load_table(phase, mapping)
+    phase.fence(1)
+    phase.config(1, trunc=64, scale=128, limit=32, origin=(5, -3, 2))
+
+    phase.ray((9.0, 83.5, 11.5), (1.0, 0.0, 0.0))
+    for start in (7.5, 7.3, 7.7, 7.9):
+        phase.ray((start, 99.5, 11.5), (1.0, 0.0, 0.0))
+    straight_rays(phase, rng, (7.0, 35.5, 11.5), (-1.0, 0.0, 0.0), 6, spread=(1.0, 1.0, 1.0), tilt=0.05)
+    straight_rays(phase, rng, (118.0, 35.5, 27.5), (1.0, 0.0, 0.0), 6, spread=(1.0, 1.0, 1.0), tilt=0.05)
+    straight_rays(phase, rng, (35.5, 7.0, 11.5), (0.0, -1.0, 0.0), 6, spread=(1.0, 1.0, 1.0), tilt=0.05)
+    straight_rays(phase, rng, (51.5, 118.0, 27.5), (0.0, 1.0, 0.0), 6, spread=(1.0, 1.0, 1.0), tilt=0.05)
+    straight_rays(phase, rng, (67.5, 51.5, 7.0), (0.0, 0.0, -1.0), 6, spread=(1.0, 1.0, 1.0), tilt=0.05)
+    straight_rays(phase, rng, (83.5, 67.5, 54.0), (0.0, 0.0, 1.0), 6, spread=(1.0, 1.0, 1.0), tilt=0.05)
+    straight_rays(phase, rng, (14.0, 19.5, 43.5), (-1.0, 0.0, 0.0), 6, spread=(1.0, 1.0, 1.0), tilt=0.03)
+    straight_rays(phase, rng, (94.0, 48.5, 43.5), (1.0, 0.0, 0.0), 6, spread=(1.0, 0.4, 1.0))
+    straight_rays(phase, rng, (94.0, 67.5, 40.5), (1.0, 0.0, 0.0), 6, spread=(1.0, 1.0, 0.4))
+    straight_rays(phase, rng, (94.0, 83.5, 43.5), (1.0, 0.0, 0.0), 6, spread=(1.0, 1.0, 1.0), tilt=0.05)
+
+    def faces_hit(runs):
+        found = set()
+        for trace in hits(runs):
+            if not normal_valid(trace):
+                x0, y0, z0 = trace.hit_cell[0]
+                found |= {name for name, test in (("x0", x0 == 0), ("x1", x0 == 126),
+                                                  ("y0", y0 == 0), ("y1", y0 == 126),
+                                                  ("z0", z0 == 0), ("z1", z0 == 62)) if test}
+        return len(found) == 6
+
+    def zero_sample(runs):
+        trace = runs[0].traces[0]
+        return trace.hit and [s for _, s in trace.steps] [-2] == 0 and normal_valid(trace)
+
+    def invalid_then_valid(runs):
+        rays = runs[0].traces[1:5]
+        return all(t.hit and t.steps[0][1] is None for t in rays)
+
+    case.goal("invalid normals at all six window faces", faces_hit)
+    case.goal("a sample of exactly zero followed by a hit", zero_sample)
+    case.goal("rays from an unmapped brick hit the x = 11.3 surface", invalid_then_valid)
+    case.goal("valid normals beside the defects",
+              lambda runs: sum(1 for t in hits(runs) if normal_valid(t)) >= 6)
+    return case
+
+
+# Step limit
+
+def case_steplimit():
+    case = Case("steplimit", "rays that stop at the step limit, a hit on the last sample, limits 1 and 256")
+    phase = case.phase()
+    rng = random.Random(909)
+    objects = [("sphere", (63.5, 63.5, 31.5), 5.0), ("box", (31.5, 95.5, 31.5), (3.0, 3.0, 3.0))]
+    tile, targets = object_scene(objects, 4.0)
+    mapping = tile.assign(range(64))
+    case.load_bricks(phase, tile, mapping)
+    case.load_table(phase, mapping)
+    phase.fence(1)
+    origin = (10, 20, -5)
+
+    phase.config(1, trunc=64, scale=128, limit=1, origin=origin)
+    camera_rays(phase, rng, targets, 8, 0.2)
+
+    # Natural sample counts of probe rays, found with limit 256
+    probes = [((52.0, 63.7, 31.2), (1.0, 0.01, 0.02)),
+              ((63.2, 40.0, 32.0), (0.0, 1.0, -0.03)),
+              ((-150.0, 64.0, 31.0), (1.0, 0.0, 0.0)),
+              ((31.3, 95.6, 20.0), (0.0, 0.0, 1.0))]
+    natural = natural_counts(tile, mapping, origin, probes)
+    if not all(hit for hit, _ in natural):
+        raise CaseError("a step limit probe ray misses")
+    for (start, heading), (_, samples) in zip(probes, natural):
+        phase.config(1, trunc=64, scale=128, limit=samples & 0xFF, origin=origin)
+        phase.ray(start, heading)
+        phase.config(1, trunc=64, scale=128, limit=samples - 1, origin=origin)
+        phase.ray(start, heading)
+
+    phase.config(1, trunc=64, scale=128, limit=0, origin=origin)
+    for offset in range(4):
+        phase.ray((-300.0 + offset, 10.0 * offset, 70.0), (-1.0, 0.2, 0.3))
+    camera_rays(phase, rng, targets, 20, 0.5)
+    phase.config(1, trunc=64, scale=128, limit=255, origin=origin)
+    phase.ray((64.0, 20.0, 5.0), (0.0, -1.0, 0.0))
+
+    # Limit 2: rays that start just in front of a face and hit on sample 2
+    near = [((28.0 + 0.05 * k, 95.5 + 0.3 * (k % 3), 31.5 - 0.2 * (k % 2)), (1.0, 0.0, 0.0))
+            for k in range(10)]
+    near += [((58.0 + 0.05 * k, 63.5, 31.5), (1.0, 0.0, 0.0)) for k in range(8)]
+    phase.config(1, trunc=64, scale=128, limit=2, origin=origin)
+    for (start, heading), (hit, samples) in zip(near, natural_counts(tile, mapping, origin, near)):
+        phase.ray(start, heading)
+    if sum(1 for hit, samples in natural_counts(tile, mapping, origin, near) if hit and samples == 2) < 3:
+        raise CaseError("too few rays hit on sample 2")
+    case.goal("misses after one sample", lambda runs: any(t.samples == 1 and not t.hit for t in runs[0].traces))
+    case.goal("misses after 256 samples", lambda runs: any(t.samples == 256 for t in runs[0].traces))
+    case.goal("hits after more than 64 samples", lambda runs: any(t.hit and t.samples > 64 for t in runs[0].traces))
+    return case
+
+
+def natural_counts(tile, mapping, origin, rays):
+    """(hit, samples) of each ray with limit 256 on a freshly loaded tile."""
+    trial = Case("probe", "")
+    phase = trial.phase()
+    trial.load_bricks(phase, tile, mapping)
+    trial.load_table(phase, mapping)
+    phase.fence(1)
+    phase.config(1, trunc=64, scale=128, limit=0, origin=origin)
+    for start, heading in rays:
+        phase.ray(start, heading)
+    return [(trace.hit, trace.samples) for trace in evaluate(trial)[0].traces]
+
+
 CASES_BUILT = {
     "workload": case_workload,
     "backpressure": case_backpressure,
+    "config": case_config,
+    "fill_traffic": case_fill_traffic,
+    "reset_core": case_reset_core,
+    "reset_fill": case_reset_fill,
+    "reset_both": case_reset_both,
+    "straddle": case_straddle,
+    "faces": case_faces,
+    "steplimit": case_steplimit,
 }
 
 
@@ -493,10 +1011,10 @@ def main():
         if not args.check:
             write_case(case, runs)
         for k, run in enumerate(runs):
-            samples, hits, straddles = counts(run)
-            print("%-13s phase %d: rays %4d  samples %6d  hits %4d  x0%%8=7 %5d  fill lines %5d"
-                  % (name, k, len(run.traces), samples, hits, straddles,
-                     len(case.phases[k].fill_lines)))
+            samples, hit_count, straddles = counts(run)
+            print("%-13s phase %d: rays %4d  S %6d  H %4d  X %5d  fill lines %5d  cycles about %6d"
+                  % (name, k, len(run.traces), samples, hit_count, straddles,
+                     len(case.phases[k].fill_lines), estimated_cycles(case.phases[k], run)))
 
 
 if __name__ == "__main__":

@@ -5,6 +5,8 @@ import math
 MIN_STEP = 64
 DIAG = 448
 TRUNC_MIN = 32
+RAYS = 18
+LOOP_CYCLES = 16
 
 WINDOW = (128, 128, 64)
 
@@ -161,6 +163,7 @@ class Trace:
         self.reads = set()
         self.hit_cell = None
         self.gradient = None
+        self.steps = []
 
 
 class RcuModel:
@@ -387,6 +390,7 @@ class RcuModel:
             if cell[0] & 7 == 7:
                 trace.straddles += 1
             valid = s is not None
+            trace.steps.append((tuple(cell), s))
 
             if valid and s < 0 and prev_valid and prev_s >= 0:
                 gradient, usable = self.gather(cell, fraction, trace.reads)
