@@ -18,7 +18,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# Shift mode
+# Shift holds scan_en high, so every scan mux takes its chain input
 set_case_analysis 1 [get_ports scan_en]
 
 # Drive and load

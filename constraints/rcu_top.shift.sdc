@@ -16,7 +16,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Shift mode
+# Shift holds scan_en high, so every scan mux takes its chain input
 set_case_analysis 1 [get_ports scan_en]
 
 # Port groups
