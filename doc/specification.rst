@@ -477,4 +477,6 @@ stitched after placement inside each level and clock domain, at most about
 400 flops each. The scan ports are ``scan_in[3:0]``/``scan_out[3:0]`` on a
 bank partition, ``[7:0]`` on the sampling partition and ``[47:0]`` on the
 top, where bits 0 to 15 serve the banks (four each), 16 to 23 the sampling
-partition and 24 to 47 the top's own chains.
+partition and 24 to 47 the top's own chains. Of those, bits 45 to 47 carry the
+``clk_fill`` chains and the rest ``clk`` chains, so that each port is timed
+against the clock of its chain.
