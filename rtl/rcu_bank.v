@@ -7,7 +7,9 @@ module rcu_bank (
     input              clk,
     input              rst_n,
     input              scan_en,
+    /* verilator lint_off UNUSEDSIGNAL */
     input      [3:0]   scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output     [3:0]   scan_out,
     input              req_valid,
     input      [2:0]   req_op,
@@ -15,11 +17,13 @@ module rcu_bank (
     input              req_second,
     input      [6:0]   req_xl,
     input              req_xl_in,
+    /* verilator lint_off UNUSEDSIGNAL */
     input      [6:0]   req_xh,
     input              req_xh_in,
     input      [6:0]   req_y,
     input              req_y_in,
     input      [5:0]   req_z,
+    /* verilator lint_on UNUSEDSIGNAL */
     input              req_z_in,
     input      [7:0]   req_fx,
     input      [7:0]   req_fy,
@@ -52,11 +56,11 @@ module rcu_bank (
     reg         s4_second;
     reg [6:0]   s4_xl;
     reg         s4_xl_in;
-    reg [6:0]   s4_xh;
+    reg [6:1]   s4_xh;
     reg         s4_xh_in;
-    reg [6:0]   s4_y;
+    reg [6:1]   s4_y;
     reg         s4_y_in;
-    reg [5:0]   s4_z;
+    reg [5:1]   s4_z;
     reg         s4_z_in;
     reg [7:0]   s4_fx;
     reg [7:0]   s4_fy;
@@ -89,11 +93,11 @@ module rcu_bank (
         s4_second <= req_second;
         s4_xl <= req_xl;
         s4_xl_in <= req_xl_in;
-        s4_xh <= req_xh;
+        s4_xh <= req_xh[6:1];
         s4_xh_in <= req_xh_in;
-        s4_y <= req_y;
+        s4_y <= req_y[6:1];
         s4_y_in <= req_y_in;
-        s4_z <= req_z;
+        s4_z <= req_z[5:1];
         s4_z_in <= req_z_in;
         s4_fx <= req_fx;
         s4_fy <= req_fy;
@@ -105,18 +109,7 @@ module rcu_bank (
         s4_wr_addr <= wr_addr;
     end
 
-    // The write data registers only load on writes, so they sit behind clock
-    // gates instead of holding their value through a feedback mux.
-    wire write_input_clk;
-
-    rcu_clock_gate u_write_input_gate (
-        .clk       (clk),
-        .enable    (wr_valid),
-        .scan_en   (scan_en),
-        .gated_clk (write_input_clk)
-    );
-
-    always @(posedge write_input_clk) begin
+    always @(posedge clk) begin
         s4_wr_data <= wr_data;
     end
 
@@ -128,8 +121,8 @@ module rcu_bank (
     wire       index_read = s4_valid & index_needed;
     wire       index_write = s4_wr_valid & s4_wr_ind;
     wire       index_enable = index_read | index_write;
-    wire [6:0] index_x = s4_second ? s4_xh : s4_xl;
-    wire [7:0] index_read_address = {s4_z[5:3], s4_y[6:3], index_x[6]};
+    wire       index_x = s4_second ? s4_xh[6] : s4_xl[6];
+    wire [7:0] index_read_address = {s4_z[5:3], s4_y[6:3], index_x};
     wire [7:0] index_address = s4_wr_valid ? s4_wr_addr[7:0] : index_read_address;
     wire [63:0] index_word;
 
@@ -144,20 +137,32 @@ module rcu_bank (
 
     // lower and upper voxel to parity banks
     wire       low_is_even = ~s4_xl[0];
-    wire [6:0] even_x = low_is_even ? s4_xl : s4_xh;
-    wire [6:0] odd_x = low_is_even ? s4_xh : s4_xl;
+    wire [5:1] even_x = low_is_even ? s4_xl[5:1] : s4_xh[5:1];
+    wire [5:1] odd_x = low_is_even ? s4_xh[5:1] : s4_xl[5:1];
     wire       even_in = low_is_even ? low_in : high_in;
     wire       odd_in = low_is_even ? high_in : low_in;
     wire       voxel_write = s4_wr_valid & ~s4_wr_ind;
+
+    // gather row weights and coefficients
+    wire        [8:0] fy_wide = {1'b0, s4_fy};
+    wire        [8:0] fz_wide = {1'b0, s4_fz};
+    wire signed [9:0] fy_signed = $signed({2'b00, s4_fy});
+    wire signed [9:0] fz_signed = $signed({2'b00, s4_fz});
+    wire        [8:0] row_weight_y = s4_yup ? fy_wide : 9'd256 - fy_wide;
+    wire        [8:0] row_weight_z = s4_zup ? fz_wide : 9'd256 - fz_wide;
+    wire signed [9:0] corner_y = s4_yup ? 10'sd256 - fy_signed : -fy_signed;
+    wire signed [9:0] outer_y = s4_yup ? fy_signed - 10'sd256 : fy_signed;
+    wire signed [9:0] corner_z = s4_zup ? 10'sd256 - fz_signed : -fz_signed;
+    wire signed [9:0] outer_z = s4_zup ? fz_signed - 10'sd256 : fz_signed;
 
     reg         s5_read;
     reg         s5_first;
     reg [2:0]   s5_op;
     reg [7:0]   s5_fx;
-    reg [7:0]   s5_fy;
-    reg [7:0]   s5_fz;
-    reg         s5_yup;
-    reg         s5_zup;
+    reg [8:0]   s5_row_weight_y;
+    reg [8:0]   s5_row_weight_z;
+    reg signed [9:0] s5_coefficient_y;
+    reg signed [9:0] s5_coefficient_z;
     reg         s5_low_is_even;
     reg         s5_low_in;
     reg [2:0]   s5_low_lane;
@@ -190,10 +195,10 @@ module rcu_bank (
     always @(posedge clk) begin
         s5_op <= s4_op;
         s5_fx <= s4_fx;
-        s5_fy <= s4_fy;
-        s5_fz <= s4_fz;
-        s5_yup <= s4_yup;
-        s5_zup <= s4_zup;
+        s5_row_weight_y <= row_weight_y;
+        s5_row_weight_z <= row_weight_z;
+        s5_coefficient_y <= (s4_op == 3'd6) ? outer_y : corner_y;
+        s5_coefficient_z <= (s4_op == 3'd7) ? outer_z : corner_z;
         s5_low_is_even <= low_is_even;
         s5_low_in <= low_in;
         s5_low_lane <= s4_xl[5:3];
@@ -210,6 +215,9 @@ module rcu_bank (
         s5_wr_addr <= s4_wr_addr;
     end
 
+    // Stage 5 write data only loads for voxel writes, so it sits behind a
+    // clock gate. The gate enable comes from the input register to leave the
+    // port timing budget to the top.
     wire write_voxel_clk;
 
     rcu_clock_gate u_write_voxel_gate (
@@ -229,24 +237,25 @@ module rcu_bank (
     reg        kept_valid;
     reg [5:0]  kept_slot;
 
-    wire [7:0] low_entry_read = index_word[8 * s5_low_lane +: 8];
-    wire [7:0] even_entry_read = index_word[8 * s5_even_lane +: 8];
-    wire [7:0] odd_entry_read = index_word[8 * s5_odd_lane +: 8];
+    wire       low_entry_valid = index_word[8 * s5_low_lane + 7];
+    wire [5:0] low_entry_slot = index_word[8 * s5_low_lane +: 6];
+    wire [6:0] even_entry_read = {index_word[8 * s5_even_lane + 7], index_word[8 * s5_even_lane +: 6]};
+    wire [6:0] odd_entry_read = {index_word[8 * s5_odd_lane + 7], index_word[8 * s5_odd_lane +: 6]};
     wire [6:0] kept_entry = {kept_valid, kept_slot};
-    wire [6:0] even_entry = s5_even_kept ? kept_entry : {even_entry_read[7], even_entry_read[5:0]};
-    wire [6:0] odd_entry = s5_odd_kept ? kept_entry : {odd_entry_read[7], odd_entry_read[5:0]};
+    wire [6:0] even_entry = s5_even_kept ? kept_entry : even_entry_read;
+    wire [6:0] odd_entry = s5_odd_kept ? kept_entry : odd_entry_read;
 
     always @(posedge clk) begin
         if (!rst_q) begin
             kept_valid <= 1'b0;
         end else if (s5_first) begin
-            kept_valid <= s5_low_in & low_entry_read[7];
+            kept_valid <= s5_low_in & low_entry_valid;
         end
     end
 
     always @(posedge clk) begin
         if (s5_first) begin
-            kept_slot <= low_entry_read[5:0];
+            kept_slot <= low_entry_slot;
         end
     end
 
@@ -302,20 +311,31 @@ module rcu_bank (
         .read_data  (odd_high_word)
     );
 
-    reg         s6_valid;
-    reg [2:0]   s6_op;
-    reg [7:0]   s6_fx;
-    reg [7:0]   s6_fy;
-    reg [7:0]   s6_fz;
-    reg         s6_yup;
-    reg         s6_zup;
-    reg         s6_low_is_even;
-    reg         s6_even_mapped;
-    reg         s6_odd_mapped;
-    reg         s6_even_high;
-    reg         s6_odd_high;
-    reg [2:0]   s6_even_voxel_lane;
-    reg [2:0]   s6_odd_voxel_lane;
+    // gather weights, zero for the axes that a beat does not feed
+    wire op_corner = (s5_op == 3'd4);
+    wire uses_x = op_corner | (s5_op == 3'd5);
+    wire uses_y = op_corner | (s5_op == 3'd6);
+    wire uses_z = op_corner | (s5_op == 3'd7);
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        [16:0] product_yz = s5_row_weight_y * s5_row_weight_z;
+    wire signed [17:0] product_y = $signed({1'b0, s5_row_weight_z}) * s5_coefficient_y;
+    wire signed [17:0] product_z = $signed({1'b0, s5_row_weight_y}) * s5_coefficient_z;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    reg                s6_valid;
+    reg         [2:0]  s6_op;
+    reg         [7:0]  s6_fx;
+    reg         [8:0]  s6_weight_x;
+    reg signed  [9:0]  s6_weight_y;
+    reg signed  [9:0]  s6_weight_z;
+    reg                s6_low_is_even;
+    reg                s6_even_mapped;
+    reg                s6_odd_mapped;
+    reg                s6_even_high;
+    reg                s6_odd_high;
+    reg         [2:0]  s6_even_voxel_lane;
+    reg         [2:0]  s6_odd_voxel_lane;
 
     always @(posedge clk) begin
         if (!rst_q) begin
@@ -328,10 +348,9 @@ module rcu_bank (
     always @(posedge clk) begin
         s6_op <= s5_op;
         s6_fx <= s5_fx;
-        s6_fy <= s5_fy;
-        s6_fz <= s5_fz;
-        s6_yup <= s5_yup;
-        s6_zup <= s5_zup;
+        s6_weight_x <= uses_x ? product_yz[16:8] : 9'd0;
+        s6_weight_y <= uses_y ? product_y[17:8] : 10'sd0;
+        s6_weight_z <= uses_z ? product_z[17:8] : 10'sd0;
         s6_low_is_even <= s5_low_is_even;
         s6_even_mapped <= s5_even_in & even_entry[6];
         s6_odd_mapped <= s5_odd_in & odd_entry[6];
@@ -355,38 +374,26 @@ module rcu_bank (
     wire signed [11:0] low_sdf = low_voxel[15:4];
     wire signed [11:0] high_sdf = high_voxel[15:4];
     wire signed [12:0] difference = high_sdf - low_sdf;
-    wire signed [12:0] sum = high_sdf + low_sdf;
 
-    // gather weights
-    wire               op_corner = (s6_op == 3'd4);
-    wire               op_x_outer = (s6_op == 3'd5);
-    wire               op_y_outer = (s6_op == 3'd6);
-    wire               op_z_outer = (s6_op == 3'd7);
-    wire        [8:0]  fy_wide = {1'b0, s6_fy};
-    wire        [8:0]  fz_wide = {1'b0, s6_fz};
-    wire        [8:0]  weight_row_y = s6_yup ? fy_wide : 9'd256 - fy_wide;
-    wire        [8:0]  weight_row_z = s6_zup ? fz_wide : 9'd256 - fz_wide;
-    wire signed [9:0]  centre_y = s6_yup ? 10'sd256 - $signed({2'b00, s6_fy}) : -$signed({2'b00, s6_fy});
-    wire signed [9:0]  outer_y = s6_yup ? $signed({2'b00, s6_fy}) - 10'sd256 : $signed({2'b00, s6_fy});
-    wire signed [9:0]  centre_z = s6_zup ? 10'sd256 - $signed({2'b00, s6_fz}) : -$signed({2'b00, s6_fz});
-    wire signed [9:0]  outer_z = s6_zup ? $signed({2'b00, s6_fz}) - 10'sd256 : $signed({2'b00, s6_fz});
-    wire signed [9:0]  coefficient_y = op_y_outer ? outer_y : centre_y;
-    wire signed [9:0]  coefficient_z = op_z_outer ? outer_z : centre_z;
-    wire        [17:0] product_yz = weight_row_y * weight_row_z;
-    wire signed [19:0] product_y = $signed({1'b0, weight_row_z}) * coefficient_y;
-    wire signed [19:0] product_z = $signed({1'b0, weight_row_y}) * coefficient_z;
-    wire               uses_x = op_corner | op_x_outer;
-    wire               uses_y = op_corner | op_y_outer;
-    wire               uses_z = op_corner | op_z_outer;
+    // The x term of a gather beat is base * 256 + fx * sum. We fold the sign
+    // of each part in here (b and -(a + b) for the corner beat, -a and a + b
+    // for the x-outer beat) so that stage 8 keeps a single product and add.
+    wire               x_outer = (s6_op == 3'd5);
+    wire signed [12:0] low_wide = {low_sdf[11], low_sdf};
+    wire signed [12:0] high_wide = {high_sdf[11], high_sdf};
+    wire signed [13:0] pair_sum = {high_wide[12], high_wide} + {low_wide[12], low_wide};
+    wire signed [13:0] negative_sum = -{high_wide[12], high_wide} - {low_wide[12], low_wide};
+    wire signed [12:0] x_base = x_outer ? -low_wide : high_wide;
+    wire signed [13:0] x_sum = x_outer ? pair_sum : negative_sum;
 
     reg                s7_valid;
     reg         [2:0]  s7_op;
     reg                s7_usable;
     reg         [7:0]  s7_fx;
     reg signed  [11:0] s7_low_sdf;
-    reg signed  [11:0] s7_high_sdf;
     reg signed  [12:0] s7_difference;
-    reg signed  [12:0] s7_sum;
+    reg signed  [12:0] s7_x_base;
+    reg signed  [13:0] s7_x_sum;
     reg         [8:0]  s7_weight_x;
     reg signed  [9:0]  s7_weight_y;
     reg signed  [9:0]  s7_weight_z;
@@ -404,28 +411,27 @@ module rcu_bank (
         s7_usable <= pair_usable;
         s7_fx <= s6_fx;
         s7_low_sdf <= low_sdf;
-        s7_high_sdf <= high_sdf;
         s7_difference <= difference;
-        s7_sum <= sum;
-        s7_weight_x <= uses_x ? product_yz[16:8] : 9'd0;
-        s7_weight_y <= uses_y ? product_y[17:8] : 10'sd0;
-        s7_weight_z <= uses_z ? product_z[17:8] : 10'sd0;
+        s7_x_base <= x_base;
+        s7_x_sum <= x_sum;
+        s7_weight_x <= s6_weight_x;
+        s7_weight_y <= s6_weight_y;
+        s7_weight_z <= s6_weight_z;
     end
 
     // Stage 8: x-interpolation and x terms
     wire signed [8:0]  fx_signed = $signed({1'b0, s7_fx});
     wire signed [21:0] low_scaled = {{2{s7_low_sdf[11]}}, s7_low_sdf, 8'd0};
-    wire signed [21:0] high_scaled = {{2{s7_high_sdf[11]}}, s7_high_sdf, 8'd0};
-    wire signed [21:0] fx_difference = fx_signed * s7_difference;
-    wire signed [21:0] fx_sum = fx_signed * s7_sum;
-    wire signed [21:0] sample_full = low_scaled + fx_difference;
-    wire signed [21:0] centre_full = high_scaled - fx_sum;
-    wire signed [21:0] outer_full = fx_sum - low_scaled;
+    wire signed [21:0] base_scaled = {s7_x_base[12], s7_x_base, 8'd0};
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [21:0] sample_full = low_scaled + fx_signed * s7_difference;
+    wire signed [21:0] x_full = base_scaled + fx_signed * s7_x_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire        [15:0] sample_x = sample_full[19:4];
 
-    // The outer term reaches +32768 for a = -2048 and fx = 0, so the x terms
-    // keep 17 bits.
-    wire        [16:0] x_term = (s7_op == 3'd5) ? outer_full[20:4] : centre_full[20:4];
+    // The x-outer term reaches +32768 for a = -2048 and fx = 0, so the x
+    // terms keep 17 bits.
+    wire        [16:0] x_term = x_full[20:4];
     wire               sample_response = s7_valid & (s7_op == 3'd0);
     wire               gather_response = s7_valid & s7_op[2];
 
@@ -459,9 +465,11 @@ module rcu_bank (
     end
 
     // Stage 9: gather products
-    wire signed [26:0] gradient_x = $signed({1'b0, s8_weight_x}) * s8_x_term;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [25:0] gradient_x = $signed({1'b0, s8_weight_x}) * s8_x_term;
     wire signed [25:0] gradient_y = s8_weight_y * s8_sample;
     wire signed [25:0] gradient_z = s8_weight_z * s8_sample;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire               gather_usable = s8_valid & s8_usable;
 
     always @(posedge clk) begin
