@@ -1,0 +1,88 @@
+# Kit, libraries and design loading shared by the physical stages
+
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set flow_dir $::env(FLOW_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set partitions {rcu_bank rcu_sample}
+
+set_thread_count 4
+source $flow_dir/config_$level.tcl
+
+proc read_kit_lefs {} {
+  global platform level partitions
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro {fakeram_256x64 fakeram_256x128} {
+    read_lef $platform/lef/$macro.lef
+  }
+  if {$level eq "rcu_top"} {
+    foreach block $partitions {
+      read_lef build/$block/views/$block.lef
+    }
+  }
+}
+
+# One corner per session, so that a timing view never mixes corners
+proc read_kit_libs {} {
+  global platform corner level partitions
+  set lib_dir $platform/lib/NLDM
+  foreach vt {RVT LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    foreach group {AO OA SIMPLE} {
+      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+    }
+  }
+  foreach macro {fakeram_256x64 fakeram_256x128} {
+    read_liberty $lib_dir/$macro.lib
+  }
+  if {$level eq "rcu_top"} {
+    foreach block $partitions {
+      read_liberty build/$block/views/${block}_[string tolower $corner].lib
+    }
+  }
+}
+
+proc read_stage_db {stage} {
+  global build_dir
+  read_db $build_dir/$stage.odb
+  read_kit_libs
+}
+
+proc set_layers_and_rc {} {
+  global platform route_top_layer
+  source $platform/setRC.tcl
+  set_routing_layers -signal M2-$route_top_layer -clock M2-$route_top_layer
+}
+
+proc snap {value grid} {
+  expr {round(floor($value / $grid + 1e-6)) * $grid}
+}
+
+proc snap_up {value grid} {
+  expr {round(ceil($value / $grid - 1e-6)) * $grid}
+}
+
+proc block_property {name value} {
+  set block [ord::get_db_block]
+  set property [odb::dbDoubleProperty_find $block $name]
+  if {$property eq "NULL"} {
+    odb::dbDoubleProperty_create $block $name $value
+  } else {
+    $property setValue $value
+  }
+}
+
+# M6 takes the M4 offset, so that pins on both layers stay on track when a
+# partition is mirrored about x at the top.
+proc make_level_tracks {} {
+  global platform
+  set block [ord::get_db_block]
+  source $platform/openRoad/make_tracks.tcl
+  odb::dbTrackGrid_destroy [$block findTrackGrid [[[ord::get_db] getTech] findLayer M6]]
+  make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.064
+}

@@ -1,0 +1,19 @@
+# rcu_sample settings
+
+# Floorplan
+set target_util 0.58
+set core_margin_x 1.08
+set core_margin_y 2.16
+set macro_halo 2.0
+set top_channel 12.0
+
+# Placement
+set place_density 0.7
+
+# Pins and supply
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5}
+set supply_pin_layer M6
+
+# Routing
+set route_top_layer M6

@@ -1,0 +1,17 @@
+# rcu_top settings
+
+# Floorplan
+set top_channel 12.0
+set macro_halo 0.0
+
+# Placement
+set place_density 0.5
+
+# Pins and supply
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5}
+set supply_pin_layer M7
+set m7_supply_pitch_tracks 48
+
+# Routing
+set route_top_layer M7

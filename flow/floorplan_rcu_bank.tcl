@@ -1,0 +1,60 @@
+# rcu_bank outline and macro row
+
+# The voxel macros stand in two facing pairs along the west edge. Each pair
+# shares a channel wide enough for tapped rows, and the indirection macro faces
+# a channel of its own between the pairs.
+set ram_width 16.72
+set ram_height 84.0
+set grid_x 0.432
+set channel [snap_up [expr {2 * $macro_halo + $channel_rows}] $grid_x]
+set gap [snap_up [expr {2 * $macro_halo}] $grid_x]
+set macro_span [expr {5 * $ram_width + 3 * $channel + $gap + 4 * $grid_x}]
+
+# Outline
+set core_area [expr {($cell_area + $macro_area) / $target_util}]
+set core_height [expr {sqrt($core_area / $plan_aspect)}]
+set core_width [expr {max($core_area / $core_height, $macro_span + $macro_halo + $east_logic_min)}]
+set core_height [expr {max($core_area / $core_width, $ram_height + 2 * $macro_halo)}]
+set core_width [snap_up $core_width $grid_x]
+set core_height [snap_up $core_height 0.27]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+make_level_tracks
+
+# Macro row, west to east
+set macros {
+  *even_low*  MY 0
+  *even_high* R0 1
+  *index*     MY 2
+  *odd_low*   MY 3
+  *odd_high*  R0 4
+}
+set offsets [list 0 [expr {$ram_width + $channel}] \
+  [expr {2 * $ram_width + $channel + $gap}] \
+  [expr {3 * $ram_width + 2 * $channel + $gap}] \
+  [expr {4 * $ram_width + 3 * $channel + $gap}]]
+foreach {pattern orientation slot} $macros {
+  set matches [get_cells -filter "ref_name =~ fakeram_*" $pattern]
+  if {[llength $matches] != 1} {
+    error "floorplan: expected one macro matching $pattern, found [llength $matches]"
+  }
+  set name [get_full_name [lindex $matches 0]]
+  set x [snap_up [expr {$core_margin_x + [lindex $offsets $slot]}] $grid_x]
+  place_macro -macro_name $name -location [list $x $core_margin_y] -orientation $orientation
+}
+
+# Keep-outs
+set halo [expr {round($macro_halo * 1000)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}

@@ -1,0 +1,71 @@
+# Physical flow through placement: floorplan, power grid, placement and partition views
+# Each stage reruns only when the hash of its inputs changes (flow/stage.sh).
+
+PHYS_LEVELS := rcu_bank rcu_sample rcu_top
+PHYS_PARTITIONS := rcu_bank rcu_sample
+PHYS_COMMON := flow/stage.sh flow/common.tcl
+KLAYOUT ?= klayout
+
+.PHONY: $(foreach stage,floorplan pdn place views check-floorplan,$(addprefix $(stage)-,$(PHYS_LEVELS)))
+.PHONY: physical check-floorplan check-floorplan-selftest ci-place-bank
+
+# A level may be run on another netlist, e.g. make place-rcu_bank NETLIST_rcu_bank=build/scratch/x.v
+phys_netlist = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/synth.v)
+phys_env = NETLIST=$(call phys_netlist,$(1)) SDC=constraints/$(1).func.sdc
+
+# The sampling column is as tall as both bank rows, and the top is built from the partitions' views
+floorplan_inputs_rcu_bank :=
+floorplan_inputs_rcu_sample := $(BUILD)/rcu_bank/outline.txt
+floorplan_inputs_rcu_top := $(foreach block,$(PHYS_PARTITIONS),$(BUILD)/$(block)/views.stamp $(BUILD)/$(block)/outline.txt)
+
+floorplan-rcu_sample: floorplan-rcu_bank
+floorplan-rcu_top: views-rcu_bank views-rcu_sample
+
+.SECONDEXPANSION:
+$(addprefix floorplan-,$(PHYS_LEVELS)): floorplan-%: $$(call phys_netlist,$$*)
+	$(call phys_env,$*) flow/stage.sh $* floorplan $(PHYS_COMMON) flow/config_$*.tcl \
+	  flow/floorplan.tcl flow/floorplan_$*.tcl flow/pins_$*.tcl $(floorplan_inputs_$*)
+
+$(addprefix pdn-,$(PHYS_LEVELS)): pdn-%: floorplan-%
+	$(call phys_env,$*) flow/stage.sh $* pdn $(PHYS_COMMON) flow/config_$*.tcl flow/pdn.tcl \
+	  $(BUILD)/$*/floorplan.stamp
+
+$(addprefix place-,$(PHYS_LEVELS)): place-%: pdn-%
+	$(call phys_env,$*) flow/stage.sh $* place $(PHYS_COMMON) flow/config_$*.tcl flow/place.tcl \
+	  flow/pins_$*.tcl constraints/$*.func.sdc $(BUILD)/$*/pdn.stamp
+	@cat $(BUILD)/$*/reports/place_summary.txt
+	@if [ ! runs/$*_place.png -nt $(BUILD)/$*/place.stamp ]; then \
+	  $(KLAYOUT) -zz -rd box_file=$(BUILD)/$*/place_boxes.txt -rd png_file=runs/$*_place.png \
+	    -r flow/layout_image.py; fi
+
+# Abstract and one timing view per corner, each corner in a session of its own
+$(addprefix views-,$(PHYS_PARTITIONS)): views-%: place-%
+	$(call phys_env,$*) STAGE_CORNERS="SS TT FF" flow/stage.sh $* views $(PHYS_COMMON) \
+	  flow/config_$*.tcl flow/views.tcl constraints/$*.func.sdc $(BUILD)/$*/place.stamp
+
+physical: $(addprefix place-,$(PHYS_LEVELS))
+
+# Floorplan rules on the placed databases
+$(addprefix check-floorplan-,$(PHYS_LEVELS)): check-floorplan-%: place-%
+	LEVEL=$* DB=$(BUILD)/$*/place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(addprefix check-floorplan-,$(PHYS_LEVELS))
+
+# The check must fail on a database with one voxel macro flipped
+check-floorplan-selftest: place-rcu_bank
+	@mkdir -p $(BUILD)/scratch_phys
+	openroad -no_init -no_splash -exit scripts/check_floorplan_flip.tcl \
+	  > $(BUILD)/scratch_phys/selftest_flip.log 2>&1
+	@if LEVEL=rcu_bank DB=$(BUILD)/scratch_phys/rcu_bank_flipped.odb \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/scratch_phys/selftest.log 2>&1; then \
+	  echo "check-floorplan-selftest: the check passed a flipped macro"; exit 1; fi
+	@grep "^check-floorplan: FAIL" $(BUILD)/scratch_phys/selftest.log
+	@echo "check-floorplan-selftest: the check fails on a flipped macro, as it must"
+
+# CI: the bank through global placement, failing on loose constraints, bad macros or supplies
+ci-place-bank: pdn-rcu_bank
+	@mkdir -p $(BUILD)/rcu_bank/logs
+	LEVEL=rcu_bank BUILD_DIR=$(BUILD)/rcu_bank FLOW_DIR=flow SDC=constraints/rcu_bank.func.sdc \
+	  openroad -no_init -no_splash -threads 4 -exit flow/ci_place.tcl > $(BUILD)/rcu_bank/logs/ci_place.log 2>&1 \
+	  || { grep -E "^ci-place|ERROR" $(BUILD)/rcu_bank/logs/ci_place.log; exit 1; }
+	@grep "^ci-place" $(BUILD)/rcu_bank/logs/ci_place.log
