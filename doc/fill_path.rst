@@ -44,7 +44,7 @@ Resets
    * - ``core_fill_rst_n``
      - ``clk``
      - ``rst_fill_n`` is low
-     - loader packet state, FIFO read side
+     - loader packet state and beat register, FIFO read side
    * - ``fill_rst_n``
      - ``clk_fill``
      - either reset is low
@@ -53,8 +53,9 @@ Resets
 Each signal is its reset through two plain flops, so it falls two edges after
 the reset falls and rises two edges after it rises. The registers that it
 resets change at the third edge. With ``rst_fill_n`` alone the loader only
-drops its open packet. A write already offered stays offered until it is
-granted, and the clear and the fence register are untouched.
+drops its open packet and the beat it holds. A write already offered stays
+offered until it is granted, and the clear and the fence register are
+untouched.
 
 The two FIFO sides leave reset at different times, and each must then see the
 other side's pointer as zero. Otherwise a stale pointer from before the reset
@@ -76,7 +77,7 @@ Indirection clear
 
 After ``core_rst_n`` the loader offers 256 writes with ``wr_ind`` high, data
 zero and addresses 0 to 255, one as soon as the previous one is granted.
-``clear_done`` rises in the cycle after the last grant. The loader pops no beat
+``clear_done`` rises in the cycle after the last grant. The loader uses no beat
 before that, and the FIFO stays empty anyway because ``fill_ready`` waits for
 ``clear_done``. With a grant every cycle ``fill_ready`` rises about 260 ``clk``
 periods and three ``clk_fill`` periods after ``rst_n``.
@@ -84,30 +85,35 @@ periods and three ``clk_fill`` periods after ``rst_n``.
 Loader
 ------
 
-The loader looks at the FIFO head and pops it only when it can use it. Writes
-wait in a single offer register (``wr_req`` and the ``wr_*`` fields), which is
-loaded again in the cycle of its grant, so a write can leave every cycle.
+The loader moves the FIFO head into a beat register and decodes it from
+there, which keeps the 8:1 read mux out of the decode and grant paths. The
+beat register refills in the cycle its beat is used. A beat is used only when
+the loader can act on it, so a data beat waits there for its write's slot.
+Writes wait in a single offer register (``wr_req`` and the ``wr_*`` fields),
+which is loaded again in the cycle of its grant, so a write can leave every
+cycle. ``wr_grant`` therefore reaches the enables of about 270 flops, and the
+top should drive it from a register through a gate or two.
 
 .. list-table::
    :header-rows: 1
 
    * - State
      - Left by
-     - Beat at the head
+     - Beat in the beat register
    * - clear
      - grant of the 256th clear write
-     - not popped
+     - not used
    * - discard
      - a beat with ``fill_first``
-     - popped and dropped unless ``fill_first`` is set
+     - dropped unless ``fill_first`` is set
    * - brick
      - the 64th data beat, or a beat with ``fill_first``
-     - popped into the offer register when it is free
+     - moved into the offer register when it is free
 
-A beat with ``fill_first`` decodes its kind. A brick header is popped at once,
+A beat with ``fill_first`` decodes its kind. A brick header is used at once,
 keeps the slot and clears the beat count. An indirection packet becomes one
 write of ``data[63:0]`` to word ``data[71:64]``. A fence waits until the offer
 register is empty or granted in the same cycle, and then loads
-``fence_tile`` with ``data[7:0]``. Kind 3 is popped and dropped. Data beat
+``fence_tile`` with ``data[7:0]``. Kind 3 is dropped. Data beat
 ``i`` of a brick goes to partition ``i[5:4]``, bank ``i[3]`` and address
 ``{slot, i[2:0]}``.

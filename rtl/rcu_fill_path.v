@@ -24,8 +24,8 @@ module rcu_fill_path (
   reg          fill_ready_q;
   wire         clear_seen;
   wire         full_next;
-  wire         beat_empty;
-  wire         beat_pop;
+  wire         fifo_empty;
+  wire         fifo_pop;
   wire [128:0] head_data;
 
   wire push = fill_valid && fill_ready_q;
@@ -55,8 +55,8 @@ module rcu_fill_path (
     .full_next (full_next),
     .clk       (clk),
     .rd_rst_n  (read_rst_n),
-    .pop       (beat_pop),
-    .empty     (beat_empty),
+    .pop       (fifo_pop),
+    .empty     (fifo_empty),
     .head_data (head_data)
   );
 
@@ -64,10 +64,10 @@ module rcu_fill_path (
     .clk             (clk),
     .core_rst_n      (core_rst_n),
     .core_fill_rst_n (core_fill_rst_n),
-    .beat_valid      (!beat_empty),
-    .beat_first      (head_data[128]),
-    .beat_data       (head_data[127:0]),
-    .beat_pop        (beat_pop),
+    .fifo_valid      (!fifo_empty),
+    .fifo_first      (head_data[128]),
+    .fifo_data       (head_data[127:0]),
+    .fifo_pop        (fifo_pop),
     .wr_req          (wr_req),
     .wr_ind          (wr_ind),
     .wr_part         (wr_part),
