@@ -329,6 +329,10 @@ def evaluate(case):
         except rm.UnknownRead as error:
             raise CaseError("%s phase %d reads unwritten memory: %s" % (case.name, index, error))
         check_phase(phase, run)
+        if index:
+            earlier_tags = {trace.tag for trace in runs[-1].traces}
+            if earlier_tags & {trace.tag for trace in run.traces}:
+                raise CaseError("phase 1 reuses a tag of phase 0")
         if index and case.reset == "reset_fill":
             read = set()
             for trace in runs[-1].traces:
@@ -722,16 +726,16 @@ def case_reset(name, title):
     mapping_two = two.assign(streaming)
     bricks = sorted(mapping_two.items(), key=lambda item: item[1])
 
-    # Phase 0 streams tile 2 bricks while rays march; the last one stays open
+    # Phase 0 streams tile 2 bricks while rays march. Each brick sends half
+    # its beats and holds the rest until the next one starts, so from the
+    # fourth result on a brick is open whenever the reset comes.
     count = 6
+    waits = [4 + number * (rays - 8) // count for number in range(count)] + [rays]
     for number, (brick, slot) in enumerate(bricks[:count]):
-        wait = (number + 1) * rays // (count + 3)
-        if number == count - 1:
-            phase.brick(slot, two.bricks[brick], wait=wait, beats=24, tail_wait=rays)
-        else:
-            phase.brick(slot, two.bricks[brick], wait=wait)
+        phase.brick(slot, two.bricks[brick], wait=waits[number], beats=32,
+                    tail_wait=waits[number + 1])
 
-    after = case.phase(128)
+    after = case.phase(160)
     if name != "reset_fill":
         case.table = [0] * 256
         full = mapping_two
@@ -746,6 +750,10 @@ def case_reset(name, title):
         raise CaseError("first phase 1 ray does not start in a mapped brick")
     case.load_table(after, full, last=first)
     after.fence(2)
+
+    # The first ray line runs on the configuration left by the reset and
+    # reads only words that hold zero, from the clear or from before
+    after.ray((2.0, 100.5, 10.5), (1.0, 0.05, 0.02))
     after.config(2, trunc=64, scale=128, limit=40, origin=(-3, 2, 1))
     after.ray(start, (-0.02, 1.0, 0.01))
     camera_rays(after, random.Random(606), targets, 80, 0.2, distance=(14, 22))
