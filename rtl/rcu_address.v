@@ -4,6 +4,7 @@ module rcu_address #(
 ) (
     input                 clk,
     input                 rst_n,
+    input                 scan_en,
 
     input      [15:0]     origin_x,
     input      [15:0]     origin_y,
@@ -93,33 +94,47 @@ module rcu_address #(
     end
 
     // read beat
-    always @(posedge clk) begin
-        if (issue_read) begin
-            address_ray <= issue_ray;
-            address_op <= issue_op;
-            address_first <= issue_first;
-            address_second <= issue_second;
-            address_x <= cell_x;
-            address_y <= cell_y;
-            address_z <= cell_z;
-            address_x_inside <= window_x;
-            address_y_inside <= window_y;
-            address_z_inside <= window_z;
-            address_fx <= fraction_x;
-            address_fy <= fraction_y;
-            address_fz <= fraction_z;
-        end
+    wire read_clk;
+
+    rcu_clock_gate u_read_gate (
+        .clk       (clk),
+        .enable    (issue_read),
+        .scan_en   (scan_en),
+        .gated_clk (read_clk)
+    );
+
+    always @(posedge read_clk) begin
+        address_ray <= issue_ray;
+        address_op <= issue_op;
+        address_first <= issue_first;
+        address_second <= issue_second;
+        address_x <= cell_x;
+        address_y <= cell_y;
+        address_z <= cell_z;
+        address_x_inside <= window_x;
+        address_y_inside <= window_y;
+        address_z_inside <= window_z;
+        address_fx <= fraction_x;
+        address_fy <= fraction_y;
+        address_fz <= fraction_z;
     end
 
     // write beat
-    always @(posedge clk) begin
-        if (issue_valid & issue_write) begin
-            address_wr_ind <= issue_wr_ind;
-            address_wr_part <= issue_wr_part;
-            address_wr_bank <= issue_wr_bank;
-            address_wr_addr <= issue_wr_addr;
-            address_wr_data <= issue_wr_data;
-        end
+    wire write_clk;
+
+    rcu_clock_gate u_write_gate (
+        .clk       (clk),
+        .enable    (issue_valid & issue_write),
+        .scan_en   (scan_en),
+        .gated_clk (write_clk)
+    );
+
+    always @(posedge write_clk) begin
+        address_wr_ind <= issue_wr_ind;
+        address_wr_part <= issue_wr_part;
+        address_wr_bank <= issue_wr_bank;
+        address_wr_addr <= issue_wr_addr;
+        address_wr_data <= issue_wr_data;
     end
 
 endmodule

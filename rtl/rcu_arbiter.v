@@ -8,6 +8,7 @@ module rcu_arbiter #(
 ) (
     input                 clk,
     input                 rst_n,
+    input                 scan_en,
 
     // ray table
     input      [RAYS-1:0] ready,
@@ -124,22 +125,43 @@ module rcu_arbiter #(
             issue_op <= pick_gather ? 3'd4 : 3'd0;
             issue_first <= pick_wrap;
             issue_second <= 1'b0;
-            issue_pos_x <= pick_pos_x;
-            issue_pos_y <= pick_pos_y;
-            issue_pos_z <= pick_pos_z;
-            issue_wrap <= pick_wrap;
-            issue_outer <= pick_outer;
         end
     end
 
-    always @(posedge clk) begin
-        if (wr_grant) begin
-            issue_wr_ind <= wr_ind;
-            issue_wr_part <= wr_part;
-            issue_wr_bank <= wr_bank;
-            issue_wr_addr <= wr_addr;
-            issue_wr_data <= wr_data;
-        end
+    // ray state of the pick
+    wire pick_clk;
+
+    rcu_clock_gate u_pick_gate (
+        .clk       (clk),
+        .enable    (pick_take),
+        .scan_en   (scan_en),
+        .gated_clk (pick_clk)
+    );
+
+    always @(posedge pick_clk) begin
+        issue_pos_x <= pick_pos_x;
+        issue_pos_y <= pick_pos_y;
+        issue_pos_z <= pick_pos_z;
+        issue_wrap <= pick_wrap;
+        issue_outer <= pick_outer;
+    end
+
+    // granted fill write
+    wire write_clk;
+
+    rcu_clock_gate u_write_gate (
+        .clk       (clk),
+        .enable    (wr_grant),
+        .scan_en   (scan_en),
+        .gated_clk (write_clk)
+    );
+
+    always @(posedge write_clk) begin
+        issue_wr_ind <= wr_ind;
+        issue_wr_part <= wr_part;
+        issue_wr_bank <= wr_bank;
+        issue_wr_addr <= wr_addr;
+        issue_wr_data <= wr_data;
     end
 
 endmodule

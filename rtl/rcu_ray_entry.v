@@ -1,4 +1,4 @@
-// Ray table entry on its own gated clock
+// Ray table entry, its register groups on their own gated clocks
 module rcu_ray_entry (
     input             clk,
     input             scan_en,
@@ -42,31 +42,44 @@ module rcu_ray_entry (
     output reg        prev_valid,
     output reg [15:0] prev_sample,
     output reg [19:0] prev_t,
-    output reg [15:0] hit_sample,
-    output reg [19:0] hit_t
+    output reg [15:0] hit_sample
 );
 
-    wire entry_clk;
+    wire fixed_clk;
+    wire state_clk;
+    wire prev_clk;
 
-    rcu_clock_gate u_gate (
+    rcu_clock_gate u_fixed_gate (
+        .clk       (clk),
+        .enable    (load),
+        .scan_en   (scan_en),
+        .gated_clk (fixed_clk)
+    );
+
+    rcu_clock_gate u_state_gate (
         .clk       (clk),
         .enable    (load | store),
         .scan_en   (scan_en),
-        .gated_clk (entry_clk)
+        .gated_clk (state_clk)
+    );
+
+    rcu_clock_gate u_prev_gate (
+        .clk       (clk),
+        .enable    (load | (store & ~store_hit)),
+        .scan_en   (scan_en),
+        .gated_clk (prev_clk)
     );
 
     // fixed for the life of the ray
-    always @(posedge entry_clk) begin
-        if (load) begin
-            tag <= new_tag;
-            dir_x <= new_dir_x;
-            dir_y <= new_dir_y;
-            dir_z <= new_dir_z;
-        end
+    always @(posedge fixed_clk) begin
+        tag <= new_tag;
+        dir_x <= new_dir_x;
+        dir_y <= new_dir_y;
+        dir_z <= new_dir_z;
     end
 
-    // march state
-    always @(posedge entry_clk) begin
+    // march state, and the hit sample that is only read in gather phase
+    always @(posedge state_clk) begin
         pos_x <= load ? new_pos_x : store_pos_x;
         pos_y <= load ? new_pos_y : store_pos_y;
         pos_z <= load ? new_pos_z : store_pos_z;
@@ -75,21 +88,14 @@ module rcu_ray_entry (
         t <= load ? 20'd0 : store_t;
         count <= load ? 8'd0 : store_count;
         gather <= ~load & store_hit;
+        hit_sample <= store_sample;
     end
 
     // previous sample, kept through a hit for the refinement
-    always @(posedge entry_clk) begin
-        if (load | ~store_hit) begin
-            prev_valid <= ~load & store_ok;
-            prev_sample <= store_sample;
-            prev_t <= store_sample_t;
-        end
-    end
-
-    // hit sample, only read in gather phase
-    always @(posedge entry_clk) begin
-        hit_sample <= store_sample;
-        hit_t <= store_sample_t;
+    always @(posedge prev_clk) begin
+        prev_valid <= ~load & store_ok;
+        prev_sample <= store_sample;
+        prev_t <= store_sample_t;
     end
 
 endmodule

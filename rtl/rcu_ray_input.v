@@ -9,6 +9,7 @@ module rcu_ray_input #(
 ) (
     input              clk,
     input              rst_n,
+    input              scan_en,
 
     input              ray_valid,
     output reg         ray_ready,
@@ -74,11 +75,18 @@ module rcu_ray_input #(
         end
     end
 
-    always @(posedge clk) begin
-        if (accept) begin
-            held_kind <= ray_data[127:126];
-            held_data <= ray_data[121:0];
-        end
+    wire held_clk;
+
+    rcu_clock_gate u_held_gate (
+        .clk       (clk),
+        .enable    (accept),
+        .scan_en   (scan_en),
+        .gated_clk (held_clk)
+    );
+
+    always @(posedge held_clk) begin
+        held_kind <= ray_data[127:126];
+        held_data <= ray_data[121:0];
     end
 
     // new ray

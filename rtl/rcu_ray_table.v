@@ -42,7 +42,7 @@ module rcu_ray_table #(
     output     [15:0]     gather_prev_sample,
     output     [15:0]     gather_hit_sample,
     output     [19:0]     gather_prev_t,
-    output     [19:0]     gather_hit_t,
+    output     [19:0]     gather_t,
 
     // step unit ports, stages 13 to 15
     input      [RAYS-1:0] state_select,
@@ -110,7 +110,6 @@ module rcu_ray_table #(
     wire [16*RAYS-1:0] all_prev_sample;
     wire [20*RAYS-1:0] all_prev_t;
     wire [16*RAYS-1:0] all_hit_sample;
-    wire [20*RAYS-1:0] all_hit_t;
 
     genvar i;
     generate
@@ -155,8 +154,7 @@ module rcu_ray_table #(
                 .prev_valid     (all_prev_valid[i]),
                 .prev_sample    (all_prev_sample[16*i +: 16]),
                 .prev_t         (all_prev_t[20*i +: 20]),
-                .hit_sample     (all_hit_sample[16*i +: 16]),
-                .hit_t          (all_hit_t[20*i +: 20])
+                .hit_sample     (all_hit_sample[16*i +: 16])
             );
         end
     endgenerate
@@ -185,7 +183,7 @@ module rcu_ray_table #(
 
     generate
         for (i = 0; i < RAYS; i = i + 1) begin : gather_pack
-            assign gather_data[88*i +: 88] = {all_tag[8*i +: 8], all_count[8*i +: 8], all_prev_sample[16*i +: 16], all_hit_sample[16*i +: 16], all_prev_t[20*i +: 20], all_hit_t[20*i +: 20]};
+            assign gather_data[88*i +: 88] = {all_tag[8*i +: 8], all_count[8*i +: 8], all_prev_sample[16*i +: 16], all_hit_sample[16*i +: 16], all_prev_t[20*i +: 20], all_t[20*i +: 20]};
         end
     endgenerate
 
@@ -195,7 +193,7 @@ module rcu_ray_table #(
         .result (gather_word)
     );
 
-    assign {gather_tag, gather_count, gather_prev_sample, gather_hit_sample, gather_prev_t, gather_hit_t} = gather_word;
+    assign {gather_tag, gather_count, gather_prev_sample, gather_hit_sample, gather_prev_t, gather_t} = gather_word;
 
     // step state port
     wire [38*RAYS-1:0] state_data;

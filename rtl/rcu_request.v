@@ -8,6 +8,7 @@ module rcu_request #(
 ) (
     input                 clk,
     input                 rst_n,
+    input                 scan_en,
 
     input                 address_valid,
     input                 address_write,
@@ -38,7 +39,7 @@ module rcu_request #(
     input      [15:0]     gather_prev_sample,
     input      [15:0]     gather_hit_sample,
     input      [19:0]     gather_prev_t,
-    input      [19:0]     gather_hit_t,
+    input      [19:0]     gather_t,
 
     // bank partitions, partition K in bits of index K
     output     [3:0]      req_valid,
@@ -83,6 +84,23 @@ module rcu_request #(
 
     wire address_read = address_valid & ~address_write;
     wire address_store = address_valid & address_write;
+
+    wire read_clk;
+    wire write_clk;
+
+    rcu_clock_gate u_read_gate (
+        .clk       (clk),
+        .enable    (address_read),
+        .scan_en   (scan_en),
+        .gated_clk (read_clk)
+    );
+
+    rcu_clock_gate u_write_gate (
+        .clk       (clk),
+        .enable    (address_store),
+        .scan_en   (scan_en),
+        .gated_clk (write_clk)
+    );
 
     // neighbour cells
     wire [6:0] x_minus = address_x - 7'd1;
@@ -154,33 +172,29 @@ module rcu_request #(
                 end
             end
 
-            always @(posedge clk) begin
-                if (address_read) begin
-                    read_op <= address_op;
-                    read_first <= address_first;
-                    read_second <= address_second;
-                    read_xl <= pair_low;
-                    read_xl_in <= pair_low_in;
-                    read_xh <= pair_high;
-                    read_xh_in <= pair_high_in;
-                    read_y <= y_outer ? y_beyond : y_corner;
-                    read_y_in <= y_outer ? y_beyond_in : y_corner_in;
-                    read_z <= z_outer ? z_beyond : z_corner;
-                    read_z_in <= z_outer ? z_beyond_in : z_corner_in;
-                    read_fx <= address_fx;
-                    read_fy <= address_fy;
-                    read_fz <= address_fz;
-                    read_yup <= y_up;
-                    read_zup <= z_up;
-                end
+            always @(posedge read_clk) begin
+                read_op <= address_op;
+                read_first <= address_first;
+                read_second <= address_second;
+                read_xl <= pair_low;
+                read_xl_in <= pair_low_in;
+                read_xh <= pair_high;
+                read_xh_in <= pair_high_in;
+                read_y <= y_outer ? y_beyond : y_corner;
+                read_y_in <= y_outer ? y_beyond_in : y_corner_in;
+                read_z <= z_outer ? z_beyond : z_corner;
+                read_z_in <= z_outer ? z_beyond_in : z_corner_in;
+                read_fx <= address_fx;
+                read_fy <= address_fy;
+                read_fz <= address_fz;
+                read_yup <= y_up;
+                read_zup <= z_up;
             end
 
-            always @(posedge clk) begin
-                if (address_store) begin
-                    write_ind <= address_wr_ind;
-                    write_bank <= address_wr_bank;
-                    write_addr <= address_wr_addr;
-                end
+            always @(posedge write_clk) begin
+                write_ind <= address_wr_ind;
+                write_bank <= address_wr_bank;
+                write_addr <= address_wr_addr;
             end
 
             assign req_valid[k] = read_valid;
@@ -208,9 +222,8 @@ module rcu_request #(
     endgenerate
 
     // one shared data register, since every write goes to one target or to all four
-    always @(posedge clk) begin
-        if (address_store)
-            wr_data <= address_wr_data;
+    always @(posedge write_clk) begin
+        wr_data <= address_wr_data;
     end
 
     // ray index as a number
@@ -234,22 +247,20 @@ module rcu_request #(
             tag_valid <= address_read;
     end
 
-    always @(posedge clk) begin
-        if (address_read) begin
-            tag_op <= address_op;
-            tag_first <= address_first;
-            tag_ray <= ray_number;
-            tag_fy <= address_fy;
-            tag_fz <= address_fz;
-            tag_y0odd <= address_y[0];
-            tag_z0odd <= address_z[0];
-            tag_rtag <= gather_tag;
-            tag_count <= gather_count;
-            tag_prev_s <= gather_prev_sample;
-            tag_cur_s <= gather_hit_sample;
-            tag_prev_t <= gather_prev_t;
-            tag_cur_t <= gather_hit_t;
-        end
+    always @(posedge read_clk) begin
+        tag_op <= address_op;
+        tag_first <= address_first;
+        tag_ray <= ray_number;
+        tag_fy <= address_fy;
+        tag_fz <= address_fz;
+        tag_y0odd <= address_y[0];
+        tag_z0odd <= address_z[0];
+        tag_rtag <= gather_tag;
+        tag_count <= gather_count;
+        tag_prev_s <= gather_prev_sample;
+        tag_cur_s <= gather_hit_sample;
+        tag_prev_t <= gather_prev_t;
+        tag_cur_t <= gather_t;
     end
 
 endmodule

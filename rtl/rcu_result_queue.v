@@ -7,6 +7,7 @@ module rcu_result_queue #(
 ) (
     input              clk,
     input              rst_n,
+    input              scan_en,
 
     input              miss_valid,
     input      [7:0]   miss_tag,
@@ -31,9 +32,11 @@ module rcu_result_queue #(
     // entry: {nz, ny, nx, t, count, normal valid, hit, tag}
     localparam WIDTH = 86;
 
-    wire [WIDTH-1:0] miss_word = {48'd0, miss_t, miss_count, 1'b0, 1'b0, miss_tag};
-    wire [47:0]      normal = {hit_nz, hit_ny, hit_nx} & {48{hit_nvalid}};
-    wire [WIDTH-1:0] hit_word = {normal, hit_t, hit_count, hit_nvalid, 1'b1, hit_tag};
+    // a miss entry takes the normal bits of the hit port as they are, and the
+    // result register clears them again with the normal valid flag
+    wire [47:0] normal = {hit_nz, hit_ny, hit_nx};
+    wire [37:0] miss_word = {miss_t, miss_count, 1'b0, 1'b0, miss_tag};
+    wire [37:0] hit_word = {hit_t, hit_count, hit_nvalid, 1'b1, hit_tag};
 
     reg [RAYS-1:0]  write_point;
     reg [RAYS-1:0]  read_point;
@@ -71,20 +74,29 @@ module rcu_result_queue #(
         end
     end
 
-    // ring
+    // ring, the second entry of a cycle always takes the hit
+    wire [37:0]           first_word = miss_valid ? miss_word : hit_word;
     wire [WIDTH*RAYS-1:0] ring_data;
     wire [WIDTH-1:0]      head;
 
     genvar i;
     generate
         for (i = 0; i < RAYS; i = i + 1) begin : ring
+            wire            first = write_point[i];
+            wire            entry_clk;
             reg [WIDTH-1:0] word;
-            always @(posedge clk) begin
-                if (any & write_point[i])
-                    word <= miss_valid ? miss_word : hit_word;
-                else if (both & write_next[i])
-                    word <= hit_word;
+
+            rcu_clock_gate u_gate (
+                .clk       (clk),
+                .enable    ((any & first) | (both & write_next[i])),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                word <= {normal, first ? first_word : hit_word};
             end
+
             assign ring_data[WIDTH*i +: WIDTH] = word;
         end
     endgenerate
@@ -95,11 +107,20 @@ module rcu_result_queue #(
         .result (head)
     );
 
-    always @(posedge clk) begin
-        if (take)
-            result_word <= head;
+    // result register
+    wire result_clk;
+
+    rcu_clock_gate u_result_gate (
+        .clk       (clk),
+        .enable    (take),
+        .scan_en   (scan_en),
+        .gated_clk (result_clk)
+    );
+
+    always @(posedge result_clk) begin
+        result_word <= head;
     end
 
-    assign result_data = {32'd0, result_word[85:38], 4'd0, result_word[37:10], 6'd0, result_word[9:0]};
+    assign result_data = {32'd0, result_word[85:38] & {48{result_word[9]}}, 4'd0, result_word[37:10], 6'd0, result_word[9:0]};
 
 endmodule

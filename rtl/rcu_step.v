@@ -9,6 +9,7 @@ module rcu_step #(
 ) (
     input                 clk,
     input                 rst_n,
+    input                 scan_en,
 
     input      [5:0]      origin_x_low,
     input      [15:0]     trunc_scale,
@@ -82,12 +83,19 @@ module rcu_step #(
             sample_valid <= smp_valid;
     end
 
-    always @(posedge clk) begin
-        if (smp_valid) begin
-            sample_ray <= smp_select;
-            sample_ok <= smp_ok;
-            sample_value <= smp_value;
-        end
+    wire sample_clk;
+
+    rcu_clock_gate u_sample_gate (
+        .clk       (clk),
+        .enable    (smp_valid),
+        .scan_en   (scan_en),
+        .gated_clk (sample_clk)
+    );
+
+    always @(posedge sample_clk) begin
+        sample_ray <= smp_select;
+        sample_ok <= smp_ok;
+        sample_value <= smp_value;
     end
 
     // stage 13, step rules
@@ -131,18 +139,25 @@ module rcu_step #(
             decide_valid <= sample_valid;
     end
 
-    always @(posedge clk) begin
-        if (sample_valid) begin
-            decide_ray <= sample_ray;
-            decide_hit <= hit;
-            decide_retire <= ~hit & last;
-            decide_step <= step;
-            decide_t <= state_t;
-            decide_count <= count_next;
-            decide_tag <= state_tag;
-            decide_ok <= sample_ok;
-            decide_value <= sample_value;
-        end
+    wire decide_clk;
+
+    rcu_clock_gate u_decide_gate (
+        .clk       (clk),
+        .enable    (sample_valid),
+        .scan_en   (scan_en),
+        .gated_clk (decide_clk)
+    );
+
+    always @(posedge decide_clk) begin
+        decide_ray <= sample_ray;
+        decide_hit <= hit;
+        decide_retire <= ~hit & last;
+        decide_step <= step;
+        decide_t <= state_t;
+        decide_count <= count_next;
+        decide_tag <= state_tag;
+        decide_ok <= sample_ok;
+        decide_value <= sample_value;
     end
 
     // miss result, the entry is free from here
@@ -181,19 +196,26 @@ module rcu_step #(
             move_valid <= decide_valid & ~decide_retire;
     end
 
-    always @(posedge clk) begin
-        if (decide_valid) begin
-            move_ray <= decide_ray;
-            move_hit <= decide_hit;
-            move_delta_x <= move_x[29:14];
-            move_delta_y <= move_y[29:14];
-            move_delta_z <= move_z[29:14];
-            move_t_next <= decide_t + {7'd0, decide_step};
-            move_t <= decide_t;
-            move_count <= decide_count;
-            move_ok <= decide_ok;
-            move_value <= decide_value;
-        end
+    wire move_clk;
+
+    rcu_clock_gate u_move_gate (
+        .clk       (clk),
+        .enable    (decide_valid),
+        .scan_en   (scan_en),
+        .gated_clk (move_clk)
+    );
+
+    always @(posedge move_clk) begin
+        move_ray <= decide_ray;
+        move_hit <= decide_hit;
+        move_delta_x <= move_x[29:14];
+        move_delta_y <= move_y[29:14];
+        move_delta_z <= move_z[29:14];
+        move_t_next <= decide_t + {7'd0, decide_step};
+        move_t <= decide_t;
+        move_count <= decide_count;
+        move_ok <= decide_ok;
+        move_value <= decide_value;
     end
 
     // stage 15, new position
@@ -218,19 +240,26 @@ module rcu_step #(
             update_valid <= move_valid;
     end
 
-    always @(posedge clk) begin
-        if (move_valid) begin
-            update_ray <= move_ray;
-            update_hit <= move_hit;
-            update_pos_x <= pos_x + {{6{move_delta_x[15]}}, move_delta_x};
-            update_pos_y <= pos_y + {{6{move_delta_y[15]}}, move_delta_y};
-            update_pos_z <= pos_z + {{6{move_delta_z[15]}}, move_delta_z};
-            update_t_next <= move_t_next;
-            update_t <= move_t;
-            update_count <= move_count;
-            update_ok <= move_ok;
-            update_value <= move_value;
-        end
+    wire update_clk;
+
+    rcu_clock_gate u_update_gate (
+        .clk       (clk),
+        .enable    (move_valid),
+        .scan_en   (scan_en),
+        .gated_clk (update_clk)
+    );
+
+    always @(posedge update_clk) begin
+        update_ray <= move_ray;
+        update_hit <= move_hit;
+        update_pos_x <= pos_x + {{6{move_delta_x[15]}}, move_delta_x};
+        update_pos_y <= pos_y + {{6{move_delta_y[15]}}, move_delta_y};
+        update_pos_z <= pos_z + {{6{move_delta_z[15]}}, move_delta_z};
+        update_t_next <= move_t_next;
+        update_t <= move_t;
+        update_count <= move_count;
+        update_ok <= move_ok;
+        update_value <= move_value;
     end
 
     // stage 16, write-back with the beat-count flags of the new position

@@ -103,6 +103,7 @@ module rcu_top (
     rcu_ray_input #(.RAYS(RAYS)) u_input (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .ray_valid    (ray_valid),
         .ray_ready    (ray_ready),
         .ray_data     (ray_data),
@@ -147,7 +148,7 @@ module rcu_top (
     wire [15:0]     gather_prev_sample;
     wire [15:0]     gather_hit_sample;
     wire [19:0]     gather_prev_t;
-    wire [19:0]     gather_hit_t;
+    wire [19:0]     gather_t;
     wire [RAYS-1:0] state_select;
     wire [7:0]      state_tag;
     wire [7:0]      state_count;
@@ -207,7 +208,7 @@ module rcu_top (
         .gather_prev_sample  (gather_prev_sample),
         .gather_hit_sample   (gather_hit_sample),
         .gather_prev_t       (gather_prev_t),
-        .gather_hit_t        (gather_hit_t),
+        .gather_t            (gather_t),
         .state_select        (state_select),
         .state_tag           (state_tag),
         .state_count         (state_count),
@@ -256,6 +257,7 @@ module rcu_top (
     rcu_arbiter #(.RAYS(RAYS)) u_arbiter (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .ready         (ready),
         .alloc         (alloc),
         .alloc_valid   (new_valid),
@@ -315,6 +317,7 @@ module rcu_top (
     rcu_address #(.RAYS(RAYS)) u_address (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .origin_x         (origin_x),
         .origin_y         (origin_y),
         .origin_z         (origin_z),
@@ -395,6 +398,7 @@ module rcu_top (
     rcu_request #(.RAYS(RAYS)) u_request (
         .clk                (clk),
         .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
         .address_valid      (address_valid),
         .address_write      (address_write),
         .address_ray        (address_ray),
@@ -422,7 +426,7 @@ module rcu_top (
         .gather_prev_sample (gather_prev_sample),
         .gather_hit_sample  (gather_hit_sample),
         .gather_prev_t      (gather_prev_t),
-        .gather_hit_t       (gather_hit_t),
+        .gather_t           (gather_t),
         .req_valid          (req_valid),
         .req_op             (req_op),
         .req_first          (req_first),
@@ -713,6 +717,7 @@ module rcu_top (
     rcu_step #(.RAYS(RAYS)) u_step (
         .clk                 (clk),
         .rst_n               (core_rst_n),
+        .scan_en             (scan_en),
         .origin_x_low        (origin_x[5:0]),
         .trunc_scale         (trunc_scale),
         .invalid_step        (invalid_step),
@@ -758,6 +763,7 @@ module rcu_top (
     rcu_result_queue #(.RAYS(RAYS)) u_queue (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .miss_valid   (miss_valid),
         .miss_tag     (miss_tag),
         .miss_count   (miss_count),
