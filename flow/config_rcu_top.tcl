@@ -3,6 +3,7 @@
 # Floorplan
 set top_channel 12.0
 set macro_halo 0.0
+set core_margin_y 0.54
 
 # Placement
 set place_density 0.5

@@ -14,21 +14,24 @@ lassign [read_outline rcu_sample] sample_width sample_height
 # A partition's M4 and M6 pins lie on tracks of offset 0.012 and pitches 0.048
 # and 0.064, so an R0 or MY copy sits on a multiple of 0.192 in y, and an MX or
 # R180 copy has its top edge at 0.024 above such a multiple.
+# place_macro may move a copy up by one period to put its pins on track, so
+# the channels are aimed a little under their limit.
 set track_period 0.192
-set south_row [expr {floor(($top_channel + $bank_height - 0.024) / $track_period) * $track_period + 0.024 - $bank_height}]
-set north_row [snap [expr {$south_row + $bank_height + $top_channel}] $track_period]
+set channel [expr {$top_channel - 0.2}]
+set south_row [expr {floor(($channel + $bank_height - 0.024) / $track_period) * $track_period + 0.024 - $bank_height}]
+set north_row [snap [expr {$south_row + $bank_height + $channel}] $track_period]
 set sample_row [snap $south_row $track_period]
-set sample_x [snap [expr {$bank_width + $top_channel}] 0.048]
-set east_x [snap [expr {$sample_x + $sample_width + $top_channel}] 0.048]
+set sample_x [snap [expr {$bank_width + $channel}] 0.048]
+set east_x [snap [expr {$sample_x + $sample_width + $channel}] 0.048]
 
-set die_width [expr {$east_x + $bank_width}]
+set die_width [snap_up [expr {$east_x + $bank_width}] 0.054]
 set top_edge [expr {max($north_row + $bank_height, $sample_row + $sample_height)}]
-set die_height [snap [expr {$top_edge + $top_channel}] 0.27]
+set die_height [snap [expr {$top_edge + $channel}] 0.27]
 puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $core_margin_y $die_width [expr {$die_height - $core_margin_y}]]
 make_level_tracks
 
 set placements [list \

@@ -21,15 +21,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 if {$level eq "rcu_top"} {
-  # M7 straps are single minimum-width wires, VDD on track 3k and VSS on 3k+1,
-  # so every track 3k+2 stays free for the chip level. The tracks count from
-  # the die's west edge.
+  # M7 straps are single minimum-width wires on tracks 3k and 3k+1, so every
+  # track 3k+2 stays free for the chip level. The tracks count from the die's
+  # west edge, and pdngen takes the offset to a strap's centre line.
   set m7_pitch 0.064
   set m7_width 0.032
   set m7_first_track 0.016
   set core_x [expr {[[$block getCoreArea] xMin] / 1e3}]
   set first [expr {3 * int(ceil(($core_x + 1.0) / (3 * $m7_pitch)))}]
-  set offset [expr {$m7_first_track + $first * $m7_pitch - $m7_width / 2 - $core_x}]
+  set offset [expr {$m7_first_track + $first * $m7_pitch - $core_x}]
   add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch - $m7_width}] \
     -pitch [expr {$m7_supply_pitch_tracks * $m7_pitch}] -offset $offset -extend_to_boundary
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
@@ -44,5 +44,18 @@ if {$level eq "rcu_top"} {
 }
 
 pdngen
+
+# pdngen also pins the ends of lower straps that touch the die's edge. Only the
+# straps of the supply pin layer are pins.
+foreach net {VDD VSS} {
+  foreach bpin [[$block findBTerm $net] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
+        odb::dbBPin_destroy $bpin
+        break
+      }
+    }
+  }
+}
 
 write_db $build_dir/pdn.odb
