@@ -24,19 +24,21 @@ help:
 # Synthesis
 # A level is resynthesized only when the hash of its inputs changes. The hash file is
 # rewritten only then, so its date moves with the content and not with a checkout.
-SYNTH_PERIOD := 1040
+# ABC times only the logic between flops, with no wires. Its delay target leaves about
+# 240 ps of the 1,040 ps cycle for clock-to-output, setup, uncertainty and routing.
+SYNTH_DELAY := 800
 blackboxes_rcu_top := rcu_bank rcu_sample
 blackboxes_rcu_bank :=
 blackboxes_rcu_sample :=
 
 $(BUILD)/%/synth.hash: FORCE
 	@mkdir -p $(@D)
-	@hash=$$( { yosys -V; echo "$(SYNTH_PERIOD) $(blackboxes_$*)"; \
-	  sha256sum designs/$*.json flow/synth.tcl $(call rtl_files,$*); } | sha256sum | cut -d' ' -f1 ); \
+	@hash=$$( { yosys -V; echo "$(SYNTH_DELAY) $(blackboxes_$*)"; \
+	  sha256sum designs/$*.json flow/synth.tcl flow/synth_liberty.py $(call rtl_files,$*); } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat $@ 2>/dev/null)" != "$$hash" ]; then echo "$$hash" > $@; fi
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
-	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_PERIOD=$(SYNTH_PERIOD) \
+	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_DELAY=$(SYNTH_DELAY) \
 	SYNTH_BLACKBOXES="$(blackboxes_$*)" SYNTH_FILES="$(call rtl_files,$*)" \
 	  yosys -c flow/synth.tcl -l $(@D)/synth.log > /dev/null
 	@tail -n 5 $(@D)/synth_stat.txt

@@ -52,17 +52,18 @@ opt -purge
 dfflibmap -liberty $flop_lib {*}$dont_use
 opt
 
-# Logic, mapped for the core period
+# Logic, mapped for the delay target
 setundef -zero
-set liberty_args {}
-foreach lib $cell_libs {
-  lappend liberty_args -liberty $lib
+set abc_args {}
+exec python3 [file dirname [info script]]/synth_liberty.py $out/abc_libs {*}[lrange $cell_libs 1 end]
+foreach lib [glob $out/abc_libs/*.lib] {
+  lappend abc_args -liberty $lib
 }
 set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_R"
 puts $constraints "set_load 3.9"
 close $constraints
-abc -D $::env(SYNTH_PERIOD) -constr $out/abc.constr {*}$liberty_args {*}$dont_use
+abc -D $::env(SYNTH_DELAY) -constr $out/abc.constr {*}$abc_args {*}$dont_use
 
 # Clean-up
 splitnets
@@ -72,6 +73,10 @@ insbuf -buf BUFx2_ASAP7_75t_R A Y
 check -assert -mapped
 
 # Reports
+set liberty_args {}
+foreach lib $cell_libs {
+  lappend liberty_args -liberty $lib
+}
 tee -q -o $out/synth_stat.txt stat {*}$liberty_args
 set total [llength [tee -q -s result.string select -list t:*_ASAP7_75t_*]]
 set flops [llength [tee -q -s result.string select -list t:DFF*]]
