@@ -25,7 +25,7 @@ foreach macro {fakeram_256x64 fakeram_256x128} {
 # Hardened partitions by their views, or else by their netlists, which then time flat
 set netlists {}
 foreach block $::env(BLOCKS) {
-  set view build/$block/views/${block}_slow.lib
+  set view build/$block/views/${block}_ss.lib
   if {[file exists $view]} {
     read_lef build/$block/views/$block.lef
     read_liberty $view
