@@ -698,14 +698,11 @@ def reset_phase_zero(case, rng, skip=()):
     case.load_table(phase, mapping)
     phase.fence(1)
     phase.config(1, trunc=64, scale=128, limit=32, origin=(0, 0, 0))
-    number = 0
-    for _ in range(170):
-        state = rng.getstate()
+    for number in range(170):
         camera_rays(phase, rng, targets, 1, 0.2, distance=(14, 22))
         if number in skip:
             phase.ray_lines.pop()
             phase.rays -= 1
-        number += 1
     return phase, one, mapping
 
 
@@ -826,11 +823,11 @@ def case_straddle():
         return {62, 63, 0} <= found
 
     def word_crossings_both_ways(runs):
+        packets = [line[1] for line in phase.ray_lines if line[1] >> 126 == 0]
         ways = set()
-        for number, trace in enumerate(runs[0].traces):
-            line = phase.ray_lines[[i for i, l in enumerate(phase.ray_lines) if l[1] >> 126 == 0][number]][1]
+        for packet, trace in zip(packets, runs[0].traces):
             if any(cell[0] % 64 == 63 for cell, _ in trace.steps):
-                ways.add(heading_x(line) > 0)
+                ways.add(heading_x(packet) > 0)
         return ways == {True, False}
 
     def brick_straddles(runs):
@@ -851,37 +848,33 @@ def case_straddle():
 
 # Window faces, unmapped and unobserved neighbours
 
-def face_region(tile, field, low, high, skip=(), weight=default_weight):
-    tile.add_near(field, low, high, weight, skip=set(skip))
-
-
 def case_faces():
     case = Case("faces", "hits at the window faces and beside unmapped or unobserved voxels")
     phase = case.phase()
     rng = random.Random(808)
     tile = Tile(4.0)
 
-    face_region(tile, plane(0, 0.6, 1), (0, 4, 1), (1, 4, 1))
-    face_region(tile, plane(0, 126.6, -1), (14, 4, 3), (15, 4, 3))
-    face_region(tile, plane(1, 0.6, 1), (4, 0, 1), (4, 1, 1))
-    face_region(tile, plane(1, 126.6, -1), (6, 14, 3), (6, 15, 3))
-    face_region(tile, plane(2, 0.6, 1), (8, 6, 0), (8, 6, 1))
-    face_region(tile, plane(2, 62.6, -1), (10, 8, 6), (10, 8, 7))
-    face_region(tile, plane(0, 12.0, -1), (0, 10, 1), (3, 10, 1))
-    face_region(tile, plane(0, 11.3, -1), (0, 12, 1), (2, 12, 1))
-    face_region(tile, plane(0, 8.6, 1), (0, 2, 5), (2, 2, 5), skip=[(0, 2, 5)])
-    face_region(tile, plane(0, 100.6, -1), (11, 6, 5), (13, 6, 5))
+    tile.add_near(plane(0, 0.6, 1), (0, 4, 1), (1, 4, 1))
+    tile.add_near(plane(0, 126.6, -1), (14, 4, 3), (15, 4, 3))
+    tile.add_near(plane(1, 0.6, 1), (4, 0, 1), (4, 1, 1))
+    tile.add_near(plane(1, 126.6, -1), (6, 14, 3), (6, 15, 3))
+    tile.add_near(plane(2, 0.6, 1), (8, 6, 0), (8, 6, 1))
+    tile.add_near(plane(2, 62.6, -1), (10, 8, 6), (10, 8, 7))
+    tile.add_near(plane(0, 12.0, -1), (0, 10, 1), (3, 10, 1))
+    tile.add_near(plane(0, 11.3, -1), (0, 12, 1), (2, 12, 1))
+    tile.add_near(plane(0, 8.6, 1), (0, 2, 5), (2, 2, 5), skip={(0, 2, 5)})
+    tile.add_near(plane(0, 100.6, -1), (11, 6, 5), (13, 6, 5))
 
     def unobserved_row(x, y, z):
         return 0 if z == 42 else default_weight(x, y, z)
-    face_region(tile, plane(0, 100.6, -1), (11, 8, 5), (13, 8, 5), weight=unobserved_row)
-    face_region(tile, plane(0, 100.6, -1), (11, 10, 5), (13, 10, 5))
+    tile.add_near(plane(0, 100.6, -1), (11, 8, 5), (13, 8, 5), weight=unobserved_row)
+    tile.add_near(plane(0, 100.6, -1), (11, 10, 5), (13, 10, 5))
 
     mapping = tile.assign(range(64))
     if (1, 12, 1) not in mapping or (0, 12, 1) in mapping:
         raise CaseError("the x = 11.3 surface needs brick 0 unmapped and brick 1 mapped")
-    if (0, 2, 5) in mapping or (5, 6, 5) not in tile.bricks and False:
-        raise CaseError("unmapped neighbour missing")
+    if (0, 2, 5) in mapping or (12, 5, 5) in mapping:
+        raise CaseError("the unmapped neighbours are mapped")
     case.load_bricks(phase, tile, mapping)
     case.load_table(phase, mapping)
     phase.fence(1)
