@@ -368,7 +368,9 @@ With the previous sample ``P`` at ``tp`` and the hit sample ``S`` at ``tc``:
    f   = floor((P << 10) / (P - S))        10 bits, 0 to 1023
    t   = tp + (((tc - tp) * f) >> 10)
 
-The result carries this ``t``, the ray's sample count and the normal.
+The difference ``tc - tp`` and the sum are taken modulo 2^20, like ``t`` in
+the step rules. The result carries this ``t``, the ray's sample count and the
+normal.
 
 Issue slots
 -----------
