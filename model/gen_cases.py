@@ -370,19 +370,13 @@ def counts(run):
     return samples, hits, straddles
 
 
-def write_case(case, runs):
-    folder = os.path.join(CASES, case.name)
-    os.makedirs(folder, exist_ok=True)
-    for name in os.listdir(folder):
-        if name.endswith(".hex"):
-            os.remove(os.path.join(folder, name))
+def case_files(case, runs):
+    """File name to text of every file of a case."""
+    files = {}
 
     def write(name, lines):
-        with open(os.path.join(folder, name), "w") as handle:
-            handle.write(HEADER + "\n")
-            handle.write("// %s: %s\n" % (case.name, case.title))
-            for line in lines:
-                handle.write(line + "\n")
+        text = [HEADER, "// %s: %s" % (case.name, case.title)] + lines
+        files[name] = "\n".join(text) + "\n"
 
     info = [len(case.phases)]
     for k, (phase, run) in enumerate(zip(case.phases, runs)):
@@ -392,6 +386,34 @@ def write_case(case, runs):
         info += [len(phase.ray_lines), len(phase.fill_lines), len(run.traces)]
         info += list(counts(run))
     write("info.hex", ["%08x" % value for value in info])
+    return files
+
+
+def write_case(folder, files):
+    os.makedirs(folder, exist_ok=True)
+    for name in os.listdir(folder):
+        if name.endswith(".hex"):
+            os.remove(os.path.join(folder, name))
+    for name, text in files.items():
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write(text)
+
+
+def differences(folder, files):
+    """Names of the files in folder that are missing, extra or not as generated."""
+    present = set()
+    if os.path.isdir(folder):
+        present = {name for name in os.listdir(folder) if name.endswith(".hex")}
+    wrong = sorted(present - set(files))
+    for name, text in sorted(files.items()):
+        path = os.path.join(folder, name)
+        if name not in present:
+            wrong.append(name)
+            continue
+        with open(path) as handle:
+            if handle.read() != text:
+                wrong.append(name)
+    return wrong
 
 
 # Goal helpers
@@ -1003,20 +1025,38 @@ CASES_BUILT = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
-    parser.add_argument("--check", action="store_true", help="evaluate only, write nothing")
+    mode = parser.add_mutually_exclusive_group()
+    mode.add_argument("--check", action="store_true", help="evaluate only, write nothing")
+    mode.add_argument("--verify", action="store_true",
+                      help="compare the committed files with a fresh generation, write nothing")
     args = parser.parse_args()
     names = args.cases or list(CASES_BUILT)
+    unknown = [name for name in names if name not in CASES_BUILT]
+    if unknown:
+        parser.error("unknown case %s" % ", ".join(unknown))
+    stale = 0
     for name in names:
         case = CASES_BUILT[name]()
         runs = evaluate(case)
-        if not args.check:
-            write_case(case, runs)
+        files = case_files(case, runs)
+        folder = os.path.join(CASES, name)
+        if args.verify:
+            wrong = differences(folder, files)
+            for file_name in wrong:
+                print("%s/%s differs from the generator" % (name, file_name))
+            stale += bool(wrong)
+        elif not args.check:
+            write_case(folder, files)
         for k, run in enumerate(runs):
             samples, hit_count, straddles = counts(run)
             print("%-13s phase %d: rays %4d  S %6d  H %4d  X %5d  fill lines %5d  cycles about %6d"
                   % (name, k, len(run.traces), samples, hit_count, straddles,
                      len(case.phases[k].fill_lines), estimated_cycles(case.phases[k], run)))
+    if args.verify:
+        print("verify: %d passed, %d failed" % (len(names) - stale, stale))
+        return 1 if stale else 0
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
