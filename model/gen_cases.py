@@ -885,6 +885,8 @@ def case_faces():
     tile.add_near(plane(0, 12.0, -1), (0, 10, 1), (3, 10, 1))
     tile.add_near(plane(0, 11.3, -1), (0, 12, 1), (2, 12, 1))
     tile.add_near(plane(0, 8.6, 1), (0, 2, 5), (2, 2, 5), skip={(0, 2, 5)})
+    tile.add_near(plane(0, 8.6, 1), (1, 4, 5), (2, 4, 5))
+    tile.add((0, 4, 5), plane(0, 8.6, 1), weight=lambda x, y, z: 0)
     tile.add_near(plane(0, 100.6, -1), (11, 6, 5), (13, 6, 5))
 
     def unobserved_row(x, y, z):
@@ -912,6 +914,7 @@ def case_faces():
     straight_rays(phase, rng, (67.5, 51.5, 7.0), (0.0, 0.0, -1.0), 6, spread=(1.0, 1.0, 1.0), tilt=0.05)
     straight_rays(phase, rng, (83.5, 67.5, 54.0), (0.0, 0.0, 1.0), 6, spread=(1.0, 1.0, 1.0), tilt=0.05)
     straight_rays(phase, rng, (14.0, 19.5, 43.5), (-1.0, 0.0, 0.0), 6, spread=(1.0, 1.0, 1.0), tilt=0.03)
+    straight_rays(phase, rng, (14.0, 35.5, 43.5), (-1.0, 0.0, 0.0), 6, spread=(1.0, 1.0, 1.0), tilt=0.03)
     straight_rays(phase, rng, (94.0, 48.5, 43.5), (1.0, 0.0, 0.0), 6, spread=(1.0, 0.4, 1.0))
     straight_rays(phase, rng, (94.0, 67.5, 40.5), (1.0, 0.0, 0.0), 6, spread=(1.0, 1.0, 0.4))
     straight_rays(phase, rng, (94.0, 83.5, 43.5), (1.0, 0.0, 0.0), 6, spread=(1.0, 1.0, 1.0), tilt=0.05)
@@ -937,6 +940,9 @@ def case_faces():
     case.goal("invalid normals at all six window faces", faces_hit)
     case.goal("a sample of exactly zero followed by a hit", zero_sample)
     case.goal("rays from an unmapped brick hit the x = 11.3 surface", invalid_then_valid)
+    case.goal("invalid normals beside the unobserved brick",
+              lambda runs: any(hit_x0(t) == 8 and 32 <= t.hit_cell[0][1] < 40 and not normal_valid(t)
+                               for t in hits(runs)))
     case.goal("valid normals beside the defects",
               lambda runs: sum(1 for t in hits(runs) if normal_valid(t)) >= 6)
     return case
