@@ -416,7 +416,7 @@ def differences(folder, files):
     return wrong
 
 
-# Goal helpers
+# Goal tests
 
 def hits(runs, phase=0):
     return [t for t in runs[phase].traces if t.hit]
@@ -434,7 +434,7 @@ def heading_x(trace_packet):
     return rm.signed(trace_packet >> 74, 16)
 
 
-# Ray helpers
+# Ray builders
 
 def unit(vector):
     norm = math.sqrt(sum(v * v for v in vector))
