@@ -29,7 +29,7 @@ while not layer.at_end():
     view.set_layer_properties(layer, props)
     layer.next()
 view.zoom_fit()
-box = view.box()
-width = 900
-height = max(200, int(width * box.height() / box.width()))
-view.save_image(png_file, width, height)
+box = canvas.bbox()
+longest = 900
+scale = longest / max(box.width(), box.height())
+view.save_image(png_file, max(100, int(box.width() * scale)), max(100, int(box.height() * scale)))

@@ -45,14 +45,20 @@ if {$level eq "rcu_top"} {
 
 pdngen
 
-# pdngen also pins the ends of lower straps that touch the die's edge. Only the
-# straps of the supply pin layer are pins.
-foreach net {VDD VSS} {
-  foreach bpin [[$block findBTerm $net] getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
-        odb::dbBPin_destroy $bpin
-        break
+# pdngen also pins the ends of lower straps that touch the die's edge, all in
+# one pin per net, so the pins are rebuilt from the straps of the supply pin layer.
+set pin_layer [[[ord::get_db] getTech] findLayer $supply_pin_layer]
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $pin_layer} {
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $pin_layer [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+        $bpin setPlacementStatus FIRM
       }
     }
   }

@@ -55,7 +55,7 @@ puts $summary [format "tns_ps %.1f" $tns]
 close $summary
 puts [exec cat $reports/place_summary.txt]
 
-# Boxes for the layout picture
+# Boxes for the layout picture, with the partitions' straps (the top's M7 straps would hide the rest)
 set boxes [open $build_dir/place_boxes.txt w]
 set die [$block getDieArea]
 puts $boxes "outline [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
@@ -77,7 +77,7 @@ foreach inst [$block getInsts] {
   puts $boxes "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 foreach net [$block getNets] {
-  if {![$net isSpecial]} {
+  if {![$net isSpecial] || $level eq "rcu_top"} {
     continue
   }
   foreach swire [$net getSWires] {
