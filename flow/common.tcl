@@ -26,23 +26,29 @@ proc read_kit_lefs {} {
   }
 }
 
-# One corner per session, so that a timing view never mixes corners
-proc read_kit_libs {} {
+# One corner per session, so that a timing view never mixes corners. The back end
+# loads several corners for repair by naming each one's STA corner, and takes the
+# partitions' views from their routed blocks (views_dir final_views).
+proc read_kit_libs {{lib_corner ""} {sta_corner ""} {views_dir views}} {
   global platform corner level partitions
+  if {$lib_corner eq ""} {
+    set lib_corner $corner
+  }
+  set corner_args [expr {$sta_corner eq "" ? {} : [list -corner $sta_corner]}]
   set lib_dir $platform/lib/NLDM
   foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
+    read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz
     foreach group {AO OA SIMPLE} {
-      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+      read_liberty {*}$corner_args $lib_dir/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_211120.lib.gz
     }
   }
   foreach macro {fakeram_256x64 fakeram_256x128} {
-    read_liberty $lib_dir/$macro.lib
+    read_liberty {*}$corner_args $lib_dir/$macro.lib
   }
   if {$level eq "rcu_top"} {
     foreach block $partitions {
-      read_liberty build/$block/views/${block}_[string tolower $corner].lib
+      read_liberty {*}$corner_args build/$block/$views_dir/${block}_[string tolower $lib_corner].lib
     }
   }
 }
