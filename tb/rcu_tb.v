@@ -1,0 +1,819 @@
+// Self-checking top-level testbench of rcu_top, driven by the cases in tests/cases
+`timescale 1ns/1ps
+
+module rcu_tb;
+
+  localparam RAYS = 18;
+  localparam MAX_RAY_LINES = 16384;
+  localparam MAX_FILL_LINES = 32768;
+  localparam MAX_RESULTS = 16384;
+  localparam CLEAR_MIN = 256;
+  localparam CLEAR_MAX = 300;
+  localparam BRICK_BEATS = 64;
+  localparam CUT_BEATS = 32;
+  localparam CUT_HOLD_LIMIT = 5000;
+  localparam STALL_LIMIT = 40000;
+  localparam MAX_CYCLES = 3000000;
+  localparam DRAIN_CYCLES = 200;
+  localparam MAX_ERRORS = 10;
+  localparam SEED = 32'h0001_2345;
+  localparam real FILL_PERIOD = 1.25;
+  localparam real FILL_PHASE = 0.333;
+  localparam real RESET_NS = 10.0;
+  localparam real EDGE_OFFSET = 0.1;
+
+  // dut ports
+  reg clk;
+  reg clk_fill;
+  reg rst_n;
+  reg rst_fill_n;
+  reg ray_valid;
+  wire ray_ready;
+  reg [127:0] ray_data;
+  wire result_valid;
+  reg result_ready;
+  wire [127:0] result_data;
+  reg fill_valid;
+  wire fill_ready;
+  reg fill_first;
+  reg [127:0] fill_data;
+  reg scan_en;
+  reg [47:0] scan_in;
+  wire [47:0] scan_out;
+
+  rcu_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clk_fill(clk_fill),
+    .rst_fill_n(rst_fill_n),
+    .ray_valid(ray_valid),
+    .ray_ready(ray_ready),
+    .ray_data(ray_data),
+    .result_valid(result_valid),
+    .result_ready(result_ready),
+    .result_data(result_data),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_first(fill_first),
+    .fill_data(fill_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // case data
+  reg [31:0] info [0:12];
+  reg [143:0] ray_line [0:MAX_RAY_LINES-1];
+  reg [147:0] fill_line [0:MAX_FILL_LINES-1];
+  reg [127:0] expect_packet [0:MAX_RESULTS-1];
+  integer ray_result [0:MAX_RAY_LINES-1];
+  integer expect_line [0:MAX_RESULTS-1];
+  integer expect_state [0:MAX_RESULTS-1];
+  integer expect_cycle [0:MAX_RESULTS-1];
+
+  integer phases;
+  integer ray_base [0:1];
+  integer ray_count [0:1];
+  integer fill_base [0:1];
+  integer fill_count [0:1];
+  integer expect_base [0:1];
+  integer expect_count [0:1];
+  integer sample_count [0:1];
+  integer hit_count [0:1];
+  integer straddle_count [0:1];
+
+  // run settings
+  string test_name;
+  real period_ns;
+  reg random_gaps;
+  reg reset_core;
+  reg reset_fill;
+
+  // stream state
+  integer cycle;
+  integer ray_phase;
+  integer ray_pointer;
+  integer ray_end;
+  reg ray_run;
+  reg ray_abort;
+  integer fill_phase;
+  integer fill_pointer;
+  integer fill_end;
+  reg fill_run;
+  reg fill_abort;
+  integer result_phase;
+  integer accepted_rays [0:1];
+  integer result_total [0:1];
+  integer open_low [0:1];
+  integer ray_transfers;
+  integer fill_transfers;
+  integer fill_transfers_seen;
+  integer result_transfers;
+  integer first_ray_cycle;
+  integer last_result_cycle;
+  integer last_progress;
+  integer stall_left;
+  reg draining;
+  reg finished;
+  reg run_over;
+  integer errors;
+
+  // brick cut by the run reset
+  integer cut_line;
+  integer cut_beats;
+  reg cut_open;
+  reg cut_enable;
+
+  // reset monitors
+  reg checks_on;
+  integer clk_since_fall;
+  integer clk_since_rise;
+  reg ray_ready_risen;
+  integer fill_since_fall;
+  integer fill_since_rise;
+  reg fill_ready_risen;
+  reg fill_reset_core;
+  real core_rise_time;
+  reg result_waiting;
+  reg [127:0] result_held;
+
+  // reporting
+  function automatic void finish_run;
+    if (!run_over) begin
+      run_over = 1;
+      if (errors > 0)
+        $display("BENCH FAIL %s: %0d error(s)", test_name, errors);
+      else
+        $display("BENCH PASS");
+      $finish;
+    end
+  endfunction
+
+  // $finish ends the run only after the current time step, so a fatal error also suspends its process
+  task automatic stop_run;
+    finish_run();
+    #1;
+  endtask
+
+  function automatic void fail(input string message);
+    if (run_over)
+      return;
+    errors = errors + 1;
+    $display("BENCH FAIL %s: %s (at %0.3f ns, clk cycle %0d)", test_name, message, $realtime, cycle);
+    if (errors >= MAX_ERRORS)
+      finish_run();
+  endfunction
+
+  function automatic string describe(input [127:0] packet);
+    describe = $sformatf("tag=%02h hit=%0d normal_valid=%0d count=%0d t=%05h normal=(%04h %04h %04h) raw=%032h",
+                         packet[7:0], packet[8], packet[9], packet[23:16], packet[43:24],
+                         packet[63:48], packet[79:64], packet[95:80], packet);
+  endfunction
+
+  // case file reading
+  integer format_error_line;
+
+  function automatic integer count_lines(input string path, input integer digits);
+    integer fd;
+    integer code;
+    integer lines;
+    integer index;
+    integer count;
+    string text;
+    begin
+      format_error_line = 0;
+      fd = $fopen(path, "r");
+      if (fd == 0) begin
+        count_lines = -1;
+      end else begin
+        lines = 0;
+        code = $fgets(text, fd);
+        while (code > 0) begin
+          index = 0;
+          while (index < text.len() && (text.getc(index) == " " || text.getc(index) == "\t"))
+            index = index + 1;
+          if (index + 1 < text.len() && text.getc(index) == "/" && text.getc(index + 1) == "/")
+            index = text.len();
+          count = 0;
+          while (index < text.len() && is_hex(text.getc(index))) begin
+            count = count + 1;
+            index = index + 1;
+          end
+          if (count > 0) begin
+            lines = lines + 1;
+            if (count != digits && format_error_line == 0)
+              format_error_line = lines;
+          end
+          code = $fgets(text, fd);
+        end
+        $fclose(fd);
+        count_lines = lines;
+      end
+    end
+  endfunction
+
+  function automatic bit is_hex(input byte character);
+    is_hex = (character >= "0" && character <= "9") || (character >= "a" && character <= "f") ||
+             (character >= "A" && character <= "F");
+  endfunction
+
+  function automatic bit check_file(input string path, input integer digits, input integer lines);
+    integer found;
+    begin
+      check_file = 0;
+      found = count_lines(path, digits);
+      if (found < 0)
+        fail($sformatf("cannot open %s", path));
+      else if (format_error_line != 0)
+        fail($sformatf("%s data line %0d is not %0d hex digits", path, format_error_line, digits));
+      else if (found != lines)
+        fail($sformatf("%s has %0d data lines, info.hex gives %0d", path, found, lines));
+      else
+        check_file = 1;
+    end
+  endfunction
+
+  task automatic load_cases;
+    string folder;
+    string path;
+    integer info_lines;
+    integer phase;
+    integer line;
+    integer results;
+    integer expect_index;
+    begin
+      folder = {"tests/cases/", test_name, "/"};
+      path = {folder, "info.hex"};
+      info_lines = count_lines(path, 8);
+      if (info_lines < 0) begin
+        fail($sformatf("cannot open %s", path));
+        stop_run();
+      end
+      if (info_lines < 7 || info_lines > 13 || format_error_line != 0) begin
+        fail($sformatf("%s is not 1 + 6 x phases values of 8 hex digits", path));
+        stop_run();
+      end
+      $readmemh(path, info, 0, info_lines - 1);
+      phases = info[0];
+      if ((phases != 1 && phases != 2) || info_lines != 1 + 6 * phases) begin
+        fail($sformatf("%s gives %0d phases in %0d lines", path, phases, info_lines));
+        stop_run();
+      end
+      if ((phases == 2) != (reset_core || reset_fill)) begin
+        fail($sformatf("run %s expects %0d phase(s), %s gives %0d", test_name,
+                       (reset_core || reset_fill) ? 2 : 1, path, phases));
+        stop_run();
+      end
+
+      for (phase = 0; phase < phases; phase = phase + 1) begin
+        ray_count[phase] = info[1 + 6 * phase];
+        fill_count[phase] = info[2 + 6 * phase];
+        expect_count[phase] = info[3 + 6 * phase];
+        sample_count[phase] = info[4 + 6 * phase];
+        hit_count[phase] = info[5 + 6 * phase];
+        straddle_count[phase] = info[6 + 6 * phase];
+        ray_base[phase] = (phase == 0) ? 0 : ray_count[0];
+        fill_base[phase] = (phase == 0) ? 0 : fill_count[0];
+        expect_base[phase] = (phase == 0) ? 0 : expect_count[0];
+        open_low[phase] = expect_base[phase];
+      end
+      if (ray_base[phases - 1] + ray_count[phases - 1] > MAX_RAY_LINES ||
+          fill_base[phases - 1] + fill_count[phases - 1] > MAX_FILL_LINES ||
+          expect_base[phases - 1] + expect_count[phases - 1] > MAX_RESULTS) begin
+        fail("the case is larger than the bench arrays");
+        stop_run();
+      end
+
+      for (phase = 0; phase < phases; phase = phase + 1) begin
+        path = $sformatf("%sp%0d_rays.hex", folder, phase);
+        if (!check_file(path, 36, ray_count[phase]))
+          stop_run();
+        if (ray_count[phase] > 0)
+          $readmemh(path, ray_line, ray_base[phase], ray_base[phase] + ray_count[phase] - 1);
+        path = $sformatf("%sp%0d_fill.hex", folder, phase);
+        if (!check_file(path, 37, fill_count[phase]))
+          stop_run();
+        if (fill_count[phase] > 0)
+          $readmemh(path, fill_line, fill_base[phase], fill_base[phase] + fill_count[phase] - 1);
+        path = $sformatf("%sp%0d_expect.hex", folder, phase);
+        if (!check_file(path, 32, expect_count[phase]))
+          stop_run();
+        if (expect_count[phase] > 0)
+          $readmemh(path, expect_packet, expect_base[phase], expect_base[phase] + expect_count[phase] - 1);
+
+        // pair every ray with its expected result
+        results = 0;
+        for (line = ray_base[phase]; line < ray_base[phase] + ray_count[phase]; line = line + 1) begin
+          ray_result[line] = -1;
+          if (ray_line[line][127:126] == 2'd0) begin
+            expect_index = expect_base[phase] + results;
+            if (results < expect_count[phase]) begin
+              ray_result[line] = expect_index;
+              expect_line[expect_index] = line;
+              expect_state[expect_index] = 0;
+              if (expect_packet[expect_index][7:0] != ray_line[line][7:0])
+                fail($sformatf("phase %0d ray line %0d has tag %02h but its expected result has tag %02h",
+                               phase, line - ray_base[phase], ray_line[line][7:0], expect_packet[expect_index][7:0]));
+            end
+            results = results + 1;
+          end
+        end
+        if (results != expect_count[phase])
+          fail($sformatf("phase %0d has %0d rays but %0d expected results", phase, results, expect_count[phase]));
+        for (line = fill_base[phase]; line < fill_base[phase] + fill_count[phase]; line = line + 1)
+          if (fill_line[line][131:129] != 3'd0)
+            fail($sformatf("phase %0d fill line %0d has nonzero bits 131:129", phase, line - fill_base[phase]));
+      end
+      if (errors > 0)
+        stop_run();
+    end
+  endtask
+
+  // result matching
+  task automatic take_result;
+    integer phase;
+    integer index;
+    integer found;
+    integer limit;
+    begin
+      phase = result_phase;
+      found = -1;
+      limit = expect_base[phase] + accepted_rays[phase];
+      for (index = open_low[phase]; index < limit && found < 0; index = index + 1)
+        if (expect_state[index] == 1 && expect_packet[index][7:0] == result_data[7:0])
+          found = index;
+      result_transfers = result_transfers + 1;
+      result_total[phase] = result_total[phase] + 1;
+      last_result_cycle = cycle;
+      if (found < 0) begin
+        fail($sformatf("unexpected result, no ray of phase %0d with tag %02h is outstanding: %s",
+                       phase, result_data[7:0], describe(result_data)));
+      end else begin
+        expect_state[found] = 2;
+        if (result_data != expect_packet[found])
+          fail($sformatf("result mismatch for phase %0d ray line %0d (accepted at cycle %0d)\n    got      %s\n    expected %s",
+                         phase, expect_line[found] - ray_base[phase], expect_cycle[found],
+                         describe(result_data), describe(expect_packet[found])));
+        while (open_low[phase] < limit && expect_state[open_low[phase]] == 2)
+          open_low[phase] = open_low[phase] + 1;
+      end
+    end
+  endtask
+
+  task automatic report_stall;
+    integer index;
+    integer shown;
+    begin
+      $display("rcu_tb: no transfer for %0d cycles. Ray stream phase %0d at line %0d of %0d (valid %0d, ready %0d), fill stream phase %0d at line %0d of %0d (valid %0d, ready %0d), results %0d of %0d",
+               STALL_LIMIT, ray_phase, ray_pointer - ray_base[ray_phase], ray_count[ray_phase], ray_valid, ray_ready,
+               fill_phase, fill_pointer - fill_base[fill_phase], fill_count[fill_phase], fill_valid, fill_ready,
+               result_total[result_phase], expect_count[result_phase]);
+      if (ray_pointer < ray_end)
+        $display("rcu_tb: next ray line waits for %0d results", ray_line[ray_pointer][143:128]);
+      if (fill_pointer < fill_end)
+        $display("rcu_tb: next fill line waits for %0d results", fill_line[fill_pointer][147:132]);
+      shown = 0;
+      for (index = open_low[result_phase]; index < expect_base[result_phase] + accepted_rays[result_phase]; index = index + 1)
+        if (expect_state[index] == 1 && shown < 8) begin
+          $display("rcu_tb: missing result of ray line %0d, tag %02h, accepted at cycle %0d",
+                   expect_line[index] - ray_base[result_phase], expect_packet[index][7:0], expect_cycle[index]);
+          shown = shown + 1;
+        end
+      fail("run stalled: missing results or a stream that never became ready");
+      finish_run();
+    end
+  endtask
+
+  // core clock side: result and ray streams
+  always @(posedge clk) begin : core_side
+    reg ray_taken;
+    integer wait_for;
+
+    cycle = cycle + 1;
+    if (!rst_n) begin
+      clk_since_fall = clk_since_fall + 1;
+      clk_since_rise = 0;
+    end else begin
+      clk_since_rise = clk_since_rise + 1;
+      clk_since_fall = 0;
+    end
+
+    // result stream
+    if (checks_on) begin
+      if (result_waiting && rst_n) begin
+        if (!result_valid)
+          fail("result_valid dropped before result_ready");
+        else if (result_data != result_held)
+          fail($sformatf("result_data changed while waiting for result_ready, from %032h to %032h", result_held, result_data));
+      end
+      if (result_valid && result_ready)
+        take_result();
+      result_waiting = result_valid && !result_ready && rst_n;
+      result_held = result_data;
+    end
+
+    // ray stream
+    ray_taken = 0;
+    if (checks_on && ray_valid && ray_ready) begin
+      if (ray_result[ray_pointer] >= 0) begin
+        expect_state[ray_result[ray_pointer]] = 1;
+        expect_cycle[ray_result[ray_pointer]] = cycle;
+        accepted_rays[ray_phase] = accepted_rays[ray_phase] + 1;
+        if (first_ray_cycle < 0)
+          first_ray_cycle = cycle;
+      end
+      ray_pointer = ray_pointer + 1;
+      ray_transfers = ray_transfers + 1;
+      ray_taken = 1;
+    end
+
+    if (ray_abort) begin
+      ray_valid <= 1'b0;
+    end else if (!ray_valid || ray_taken) begin
+      wait_for = (ray_pointer < ray_end) ? ray_line[ray_pointer][143:128] : 0;
+      if (ray_run && ray_pointer < ray_end && result_total[ray_phase] >= wait_for &&
+          !(random_gaps && $urandom % 3 == 0)) begin
+        ray_valid <= 1'b1;
+        ray_data <= ray_line[ray_pointer][127:0];
+      end else begin
+        ray_valid <= 1'b0;
+      end
+    end
+
+    // result_ready: random gaps and occasional long stalls fill the result queue
+    if (!checks_on) begin
+      result_ready <= 1'b0;
+    end else if (!random_gaps || draining) begin
+      result_ready <= 1'b1;
+    end else if (stall_left > 0) begin
+      stall_left = stall_left - 1;
+      result_ready <= 1'b0;
+    end else if ($urandom % 64 == 0) begin
+      stall_left = 10 + $urandom % 50;
+      result_ready <= 1'b0;
+    end else begin
+      result_ready <= ($urandom % 4 != 0);
+    end
+
+    // watchdog
+    if (ray_taken || (result_valid && result_ready) || fill_transfers != fill_transfers_seen) begin
+      last_progress = cycle;
+      fill_transfers_seen = fill_transfers;
+    end
+    if (checks_on && !finished && !draining && cycle - last_progress > STALL_LIMIT)
+      report_stall();
+    if (cycle > MAX_CYCLES) begin
+      fail($sformatf("run not finished after %0d cycles", MAX_CYCLES));
+      finish_run();
+    end
+  end
+
+  // fill clock side
+  always @(posedge clk_fill) begin : fill_side
+    reg fill_taken;
+    reg hold;
+    integer wait_for;
+
+    if (!rst_n || !rst_fill_n) begin
+      fill_since_fall = fill_since_fall + 1;
+      fill_since_rise = 0;
+      fill_reset_core = fill_reset_core || !rst_n;
+    end else begin
+      fill_since_rise = fill_since_rise + 1;
+      fill_since_fall = 0;
+    end
+
+    fill_taken = 0;
+    if (checks_on && fill_valid && fill_ready) begin
+      if (fill_pointer == cut_line) begin
+        cut_open = 1;
+        cut_beats = 0;
+      end else if (cut_open) begin
+        if (fill_line[fill_pointer][128])
+          cut_open = 0;
+        else
+          cut_beats = cut_beats + 1;
+      end
+      fill_pointer = fill_pointer + 1;
+      fill_transfers = fill_transfers + 1;
+      fill_taken = 1;
+    end
+
+    // the brick to be cut waits in its middle until a ray is in flight
+    hold = cut_enable && cut_open && cut_beats >= CUT_BEATS && accepted_rays[0] == result_total[0];
+
+    if (fill_abort) begin
+      fill_valid <= 1'b0;
+    end else if (!fill_valid || fill_taken) begin
+      wait_for = (fill_pointer < fill_end) ? fill_line[fill_pointer][147:132] : 0;
+      if (fill_run && fill_pointer < fill_end && result_total[fill_phase] >= wait_for && !hold &&
+          !(random_gaps && $urandom % 3 == 0)) begin
+        fill_valid <= 1'b1;
+        fill_first <= fill_line[fill_pointer][128];
+        fill_data <= fill_line[fill_pointer][127:0];
+      end else begin
+        fill_valid <= 1'b0;
+      end
+    end
+  end
+
+  // core outputs around resets, sampled mid-cycle
+  always @(negedge clk) begin : core_monitor
+    if (checks_on) begin
+      if ($isunknown(ray_ready))
+        fail("ray_ready is unknown");
+      if ($isunknown(result_valid))
+        fail("result_valid is unknown");
+      if (result_valid === 1'b1 && $isunknown(result_data))
+        fail("result_data is unknown while result_valid is high");
+    end
+    if (!rst_n) begin
+      ray_ready_risen = 0;
+      if (clk_since_fall >= 3 && ray_ready !== 1'b0)
+        fail($sformatf("ray_ready not low %0d clk edges after rst_n fell", clk_since_fall));
+      if (clk_since_fall >= 3 && result_valid !== 1'b0)
+        fail($sformatf("result_valid not low %0d clk edges after rst_n fell", clk_since_fall));
+    end else if (!ray_ready_risen) begin
+      if (ray_ready === 1'b1 && clk_since_rise < CLEAR_MIN)
+        fail($sformatf("ray_ready high %0d clk edges after rst_n rose, before the indirection clear can have finished", clk_since_rise));
+      if (ray_ready === 1'b1)
+        ray_ready_risen = 1;
+      else if (clk_since_rise >= CLEAR_MAX) begin
+        fail($sformatf("ray_ready still low %0d clk edges after rst_n rose", clk_since_rise));
+        ray_ready_risen = 1;
+      end
+    end
+  end
+
+  always @(negedge clk_fill) begin : fill_monitor
+    real since_rise;
+
+    if (checks_on && $isunknown(fill_ready))
+      fail("fill_ready is unknown");
+    if (!rst_n || !rst_fill_n) begin
+      fill_ready_risen = 0;
+      if (fill_since_fall >= 3 && fill_ready !== 1'b0)
+        fail($sformatf("fill_ready not low %0d clk_fill edges after a reset fell", fill_since_fall));
+    end else if (!fill_ready_risen && fill_reset_core) begin
+      // time of the clk_fill edge that launched the value seen now
+      since_rise = $realtime - FILL_PERIOD / 2 - core_rise_time;
+      if (fill_ready === 1'b1 && since_rise < CLEAR_MIN * period_ns)
+        fail($sformatf("fill_ready high %0.2f ns after rst_n rose, before the indirection clear can have finished", since_rise));
+      if (fill_ready === 1'b1) begin
+        fill_ready_risen = 1;
+        fill_reset_core = 0;
+      end else if (since_rise > CLEAR_MAX * period_ns + 2 * FILL_PERIOD) begin
+        fail($sformatf("fill_ready still low %0.2f ns after rst_n rose", since_rise));
+        fill_ready_risen = 1;
+        fill_reset_core = 0;
+      end
+    end else if (!fill_ready_risen) begin
+      if (fill_since_rise < 3 && fill_ready !== 1'b0)
+        fail($sformatf("fill_ready high %0d clk_fill edges after rst_fill_n rose", fill_since_rise));
+      if (fill_since_rise >= 3) begin
+        if (fill_ready !== 1'b1)
+          fail($sformatf("fill_ready still low %0d clk_fill edges after rst_fill_n rose", fill_since_rise));
+        fill_ready_risen = 1;
+      end
+    end
+  end
+
+  // phase control
+  task automatic start_phase(input integer phase, input bit rays, input bit fill);
+    begin
+      if (rays) begin
+        ray_phase = phase;
+        ray_pointer = ray_base[phase];
+        ray_end = ray_base[phase] + ray_count[phase];
+        ray_abort = 0;
+        ray_run = 1;
+      end
+      if (fill) begin
+        fill_phase = phase;
+        fill_pointer = fill_base[phase];
+        fill_end = fill_base[phase] + fill_count[phase];
+        fill_abort = 0;
+        fill_run = 1;
+      end
+      result_phase = phase;
+    end
+  endtask
+
+  task automatic wait_phase_done(input integer phase);
+    begin
+      while (ray_pointer < ray_end || fill_pointer < fill_end || result_total[phase] < expect_count[phase])
+        @(posedge clk);
+      #(EDGE_OFFSET);
+    end
+  endtask
+
+  // the run reset hits the last brick of phase 0 in the middle of its data beats while rays are in flight
+  task automatic cut_phase_zero;
+    integer line;
+    integer held;
+    begin
+      cut_line = -1;
+      for (line = fill_base[0]; line < fill_base[0] + fill_count[0]; line = line + 1)
+        if (fill_line[line][128] && fill_line[line][127:126] == 2'd0)
+          cut_line = line;
+      if (cut_line < 0) begin
+        fail("phase 0 has no brick packet for the reset to cut");
+        stop_run();
+      end
+      cut_enable = 1;
+
+      held = 0;
+      while (!(cut_open && cut_beats >= CUT_BEATS && cut_beats < BRICK_BEATS && accepted_rays[0] > result_total[0])) begin
+        @(posedge clk);
+        if (cut_open && cut_beats >= CUT_BEATS)
+          held = held + 1;
+        if (held > CUT_HOLD_LIMIT || (fill_pointer > cut_line && !cut_open)) begin
+          fail($sformatf("no ray in flight while the brick of phase 0 fill line %0d is in its middle", cut_line));
+          stop_run();
+        end
+      end
+      $display("rcu_tb: reset after %0d data beats of the brick at phase 0 fill line %0d, %0d rays in flight",
+               cut_beats, cut_line, accepted_rays[0] - result_total[0]);
+    end
+  endtask
+
+  task automatic run_core_reset;
+    begin
+      @(posedge clk);
+      #(EDGE_OFFSET);
+      rst_n = 0;
+      if (reset_fill)
+        rst_fill_n = 0;
+      ray_abort = 1;
+      fill_abort = 1;
+      #(RESET_NS);
+      cut_enable = 0;
+      cut_open = 0;
+      start_phase(1, 1, 1);
+      rst_n = 1;
+      rst_fill_n = 1;
+      core_rise_time = $realtime;
+    end
+  endtask
+
+  task automatic run_fill_reset;
+    begin
+      @(posedge clk_fill);
+      #(EDGE_OFFSET);
+      rst_fill_n = 0;
+      fill_abort = 1;
+      #(RESET_NS);
+      rst_fill_n = 1;
+      cut_enable = 0;
+      cut_open = 0;
+
+      // phase 1 rewrites the mapping, so we let phase 0 drain before it starts
+      while (ray_pointer < ray_end || result_total[0] < expect_count[0])
+        @(posedge clk);
+      #(EDGE_OFFSET);
+      start_phase(1, 1, 1);
+    end
+  endtask
+
+  // clocks
+  initial begin : sequencer
+    real throughput;
+    integer index;
+
+    // bench state first, since a gate-level run starts it from random values
+    checks_on = 0;
+    run_over = 0;
+    errors = 0;
+    cycle = 0;
+    finished = 0;
+    draining = 0;
+    ray_run = 0;
+    ray_abort = 0;
+    fill_run = 0;
+    fill_abort = 0;
+    ray_phase = 0;
+    ray_pointer = 0;
+    ray_end = 0;
+    fill_phase = 0;
+    fill_pointer = 0;
+    fill_end = 0;
+    result_phase = 0;
+    for (index = 0; index < 2; index = index + 1) begin
+      accepted_rays[index] = 0;
+      result_total[index] = 0;
+      open_low[index] = 0;
+      ray_base[index] = 0;
+      ray_count[index] = 0;
+      fill_base[index] = 0;
+      fill_count[index] = 0;
+      expect_base[index] = 0;
+      expect_count[index] = 0;
+    end
+    ray_transfers = 0;
+    fill_transfers = 0;
+    fill_transfers_seen = 0;
+    result_transfers = 0;
+    first_ray_cycle = -1;
+    last_result_cycle = -1;
+    last_progress = 0;
+    stall_left = 0;
+    cut_line = -1;
+    cut_beats = 0;
+    cut_open = 0;
+    cut_enable = 0;
+    clk_since_fall = 0;
+    clk_since_rise = 0;
+    ray_ready_risen = 0;
+    fill_since_fall = 0;
+    fill_since_rise = 0;
+    fill_ready_risen = 0;
+    fill_reset_core = 1;
+    core_rise_time = 0.0;
+    result_waiting = 0;
+    result_held = 128'd0;
+    test_name = "";
+
+    // ports
+    rst_n = 0;
+    rst_fill_n = 0;
+    ray_valid = 0;
+    ray_data = 128'd0;
+    result_ready = 0;
+    fill_valid = 0;
+    fill_first = 0;
+    fill_data = 128'd0;
+    scan_en = 0;
+    scan_in = 48'd0;
+    clk = 0;
+    clk_fill = 0;
+
+    // run settings
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test=<run> given");
+      stop_run();
+    end
+    period_ns = 1.04;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      $display("rcu_tb: no +period_ns given, clk runs at %0.3f ns", period_ns);
+    random_gaps = (test_name == "backpressure");
+    reset_core = (test_name == "reset_core" || test_name == "reset_both");
+    reset_fill = (test_name == "reset_fill" || test_name == "reset_both");
+    if (test_name != "workload" && test_name != "backpressure" && test_name != "config" &&
+        test_name != "fill_traffic" && test_name != "reset_core" && test_name != "reset_fill" &&
+        test_name != "reset_both" && test_name != "straddle" && test_name != "faces" &&
+        test_name != "steplimit") begin
+      fail("unknown run name");
+      stop_run();
+    end
+    index = $urandom(SEED);
+    load_cases();
+
+    fork
+      forever #(period_ns / 2) clk = ~clk;
+      begin
+        #(FILL_PHASE);
+        forever #(FILL_PERIOD / 2) clk_fill = ~clk_fill;
+      end
+    join_none
+
+    // power-on reset of both domains
+    #(2 * RESET_NS + 0.3);
+    rst_n = 1;
+    rst_fill_n = 1;
+    core_rise_time = $realtime;
+    checks_on = 1;
+    last_progress = cycle;
+    start_phase(0, 1, 1);
+
+    if (phases == 1) begin
+      wait_phase_done(0);
+    end else begin
+      cut_phase_zero();
+      if (reset_core)
+        run_core_reset();
+      else
+        run_fill_reset();
+      wait_phase_done(1);
+    end
+
+    // nothing may follow the last expected result
+    draining = 1;
+    repeat (DRAIN_CYCLES) @(posedge clk);
+    finished = 1;
+
+    $display("rcu_tb %s: %0d ray packets, %0d fill beats and %0d results taken in %0d cycles",
+             test_name, ray_transfers, fill_transfers, result_transfers, cycle);
+    if (test_name == "workload" && (first_ray_cycle < 0 || last_result_cycle <= first_ray_cycle)) begin
+      fail("no ray and result to time the workload by");
+    end else if (test_name == "workload") begin
+      throughput = 100.0 * (sample_count[0] + 4 * hit_count[0] + straddle_count[0]) /
+                   (last_result_cycle - first_ray_cycle) * 18 / RAYS;
+      $display("rcu_tb: S=%0d H=%0d X=%0d from cycle %0d to cycle %0d", sample_count[0], hit_count[0],
+               straddle_count[0], first_ray_cycle, last_result_cycle);
+      $display("FIGURE throughput_pct %0.2f", throughput);
+      $display("FIGURE cycles %0d", last_result_cycle - first_ray_cycle);
+    end
+    finish_run();
+  end
+
+endmodule
