@@ -127,31 +127,32 @@ module rcu_sample (
     wire corner_beat = gather_beat & (tag_op_q[1:0] == 2'd0);
     wire last_beat = gather_beat & (tag_op_q[1:0] == 2'd3);
 
-    // Delay to the bank responses. Sample fields are needed at edge n+5
-    // beside the rsp registers, gather flags at n+6 beside the grd registers.
-    reg [5:1] sample_pipe;
+    // Delay to the bank responses. The sample fields leave at edge n+4, since
+    // the interpolation turns them into weights at n+5 beside the rsp registers.
+    // The gather flags are needed at n+6 beside the grd registers.
+    reg [4:1] sample_pipe;
     reg [17:0] gather_pipe;
-    reg [114:0] field_pipe;
+    reg [91:0] field_pipe;
 
     always @(posedge clk) begin
         if (!rst_n_q) begin
-            sample_pipe <= 5'd0;
+            sample_pipe <= 4'd0;
             gather_pipe <= 18'd0;
         end else begin
-            sample_pipe <= {sample_pipe[4:1], sample_beat};
+            sample_pipe <= {sample_pipe[3:1], sample_beat};
             gather_pipe <= {gather_pipe[14:0], last_beat, corner_beat, gather_beat};
         end
     end
 
     always @(posedge clk) begin
-        field_pipe <= {field_pipe[91:0], tag_ray_q, tag_fy_q, tag_fz_q, tag_y0odd_q, tag_z0odd_q};
+        field_pipe <= {field_pipe[68:0], tag_ray_q, tag_fy_q, tag_fz_q, tag_y0odd_q, tag_z0odd_q};
     end
 
-    wire [4:0] beat_ray = field_pipe[114:110];
-    wire [7:0] beat_fy = field_pipe[109:102];
-    wire [7:0] beat_fz = field_pipe[101:94];
-    wire beat_y0odd = field_pipe[93];
-    wire beat_z0odd = field_pipe[92];
+    wire [4:0] beat_ray = field_pipe[91:87];
+    wire [7:0] beat_fy = field_pipe[86:79];
+    wire [7:0] beat_fz = field_pipe[78:71];
+    wire beat_y0odd = field_pipe[70];
+    wire beat_z0odd = field_pipe[69];
 
     // sample responses, edge n+5
     reg [3:0] rsp_valid_q;
@@ -167,7 +168,7 @@ module rcu_sample (
     rcu_sample_interp u_interp (
         .clk(clk),
         .rst_n(rst_n_q),
-        .beat_valid(sample_pipe[5]),
+        .beat_valid(sample_pipe[4]),
         .beat_ray(beat_ray),
         .beat_fy(beat_fy),
         .beat_fz(beat_fz),

@@ -1,4 +1,7 @@
-// y- and z-interpolation of the banks' x-interpolated values
+// y- and z-interpolation of the banks' x-interpolated values.
+// Each interpolation is formed as a*(256-f) + b*f, which equals (a << 8) + f*(b-a)
+// exactly but needs no subtraction and no swap ahead of the multipliers. The
+// parity swaps go into the weights, which are ready one cycle before the responses.
 module rcu_sample_interp (
     input clk,
     input rst_n,
@@ -17,35 +20,58 @@ module rcu_sample_interp (
     output reg [15:0] smp_value
 );
 
-    // lower-y bank per half
-    wire [15:0] north_low = beat_y0odd ? rsp_sx[31:16] : rsp_sx[15:0];
-    wire [15:0] north_high = beat_y0odd ? rsp_sx[15:0] : rsp_sx[31:16];
-    wire [15:0] south_low = beat_y0odd ? rsp_sx[63:48] : rsp_sx[47:32];
-    wire [15:0] south_high = beat_y0odd ? rsp_sx[47:32] : rsp_sx[63:48];
+    // weights, edge n+5 beside the responses
+    wire [8:0] fy_low = 9'd256 - {1'b0, beat_fy};
+    wire [8:0] fz_low = 9'd256 - {1'b0, beat_fz};
 
+    reg weight_valid;
+    reg [4:0] weight_ray;
+    reg [8:0] weight_even_y;
+    reg [8:0] weight_odd_y;
+    reg [8:0] weight_north;
+    reg [8:0] weight_south;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            weight_valid <= 1'b0;
+        else
+            weight_valid <= beat_valid;
+    end
+
+    // the lower row gets 256 - f, and y0 odd puts it in the odd-y banks
+    always @(posedge clk) begin
+        weight_ray <= beat_ray;
+        weight_even_y <= beat_y0odd ? {1'b0, beat_fy} : fy_low;
+        weight_odd_y <= beat_y0odd ? fy_low : {1'b0, beat_fy};
+        weight_north <= beat_z0odd ? {1'b0, beat_fz} : fz_low;
+        weight_south <= beat_z0odd ? fz_low : {1'b0, beat_fz};
+    end
+
+    // y stage, north half is banks 0 and 1
     wire [15:0] north_value;
     wire [15:0] south_value;
 
     rcu_sample_lerp u_north (
-        .low(north_low),
-        .high(north_high),
-        .fraction(beat_fy),
+        .first(rsp_sx[15:0]),
+        .second(rsp_sx[31:16]),
+        .first_weight(weight_even_y),
+        .second_weight(weight_odd_y),
         .value(north_value)
     );
 
     rcu_sample_lerp u_south (
-        .low(south_low),
-        .high(south_high),
-        .fraction(beat_fy),
+        .first(rsp_sx[47:32]),
+        .second(rsp_sx[63:48]),
+        .first_weight(weight_even_y),
+        .second_weight(weight_odd_y),
         .value(south_value)
     );
 
-    // y stage
     reg y_valid;
     reg y_ok;
     reg [4:0] y_ray;
-    reg [7:0] y_fz;
-    reg y_z0odd;
+    reg [8:0] y_weight_north;
+    reg [8:0] y_weight_south;
     reg [15:0] y_north;
     reg [15:0] y_south;
 
@@ -53,27 +79,26 @@ module rcu_sample_interp (
         if (!rst_n)
             y_valid <= 1'b0;
         else
-            y_valid <= beat_valid;
+            y_valid <= weight_valid;
     end
 
     always @(posedge clk) begin
         y_ok <= &(rsp_valid & rsp_ok);
-        y_ray <= beat_ray;
-        y_fz <= beat_fz;
-        y_z0odd <= beat_z0odd;
+        y_ray <= weight_ray;
+        y_weight_north <= weight_north;
+        y_weight_south <= weight_south;
         y_north <= north_value;
         y_south <= south_value;
     end
 
-    // z stage, north half is z parity 0
-    wire [15:0] middle_low = y_z0odd ? y_south : y_north;
-    wire [15:0] middle_high = y_z0odd ? y_north : y_south;
+    // z stage
     wire [15:0] middle_value;
 
     rcu_sample_lerp u_middle (
-        .low(middle_low),
-        .high(middle_high),
-        .fraction(y_fz),
+        .first(y_north),
+        .second(y_south),
+        .first_weight(y_weight_north),
+        .second_weight(y_weight_south),
         .value(middle_value)
     );
 

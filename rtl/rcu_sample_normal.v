@@ -2,7 +2,7 @@
 // The gradient is shifted so that its largest magnitude has its top one at
 // bit 14, then the vector is scaled by floor(2^31 / floor(sqrt(q))) with q
 // the sum of squares. The square root and the reciprocal are pipelined, so a
-// new gradient can enter every cycle and leaves 22 cycles later.
+// new gradient can enter every cycle and leaves 26 cycles later.
 module rcu_sample_normal (
     input clk,
     input rst_n,
@@ -76,34 +76,84 @@ module rcu_sample_normal (
         unit <= {scaled_z[15:0], scaled_y[15:0], scaled_x[15:0]};
     end
 
-    // squares
-    wire signed [31:0] square_x = $signed(unit[15:0]) * $signed(unit[15:0]);
-    wire signed [31:0] square_y = $signed(unit[31:16]) * $signed(unit[31:16]);
-    wire signed [31:0] square_z = $signed(unit[47:32]) * $signed(unit[47:32]);
+    // squares from two half-width products, u * u = ((u * u[15:8]) << 8) + u * u[7:0]
+    wire signed [23:0] upper_x = $signed(unit[15:0]) * $signed(unit[15:8]);
+    wire signed [23:0] upper_y = $signed(unit[31:16]) * $signed(unit[31:24]);
+    wire signed [23:0] upper_z = $signed(unit[47:32]) * $signed(unit[47:40]);
+    wire signed [24:0] lower_x = $signed(unit[15:0]) * $signed({1'b0, unit[7:0]});
+    wire signed [24:0] lower_y = $signed(unit[31:16]) * $signed({1'b0, unit[23:16]});
+    wire signed [24:0] lower_z = $signed(unit[47:32]) * $signed({1'b0, unit[39:32]});
+
+    reg half_valid;
+    reg half_nvalid;
+    reg [47:0] half_unit;
+    reg [71:0] half_upper;
+    reg [74:0] half_lower;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            half_valid <= 1'b0;
+        else
+            half_valid <= unit_valid;
+    end
+
+    always @(posedge clk) begin
+        half_nvalid <= unit_nvalid;
+        half_unit <= unit;
+        half_upper <= {upper_z, upper_y, upper_x};
+        half_lower <= {lower_z, lower_y, lower_x};
+    end
+
+    // Each square is below 2^31, so the sign bits above bit 31 are dropped.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [32:0] square_x = {{1{half_upper[23]}}, half_upper[23:0], 8'd0} + {{8{half_lower[24]}}, half_lower[24:0]};
+    wire [32:0] square_y = {{1{half_upper[47]}}, half_upper[47:24], 8'd0} + {{8{half_lower[49]}}, half_lower[49:25]};
+    wire [32:0] square_z = {{1{half_upper[71]}}, half_upper[71:48], 8'd0} + {{8{half_lower[74]}}, half_lower[74:50]};
+    /* verilator lint_on UNUSEDSIGNAL */
 
     reg square_valid;
     reg square_nvalid;
     reg [47:0] square_unit;
-    reg [31:0] square_xq;
-    reg [31:0] square_yq;
-    reg [31:0] square_zq;
+    reg [30:0] square_xq;
+    reg [30:0] square_yq;
+    reg [30:0] square_zq;
 
     always @(posedge clk) begin
         if (!rst_n)
             square_valid <= 1'b0;
         else
-            square_valid <= unit_valid;
+            square_valid <= half_valid;
     end
 
     always @(posedge clk) begin
-        square_nvalid <= unit_nvalid;
-        square_unit <= unit;
-        square_xq <= square_x;
-        square_yq <= square_y;
-        square_zq <= square_z;
+        square_nvalid <= half_nvalid;
+        square_unit <= half_unit;
+        square_xq <= square_x[30:0];
+        square_yq <= square_y[30:0];
+        square_zq <= square_z[30:0];
     end
 
-    // sum of squares, below 3 * 2^30
+    // sum of squares, below 3 * 2^30, two operands a stage
+    reg pair_valid;
+    reg pair_nvalid;
+    reg [47:0] pair_unit;
+    reg [31:0] pair_sum;
+    reg [30:0] pair_zq;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            pair_valid <= 1'b0;
+        else
+            pair_valid <= square_valid;
+    end
+
+    always @(posedge clk) begin
+        pair_nvalid <= square_nvalid;
+        pair_unit <= square_unit;
+        pair_sum <= {1'b0, square_xq} + {1'b0, square_yq};
+        pair_zq <= square_zq;
+    end
+
     reg sum_valid;
     reg sum_nvalid;
     reg [47:0] sum_unit;
@@ -113,13 +163,13 @@ module rcu_sample_normal (
         if (!rst_n)
             sum_valid <= 1'b0;
         else
-            sum_valid <= square_valid;
+            sum_valid <= pair_valid;
     end
 
     always @(posedge clk) begin
-        sum_nvalid <= square_nvalid;
-        sum_unit <= square_unit;
-        sum_squares <= square_xq + square_yq + square_zq;
+        sum_nvalid <= pair_nvalid;
+        sum_unit <= pair_unit;
+        sum_squares <= pair_sum + {1'b0, pair_zq};
     end
 
     // r = floor(sqrt(q))
@@ -161,27 +211,54 @@ module rcu_sample_normal (
         .out_payload(scale_payload)
     );
 
-    // n = (u * k) >>> 17, which stays within +-2^14
+    // n = (u * k) >>> 17 from the two halves of k, which stays within +-2^14
+    wire signed [25:0] high_x = $signed(scale_payload[15:0]) * $signed({1'b0, scale[17:9]});
+    wire signed [25:0] high_y = $signed(scale_payload[31:16]) * $signed({1'b0, scale[17:9]});
+    wire signed [25:0] high_z = $signed(scale_payload[47:32]) * $signed({1'b0, scale[17:9]});
+    // bits 8:0 of u * k are those of the low half and fall below the result
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [34:0] product_x = $signed(scale_payload[15:0]) * $signed({1'b0, scale});
-    wire signed [34:0] product_y = $signed(scale_payload[31:16]) * $signed({1'b0, scale});
-    wire signed [34:0] product_z = $signed(scale_payload[47:32]) * $signed({1'b0, scale});
+    wire signed [25:0] low_x = $signed(scale_payload[15:0]) * $signed({1'b0, scale[8:0]});
+    wire signed [25:0] low_y = $signed(scale_payload[31:16]) * $signed({1'b0, scale[8:0]});
+    wire signed [25:0] low_z = $signed(scale_payload[47:32]) * $signed({1'b0, scale[8:0]});
     /* verilator lint_on UNUSEDSIGNAL */
 
-    wire scale_nvalid = scale_payload[48];
+    reg product_valid;
+    reg product_nvalid;
+    reg [77:0] product_high;
+    reg [50:0] product_low;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            product_valid <= 1'b0;
+        else
+            product_valid <= scale_valid;
+    end
+
+    always @(posedge clk) begin
+        product_nvalid <= scale_payload[48];
+        product_high <= {high_z, high_y, high_x};
+        product_low <= {low_z[25:9], low_y[25:9], low_x[25:9]};
+    end
+
+    // (u * k) >> 9, of which bits 23:8 are the normal
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [25:0] product_x = product_high[25:0] + {{9{product_low[16]}}, product_low[16:0]};
+    wire [25:0] product_y = product_high[51:26] + {{9{product_low[33]}}, product_low[33:17]};
+    wire [25:0] product_z = product_high[77:52] + {{9{product_low[50]}}, product_low[50:34]};
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk) begin
         if (!rst_n)
             out_valid <= 1'b0;
         else
-            out_valid <= scale_valid;
+            out_valid <= product_valid;
     end
 
     always @(posedge clk) begin
-        out_nvalid <= scale_nvalid;
-        out_x <= scale_nvalid ? product_x[32:17] : 16'd0;
-        out_y <= scale_nvalid ? product_y[32:17] : 16'd0;
-        out_z <= scale_nvalid ? product_z[32:17] : 16'd0;
+        out_nvalid <= product_nvalid;
+        out_x <= product_nvalid ? product_x[23:8] : 16'd0;
+        out_y <= product_nvalid ? product_y[23:8] : 16'd0;
+        out_z <= product_nvalid ? product_z[23:8] : 16'd0;
     end
 
 endmodule

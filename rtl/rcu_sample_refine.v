@@ -1,8 +1,9 @@
 // Refined hit distance and the hit queue.
-// The refinement starts on a gather's corner beat and needs about eight
-// cycles, far less than the normal, so its result waits in an eight-entry
-// queue. Gathers are served in order and the normal pops one entry for each
-// gather, which keeps the queue and the normals paired without tags.
+// The refinement starts on a gather's corner beat and writes its result to an
+// eight-entry queue ten cycles later. The normal of the same gather leaves 35
+// cycles after the z-outer beat and pops one entry, so entries stay paired
+// with gathers in order. Gathers are at least four cycles apart, so up to
+// eight entries can be in use, and a longer normal pipeline needs a deeper queue.
 module rcu_sample_refine (
     input clk,
     input rst_n,
@@ -66,9 +67,36 @@ module rcu_sample_refine (
         .out_payload(fraction_payload)
     );
 
-    // ((tc - tp) * f) >> 10
+    // ((tc - tp) * f) >> 10 from the two halves of f
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [29:0] advance = fraction_payload[35:16] * fraction;
+    wire [24:0] high = fraction_payload[35:16] * fraction[9:5];
+    wire [24:0] low = fraction_payload[35:16] * fraction[4:0];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    reg product_valid;
+    reg [19:0] product_base;
+    reg [24:0] product_high;
+    reg [19:0] product_low;
+    reg [7:0] product_tag;
+    reg [7:0] product_count;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            product_valid <= 1'b0;
+        else
+            product_valid <= fraction_valid;
+    end
+
+    always @(posedge clk) begin
+        product_base <= fraction_payload[55:36];
+        product_high <= high;
+        product_low <= low[24:5];
+        product_tag <= fraction_payload[15:8];
+        product_count <= fraction_payload[7:0];
+    end
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [24:0] advance = product_high + {5'd0, product_low};
     /* verilator lint_on UNUSEDSIGNAL */
 
     reg advance_valid;
@@ -81,14 +109,14 @@ module rcu_sample_refine (
         if (!rst_n)
             advance_valid <= 1'b0;
         else
-            advance_valid <= fraction_valid;
+            advance_valid <= product_valid;
     end
 
     always @(posedge clk) begin
-        advance_base <= fraction_payload[55:36];
-        advance_step <= advance[29:10];
-        advance_tag <= fraction_payload[15:8];
-        advance_count <= fraction_payload[7:0];
+        advance_base <= product_base;
+        advance_step <= advance[24:5];
+        advance_tag <= product_tag;
+        advance_count <= product_count;
     end
 
     // hit queue
