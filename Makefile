@@ -11,7 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 rtl_files = $(shell jq -r '.files[]' designs/$(1).json)
 
-.PHONY: help synth $(addprefix synth-,$(LEVELS)) sdc-check early $(addprefix early-,$(LEVELS)) ci FORCE
+.PHONY: help synth $(addprefix synth-,$(LEVELS)) sdc-check sdc-check-selftest early $(addprefix early-,$(LEVELS)) ci FORCE
 FORCE:
 
 help:
@@ -50,19 +50,21 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
 synth: $(addprefix synth-,$(LEVELS))
 
 # Constraints against the netlists
-# Any warning or error after the SDC starts to be read fails the check.
 sdc-check: synth
 	@failed=0; \
 	for level in $(LEVELS); do for mode in func shift; do \
-	  log=$(BUILD)/$$level/sdc_check.$$mode.log; \
-	  blocks=""; [ $$level != rcu_top ] || blocks="$(blackboxes_rcu_top)"; \
-	  LEVEL=$$level MODE=$$mode BLOCKS="$$blocks" THREADS=$(THREADS) \
-	    openroad -no_init -no_splash -exit flow/synth_sdc_check.tcl > $$log 2>&1 || { echo "$$log: openroad failed"; failed=1; continue; }; \
-	  if ! grep -q "^sdc-check: $$level $$mode" $$log; then echo "$$log: no summary"; failed=1; \
-	  elif sed -n '/^sdc-check: reading/,$$p' $$log | grep -E "WARNING|ERROR|not found|Error"; then echo "$$log: the SDC does not read cleanly"; failed=1; \
-	  else echo "sdc-check: $$level $$mode reads cleanly, $$(grep -m1 '^worst slack max' $$log)"; fi; \
+	  THREADS=$(THREADS) flow/synth_sdc_check.sh $$level $$mode || failed=1; \
 	done; done; \
 	[ $$failed -eq 0 ]
+
+# The check must fail on an SDC that names a port the bank does not have
+sdc-check-selftest: synth-rcu_bank
+	@mkdir -p $(BUILD)/scratch_synth
+	@{ cat constraints/rcu_bank.func.sdc; echo "set_input_delay 0 -clock clk [get_ports no_such_port]"; } \
+	  > $(BUILD)/scratch_synth/rcu_bank.bad.sdc
+	@if flow/synth_sdc_check.sh rcu_bank func $(BUILD)/scratch_synth/rcu_bank.bad.sdc; then \
+	  echo "sdc-check-selftest: a bad SDC passed"; exit 1; fi
+	@echo "sdc-check-selftest: the check fails on a bad SDC, as it must"
 
 # Early sign-off: constraints, exceptions and limits on the synthesized netlists
 early: $(addprefix early-,$(LEVELS))
@@ -71,7 +73,7 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/synth.v
 	signoff run signoff/$*.toml --early $(BUILD)/$*/synth.v --out $(BUILD)/signoff_$*_early
 
 # CI: each check runs even after another failed, and the last line counts them
-CI_CHECKS := synth sdc-check early
+CI_CHECKS := synth sdc-check sdc-check-selftest early
 
 ci:
 	@passed=0; failed=0; \

@@ -39,8 +39,8 @@ foreach netlist [concat $netlists build/$level/synth.v] {
   read_verilog $netlist
 }
 link_design $level
-puts "sdc-check: reading constraints/$level.$mode.sdc"
-read_sdc constraints/$level.$mode.sdc
+puts "sdc-check: reading $::env(SDC)"
+read_sdc $::env(SDC)
 
 # Summary
 puts "sdc-check: $level $mode"
