@@ -41,7 +41,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
 	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_DELAY=$(SYNTH_DELAY) \
 	SYNTH_BLACKBOXES="$(blackboxes_$*)" SYNTH_FILES="$(call rtl_files,$*)" \
 	  yosys -c flow/synth.tcl -l $(@D)/synth.log > /dev/null
-	@tail -n 5 $(@D)/synth_stat.txt
+	@echo "$*:"; tail -n 4 $(@D)/synth_stat.txt
 
 .PRECIOUS: $(BUILD)/%/synth.hash $(BUILD)/%/synth.v
 

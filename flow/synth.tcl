@@ -73,18 +73,26 @@ insbuf -buf BUFx2_ASAP7_75t_R A Y
 check -assert -mapped
 
 # Reports
+proc count {selection} {
+  return [llength [tee -q -s result.string select -list {*}$selection]]
+}
 set liberty_args {}
 foreach lib $cell_libs {
   lappend liberty_args -liberty $lib
 }
 tee -q -o $out/synth_stat.txt stat {*}$liberty_args
-set total [llength [tee -q -s result.string select -list t:*_ASAP7_75t_*]]
-set flops [llength [tee -q -s result.string select -list t:DFF*]]
-set report [open $out/synth_stat.txt a]
-puts $report "\nThreshold flavours of the $total kit cells ($flops flops)"
+set stat [open $out/synth_stat.txt]
+set lines [lsearch -all -inline -not [split [read $stat] "\n"] "Found gzip magic*"]
+close $stat
+
+set total [count t:*_ASAP7_75t_*]
+set buffers [count {t:BUF* t:TIE*}]
+set report [open $out/synth_stat.txt w]
+puts $report [join $lines "\n"]
+puts $report "Kit cells $total, flops [count t:DFF*], buffers and ties $buffers, logic cells [expr {$total - $buffers}]"
 foreach {name suffix} {RVT R LVT L SLVT SL} {
-  set count [llength [tee -q -s result.string select -list t:*_ASAP7_75t_$suffix]]
-  puts $report [format "  %-5s %7d  %5.1f%%" $name $count [expr {100.0 * $count / max($total, 1)}]]
+  set share [count t:*_ASAP7_75t_$suffix]
+  puts $report [format "  %-5s %7d  %5.1f%%" $name $share [expr {100.0 * $share / max($total, 1)}]]
 }
 close $report
 
