@@ -33,12 +33,12 @@
       "rtl/rcu_result_queue.v",
       "rtl/rcu_sample.v",
       "rtl/rcu_step.v",
-      "rtl/rcu_cell_split.v",
       "rtl/rcu_fill_fifo.v",
       "rtl/rcu_loader.v",
       "rtl/rcu_sync.v",
       "rtl/rcu_onehot_mux.v",
       "rtl/rcu_ray_entry.v",
+      "rtl/rcu_cell_split.v",
       "rtl/rcu_sample_gather.v",
       "rtl/rcu_sample_interp.v",
       "rtl/rcu_sample_normal.v",
@@ -80,7 +80,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "Makefile",
+    "config": "flow/config_rcu_bank.tcl",
     "sdc": [
       "constraints/rcu_bank.func.sdc"
     ]

@@ -37,7 +37,6 @@
       "rtl/rcu_reset.v",
       "rtl/rcu_result_queue.v",
       "rtl/rcu_step.v",
-      "rtl/rcu_cell_split.v",
       "rtl/rcu_clock_gate.v",
       "rtl/rcu_sram_256x128.v",
       "rtl/rcu_sram_256x64.v",
@@ -46,6 +45,7 @@
       "rtl/rcu_sync.v",
       "rtl/rcu_onehot_mux.v",
       "rtl/rcu_ray_entry.v",
+      "rtl/rcu_cell_split.v",
       "tb/rcu_tb.v"
     ],
     "inc": [],
@@ -80,7 +80,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "Makefile",
+    "config": "flow/config_rcu_sample.tcl",
     "sdc": [
       "constraints/rcu_sample.func.sdc"
     ]

@@ -13,7 +13,6 @@
     "rtl/rcu_result_queue.v",
     "rtl/rcu_sample.v",
     "rtl/rcu_step.v",
-    "rtl/rcu_cell_split.v",
     "rtl/rcu_clock_gate.v",
     "rtl/rcu_sram_256x128.v",
     "rtl/rcu_sram_256x64.v",
@@ -22,6 +21,7 @@
     "rtl/rcu_sync.v",
     "rtl/rcu_onehot_mux.v",
     "rtl/rcu_ray_entry.v",
+    "rtl/rcu_cell_split.v",
     "rtl/rcu_sample_gather.v",
     "rtl/rcu_sample_interp.v",
     "rtl/rcu_sample_normal.v",
@@ -99,7 +99,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "Makefile",
+    "config": "flow/config_rcu_top.tcl",
     "sdc": [
       "constraints/rcu_top.func.sdc"
     ]
