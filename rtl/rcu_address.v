@@ -1,4 +1,4 @@
-// Stage 2: cell base, fractions and in-window flags
+// Stage 2: window subtraction, cell base and fractions
 module rcu_address #(
     parameter RAYS = 18
 ) (
@@ -31,12 +31,9 @@ module rcu_address #(
     output reg [2:0]      address_op,
     output reg            address_first,
     output reg            address_second,
-    output reg [6:0]      address_x,
-    output reg [6:0]      address_y,
-    output reg [5:0]      address_z,
-    output reg [3:0]      address_x_inside,
-    output reg [3:0]      address_y_inside,
-    output reg [3:0]      address_z_inside,
+    output reg [16:0]     address_x,
+    output reg [16:0]     address_y,
+    output reg [16:0]     address_z,
     output reg [7:0]      address_fx,
     output reg [7:0]      address_fy,
     output reg [7:0]      address_fz,
@@ -47,39 +44,10 @@ module rcu_address #(
     output reg [127:0]    address_wr_data
 );
 
-    wire [6:0] cell_x;
-    wire [6:0] cell_y;
-    wire [5:0] cell_z;
-    wire [7:0] fraction_x;
-    wire [7:0] fraction_y;
-    wire [7:0] fraction_z;
-    wire [3:0] window_x;
-    wire [3:0] window_y;
-    wire [3:0] window_z;
-
-    rcu_cell_split #(.BITS(7)) u_split_x (
-        .position   (issue_pos_x),
-        .origin     (origin_x),
-        .coordinate (cell_x),
-        .fraction   (fraction_x),
-        .in_window  (window_x)
-    );
-
-    rcu_cell_split #(.BITS(7)) u_split_y (
-        .position   (issue_pos_y),
-        .origin     (origin_y),
-        .coordinate (cell_y),
-        .fraction   (fraction_y),
-        .in_window  (window_y)
-    );
-
-    rcu_cell_split #(.BITS(6)) u_split_z (
-        .position   (issue_pos_z),
-        .origin     (origin_z),
-        .coordinate (cell_z),
-        .fraction   (fraction_z),
-        .in_window  (window_z)
-    );
+    // the origin has no fraction bits, so the fraction passes through
+    wire [16:0] cell_x = {{3{issue_pos_x[21]}}, issue_pos_x[21:8]} - {origin_x[15], origin_x};
+    wire [16:0] cell_y = {{3{issue_pos_y[21]}}, issue_pos_y[21:8]} - {origin_y[15], origin_y};
+    wire [16:0] cell_z = {{3{issue_pos_z[21]}}, issue_pos_z[21:8]} - {origin_z[15], origin_z};
 
     wire issue_read = issue_valid & ~issue_write;
 
@@ -111,12 +79,9 @@ module rcu_address #(
         address_x <= cell_x;
         address_y <= cell_y;
         address_z <= cell_z;
-        address_x_inside <= window_x;
-        address_y_inside <= window_y;
-        address_z_inside <= window_z;
-        address_fx <= fraction_x;
-        address_fy <= fraction_y;
-        address_fz <= fraction_z;
+        address_fx <= issue_pos_x[7:0];
+        address_fy <= issue_pos_y[7:0];
+        address_fz <= issue_pos_z[7:0];
     end
 
     // write beat

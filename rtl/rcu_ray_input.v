@@ -106,24 +106,31 @@ module rcu_ray_input #(
 
     // configuration registers
     wire [7:0] trunc_raw = held_data[15:8];
-    wire [7:0] trunc = (trunc_raw < TRUNC_MIN) ? TRUNC_MIN : trunc_raw;
+    reg  [7:0] trunc;
+    reg  [7:0] scale;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             origin_x <= 16'd0;
             origin_y <= 16'd0;
             origin_z <= 16'd0;
-            trunc_scale <= 16'd8192;
-            invalid_step <= 13'd576;
+            trunc <= 8'd64;
+            scale <= 8'd128;
             step_limit <= 8'd64;
         end else if (apply) begin
             origin_x <= held_data[47:32];
             origin_y <= held_data[63:48];
             origin_z <= held_data[79:64];
-            trunc_scale <= trunc * held_data[23:16];
-            invalid_step <= {1'b0, trunc, 4'd0} - DIAG;
+            trunc <= (trunc_raw < TRUNC_MIN) ? TRUNC_MIN : trunc_raw;
+            scale <= held_data[23:16];
             step_limit <= held_data[31:24];
         end
+    end
+
+    // derived one cycle later, long before a ray of the new configuration is sampled
+    always @(posedge clk) begin
+        trunc_scale <= trunc * scale;
+        invalid_step <= {1'b0, trunc, 4'd0} - DIAG;
     end
 
 endmodule

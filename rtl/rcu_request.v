@@ -16,12 +16,9 @@ module rcu_request #(
     input      [2:0]      address_op,
     input                 address_first,
     input                 address_second,
-    input      [6:0]      address_x,
-    input      [6:0]      address_y,
-    input      [5:0]      address_z,
-    input      [3:0]      address_x_inside,
-    input      [3:0]      address_y_inside,
-    input      [3:0]      address_z_inside,
+    input      [16:0]     address_x,
+    input      [16:0]     address_y,
+    input      [16:0]     address_z,
     input      [7:0]      address_fx,
     input      [7:0]      address_fy,
     input      [7:0]      address_fz,
@@ -102,20 +99,45 @@ module rcu_request #(
         .gated_clk (write_clk)
     );
 
-    // neighbour cells
-    wire [6:0] x_minus = address_x - 7'd1;
-    wire [6:0] x_plus = address_x + 7'd1;
-    wire [6:0] x_plus2 = address_x + 7'd2;
-    wire [6:0] y_minus = address_y - 7'd1;
-    wire [6:0] y_plus = address_y + 7'd1;
-    wire [6:0] y_plus2 = address_y + 7'd2;
-    wire [5:0] z_minus = address_z - 6'd1;
-    wire [5:0] z_plus = address_z + 6'd1;
-    wire [5:0] z_plus2 = address_z + 6'd2;
+    // window coordinates and in-window flags of the cell and its neighbours
+    wire [6:0] cell_x;
+    wire [6:0] cell_y;
+    wire [5:0] cell_z;
+    wire [3:0] address_x_inside;
+    wire [3:0] address_y_inside;
+    wire [3:0] address_z_inside;
+
+    rcu_cell_split #(.BITS(7)) u_split_x (
+        .base       (address_x),
+        .coordinate (cell_x),
+        .in_window  (address_x_inside)
+    );
+
+    rcu_cell_split #(.BITS(7)) u_split_y (
+        .base       (address_y),
+        .coordinate (cell_y),
+        .in_window  (address_y_inside)
+    );
+
+    rcu_cell_split #(.BITS(6)) u_split_z (
+        .base       (address_z),
+        .coordinate (cell_z),
+        .in_window  (address_z_inside)
+    );
+
+    wire [6:0] x_minus = cell_x - 7'd1;
+    wire [6:0] x_plus = cell_x + 7'd1;
+    wire [6:0] x_plus2 = cell_x + 7'd2;
+    wire [6:0] y_minus = cell_y - 7'd1;
+    wire [6:0] y_plus = cell_y + 7'd1;
+    wire [6:0] y_plus2 = cell_y + 7'd2;
+    wire [5:0] z_minus = cell_z - 6'd1;
+    wire [5:0] z_plus = cell_z + 6'd1;
+    wire [5:0] z_plus2 = cell_z + 6'd2;
 
     // x pair of the beat
     wire       x_outer = address_op == 3'd5;
-    wire [6:0] pair_low = x_outer ? x_minus : address_x;
+    wire [6:0] pair_low = x_outer ? x_minus : cell_x;
     wire [6:0] pair_high = x_outer ? x_plus2 : x_plus;
     wire       pair_low_in = x_outer ? address_x_inside[0] : address_x_inside[1];
     wire       pair_high_in = x_outer ? address_x_inside[3] : address_x_inside[2];
@@ -129,13 +151,13 @@ module rcu_request #(
             localparam [1:0] PART = k;
 
             // rows of this partition
-            wire       y_up = address_y[0] ^ PART[0];
-            wire       z_up = address_z[0] ^ PART[1];
-            wire [6:0] y_corner = y_up ? y_plus : address_y;
+            wire       y_up = cell_y[0] ^ PART[0];
+            wire       z_up = cell_z[0] ^ PART[1];
+            wire [6:0] y_corner = y_up ? y_plus : cell_y;
             wire       y_corner_in = y_up ? address_y_inside[2] : address_y_inside[1];
             wire [6:0] y_beyond = y_up ? y_minus : y_plus2;
             wire       y_beyond_in = y_up ? address_y_inside[0] : address_y_inside[3];
-            wire [5:0] z_corner = z_up ? z_plus : address_z;
+            wire [5:0] z_corner = z_up ? z_plus : cell_z;
             wire       z_corner_in = z_up ? address_z_inside[2] : address_z_inside[1];
             wire [5:0] z_beyond = z_up ? z_minus : z_plus2;
             wire       z_beyond_in = z_up ? address_z_inside[0] : address_z_inside[3];
@@ -253,8 +275,8 @@ module rcu_request #(
         tag_ray <= ray_number;
         tag_fy <= address_fy;
         tag_fz <= address_fz;
-        tag_y0odd <= address_y[0];
-        tag_z0odd <= address_z[0];
+        tag_y0odd <= cell_y[0];
+        tag_z0odd <= cell_z[0];
         tag_rtag <= gather_tag;
         tag_count <= gather_count;
         tag_prev_s <= gather_prev_sample;

@@ -1,7 +1,9 @@
 // Step unit, stages 12 to 16.
 // Stage 13 applies the step rules and decides hit and retire, stage 14
-// multiplies the step by the direction, stage 15 forms the new position, and
-// the ray state is written back at the end of stage 16. A hit is written
+// multiplies the step by the direction, stage 15 forms the new position and
+// t, and the ray state is written back at the end of stage 16. Direction and
+// position are read from the table one stage ahead of their use, so no read
+// mux sits in front of a multiplier or an adder. A hit is written
 // back with a zero step, so the ray keeps its cell for the gather, and its
 // previous sample stays in the table for the refinement.
 module rcu_step #(
@@ -98,34 +100,37 @@ module rcu_step #(
         sample_value <= smp_value;
     end
 
-    // stage 13, step rules
+    // stage 13, step rules and the TS multiply, with the direction read
     assign state_select = sample_ray;
+    assign dir_select = sample_ray;
 
     wire        negative = sample_value[15];
     wire        hit = sample_ok & negative & state_prev_valid & ~state_prev_negative;
     wire [7:0]  count_next = state_count + 8'd1;
     wire        last = count_next == step_limit;
     wire [30:0] scaled = sample_value[14:0] * trunc_scale;
-    wire [12:0] scaled_step = scaled[30:18];
-    wire        scaled_short = scaled_step < MIN_STEP;
-    reg  [12:0] step;
+    reg  [12:0] fixed_step;
 
+    // the scaled step of rule 1 is chosen in stage 14, when the product is known
     always @* begin
         if (!sample_ok)
-            step = invalid_step;
+            fixed_step = invalid_step;
         else if (hit)
-            step = 13'd0;
-        else if (negative | scaled_short)
-            step = MIN_STEP;
+            fixed_step = 13'd0;
         else
-            step = scaled_step;
+            fixed_step = MIN_STEP;
     end
 
     reg            decide_valid;
     reg [RAYS-1:0] decide_ray;
     reg            decide_hit;
     reg            decide_retire;
-    reg [12:0]     decide_step;
+    reg            decide_scaled;
+    reg [12:0]     decide_product;
+    reg [12:0]     decide_fixed;
+    reg [15:0]     decide_dir_x;
+    reg [15:0]     decide_dir_y;
+    reg [15:0]     decide_dir_z;
     reg [19:0]     decide_t;
     reg [7:0]      decide_count;
     reg [7:0]      decide_tag;
@@ -152,7 +157,12 @@ module rcu_step #(
         decide_ray <= sample_ray;
         decide_hit <= hit;
         decide_retire <= ~hit & last;
-        decide_step <= step;
+        decide_scaled <= sample_ok & ~negative;
+        decide_product <= scaled[30:18];
+        decide_fixed <= fixed_step;
+        decide_dir_x <= dir_x;
+        decide_dir_y <= dir_y;
+        decide_dir_z <= dir_z;
         decide_t <= state_t;
         decide_count <= count_next;
         decide_tag <= state_tag;
@@ -169,13 +179,15 @@ module rcu_step #(
     assign miss_t = decide_t;
     assign retire = decide_ray & {RAYS{finished}};
 
-    // stage 14, step times direction
-    assign dir_select = decide_ray;
+    // stage 14, step times direction, with the position read
+    assign pos_select = decide_ray;
 
-    wire signed [13:0] step_signed = {1'b0, decide_step};
-    wire signed [29:0] move_x = step_signed * $signed(dir_x);
-    wire signed [29:0] move_y = step_signed * $signed(dir_y);
-    wire signed [29:0] move_z = step_signed * $signed(dir_z);
+    wire               product_short = decide_product < MIN_STEP;
+    wire        [12:0] step = (decide_scaled & ~product_short) ? decide_product : decide_fixed;
+    wire signed [13:0] step_signed = {1'b0, step};
+    wire signed [29:0] move_x = step_signed * $signed(decide_dir_x);
+    wire signed [29:0] move_y = step_signed * $signed(decide_dir_y);
+    wire signed [29:0] move_z = step_signed * $signed(decide_dir_z);
 
     reg            move_valid;
     reg [RAYS-1:0] move_ray;
@@ -183,7 +195,10 @@ module rcu_step #(
     reg [15:0]     move_delta_x;
     reg [15:0]     move_delta_y;
     reg [15:0]     move_delta_z;
-    reg [19:0]     move_t_next;
+    reg [21:0]     move_pos_x;
+    reg [21:0]     move_pos_y;
+    reg [21:0]     move_pos_z;
+    reg [12:0]     move_step;
     reg [19:0]     move_t;
     reg [7:0]      move_count;
     reg            move_ok;
@@ -211,16 +226,17 @@ module rcu_step #(
         move_delta_x <= move_x[29:14];
         move_delta_y <= move_y[29:14];
         move_delta_z <= move_z[29:14];
-        move_t_next <= decide_t + {7'd0, decide_step};
+        move_pos_x <= pos_x;
+        move_pos_y <= pos_y;
+        move_pos_z <= pos_z;
+        move_step <= step;
         move_t <= decide_t;
         move_count <= decide_count;
         move_ok <= decide_ok;
         move_value <= decide_value;
     end
 
-    // stage 15, new position
-    assign pos_select = move_ray;
-
+    // stage 15, new position and t
     reg            update_valid;
     reg [RAYS-1:0] update_ray;
     reg            update_hit;
@@ -252,10 +268,10 @@ module rcu_step #(
     always @(posedge update_clk) begin
         update_ray <= move_ray;
         update_hit <= move_hit;
-        update_pos_x <= pos_x + {{6{move_delta_x[15]}}, move_delta_x};
-        update_pos_y <= pos_y + {{6{move_delta_y[15]}}, move_delta_y};
-        update_pos_z <= pos_z + {{6{move_delta_z[15]}}, move_delta_z};
-        update_t_next <= move_t_next;
+        update_pos_x <= move_pos_x + {{6{move_delta_x[15]}}, move_delta_x};
+        update_pos_y <= move_pos_y + {{6{move_delta_y[15]}}, move_delta_y};
+        update_pos_z <= move_pos_z + {{6{move_delta_z[15]}}, move_delta_z};
+        update_t_next <= move_t + {7'd0, move_step};
         update_t <= move_t;
         update_count <= move_count;
         update_ok <= move_ok;

@@ -299,12 +299,9 @@ module rcu_top (
     wire [2:0]      address_op;
     wire            address_first;
     wire            address_second;
-    wire [6:0]      address_x;
-    wire [6:0]      address_y;
-    wire [5:0]      address_z;
-    wire [3:0]      address_x_inside;
-    wire [3:0]      address_y_inside;
-    wire [3:0]      address_z_inside;
+    wire [16:0]     address_x;
+    wire [16:0]     address_y;
+    wire [16:0]     address_z;
     wire [7:0]      address_fx;
     wire [7:0]      address_fy;
     wire [7:0]      address_fz;
@@ -344,9 +341,6 @@ module rcu_top (
         .address_x        (address_x),
         .address_y        (address_y),
         .address_z        (address_z),
-        .address_x_inside (address_x_inside),
-        .address_y_inside (address_y_inside),
-        .address_z_inside (address_z_inside),
         .address_fx       (address_fx),
         .address_fy       (address_fy),
         .address_fz       (address_fz),
@@ -408,9 +402,6 @@ module rcu_top (
         .address_x          (address_x),
         .address_y          (address_y),
         .address_z          (address_z),
-        .address_x_inside   (address_x_inside),
-        .address_y_inside   (address_y_inside),
-        .address_z_inside   (address_z_inside),
         .address_fx         (address_fx),
         .address_fy         (address_fy),
         .address_fz         (address_fz),
