@@ -128,7 +128,9 @@ the data unchanged, until the transfer.
 
 The ray input accepts rays while the ray table has a free entry, no
 configuration is waiting, and the result queue has a free entry for every ray
-in flight. Results may leave in any order and carry their ray's tag. The
+in flight. ``ray_ready`` does not depend on the packet offered, so a
+configuration or a packet of kind 2 or 3 also waits while the table or the
+queue is full. Results may leave in any order and carry their ray's tag. The
 source should keep the tags of rays in flight distinct; the block does not
 check them.
 
