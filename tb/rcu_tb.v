@@ -10,8 +10,7 @@ module rcu_tb;
   localparam CLEAR_MIN = 256;
   localparam CLEAR_MAX = 300;
   localparam BRICK_BEATS = 64;
-  localparam CUT_BEATS = 32;
-  localparam CUT_HOLD_LIMIT = 5000;
+  localparam CUT_BEATS = 16;
   localparam STALL_LIMIT = 40000;
   localparam MAX_CYCLES = 3000000;
   localparam DRAIN_CYCLES = 200;
@@ -86,6 +85,7 @@ module rcu_tb;
   string test_name;
   real period_ns;
   reg random_gaps;
+  integer seed;
   reg reset_core;
   reg reset_fill;
 
@@ -102,6 +102,7 @@ module rcu_tb;
   reg fill_run;
   reg fill_abort;
   integer result_phase;
+  reg overlap;
   integer accepted_rays [0:1];
   integer result_total [0:1];
   integer open_low [0:1];
@@ -122,7 +123,6 @@ module rcu_tb;
   integer cut_line;
   integer cut_beats;
   reg cut_open;
-  reg cut_enable;
 
   // reset monitors
   reg checks_on;
@@ -190,12 +190,12 @@ module rcu_tb;
         code = $fgets(text, fd);
         while (code > 0) begin
           index = 0;
-          while (index < text.len() && (text.getc(index) == " " || text.getc(index) == "\t"))
+          while (index < text.len() && (text[index] == " " || text[index] == "\t"))
             index = index + 1;
-          if (index + 1 < text.len() && text.getc(index) == "/" && text.getc(index + 1) == "/")
+          if (index + 1 < text.len() && text[index] == "/" && text[index + 1] == "/")
             index = text.len();
           count = 0;
-          while (index < text.len() && is_hex(text.getc(index))) begin
+          while (index < text.len() && is_hex(text[index])) begin
             count = count + 1;
             index = index + 1;
           end
@@ -330,18 +330,31 @@ module rcu_tb;
   endtask
 
   // result matching
+  function automatic integer find_outstanding(input integer phase, input [7:0] tag);
+    integer index;
+    begin
+      find_outstanding = -1;
+      for (index = open_low[phase]; index < expect_base[phase] + accepted_rays[phase] && find_outstanding < 0; index = index + 1)
+        if (expect_state[index] == 1 && expect_packet[index][7:0] == tag)
+          find_outstanding = index;
+    end
+  endfunction
+
+  // after a fill reset both phases can have rays in flight, and their tags are distinct
   task automatic take_result;
     integer phase;
-    integer index;
     integer found;
     integer limit;
     begin
       phase = result_phase;
-      found = -1;
+      found = find_outstanding(phase, result_data[7:0]);
+      if (found < 0 && overlap) begin
+        phase = 1 - result_phase;
+        found = find_outstanding(phase, result_data[7:0]);
+        if (found < 0)
+          phase = result_phase;
+      end
       limit = expect_base[phase] + accepted_rays[phase];
-      for (index = open_low[phase]; index < limit && found < 0; index = index + 1)
-        if (expect_state[index] == 1 && expect_packet[index][7:0] == result_data[7:0])
-          found = index;
       result_transfers = result_transfers + 1;
       result_total[phase] = result_total[phase] + 1;
       last_result_cycle = cycle;
@@ -361,6 +374,7 @@ module rcu_tb;
   endtask
 
   task automatic report_stall;
+    integer phase;
     integer index;
     integer shown;
     begin
@@ -373,12 +387,14 @@ module rcu_tb;
       if (fill_pointer < fill_end)
         $display("rcu_tb: next fill line waits for %0d results", fill_line[fill_pointer][147:132]);
       shown = 0;
-      for (index = open_low[result_phase]; index < expect_base[result_phase] + accepted_rays[result_phase]; index = index + 1)
-        if (expect_state[index] == 1 && shown < 8) begin
-          $display("rcu_tb: missing result of ray line %0d, tag %02h, accepted at cycle %0d",
-                   expect_line[index] - ray_base[result_phase], expect_packet[index][7:0], expect_cycle[index]);
-          shown = shown + 1;
-        end
+      for (phase = 0; phase < phases; phase = phase + 1)
+        if (phase == result_phase || overlap)
+          for (index = open_low[phase]; index < expect_base[phase] + accepted_rays[phase]; index = index + 1)
+            if (expect_state[index] == 1 && shown < 8) begin
+              $display("rcu_tb: missing result of phase %0d ray line %0d, tag %02h, accepted at cycle %0d",
+                       phase, expect_line[index] - ray_base[phase], expect_packet[index][7:0], expect_cycle[index]);
+              shown = shown + 1;
+            end
       fail("run stalled: missing results or a stream that never became ready");
       finish_run();
     end
@@ -471,7 +487,6 @@ module rcu_tb;
   // fill clock side
   always @(posedge clk_fill) begin : fill_side
     reg fill_taken;
-    reg hold;
     integer wait_for;
 
     if (!rst_n || !rst_fill_n) begin
@@ -485,28 +500,23 @@ module rcu_tb;
 
     fill_taken = 0;
     if (checks_on && fill_valid && fill_ready) begin
-      if (fill_pointer == cut_line) begin
-        cut_open = 1;
+      if (fill_line[fill_pointer][128]) begin
+        cut_open = (fill_line[fill_pointer][127:126] == 2'd0);
         cut_beats = 0;
+        cut_line = fill_pointer;
       end else if (cut_open) begin
-        if (fill_line[fill_pointer][128])
-          cut_open = 0;
-        else
-          cut_beats = cut_beats + 1;
+        cut_beats = cut_beats + 1;
       end
       fill_pointer = fill_pointer + 1;
       fill_transfers = fill_transfers + 1;
       fill_taken = 1;
     end
 
-    // the brick to be cut waits in its middle until a ray is in flight
-    hold = cut_enable && cut_open && cut_beats >= CUT_BEATS && accepted_rays[0] == result_total[0];
-
     if (fill_abort) begin
       fill_valid <= 1'b0;
     end else if (!fill_valid || fill_taken) begin
       wait_for = (fill_pointer < fill_end) ? fill_line[fill_pointer][147:132] : 0;
-      if (fill_run && fill_pointer < fill_end && result_total[fill_phase] >= wait_for && !hold &&
+      if (fill_run && fill_pointer < fill_end && result_total[fill_phase] >= wait_for &&
           !(random_gaps && $urandom % 3 == 0)) begin
         fill_valid <= 1'b1;
         fill_first <= fill_line[fill_pointer][128];
@@ -536,8 +546,10 @@ module rcu_tb;
     end else if (!ray_ready_risen) begin
       if (ray_ready === 1'b1 && clk_since_rise < CLEAR_MIN)
         fail($sformatf("ray_ready high %0d clk edges after rst_n rose, before the indirection clear can have finished", clk_since_rise));
-      if (ray_ready === 1'b1)
+      if (ray_ready === 1'b1) begin
         ray_ready_risen = 1;
+        $display("rcu_tb: ray_ready high %0d clk edges after rst_n rose", clk_since_rise);
+      end
       else if (clk_since_rise >= CLEAR_MAX) begin
         fail($sformatf("ray_ready still low %0d clk edges after rst_n rose", clk_since_rise));
         ray_ready_risen = 1;
@@ -562,6 +574,7 @@ module rcu_tb;
       if (fill_ready === 1'b1) begin
         fill_ready_risen = 1;
         fill_reset_core = 0;
+        $display("rcu_tb: fill_ready high %0.2f ns after rst_n rose", since_rise);
       end else if (since_rise > CLEAR_MAX * period_ns + 2 * FILL_PERIOD) begin
         fail($sformatf("fill_ready still low %0.2f ns after rst_n rose", since_rise));
         fill_ready_risen = 1;
@@ -607,33 +620,18 @@ module rcu_tb;
     end
   endtask
 
-  // the run reset hits the last brick of phase 0 in the middle of its data beats while rays are in flight
+  // the run reset hits the first brick of phase 0 that is in the middle of its data beats while rays are in flight
   task automatic cut_phase_zero;
-    integer line;
-    integer held;
     begin
-      cut_line = -1;
-      for (line = fill_base[0]; line < fill_base[0] + fill_count[0]; line = line + 1)
-        if (fill_line[line][128] && fill_line[line][127:126] == 2'd0)
-          cut_line = line;
-      if (cut_line < 0) begin
-        fail("phase 0 has no brick packet for the reset to cut");
-        stop_run();
-      end
-      cut_enable = 1;
-
-      held = 0;
       while (!(cut_open && cut_beats >= CUT_BEATS && cut_beats < BRICK_BEATS && accepted_rays[0] > result_total[0])) begin
         @(posedge clk);
-        if (cut_open && cut_beats >= CUT_BEATS)
-          held = held + 1;
-        if (held > CUT_HOLD_LIMIT || (fill_pointer > cut_line && !cut_open)) begin
-          fail($sformatf("no ray in flight while the brick of phase 0 fill line %0d is in its middle", cut_line));
+        if (fill_pointer == fill_end && ray_pointer == ray_end && result_total[0] == expect_count[0]) begin
+          fail("phase 0 ended without a brick in the middle of its data beats while rays were in flight");
           stop_run();
         end
       end
       $display("rcu_tb: reset after %0d data beats of the brick at phase 0 fill line %0d, %0d rays in flight",
-               cut_beats, cut_line, accepted_rays[0] - result_total[0]);
+               cut_beats, cut_line - fill_base[0], accepted_rays[0] - result_total[0]);
     end
   endtask
 
@@ -647,7 +645,6 @@ module rcu_tb;
       ray_abort = 1;
       fill_abort = 1;
       #(RESET_NS);
-      cut_enable = 0;
       cut_open = 0;
       start_phase(1, 1, 1);
       rst_n = 1;
@@ -657,21 +654,28 @@ module rcu_tb;
   endtask
 
   task automatic run_fill_reset;
+    integer rays_before;
+    integer results_before;
     begin
       @(posedge clk_fill);
       #(EDGE_OFFSET);
       rst_fill_n = 0;
       fill_abort = 1;
+      rays_before = ray_transfers;
+      results_before = result_transfers;
       #(RESET_NS);
       rst_fill_n = 1;
-      cut_enable = 0;
       cut_open = 0;
+      $display("rcu_tb: %0d ray packets and %0d results taken while rst_fill_n was low",
+               ray_transfers - rays_before, result_transfers - results_before);
 
-      // phase 1 rewrites the mapping, so we let phase 0 drain before it starts
-      while (ray_pointer < ray_end || result_total[0] < expect_count[0])
+      // rays and results of phase 0 carry on, so the ray stream turns to phase 1 after its last phase 0 line
+      overlap = 1;
+      start_phase(1, 0, 1);
+      while (ray_pointer < ray_end)
         @(posedge clk);
       #(EDGE_OFFSET);
-      start_phase(1, 1, 1);
+      start_phase(1, 1, 0);
     end
   endtask
 
@@ -698,6 +702,7 @@ module rcu_tb;
     fill_pointer = 0;
     fill_end = 0;
     result_phase = 0;
+    overlap = 0;
     for (index = 0; index < 2; index = index + 1) begin
       accepted_rays[index] = 0;
       result_total[index] = 0;
@@ -720,7 +725,6 @@ module rcu_tb;
     cut_line = -1;
     cut_beats = 0;
     cut_open = 0;
-    cut_enable = 0;
     clk_since_fall = 0;
     clk_since_rise = 0;
     ray_ready_risen = 0;
@@ -765,7 +769,8 @@ module rcu_tb;
       fail("unknown run name");
       stop_run();
     end
-    index = $urandom(SEED);
+    seed = SEED;
+    index = $urandom(seed);
     load_cases();
 
     fork
@@ -794,6 +799,9 @@ module rcu_tb;
       else
         run_fill_reset();
       wait_phase_done(1);
+      if (reset_fill && !reset_core)
+        while (result_total[0] < expect_count[0])
+          @(posedge clk);
     end
 
     // nothing may follow the last expected result
