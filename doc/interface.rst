@@ -203,8 +203,9 @@ Each may be asserted alone or together with the other, at any time.
        unfinished brick keeps the words already written. Rays, results, the
        configuration and the fence register are untouched.
      - ``fill_ready`` is low from the third rising ``clk_fill`` edge after
-       ``rst_fill_n`` falls, until the third after it rises. The ray and
-       result streams carry on.
+       ``rst_fill_n`` falls, until the third after it rises. With no
+       indirection clear running, it is high again from that third edge.
+       The ray and result streams carry on.
    * - both
      - as ``rst_n``
      - as ``rst_n``
