@@ -44,7 +44,7 @@ module rcu_ray_table #(
     output     [19:0]     gather_prev_t,
     output     [19:0]     gather_t,
 
-    // step unit ports, stages 13 to 15
+    // step unit ports, stages 13 and 14
     input      [RAYS-1:0] state_select,
     output     [7:0]      state_tag,
     output     [7:0]      state_count,

@@ -3,9 +3,9 @@
 // multiplies the step by the direction, stage 15 forms the new position and
 // t, and the ray state is written back at the end of stage 16. Direction and
 // position are read from the table one stage ahead of their use, so no read
-// mux sits in front of a multiplier or an adder. A hit is written
-// back with a zero step, so the ray keeps its cell for the gather, and its
-// previous sample stays in the table for the refinement.
+// mux sits in front of a multiplier or an adder. A hit is written back with a
+// zero step, so the ray keeps its cell for the gather, and its previous
+// sample stays in the table for the refinement.
 module rcu_step #(
     parameter RAYS = 18
 ) (

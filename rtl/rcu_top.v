@@ -773,7 +773,10 @@ module rcu_top (
         .result_pop   (result_pop)
     );
 
-    // sample return check, kept out of the logic by synthesis
+    // sample return check
+    // The responding beat of every sample pick is delayed from the issue
+    // register to the cycle in which its sample must come back. Synthesis
+    // drops the assertions and this delay line with them.
     reg [9:0]  expect_valid;
     reg [49:0] expect_ray;
     reg [4:0]  issue_number;
