@@ -92,3 +92,19 @@ proc make_level_tracks {} {
   odb::dbTrackGrid_destroy [$block findTrackGrid [[[ord::get_db] getTech] findLayer M6]]
   make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.064
 }
+
+# Worst slack in ps of one STA corner, for stage summaries
+proc corner_slack {sta_corner path_delay} {
+  global build_dir
+  set report $build_dir/logs/corner_slack.rpt
+  report_checks -scenes $sta_corner -path_delay $path_delay -format end -group_path_count 1 > $report
+  set worst ""
+  foreach line [split [exec cat $report] "\n"] {
+    if {[regexp {(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}

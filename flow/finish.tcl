@@ -1,0 +1,108 @@
+# Finishing stage: antennas, fill cells, supplies, final database, DEF and GDS
+
+source $::env(FLOW_DIR)/common.tcl
+set_thread_count 8
+suppress_message STA 1212
+read_stage_db route
+set db [ord::get_db]
+set block [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+
+# Antennas
+# The ASAP7 technology LEF has no antenna rules, so we expect none here.
+check_antennas -report_file $reports/antenna.rpt
+set antenna_nets [ant::antenna_violation_count]
+if {$antenna_nets > 0} {
+  error "finish: $antenna_nets antenna violations, see $reports/antenna.rpt"
+}
+
+# Fill and supplies
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+check_placement -verbose
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+
+# Top M7 tracks
+# Signal wires and vias on M7 must stay off every track 3k+2, which the chip level owns.
+set dbu [$block getDbUnitsPerMicron]
+if {$level eq "rcu_top"} {
+  set grid [$block findTrackGrid [[$db getTech] findLayer M7]]
+  lassign [$grid getGridPatternX 0] origin count pitch
+  set def_text [exec cat $build_dir/final.def]
+  set nets [string range $def_text [string first "\nNETS " $def_text] end]
+  set on_free_track 0
+  foreach {match x} [regexp -all -inline {M7 \( (-?\d+) } $nets] {
+    if {($x - $origin) % (3 * $pitch) == 2 * $pitch} {
+      incr on_free_track
+    }
+  }
+  puts "finish: $on_free_track M7 signal points on tracks 3k+2"
+  if {$on_free_track > 0} {
+    error "finish: M7 signal wiring on tracks reserved for the chip level"
+  }
+}
+
+# GDS
+# KLayout finds the LEFs from the technology file, so we write our own copy with absolute
+# paths next to the DEF. Cells stay instances. The fakerams have no layout.
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+  lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+lappend lef_files $platform/lef/fakeram_256x64.lef $platform/lef/fakeram_256x128.lef
+set gds_files {}
+foreach vt {R L SL} {
+  lappend gds_files $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+if {$level eq "rcu_top"} {
+  foreach partition $partitions {
+    lappend lef_files [file normalize build/$partition/final_views/$partition.lef]
+    lappend gds_files [file normalize build/$partition/final.gds]
+  }
+}
+set technology [exec cat $platform/KLayout/asap7.lyt]
+set lef_entries [join [lmap path $lef_files {string cat "<lef-files>" $path "</lef-files>"}] "\n   "]
+regsub {<lef-files>[^<]*</lef-files>} $technology $lef_entries technology
+regsub {<base-path>[^<]*</base-path>} $technology "<base-path>$platform/KLayout</base-path>" technology
+set lyt [open $build_dir/final.lyt w]
+puts $lyt $technology
+close $lyt
+
+set ::env(GDS_ALLOW_EMPTY) {fakeram_.*}
+exec klayout -zz -rd design_name=$level -rd in_def=$build_dir/final.def \
+  -rd in_files=[join $gds_files " "] -rd seal_file= -rd out_file=$build_dir/final.gds \
+  -rd tech_file=$build_dir/final.lyt -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py > $build_dir/logs/stream.log 2>@1
+puts [exec tail -n 5 $build_dir/logs/stream.log]
+
+# Summary
+set core [$block getCoreArea]
+set cells 0
+set cell_area 0.0
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  if {[string match FILLER* [$master getName]]} {
+    continue
+  }
+  set placed_area [expr {$placed_area + $area}]
+  if {![string match TAPCELL* [$master getName]] && ![$master isBlock]} {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+set summary [open $reports/final_summary.txt w]
+puts $summary "level $level"
+puts $summary [format "cells %d" $cells]
+puts $summary [format "cell_area_um2 %.1f" $cell_area]
+puts $summary [format "utilization_pct %.1f" [expr {100.0 * $placed_area / $core_area}]]
+puts $summary "antenna_violations $antenna_nets"
+close $summary
+puts [exec cat $reports/final_summary.txt]

@@ -1,0 +1,252 @@
+# Scan stage: chains stitched by placement in each clock domain, port buffers, scan enable tree
+
+source $::env(FLOW_DIR)/common.tcl
+set_thread_count 8
+suppress_message STA 1212
+read_stage_db place
+set_layers_and_rc
+set db [ord::get_db]
+set block [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# Chain ports of each clock
+switch $level {
+  rcu_bank {
+    set chain_ports [dict create clk {0 1 2 3}]
+  }
+  rcu_sample {
+    set chain_ports [dict create clk {0 1 2 3 4 5 6 7}]
+  }
+  rcu_top {
+    set core_bits {}
+    for {set bit 24} {$bit <= 44} {incr bit} {
+      lappend core_bits $bit
+    }
+    set chain_ports [dict create clk $core_bits clk_fill {45 46 47}]
+  }
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The clock port behind a flop's clock pin, through clock gates, buffers and inverters
+proc clock_port {net} {
+  global clock_of_net
+  if {[info exists clock_of_net($net)]} {
+    return $clock_of_net($net)
+  }
+  set port ""
+  set bterms [$net getBTerms]
+  if {[llength $bterms]} {
+    set port [[lindex $bterms 0] getName]
+  } else {
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set port [clock_port [[$inst findITerm CLK] getNet]]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set port [clock_port [[$inst findITerm A] getNet]]
+      }
+    }
+  }
+  set clock_of_net($net) $port
+  return $port
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Scan flops by clock domain
+# The second stage of each synchronizer follows its first stage in the chain, so the
+# first stage never drives a port or a flop other than its own second stage.
+set flops [dict create]
+set unscanned 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  if {![string match SDF* [$master getName]]} {
+    incr unscanned
+    continue
+  }
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {![dict exists $chain_ports $port]} {
+    error "scan: [$inst getName] is clocked from '$port', which has no chain ports"
+  }
+  dict lappend flops $port $inst
+}
+puts "scan: [dict size $flops] clock domains, $unscanned sequential cells without a scan twin"
+
+set second_stages [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(.*\.)meta_q(.*)$} $name -> prefix suffix]} {
+    set second [$block findInst ${prefix}sync_q$suffix]
+    if {$second eq "NULL"} {
+      error "scan: no second stage for synchronizer flop $name"
+    }
+    dict set second_stages $name $second
+  }
+}
+puts "scan: [dict size $second_stages] synchronizers kept in order"
+
+# Serpentine order over strips of the core, then equal cuts
+set strip [expr {int(10.8 * [$block getDbUnitsPerMicron])}]
+set chains {}
+dict for {port members} $flops {
+  set followers {}
+  dict for {first second} $second_stages {
+    lappend followers [$second getName]
+  }
+  set units {}
+  foreach inst $members {
+    if {[$inst getName] in $followers} {
+      continue
+    }
+    lassign [center $inst] x y
+    set row [expr {$y / $strip}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    set unit [list $inst]
+    if {[dict exists $second_stages [$inst getName]]} {
+      lappend unit [dict get $second_stages [$inst getName]]
+    }
+    lappend units [list $row $key $unit]
+  }
+  set units [lsort -integer -index 1 $units]
+  set units [lsort -integer -index 0 $units]
+  set bits [dict get $chain_ports $port]
+  set total [llength $members]
+  set count [llength $bits]
+  set done 0
+  set chain {}
+  set index 0
+  foreach unit $units {
+    lappend chain {*}[lindex $unit 2]
+    set target [expr {int(ceil(double($total) * ($index + 1) / $count))}]
+    if {$done + [llength $chain] >= $target && $index < $count - 1} {
+      lappend chains [list $port [lindex $bits $index] $chain]
+      incr done [llength $chain]
+      set chain {}
+      incr index
+    }
+  }
+  lappend chains [list $port [lindex $bits $index] $chain]
+  if {$index != $count - 1} {
+    error "scan: $port has $total flops for $count chains"
+  }
+}
+
+# Stitching
+# SDFH has only QN, so each chain inverts at every stage.
+foreach entry $chains {
+  lassign $entry port bit chain
+  set previous [[$block findBTerm "scan_in\[$bit\]"] getNet]
+  foreach inst $chain {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set out_net [[$block findBTerm "scan_out\[$bit\]"] getNet]
+  foreach iterm [$out_net getITerms] {
+    set tie [$iterm getInst]
+    $iterm disconnect
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+    }
+  }
+  set out_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$bit]
+  [$out_buffer findITerm A] connect $previous
+  [$out_buffer findITerm Y] connect $out_net
+  lassign [center [lindex $chain end]] x y
+  $out_buffer setLocation $x $y
+  $out_buffer setPlacementStatus PLACED
+}
+
+set chain_report [open $reports/scan_chains.txt w]
+puts $chain_report [format "%-6s %-9s %6s  %-40s %s" chain clock length first last]
+foreach entry [lsort -integer -index 1 $chains] {
+  lassign $entry port bit chain
+  puts $chain_report [format "%-6d %-9s %6d  %-40s %s" $bit $port [llength $chain] \
+    [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+}
+close $chain_report
+puts [exec cat $reports/scan_chains.txt]
+
+# Port buffers
+# Every port that switches meets a buffer alone. Clock ports keep their tree root.
+set clock_ports {clk clk_fill}
+set inserted 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {![llength $iterms]} {
+    continue
+  }
+  set buffered 1
+  foreach iterm $iterms {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]] || [llength $iterms] > 1} {
+      set buffered 0
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set name [$bterm getName]
+  set label [string trim [regsub -all {[][]} $name _] _]
+  set inner [odb::dbNet_create $block ${label}_core]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] ${label}_port_buffer]
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr inserted
+}
+puts "scan: $inserted port buffers inserted"
+
+# Electrical repair with the scan enable free, so its tree and the chain wires get
+# buffers. Its own port is not timed because it settles while the clocks are stopped.
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+puts "scan: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+
+write_db $build_dir/scan.odb
