@@ -85,3 +85,4 @@ ci:
 	[ $$failed -eq 0 ]
 
 -include flow/physical.mk
+-include flow/backend.mk
