@@ -307,7 +307,9 @@ instance number.
      - partial gradient sums
 
 A request and a write never arrive in the same cycle. ``rsp_*`` and ``grd_*``
-are zero in cycles without a response.
+are zero in cycles without a response. A response whose ``rsp_ok`` or
+``grd_ok`` is low also carries zero in ``rsp_sx`` or ``grd_x``, ``grd_y`` and
+``grd_z``.
 
 Sampling partition ports
 ------------------------
