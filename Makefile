@@ -9,7 +9,7 @@ THREADS ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 
 BUILD := build
-rtl_files = $(shell jq -r '.files[]' designs/$(1).json)
+rtl_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(1).json)
 
 .PHONY: help synth $(addprefix synth-,$(LEVELS)) sdc-check sdc-check-selftest early $(addprefix early-,$(LEVELS)) ci FORCE
 FORCE:
