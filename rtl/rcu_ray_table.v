@@ -77,21 +77,38 @@ module rcu_ray_table #(
 );
 
     reg  [RAYS-1:0] busy;
-    wire [RAYS-1:0] free = ~busy;
+    reg  [RAYS-1:0] lowest_free;
+    reg  [RAYS-1:0] free_below;
     wire [RAYS-1:0] load = alloc & {RAYS{new_valid}};
+    wire [RAYS-1:0] busy_next = (busy | load) & ~retire & ~gather_release;
+    integer         index;
 
-    // lowest free entry
-    assign alloc = free & ~(free - {{(RAYS-1){1'b0}}, 1'b1});
+    // lowest free entry of the next cycle, registered so that a new ray is
+    // written from a register select
+    always @* begin
+        free_below[0] = 1'b0;
+        for (index = 1; index < RAYS; index = index + 1)
+            free_below[index] = free_below[index-1] | ~busy_next[index-1];
+        lowest_free = ~busy_next & ~free_below;
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
             busy <= {RAYS{1'b0}};
             ready <= {RAYS{1'b0}};
         end else begin
-            busy <= (busy | load) & ~retire & ~gather_release;
+            busy <= busy_next;
             ready <= (ready & ~(pick & {RAYS{pick_take}})) | load | store;
         end
     end
+
+    reg [RAYS-1:0] alloc_entry;
+
+    always @(posedge clk) begin
+        alloc_entry <= lowest_free;
+    end
+
+    assign alloc = alloc_entry;
 
     // entries
     wire [8*RAYS-1:0]  all_tag;
