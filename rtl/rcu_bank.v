@@ -232,8 +232,9 @@ module rcu_bank (
     end
 
     // Stage 6: entry select and voxel read
-    // This is the critical stage, so it holds no more than the lane mux,
-    // the kept-entry mux and the address concatenation.
+    // The index word arrives late and the voxel macros need address and enable
+    // early, so this stage holds only the lane mux, the kept-entry mux and the
+    // address concatenation.
     reg        kept_valid;
     reg [5:0]  kept_slot;
 
@@ -432,8 +433,10 @@ module rcu_bank (
     // The x-outer term reaches +32768 for a = -2048 and fx = 0, so the x
     // terms keep 17 bits.
     wire        [16:0] x_term = x_full[20:4];
-    wire               sample_response = s7_valid & (s7_op == 3'd0);
-    wire               gather_response = s7_valid & s7_op[2];
+    // Reset also holds the response values at zero, since they have no reset
+    // of their own and must stay zero while the valid bits are cleared.
+    wire               sample_response = rst_q & s7_valid & (s7_op == 3'd0);
+    wire               gather_response = rst_q & s7_valid & s7_op[2];
 
     reg                s8_valid;
     reg                s8_usable;
@@ -470,7 +473,7 @@ module rcu_bank (
     wire signed [25:0] gradient_y = s8_weight_y * s8_sample;
     wire signed [25:0] gradient_z = s8_weight_z * s8_sample;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire               gather_usable = s8_valid & s8_usable;
+    wire               gather_usable = rst_q & s8_valid & s8_usable;
 
     always @(posedge clk) begin
         if (!rst_q) begin
