@@ -481,4 +481,6 @@ bank partition, ``[7:0]`` on the sampling partition and ``[47:0]`` on the
 top, where bits 0 to 15 serve the banks (four each), 16 to 23 the sampling
 partition and 24 to 47 the top's own chains. Of those, bits 45 to 47 carry the
 ``clk_fill`` chains and the rest ``clk`` chains, so that each port is timed
-against the clock of its chain.
+against the clock of its chain. The port counts are fixed and take precedence
+over the 400-flop guide, so the sampling partition's eight chains hold about
+575 flops each.
