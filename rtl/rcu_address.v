@@ -1,4 +1,8 @@
-// Stage 2: window subtraction, cell base and fractions
+// Stage 2: window subtraction and fractions.
+// The cell base is split at bit 8. The lower byte and its borrow are formed
+// here, and the upper bits both with and without that borrow, so stage 3
+// only selects. This keeps the 17-bit subtraction of every axis out of one
+// stage.
 module rcu_address #(
     parameter RAYS = 18
 ) (
@@ -31,9 +35,15 @@ module rcu_address #(
     output reg [2:0]      address_op,
     output reg            address_first,
     output reg            address_second,
-    output reg [16:0]     address_x,
-    output reg [16:0]     address_y,
-    output reg [16:0]     address_z,
+    output reg [8:0]      address_x_low,
+    output reg [8:0]      address_y_low,
+    output reg [8:0]      address_z_low,
+    output reg [8:0]      address_x_high,
+    output reg [8:0]      address_y_high,
+    output reg [8:0]      address_z_high,
+    output reg [8:0]      address_x_borrow,
+    output reg [8:0]      address_y_borrow,
+    output reg [8:0]      address_z_borrow,
     output reg [7:0]      address_fx,
     output reg [7:0]      address_fy,
     output reg [7:0]      address_fz,
@@ -45,9 +55,15 @@ module rcu_address #(
 );
 
     // the origin has no fraction bits, so the fraction passes through
-    wire [16:0] cell_x = {{3{issue_pos_x[21]}}, issue_pos_x[21:8]} - {origin_x[15], origin_x};
-    wire [16:0] cell_y = {{3{issue_pos_y[21]}}, issue_pos_y[21:8]} - {origin_y[15], origin_y};
-    wire [16:0] cell_z = {{3{issue_pos_z[21]}}, issue_pos_z[21:8]} - {origin_z[15], origin_z};
+    wire [8:0] low_x = {1'b0, issue_pos_x[15:8]} - {1'b0, origin_x[7:0]};
+    wire [8:0] low_y = {1'b0, issue_pos_y[15:8]} - {1'b0, origin_y[7:0]};
+    wire [8:0] low_z = {1'b0, issue_pos_z[15:8]} - {1'b0, origin_z[7:0]};
+    wire [8:0] high_x = {{3{issue_pos_x[21]}}, issue_pos_x[21:16]} - {origin_x[15], origin_x[15:8]};
+    wire [8:0] high_y = {{3{issue_pos_y[21]}}, issue_pos_y[21:16]} - {origin_y[15], origin_y[15:8]};
+    wire [8:0] high_z = {{3{issue_pos_z[21]}}, issue_pos_z[21:16]} - {origin_z[15], origin_z[15:8]};
+    wire [8:0] borrow_x = {{3{issue_pos_x[21]}}, issue_pos_x[21:16]} + ~{origin_x[15], origin_x[15:8]};
+    wire [8:0] borrow_y = {{3{issue_pos_y[21]}}, issue_pos_y[21:16]} + ~{origin_y[15], origin_y[15:8]};
+    wire [8:0] borrow_z = {{3{issue_pos_z[21]}}, issue_pos_z[21:16]} + ~{origin_z[15], origin_z[15:8]};
 
     wire issue_read = issue_valid & ~issue_write;
 
@@ -76,9 +92,15 @@ module rcu_address #(
         address_op <= issue_op;
         address_first <= issue_first;
         address_second <= issue_second;
-        address_x <= cell_x;
-        address_y <= cell_y;
-        address_z <= cell_z;
+        address_x_low <= low_x;
+        address_y_low <= low_y;
+        address_z_low <= low_z;
+        address_x_high <= high_x;
+        address_y_high <= high_y;
+        address_z_high <= high_z;
+        address_x_borrow <= borrow_x;
+        address_y_borrow <= borrow_y;
+        address_z_borrow <= borrow_z;
         address_fx <= issue_pos_x[7:0];
         address_fy <= issue_pos_y[7:0];
         address_fz <= issue_pos_z[7:0];

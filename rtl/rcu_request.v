@@ -16,9 +16,15 @@ module rcu_request #(
     input      [2:0]      address_op,
     input                 address_first,
     input                 address_second,
-    input      [16:0]     address_x,
-    input      [16:0]     address_y,
-    input      [16:0]     address_z,
+    input      [8:0]      address_x_low,
+    input      [8:0]      address_y_low,
+    input      [8:0]      address_z_low,
+    input      [8:0]      address_x_high,
+    input      [8:0]      address_y_high,
+    input      [8:0]      address_z_high,
+    input      [8:0]      address_x_borrow,
+    input      [8:0]      address_y_borrow,
+    input      [8:0]      address_z_borrow,
     input      [7:0]      address_fx,
     input      [7:0]      address_fy,
     input      [7:0]      address_fz,
@@ -99,6 +105,11 @@ module rcu_request #(
         .gated_clk (write_clk)
     );
 
+    // cell base, with the upper bits chosen by the borrow of the lower byte
+    wire [16:0] base_x = {address_x_low[8] ? address_x_borrow : address_x_high, address_x_low[7:0]};
+    wire [16:0] base_y = {address_y_low[8] ? address_y_borrow : address_y_high, address_y_low[7:0]};
+    wire [16:0] base_z = {address_z_low[8] ? address_z_borrow : address_z_high, address_z_low[7:0]};
+
     // window coordinates and in-window flags of the cell and its neighbours
     wire [6:0] cell_x;
     wire [6:0] cell_y;
@@ -108,19 +119,19 @@ module rcu_request #(
     wire [3:0] address_z_inside;
 
     rcu_cell_split #(.BITS(7)) u_split_x (
-        .base       (address_x),
+        .base       (base_x),
         .coordinate (cell_x),
         .in_window  (address_x_inside)
     );
 
     rcu_cell_split #(.BITS(7)) u_split_y (
-        .base       (address_y),
+        .base       (base_y),
         .coordinate (cell_y),
         .in_window  (address_y_inside)
     );
 
     rcu_cell_split #(.BITS(6)) u_split_z (
-        .base       (address_z),
+        .base       (base_z),
         .coordinate (cell_z),
         .in_window  (address_z_inside)
     );

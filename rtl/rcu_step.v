@@ -1,11 +1,11 @@
 // Step unit, stages 12 to 16.
 // Stage 13 applies the step rules and decides hit and retire, stage 14
-// multiplies the step by the direction, stage 15 forms the new position and
-// t, and the ray state is written back at the end of stage 16. Direction and
-// position are read from the table one stage ahead of their use, so no read
-// mux sits in front of a multiplier or an adder. A hit is written back with a
-// zero step, so the ray keeps its cell for the gather, and its previous
-// sample stays in the table for the refinement.
+// multiplies the step by the direction, stages 15 and 16 form the new
+// position and t, and the ray state is written back at the end of stage 16.
+// Direction and position are read from the table one stage ahead of their
+// use, so no read mux sits in front of a multiplier or an adder. A hit is
+// written back with a zero step, so the ray keeps its cell for the gather,
+// and its previous sample stays in the table for the refinement.
 module rcu_step #(
     parameter RAYS = 18
 ) (
@@ -236,14 +236,23 @@ module rcu_step #(
         move_value <= decide_value;
     end
 
-    // stage 15, new position and t
+    // stage 15, lower half of the new position and t
+    // The upper bits of the position and of t only take the carry of the
+    // lower add (and the sign of the delta), so they are finished in stage 16,
+    // which has time to spare. This keeps a full 22-bit carry chain out of
+    // stage 15.
     reg            update_valid;
     reg [RAYS-1:0] update_ray;
     reg            update_hit;
-    reg [21:0]     update_pos_x;
-    reg [21:0]     update_pos_y;
-    reg [21:0]     update_pos_z;
-    reg [19:0]     update_t_next;
+    reg [16:0]     update_low_x;
+    reg [16:0]     update_low_y;
+    reg [16:0]     update_low_z;
+    reg [5:0]      update_high_x;
+    reg [5:0]      update_high_y;
+    reg [5:0]      update_high_z;
+    reg [2:0]      update_down;
+    reg [13:0]     update_t_low;
+    reg [6:0]      update_t_high;
     reg [19:0]     update_t;
     reg [7:0]      update_count;
     reg            update_ok;
@@ -268,27 +277,36 @@ module rcu_step #(
     always @(posedge update_clk) begin
         update_ray <= move_ray;
         update_hit <= move_hit;
-        update_pos_x <= move_pos_x + {{6{move_delta_x[15]}}, move_delta_x};
-        update_pos_y <= move_pos_y + {{6{move_delta_y[15]}}, move_delta_y};
-        update_pos_z <= move_pos_z + {{6{move_delta_z[15]}}, move_delta_z};
-        update_t_next <= move_t + {7'd0, move_step};
+        update_low_x <= {1'b0, move_pos_x[15:0]} + {1'b0, move_delta_x};
+        update_low_y <= {1'b0, move_pos_y[15:0]} + {1'b0, move_delta_y};
+        update_low_z <= {1'b0, move_pos_z[15:0]} + {1'b0, move_delta_z};
+        update_high_x <= move_pos_x[21:16];
+        update_high_y <= move_pos_y[21:16];
+        update_high_z <= move_pos_z[21:16];
+        update_down <= {move_delta_z[15], move_delta_y[15], move_delta_x[15]};
+        update_t_low <= {1'b0, move_t[12:0]} + {1'b0, move_step};
+        update_t_high <= move_t[19:13];
         update_t <= move_t;
         update_count <= move_count;
         update_ok <= move_ok;
         update_value <= move_value;
     end
 
-    // stage 16, write-back with the beat-count flags of the new position
-    wire [5:0] cell_x_low = update_pos_x[13:8] - origin_x_low;
+    // stage 16, upper bits, beat-count flags and write-back
+    // the sign-extended delta adds all ones to the upper bits, the carry one
+    wire [5:0] high_x = update_high_x + {6{update_down[0]}} + {5'd0, update_low_x[16]};
+    wire [5:0] high_y = update_high_y + {6{update_down[1]}} + {5'd0, update_low_y[16]};
+    wire [5:0] high_z = update_high_z + {6{update_down[2]}} + {5'd0, update_low_z[16]};
+    wire [5:0] cell_x_low = update_low_x[13:8] - origin_x_low;
 
     assign store = update_ray & {RAYS{update_valid}};
     assign store_hit = update_hit;
-    assign store_pos_x = update_pos_x;
-    assign store_pos_y = update_pos_y;
-    assign store_pos_z = update_pos_z;
+    assign store_pos_x = {high_x, update_low_x[15:0]};
+    assign store_pos_y = {high_y, update_low_y[15:0]};
+    assign store_pos_z = {high_z, update_low_z[15:0]};
     assign store_wrap = cell_x_low == 6'd63;
     assign store_outer = (cell_x_low == 6'd62) | (cell_x_low == 6'd0);
-    assign store_t = update_t_next;
+    assign store_t = {update_t_high + {6'd0, update_t_low[13]}, update_t_low[12:0]};
     assign store_count = update_count;
     assign store_ok = update_ok;
     assign store_sample = update_value;

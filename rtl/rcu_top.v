@@ -299,9 +299,15 @@ module rcu_top (
     wire [2:0]      address_op;
     wire            address_first;
     wire            address_second;
-    wire [16:0]     address_x;
-    wire [16:0]     address_y;
-    wire [16:0]     address_z;
+    wire [8:0]      address_x_low;
+    wire [8:0]      address_y_low;
+    wire [8:0]      address_z_low;
+    wire [8:0]      address_x_high;
+    wire [8:0]      address_y_high;
+    wire [8:0]      address_z_high;
+    wire [8:0]      address_x_borrow;
+    wire [8:0]      address_y_borrow;
+    wire [8:0]      address_z_borrow;
     wire [7:0]      address_fx;
     wire [7:0]      address_fy;
     wire [7:0]      address_fz;
@@ -338,9 +344,15 @@ module rcu_top (
         .address_op       (address_op),
         .address_first    (address_first),
         .address_second   (address_second),
-        .address_x        (address_x),
-        .address_y        (address_y),
-        .address_z        (address_z),
+        .address_x_low    (address_x_low),
+        .address_x_high   (address_x_high),
+        .address_x_borrow (address_x_borrow),
+        .address_y_low    (address_y_low),
+        .address_y_high   (address_y_high),
+        .address_y_borrow (address_y_borrow),
+        .address_z_low    (address_z_low),
+        .address_z_high   (address_z_high),
+        .address_z_borrow (address_z_borrow),
         .address_fx       (address_fx),
         .address_fy       (address_fy),
         .address_fz       (address_fz),
@@ -399,9 +411,15 @@ module rcu_top (
         .address_op         (address_op),
         .address_first      (address_first),
         .address_second     (address_second),
-        .address_x          (address_x),
-        .address_y          (address_y),
-        .address_z          (address_z),
+        .address_x_low      (address_x_low),
+        .address_x_high     (address_x_high),
+        .address_x_borrow   (address_x_borrow),
+        .address_y_low      (address_y_low),
+        .address_y_high     (address_y_high),
+        .address_y_borrow   (address_y_borrow),
+        .address_z_low      (address_z_low),
+        .address_z_high     (address_z_high),
+        .address_z_borrow   (address_z_borrow),
         .address_fx         (address_fx),
         .address_fy         (address_fy),
         .address_fz         (address_fz),
