@@ -1,7 +1,8 @@
 // y- and z-interpolation of the banks' x-interpolated values.
 // Each interpolation is formed as a*(256-f) + b*f, which equals (a << 8) + f*(b-a)
 // exactly but needs no subtraction and no swap ahead of the multipliers. The
-// parity swaps go into the weights, which are ready one cycle before the responses.
+// parity swaps go into the weights, which are ready one cycle before the responses
+// and are registered as Booth digits, since these two stages have a fixed latency.
 module rcu_sample_interp (
     input clk,
     input rst_n,
@@ -20,16 +21,33 @@ module rcu_sample_interp (
     output reg [15:0] smp_value
 );
 
+    // radix-4 Booth digits of a 9-bit weight, {negate, double, single} each
+    function [14:0] booth_digits;
+        input [8:0] weight;
+        reg [10:0] bits;
+        reg [2:0] group;
+        integer index;
+        begin
+            bits = {1'b0, weight, 1'b0};
+            for (index = 0; index < 5; index = index + 1) begin
+                group = bits[2*index +: 3];
+                booth_digits[3*index] = group[1] ^ group[0];
+                booth_digits[3*index+1] = (group == 3'b011) | (group == 3'b100);
+                booth_digits[3*index+2] = group[2] & ~(group[1] & group[0]);
+            end
+        end
+    endfunction
+
     // weights, edge n+5 beside the responses
     wire [8:0] fy_low = 9'd256 - {1'b0, beat_fy};
     wire [8:0] fz_low = 9'd256 - {1'b0, beat_fz};
 
     reg weight_valid;
     reg [4:0] weight_ray;
-    reg [8:0] weight_even_y;
-    reg [8:0] weight_odd_y;
-    reg [8:0] weight_north;
-    reg [8:0] weight_south;
+    reg [14:0] weight_even_y;
+    reg [14:0] weight_odd_y;
+    reg [14:0] weight_north;
+    reg [14:0] weight_south;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -41,10 +59,10 @@ module rcu_sample_interp (
     // the lower row gets 256 - f, and y0 odd puts it in the odd-y banks
     always @(posedge clk) begin
         weight_ray <= beat_ray;
-        weight_even_y <= beat_y0odd ? {1'b0, beat_fy} : fy_low;
-        weight_odd_y <= beat_y0odd ? fy_low : {1'b0, beat_fy};
-        weight_north <= beat_z0odd ? {1'b0, beat_fz} : fz_low;
-        weight_south <= beat_z0odd ? fz_low : {1'b0, beat_fz};
+        weight_even_y <= booth_digits(beat_y0odd ? {1'b0, beat_fy} : fy_low);
+        weight_odd_y <= booth_digits(beat_y0odd ? fy_low : {1'b0, beat_fy});
+        weight_north <= booth_digits(beat_z0odd ? {1'b0, beat_fz} : fz_low);
+        weight_south <= booth_digits(beat_z0odd ? fz_low : {1'b0, beat_fz});
     end
 
     // y stage, north half is banks 0 and 1
@@ -54,24 +72,24 @@ module rcu_sample_interp (
     rcu_sample_lerp u_north (
         .first(rsp_sx[15:0]),
         .second(rsp_sx[31:16]),
-        .first_weight(weight_even_y),
-        .second_weight(weight_odd_y),
+        .first_digits(weight_even_y),
+        .second_digits(weight_odd_y),
         .value(north_value)
     );
 
     rcu_sample_lerp u_south (
         .first(rsp_sx[47:32]),
         .second(rsp_sx[63:48]),
-        .first_weight(weight_even_y),
-        .second_weight(weight_odd_y),
+        .first_digits(weight_even_y),
+        .second_digits(weight_odd_y),
         .value(south_value)
     );
 
     reg y_valid;
     reg y_ok;
     reg [4:0] y_ray;
-    reg [8:0] y_weight_north;
-    reg [8:0] y_weight_south;
+    reg [14:0] y_weight_north;
+    reg [14:0] y_weight_south;
     reg [15:0] y_north;
     reg [15:0] y_south;
 
@@ -97,8 +115,8 @@ module rcu_sample_interp (
     rcu_sample_lerp u_middle (
         .first(y_north),
         .second(y_south),
-        .first_weight(y_weight_north),
-        .second_weight(y_weight_south),
+        .first_digits(y_weight_north),
+        .second_digits(y_weight_south),
         .value(middle_value)
     );
 

@@ -2,7 +2,7 @@
 // The gradient is shifted so that its largest magnitude has its top one at
 // bit 14, then the vector is scaled by floor(2^31 / floor(sqrt(q))) with q
 // the sum of squares. The square root and the reciprocal are pipelined, so a
-// new gradient can enter every cycle and leaves 26 cycles later.
+// new gradient can enter every cycle and leaves 27 cycles later.
 module rcu_sample_normal (
     input clk,
     input rst_n,
@@ -133,12 +133,15 @@ module rcu_sample_normal (
         square_zq <= square_z[30:0];
     end
 
-    // sum of squares, below 3 * 2^30, two operands a stage
+    // sum of squares, below 3 * 2^30, as carry-save and then two 16-bit halves
+    wire [31:0] save_sum = {1'b0, square_xq ^ square_yq ^ square_zq};
+    wire [31:0] save_carry = {(square_xq & square_yq) | (square_xq & square_zq) | (square_yq & square_zq), 1'b0};
+
     reg pair_valid;
     reg pair_nvalid;
     reg [47:0] pair_unit;
     reg [31:0] pair_sum;
-    reg [30:0] pair_zq;
+    reg [31:0] pair_carry;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -150,8 +153,28 @@ module rcu_sample_normal (
     always @(posedge clk) begin
         pair_nvalid <= square_nvalid;
         pair_unit <= square_unit;
-        pair_sum <= {1'b0, square_xq} + {1'b0, square_yq};
-        pair_zq <= square_zq;
+        pair_sum <= save_sum;
+        pair_carry <= save_carry;
+    end
+
+    reg half_sum_valid;
+    reg half_sum_nvalid;
+    reg [47:0] half_sum_unit;
+    reg [16:0] half_sum_low;
+    reg [15:0] half_sum_high;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            half_sum_valid <= 1'b0;
+        else
+            half_sum_valid <= pair_valid;
+    end
+
+    always @(posedge clk) begin
+        half_sum_nvalid <= pair_nvalid;
+        half_sum_unit <= pair_unit;
+        half_sum_low <= {1'b0, pair_sum[15:0]} + {1'b0, pair_carry[15:0]};
+        half_sum_high <= pair_sum[31:16] + pair_carry[31:16];
     end
 
     reg sum_valid;
@@ -163,13 +186,13 @@ module rcu_sample_normal (
         if (!rst_n)
             sum_valid <= 1'b0;
         else
-            sum_valid <= pair_valid;
+            sum_valid <= half_sum_valid;
     end
 
     always @(posedge clk) begin
-        sum_nvalid <= pair_nvalid;
-        sum_unit <= pair_unit;
-        sum_squares <= pair_sum + {1'b0, pair_zq};
+        sum_nvalid <= half_sum_nvalid;
+        sum_unit <= half_sum_unit;
+        sum_squares <= {half_sum_high + {15'd0, half_sum_low[16]}, half_sum_low[15:0]};
     end
 
     // r = floor(sqrt(q))

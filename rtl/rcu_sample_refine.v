@@ -1,9 +1,10 @@
 // Refined hit distance and the hit queue.
 // The refinement starts on a gather's corner beat and writes its result to an
-// eight-entry queue ten cycles later. The normal of the same gather leaves 35
+// eight-entry queue ten cycles later. The normal of the same gather leaves 36
 // cycles after the z-outer beat and pops one entry, so entries stay paired
 // with gathers in order. Gathers are at least four cycles apart, so up to
-// eight entries can be in use, and a longer normal pipeline needs a deeper queue.
+// eight entries can be in use. The normal must leave within 38 cycles of the
+// z-outer beat, or the queue needs more entries.
 module rcu_sample_refine (
     input clk,
     input rst_n,
