@@ -17,9 +17,9 @@ module rcu_bank (
     input              req_second,
     input      [6:0]   req_xl,
     input              req_xl_in,
-    /* verilator lint_off UNUSEDSIGNAL */
     input      [6:0]   req_xh,
     input              req_xh_in,
+    /* verilator lint_off UNUSEDSIGNAL */
     input      [6:0]   req_y,
     input              req_y_in,
     input      [5:0]   req_z,
@@ -56,7 +56,7 @@ module rcu_bank (
     reg         s4_second;
     reg [6:0]   s4_xl;
     reg         s4_xl_in;
-    reg [6:1]   s4_xh;
+    reg [6:0]   s4_xh;
     reg         s4_xh_in;
     reg [6:1]   s4_y;
     reg         s4_y_in;
@@ -93,7 +93,7 @@ module rcu_bank (
         s4_second <= req_second;
         s4_xl <= req_xl;
         s4_xl_in <= req_xl_in;
-        s4_xh <= req_xh[6:1];
+        s4_xh <= req_xh;
         s4_xh_in <= req_xh_in;
         s4_y <= req_y[6:1];
         s4_y_in <= req_y_in;
@@ -137,9 +137,10 @@ module rcu_bank (
 
     // lower and upper voxel to parity banks
     wire       low_is_even = ~s4_xl[0];
-    wire [5:1] even_x = low_is_even ? s4_xl[5:1] : s4_xh[5:1];
+    wire       high_is_even = ~s4_xh[0];
+    wire [5:1] even_x = high_is_even ? s4_xh[5:1] : s4_xl[5:1];
     wire [5:1] odd_x = low_is_even ? s4_xh[5:1] : s4_xl[5:1];
-    wire       even_in = low_is_even ? low_in : high_in;
+    wire       even_in = high_is_even ? high_in : low_in;
     wire       odd_in = low_is_even ? high_in : low_in;
     wire       voxel_write = s4_wr_valid & ~s4_wr_ind;
 
@@ -204,7 +205,7 @@ module rcu_bank (
         s5_low_lane <= s4_xl[5:3];
         s5_even_lane <= even_x[5:3];
         s5_odd_lane <= odd_x[5:3];
-        s5_even_kept <= s4_second & low_is_even;
+        s5_even_kept <= s4_second & ~high_is_even;
         s5_odd_kept <= s4_second & ~low_is_even;
         s5_even_in <= even_in;
         s5_odd_in <= odd_in;
