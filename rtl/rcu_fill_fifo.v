@@ -1,8 +1,7 @@
 // Asynchronous fill FIFO of 8 entries of {first, data}. The write side runs on
-// clk_fill and the read side on clk, each with a binary pointer and a Gray copy
-// one bit wider than the entry index. Only the registered Gray pointers cross,
-// through rcu_sync chains. Every entry has its own clock gate, so the storage
-// needs no enable muxes.
+// clk_fill and the read side on clk, each with a 4-bit binary pointer and its
+// registered Gray copy. Only the Gray copies cross, through rcu_sync chains.
+// Every entry has its own clock gate, so the storage needs no enable muxes.
 module rcu_fill_fifo (
   input          clk_fill,
   input          wr_rst_n,
