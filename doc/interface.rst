@@ -200,8 +200,10 @@ Each may be asserted alone or together with the other, at any time.
        is high is accepted.
    * - ``rst_fill_n`` alone
      - The fill FIFO is emptied and the loader waits for ``fill_first``. An
-       unfinished brick keeps the words already written. Rays, results, the
-       configuration and the fence register are untouched.
+       unfinished brick keeps the words already written. A write that the
+       loader had already offered before the reset reached it is still
+       issued. Rays, results, the configuration and the fence register are
+       untouched.
      - ``fill_ready`` is low from the third rising ``clk_fill`` edge after
        ``rst_fill_n`` falls, until the third after it rises. With no
        indirection clear running, it is high again from that third edge.
