@@ -45,7 +45,7 @@ module rcu_bank (
     output reg [17:0]  grd_z
 );
 
-    // Chains are stitched after synthesis
+    // Scan chains are stitched after placement
     assign scan_out = 4'b0000;
 
     // Stage 4: input register
