@@ -66,6 +66,57 @@ module rcu_step #(
 
     integer entry;
 
+    // Both multipliers take their second operand as radix-4 Booth digits
+    // from a register, so the digit decode stays out of the multiply stage.
+    // All partial products are summed in one expression, which synthesis
+    // turns into one carry-save tree and a single final add.
+
+    // radix-4 Booth digit {negate, double, single} of multiplier bits 2i+1 to 2i-1
+    function [2:0] booth_digit;
+        input [2:0] bits;
+        begin
+            booth_digit[0] = bits[1] ^ bits[0];
+            booth_digit[1] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+            booth_digit[2] = bits[2];
+        end
+    endfunction
+
+    // product of a signed multiplicand and nine digits
+    function [33:0] booth_product;
+        input [15:0] multiplicand;
+        input [26:0] digits;
+        integer      index;
+        reg   [16:0] magnitude;
+        reg   [16:0] term;
+        begin
+            booth_product = 34'd0;
+            for (index = 0; index < 9; index = index + 1) begin
+                magnitude = ({17{digits[3*index]}} & {multiplicand[15], multiplicand}) | ({17{digits[3*index+1]}} & {multiplicand, 1'b0});
+                term = magnitude ^ {17{digits[3*index+2]}};
+                booth_product = booth_product + ({{17{term[16]}}, term} << (2 * index)) + ({33'd0, digits[3*index+2]} << (2 * index));
+            end
+        end
+    endfunction
+
+    // digits of the direction (16 bits signed) and of TS (16 bits unsigned)
+    function [26:0] booth_digits;
+        input [17:0] value;
+        integer      index;
+        reg   [18:0] bits;
+        begin
+            bits = {value, 1'b0};
+            for (index = 0; index < 9; index = index + 1)
+                booth_digits[3*index +: 3] = booth_digit(bits[2*index +: 3]);
+        end
+    endfunction
+
+    // TS digits, following the configuration register
+    reg [26:0] scale_digits;
+
+    always @(posedge clk) begin
+        scale_digits <= booth_digits({2'b00, trunc_scale});
+    end
+
     // stage 12, sample input register
     reg            sample_valid;
     reg [RAYS-1:0] sample_ray;
@@ -108,7 +159,7 @@ module rcu_step #(
     wire        hit = sample_ok & negative & state_prev_valid & ~state_prev_negative;
     wire [7:0]  count_next = state_count + 8'd1;
     wire        last = count_next == step_limit;
-    wire [30:0] scaled = sample_value[14:0] * trunc_scale;
+    wire [33:0] scaled = booth_product({1'b0, sample_value[14:0]}, scale_digits);
     reg  [12:0] fixed_step;
 
     // the scaled step of rule 1 is chosen in stage 14, when the product is known
@@ -121,6 +172,14 @@ module rcu_step #(
             fixed_step = MIN_STEP;
     end
 
+    // eight digits cover a signed 16-bit direction, the ninth stays zero
+    wire [26:0] digits_x = booth_digits({{2{dir_x[15]}}, dir_x});
+    wire [26:0] digits_y = booth_digits({{2{dir_y[15]}}, dir_y});
+    wire [26:0] digits_z = booth_digits({{2{dir_z[15]}}, dir_z});
+    wire [26:0] direction_x = {3'b000, digits_x[23:0]};
+    wire [26:0] direction_y = {3'b000, digits_y[23:0]};
+    wire [26:0] direction_z = {3'b000, digits_z[23:0]};
+
     reg            decide_valid;
     reg [RAYS-1:0] decide_ray;
     reg            decide_hit;
@@ -128,9 +187,9 @@ module rcu_step #(
     reg            decide_scaled;
     reg [12:0]     decide_product;
     reg [12:0]     decide_fixed;
-    reg [15:0]     decide_dir_x;
-    reg [15:0]     decide_dir_y;
-    reg [15:0]     decide_dir_z;
+    reg [26:0]     decide_dir_x;
+    reg [26:0]     decide_dir_y;
+    reg [26:0]     decide_dir_z;
     reg [19:0]     decide_t;
     reg [7:0]      decide_count;
     reg [7:0]      decide_tag;
@@ -160,9 +219,9 @@ module rcu_step #(
         decide_scaled <= sample_ok & ~negative;
         decide_product <= scaled[30:18];
         decide_fixed <= fixed_step;
-        decide_dir_x <= dir_x;
-        decide_dir_y <= dir_y;
-        decide_dir_z <= dir_z;
+        decide_dir_x <= direction_x;
+        decide_dir_y <= direction_y;
+        decide_dir_z <= direction_z;
         decide_t <= state_t;
         decide_count <= count_next;
         decide_tag <= state_tag;
@@ -184,10 +243,9 @@ module rcu_step #(
 
     wire               product_short = decide_product < MIN_STEP;
     wire        [12:0] step = (decide_scaled & ~product_short) ? decide_product : decide_fixed;
-    wire signed [13:0] step_signed = {1'b0, step};
-    wire signed [29:0] move_x = step_signed * $signed(decide_dir_x);
-    wire signed [29:0] move_y = step_signed * $signed(decide_dir_y);
-    wire signed [29:0] move_z = step_signed * $signed(decide_dir_z);
+    wire        [33:0] move_x = booth_product({3'b000, step}, decide_dir_x);
+    wire        [33:0] move_y = booth_product({3'b000, step}, decide_dir_y);
+    wire        [33:0] move_z = booth_product({3'b000, step}, decide_dir_z);
 
     reg            move_valid;
     reg [RAYS-1:0] move_ray;
