@@ -363,7 +363,7 @@ module rcu_tb;
                        phase, result_data[7:0], describe(result_data)));
       end else begin
         expect_state[found] = 2;
-        if (result_data != expect_packet[found])
+        if (result_data !== expect_packet[found])
           fail($sformatf("result mismatch for phase %0d ray line %0d (accepted at cycle %0d)\n    got      %s\n    expected %s",
                          phase, expect_line[found] - ray_base[phase], expect_cycle[found],
                          describe(result_data), describe(expect_packet[found])));
@@ -417,9 +417,9 @@ module rcu_tb;
     // result stream
     if (checks_on) begin
       if (result_waiting && rst_n) begin
-        if (!result_valid)
+        if (result_valid !== 1'b1)
           fail("result_valid dropped before result_ready");
-        else if (result_data != result_held)
+        else if (result_data !== result_held)
           fail($sformatf("result_data changed while waiting for result_ready, from %032h to %032h", result_held, result_data));
       end
       if (result_valid && result_ready)
@@ -446,7 +446,7 @@ module rcu_tb;
     if (ray_abort) begin
       ray_valid <= 1'b0;
     end else if (!ray_valid || ray_taken) begin
-      wait_for = (ray_pointer < ray_end) ? ray_line[ray_pointer][143:128] : 0;
+      wait_for = (ray_pointer < ray_end) ? {16'd0, ray_line[ray_pointer][143:128]} : 0;
       if (ray_run && ray_pointer < ray_end && result_total[ray_phase] >= wait_for &&
           !(random_gaps && $urandom % 3 == 0)) begin
         ray_valid <= 1'b1;
@@ -515,7 +515,7 @@ module rcu_tb;
     if (fill_abort) begin
       fill_valid <= 1'b0;
     end else if (!fill_valid || fill_taken) begin
-      wait_for = (fill_pointer < fill_end) ? fill_line[fill_pointer][147:132] : 0;
+      wait_for = (fill_pointer < fill_end) ? {16'd0, fill_line[fill_pointer][147:132]} : 0;
       if (fill_run && fill_pointer < fill_end && result_total[fill_phase] >= wait_for &&
           !(random_gaps && $urandom % 3 == 0)) begin
         fill_valid <= 1'b1;
@@ -549,8 +549,7 @@ module rcu_tb;
       if (ray_ready === 1'b1) begin
         ray_ready_risen = 1;
         $display("rcu_tb: ray_ready high %0d clk edges after rst_n rose", clk_since_rise);
-      end
-      else if (clk_since_rise >= CLEAR_MAX) begin
+      end else if (clk_since_rise >= CLEAR_MAX) begin
         fail($sformatf("ray_ready still low %0d clk edges after rst_n rose", clk_since_rise));
         ray_ready_risen = 1;
       end
