@@ -1,5 +1,4 @@
-# CI gate: one level through global placement, failing on loose constraints,
-# constraints that match nothing, illegal macros and unconnected supplies
+# CI gate on one level through global placement
 
 source $::env(FLOW_DIR)/common.tcl
 read_stage_db pdn

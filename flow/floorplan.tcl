@@ -1,4 +1,4 @@
-# Floorplan stage: netlist, scan flops, outline, tracks, macros, pins and taps
+# Floorplan stage
 
 source $::env(FLOW_DIR)/common.tcl
 
@@ -54,13 +54,11 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Outline, macros and pins of the level
+# Outline and macros of the level, then its pins
 source $flow_dir/floorplan_$level.tcl
 
 block_property rcu_netlist_cell_area $cell_area
 block_property rcu_netlist_macro_area $macro_area
-
-
 source $flow_dir/pins_$level.tcl
 
 # Taps

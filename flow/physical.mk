@@ -1,5 +1,4 @@
-# Physical flow through placement: floorplan, power grid, placement and partition views
-# Each stage reruns only when the hash of its inputs changes (flow/stage.sh).
+# Physical flow through placement
 
 PHYS_LEVELS := rcu_bank rcu_sample rcu_top
 PHYS_PARTITIONS := rcu_bank rcu_sample

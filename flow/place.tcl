@@ -1,4 +1,4 @@
-# Placement stage: global placement, timing repair at SS, detailed placement
+# Placement stage
 
 source $::env(FLOW_DIR)/common.tcl
 read_stage_db pdn

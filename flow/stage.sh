@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
 # Runs one OpenROAD stage of one level unless the content of its inputs is unchanged
-# usage: flow/stage.sh LEVEL STAGE INPUT...
 set -euo pipefail
 level=$1
 stage=$2

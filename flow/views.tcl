@@ -1,4 +1,4 @@
-# Partition views for the top: abstract LEF and a timing model of one corner
+# Partition views for the top
 
 source $::env(FLOW_DIR)/common.tcl
 read_stage_db place

@@ -1,5 +1,4 @@
-# Holds a placed database and the flow's settings to the floorplan plan
-# usage: LEVEL=rcu_bank DB=build/rcu_bank/place.odb openroad -exit scripts/check_floorplan.tcl
+# Floorplan check of a placed database and the flow's settings against the plan
 
 set level $::env(LEVEL)
 set failures {}
