@@ -23,8 +23,8 @@ set_wire_rc -clock -layer M5
 
 # Tree
 # The builder would give the fakerams a macro tree of their own, clocked well ahead of
-# the registers. We show them to it as ordinary sinks, so they are sized and balanced
-# with the flops, and restore their class right after.
+# the registers. We show them to it as ordinary sinks, so they join the register tree,
+# and restore their class right after.
 set memories {}
 foreach name {fakeram_256x64 fakeram_256x128} {
   set master [$db findMaster $name]
@@ -33,15 +33,90 @@ foreach name {fakeram_256x64 fakeram_256x128} {
     lappend memories $master
   }
 }
+# Leaf clusters of 12 flops within 15 um halved the sampling partition's spread of
+# arrivals (26 ps against 60). The bank was closed with clusters of 16 within 20 um.
+if {$level eq "rcu_bank"} {
+  set cluster {16 20}
+} else {
+  set cluster {12 15}
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size [lindex $cluster 0] \
+  -sink_clustering_max_diameter [lindex $cluster 1] \
+  -distance_between_buffers 30 -dont_use_dummy_load
 foreach master $memories {
   $master setType BLOCK
 }
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The clock port or clock gate at the head of a tree branch
+proc tree_root {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Memory clock pins
+# A fakeram clock pin loads as much as 40 flops, which slows the leaf buffer it shares.
+# Each memory gets a leaf buffer of its own, in parallel with the leaf nearest its pin,
+# so it is clocked within a few ps of that leaf's flops.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+set memory_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {fakeram_256x64 fakeram_256x128}} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set box [$pin getBBox]
+  set root [tree_root [$pin getNet]]
+  set nearest ""
+  set best 1e12
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$distance < $best && [tree_root [[$leaf findITerm A] getNet]] eq $root} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_memory_$memory_count]
+  set net [odb::dbNet_create $block clk_memory_$memory_count]
+  $net setSigType CLOCK
+  $pin disconnect
+  $pin connect $net
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {[$box xMin] - 2000}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr memory_count
+}
+puts "cts: $memory_count memory clock pins on leaf buffers of their own"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length 60
 detailed_placement
 
 # Constraints again, with port budgets from the built tree

@@ -22,6 +22,8 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_layers_and_rc
+# The tree was built for M5's resistance, so its wires stay on M4 and above.
+set_routing_layers -signal M2-$route_top_layer -clock M4-$route_top_layer
 
 # Top M7 tracks
 # Every third M7 track (3k+2, counted from the die's west edge) belongs to the chip
@@ -47,6 +49,8 @@ if {[catch {global_route -congestion_iterations 50 \
 }
 
 # Repair on global route parasitics
+# The routed clock spreads wider than the tree stage's estimate, so hold gets a second
+# round once the incremental route has settled.
 estimate_parasitics -global_routing
 set groute_setup [corner_slack ss max]
 set groute_hold [corner_slack ff min]
@@ -57,6 +61,13 @@ repair_timing -hold -hold_margin 8 -max_buffer_percent 30
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
 estimate_parasitics -global_routing
+if {[corner_slack ff min] < 0} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
+  estimate_parasitics -global_routing
+}
 set repaired_setup [corner_slack ss max]
 set repaired_hold [corner_slack ff min]
 report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew cap fanout} -digits 1 \
@@ -74,9 +85,7 @@ if {$repaired_setup < -40 || $repaired_hold < -5} {
 }
 
 # Detailed route
-detailed_route -output_drc $reports/route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer $route_top_layer \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 set markers 0
 if {[file exists $reports/route_drc.rpt]} {
   set markers [llength [regexp -all -inline {violation type} [exec cat $reports/route_drc.rpt]]]
