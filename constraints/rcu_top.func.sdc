@@ -26,6 +26,7 @@ set result_in [get_ports result_ready]
 set result_out [get_ports {result_valid result_data*}]
 set fill_in [get_ports {fill_valid fill_first fill_data*}]
 set fill_out [get_ports fill_ready]
+
 # Scan bits 45 to 47 carry the clk_fill chains, the rest clk chains
 set scan_core_in [get_ports scan_en]
 set scan_core_out {}
@@ -87,7 +88,7 @@ set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Clock domain crossings
-# Gray pointers, FIFO words behind a synchronized pointer and clear_done are bounded to one clk period
+# Gray pointers and FIFO words stay under one clk period, so a pointer skews by less than a cycle and a word settles before its pointer is seen
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fill] -to [get_clocks clk]
 # The read pointer and clear_done go the other way with the same bound
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_fill]

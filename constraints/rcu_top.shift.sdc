@@ -26,6 +26,7 @@ set result_in [get_ports result_ready]
 set result_out [get_ports {result_valid result_data*}]
 set fill_in [get_ports {fill_valid fill_first fill_data*}]
 set fill_out [get_ports fill_ready]
+
 # Scan bits 45 to 47 carry the clk_fill chains, the rest clk chains
 set scan_core_in [get_ports scan_en]
 set scan_core_out {}
