@@ -144,17 +144,16 @@ module rcu_bank (
     wire       odd_in = low_is_even ? high_in : low_in;
     wire       voxel_write = s4_wr_valid & ~s4_wr_ind;
 
-    // gather row weights and coefficients
-    wire        [8:0] fy_wide = {1'b0, s4_fy};
-    wire        [8:0] fz_wide = {1'b0, s4_fz};
-    wire signed [9:0] fy_signed = $signed({2'b00, s4_fy});
-    wire signed [9:0] fz_signed = $signed({2'b00, s4_fz});
-    wire        [8:0] row_weight_y = s4_yup ? fy_wide : 9'd256 - fy_wide;
-    wire        [8:0] row_weight_z = s4_zup ? fz_wide : 9'd256 - fz_wide;
-    wire signed [9:0] corner_y = s4_yup ? 10'sd256 - fy_signed : -fy_signed;
-    wire signed [9:0] outer_y = s4_yup ? fy_signed - 10'sd256 : fy_signed;
-    wire signed [9:0] corner_z = s4_zup ? 10'sd256 - fz_signed : -fz_signed;
-    wire signed [9:0] outer_z = s4_zup ? fz_signed - 10'sd256 : fz_signed;
+    // Gather weights
+    // Every row coefficient is cy = +-(256 - wy), so wz * cy = +-(256 * wz - wy * wz)
+    // and likewise in z. We form the one product wy * wz over stages 6 and 7
+    // and take all three weights from it, which keeps each stage short.
+    wire [8:0] fy_wide = {1'b0, s4_fy};
+    wire [8:0] fz_wide = {1'b0, s4_fz};
+    wire [8:0] row_weight_y = s4_yup ? fy_wide : 9'd256 - fy_wide;
+    wire [8:0] row_weight_z = s4_zup ? fz_wide : 9'd256 - fz_wide;
+    wire       negative_y = ~(s4_yup ^ (s4_op == 3'd6));
+    wire       negative_z = ~(s4_zup ^ (s4_op == 3'd7));
 
     reg         s5_read;
     reg         s5_first;
@@ -162,8 +161,8 @@ module rcu_bank (
     reg [7:0]   s5_fx;
     reg [8:0]   s5_row_weight_y;
     reg [8:0]   s5_row_weight_z;
-    reg signed [9:0] s5_coefficient_y;
-    reg signed [9:0] s5_coefficient_z;
+    reg         s5_negative_y;
+    reg         s5_negative_z;
     reg         s5_low_is_even;
     reg         s5_low_in;
     reg [2:0]   s5_low_lane;
@@ -198,8 +197,8 @@ module rcu_bank (
         s5_fx <= s4_fx;
         s5_row_weight_y <= row_weight_y;
         s5_row_weight_z <= row_weight_z;
-        s5_coefficient_y <= (s4_op == 3'd6) ? outer_y : corner_y;
-        s5_coefficient_z <= (s4_op == 3'd7) ? outer_z : corner_z;
+        s5_negative_y <= negative_y;
+        s5_negative_z <= negative_z;
         s5_low_is_even <= low_is_even;
         s5_low_in <= low_in;
         s5_low_lane <= s4_xl[5:3];
@@ -313,24 +312,20 @@ module rcu_bank (
         .read_data  (odd_high_word)
     );
 
-    // gather weights, zero for the axes that a beat does not feed
-    wire op_corner = (s5_op == 3'd4);
-    wire uses_x = op_corner | (s5_op == 3'd5);
-    wire uses_y = op_corner | (s5_op == 3'd6);
-    wire uses_z = op_corner | (s5_op == 3'd7);
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire        [16:0] product_yz = s5_row_weight_y * s5_row_weight_z;
-    wire signed [17:0] product_y = $signed({1'b0, s5_row_weight_z}) * s5_coefficient_y;
-    wire signed [17:0] product_z = $signed({1'b0, s5_row_weight_y}) * s5_coefficient_z;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // Row weight product in two parts. wz is at most 256, so the upper part
+    // fits 12 bits.
+    wire [13:0] product_low = s5_row_weight_y * s5_row_weight_z[4:0];
+    wire [11:0] product_high = s5_row_weight_y * s5_row_weight_z[8:5];
 
     reg                s6_valid;
     reg         [2:0]  s6_op;
     reg         [7:0]  s6_fx;
-    reg         [8:0]  s6_weight_x;
-    reg signed  [9:0]  s6_weight_y;
-    reg signed  [9:0]  s6_weight_z;
+    reg         [13:0] s6_product_low;
+    reg         [11:0] s6_product_high;
+    reg         [8:0]  s6_row_weight_y;
+    reg         [8:0]  s6_row_weight_z;
+    reg                s6_negative_y;
+    reg                s6_negative_z;
     reg                s6_low_is_even;
     reg                s6_even_mapped;
     reg                s6_odd_mapped;
@@ -350,9 +345,12 @@ module rcu_bank (
     always @(posedge clk) begin
         s6_op <= s5_op;
         s6_fx <= s5_fx;
-        s6_weight_x <= uses_x ? product_yz[16:8] : 9'd0;
-        s6_weight_y <= uses_y ? product_y[17:8] : 10'sd0;
-        s6_weight_z <= uses_z ? product_z[17:8] : 10'sd0;
+        s6_product_low <= product_low;
+        s6_product_high <= product_high;
+        s6_row_weight_y <= s5_row_weight_y;
+        s6_row_weight_z <= s5_row_weight_z;
+        s6_negative_y <= s5_negative_y;
+        s6_negative_z <= s5_negative_z;
         s6_low_is_even <= s5_low_is_even;
         s6_even_mapped <= s5_even_in & even_entry[6];
         s6_odd_mapped <= s5_odd_in & odd_entry[6];
@@ -388,6 +386,11 @@ module rcu_bank (
     wire signed [12:0] x_base = x_outer ? -low_wide : high_wide;
     wire signed [13:0] x_sum = x_outer ? pair_sum : negative_sum;
 
+    // weight product and the coefficient magnitudes times the other row weight
+    wire        [16:0] row_product = {3'd0, s6_product_low} + {s6_product_high, 5'd0};
+    wire        [16:0] rest_y = {s6_row_weight_z, 8'd0} - row_product;
+    wire        [16:0] rest_z = {s6_row_weight_y, 8'd0} - row_product;
+
     reg                s7_valid;
     reg         [2:0]  s7_op;
     reg                s7_usable;
@@ -397,8 +400,10 @@ module rcu_bank (
     reg signed  [12:0] s7_x_base;
     reg signed  [13:0] s7_x_sum;
     reg         [8:0]  s7_weight_x;
-    reg signed  [9:0]  s7_weight_y;
-    reg signed  [9:0]  s7_weight_z;
+    reg         [16:0] s7_rest_y;
+    reg         [16:0] s7_rest_z;
+    reg                s7_negative_y;
+    reg                s7_negative_z;
 
     always @(posedge clk) begin
         if (!rst_q) begin
@@ -416,9 +421,11 @@ module rcu_bank (
         s7_difference <= difference;
         s7_x_base <= x_base;
         s7_x_sum <= x_sum;
-        s7_weight_x <= s6_weight_x;
-        s7_weight_y <= s6_weight_y;
-        s7_weight_z <= s6_weight_z;
+        s7_weight_x <= row_product[16:8];
+        s7_rest_y <= rest_y;
+        s7_rest_z <= rest_z;
+        s7_negative_y <= s6_negative_y;
+        s7_negative_z <= s6_negative_z;
     end
 
     // Stage 8: x-interpolation and x terms
@@ -438,6 +445,16 @@ module rcu_bank (
     // of their own and must stay zero while the valid bits are cleared.
     wire               sample_response = rst_q & s7_valid & (s7_op == 3'd0);
     wire               gather_response = rst_q & s7_valid & s7_op[2];
+
+    // signed y and z weights, zero for the axes that a beat does not feed
+    wire               op_corner = (s7_op == 3'd4);
+    wire               uses_x = op_corner | (s7_op == 3'd5);
+    wire               uses_y = op_corner | (s7_op == 3'd6);
+    wire               uses_z = op_corner | (s7_op == 3'd7);
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [17:0] signed_rest_y = s7_negative_y ? -{1'b0, s7_rest_y} : {1'b0, s7_rest_y};
+    wire signed [17:0] signed_rest_z = s7_negative_z ? -{1'b0, s7_rest_z} : {1'b0, s7_rest_z};
+    /* verilator lint_on UNUSEDSIGNAL */
 
     reg                s8_valid;
     reg                s8_usable;
@@ -463,9 +480,9 @@ module rcu_bank (
         s8_usable <= s7_usable;
         s8_sample <= sample_x;
         s8_x_term <= x_term;
-        s8_weight_x <= s7_weight_x;
-        s8_weight_y <= s7_weight_y;
-        s8_weight_z <= s7_weight_z;
+        s8_weight_x <= uses_x ? s7_weight_x : 9'd0;
+        s8_weight_y <= uses_y ? signed_rest_y[17:8] : 10'sd0;
+        s8_weight_z <= uses_z ? signed_rest_z[17:8] : 10'sd0;
     end
 
     // Stage 9: gather products
