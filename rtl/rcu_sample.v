@@ -5,8 +5,11 @@
 module rcu_sample (
     input clk,
     input rst_n,
+    // chains are stitched after placement, so the RTL leaves these open
+    /* verilator lint_off UNUSEDSIGNAL */
     input scan_en,
     input [7:0] scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output [7:0] scan_out,
     input bank0_rsp_valid,
     input bank0_rsp_ok,
@@ -68,11 +71,6 @@ module rcu_sample (
     output reg [15:0] hit_nz
 );
 
-    // Chains are stitched after placement, so the RTL only ties the outputs.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire scan_unused = scan_en;
-    wire [7:0] scan_in_unused = scan_in;
-    /* verilator lint_on UNUSEDSIGNAL */
     assign scan_out = 8'd0;
 
     reg rst_n_q;
