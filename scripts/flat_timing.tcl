@@ -1,0 +1,195 @@
+# Flat timing of rcu_top with the partitions' netlists, one corner and mode per session
+# FLAT_STEP=prepare (openroad, one level) writes a netlist and SPEF; FLAT_STEP=time (sta) times them.
+
+set step $::env(FLAT_STEP)
+set work $::env(FLAT_WORK)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set partitions {rcu_bank rcu_sample}
+set instances {u_bank0 rcu_bank u_bank1 rcu_bank u_bank2 rcu_bank u_bank3 rcu_bank u_sample rcu_sample}
+
+proc fail {message} {
+  puts "flat-timing: FAIL $message"
+  exit 1
+}
+
+proc read_corner_libs {corner} {
+  global platform
+  set lib_dir $platform/lib/NLDM
+  foreach vt {RVT LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    foreach group {AO OA SIMPLE} {
+      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+    }
+  }
+  # The macros have a typical view only, which every corner uses
+  foreach macro {fakeram_256x64 fakeram_256x128} {
+    read_liberty $lib_dir/$macro.lib
+  }
+}
+
+# Signoff's own parasitics of a corner, when a full run has written them
+proc signoff_spef {level corner} {
+  set aliases [dict get {SS {ss slow max} FF {ff fast min}} $corner]
+  foreach path [glob -nocomplain build/signoff_${level}_full/parasitics/*.spef] {
+    set stem [string tolower [file rootname [file tail $path]]]
+    if {$stem in $aliases} {
+      return $path
+    }
+  }
+  return ""
+}
+
+if {$step eq "prepare"} {
+  set level $::env(LEVEL)
+  set source ""
+  foreach stage {final route cts scan place} {
+    if {[file exists build/$level/$stage.odb]} {
+      set source $stage
+      break
+    }
+  }
+  if {$source eq ""} {
+    fail "$level has no placed or routed database"
+  }
+  set routed [expr {$source in {final route}}]
+  set tree [expr {$source in {final route cts}}]
+  set info [open $work/$level.source w]
+  set signoff_netlist build/signoff_${level}_full/layout/final.v
+  if {$source eq "final" && [file exists $signoff_netlist] && [signoff_spef $level SS] ne "" && [signoff_spef $level FF] ne ""} {
+    file copy -force $signoff_netlist $work/$level.v
+    puts $info "$level $source $tree signoff [signoff_spef $level SS] [signoff_spef $level FF]"
+    close $info
+    puts "flat-timing: $level takes signoff's netlist and parasitics"
+    exit 0
+  }
+  read_db build/$level/$source.odb
+  read_corner_libs SS
+  if {$level eq "rcu_top"} {
+    foreach block $partitions {
+      read_liberty build/$block/views/${block}_ss.lib
+    }
+  }
+  write_verilog $work/$level.v
+  if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $work/$level.spef
+    set kind extracted
+  } else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement -spef_file $work/$level.spef
+    set kind estimated
+  }
+  if {![file exists $work/$level.spef] || [file size $work/$level.spef] == 0} {
+    fail "$level: no SPEF written"
+  }
+  puts $info "$level $source $tree $kind $work/$level.spef $work/$level.spef"
+  close $info
+  puts "flat-timing: $level from build/$level/$source.odb, parasitics $kind"
+  exit 0
+}
+
+if {$step ne "time"} {
+  fail "unknown step $step"
+}
+
+# Timing session
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set sources [dict create]
+foreach level {rcu_top rcu_bank rcu_sample} {
+  if {![file exists $work/$level.source]} {
+    fail "$level was not prepared"
+  }
+  set handle [open $work/$level.source]
+  set fields [split [string trim [read $handle]]]
+  close $handle
+  if {[llength $fields] != 6} {
+    fail "$work/$level.source: unparsed line"
+  }
+  dict set sources $level $fields
+}
+
+read_corner_libs $corner
+foreach level {rcu_bank rcu_sample rcu_top} {
+  read_verilog $work/$level.v
+}
+link_design rcu_top
+
+# Every partition instance must be its netlist, not a black box
+foreach {instance master} $instances {
+  set inner [get_cells -quiet $instance/*]
+  if {[llength $inner] == 0} {
+    fail "$instance ($master) has no cells after linking"
+  }
+}
+
+set all_trees 1
+set placed {}
+set spef_column [expr {$corner eq "SS" ? 4 : 5}]
+foreach level {rcu_top rcu_bank rcu_sample} {
+  lassign [dict get $sources $level] name stage tree kind
+  set spef [lindex [dict get $sources $level] $spef_column]
+  if {!$tree} {
+    set all_trees 0
+  }
+  if {$kind eq "estimated"} {
+    lappend placed $level
+  }
+  puts "flat-timing: $level netlist from $stage, parasitics $kind ($spef)"
+  if {$level eq "rcu_top"} {
+    read_spef $spef
+  } else {
+    foreach {instance master} $instances {
+      if {$master eq $level} {
+        read_spef -path $instance $spef
+      }
+    }
+  }
+}
+if {[llength $placed]} {
+  puts "flat-timing: NOTE placed databases with estimated parasitics for [join $placed {, }], not routed"
+}
+
+# Propagated clocks only once every level has its tree, else the top's clock net would be one unbuffered wire
+if {$all_trees} {
+  set ::clock_tree_built 1
+}
+set sdc constraints/rcu_top.$mode.sdc
+if {[info exists ::env(FLAT_SDC)]} {
+  set sdc $::env(FLAT_SDC)
+}
+puts "flat-timing: constraints $sdc"
+read_sdc $sdc
+if {$all_trees} {
+  set_propagated_clock [all_clocks]
+  puts "flat-timing: clocks propagated through every level's tree"
+} else {
+  puts "flat-timing: NOTE ideal clocks, since not every level has a clock tree yet"
+}
+
+report_parasitic_annotation
+
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+if {$setup eq "" || $hold eq ""} {
+  fail "$corner $mode: no slack reported"
+}
+set setup_ps [expr {$setup * 1e12}]
+set hold_ps [expr {$hold * 1e12}]
+
+puts "flat-timing: worst setup paths, $corner $mode"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout}
+puts "flat-timing: worst hold paths, $corner $mode"
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout}
+
+puts [format "flat-timing: RESULT %s %s setup %.1f ps hold %.1f ps" $corner $mode $setup_ps $hold_ps]
+if {$setup_ps < 0 || $hold_ps < 0} {
+  puts "flat-timing: FAIL $corner $mode has negative slack"
+  exit 1
+}
+puts "flat-timing: PASS $corner $mode"
+exit 0
