@@ -86,3 +86,4 @@ ci:
 
 -include flow/physical.mk
 -include flow/backend.mk
+include flow/checks.mk

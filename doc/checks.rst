@@ -1,0 +1,179 @@
+Own checks
+==========
+
+These checks cover what sign-off does not measure: a scan flush through
+every chain, a four-state reset run, flat timing across the three levels and
+the plan targets of the floorplan. Each is driven by make, prints one line per
+finding that starts with its own name, and fails when it cannot run. A missing
+tool, database, report or report section, a line it cannot parse, a crash and
+a time-out all count as failures. ``make own-checks`` runs all four and counts
+the failures. The scratch files go to ``build/scratch_checks/``.
+
+Each check has a selftest that must see it fail on a broken input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Fails when
+   * - ``scan-flush``
+     - each level's latest stitched database and its chain report
+     - a chain does not show the pattern at its far end after its length
+   * - ``reset-xcheck``
+     - the RTL, then each level's latest database
+     - a control output is unknown after reset, or data is unknown while its
+       valid is high
+   * - ``flat-timing``
+     - every level's netlist and parasitics, the top's SDC
+     - setup or hold slack is negative at SS or FF, in func or shift
+   * - ``check-targets``
+     - every level's placed and latest database
+     - a target of the plan listed below is missed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Selftest
+     - Broken input
+   * - ``scan-flush-selftest``
+     - the bank netlist with the ``SE`` pin of one scan flop tied low
+   * - ``reset-xcheck-selftest``
+     - a copy of the bank RTL whose ``rsp_valid`` is not reset
+   * - ``flat-timing-selftest``
+     - the top's func constraints with ``clk`` at 700 ps
+   * - ``check-targets-selftest``
+     - the top database with a signal wire planted on M7 track 302
+
+Databases
+---------
+
+A check takes the most advanced database of a level, in the order
+``final``, ``route``, ``cts``, ``scan`` and ``place``, and prints which one it
+used. The scan flush needs stitched chains, so it starts at ``scan``. A
+database that is older than the stage before it is still taken, because the
+back end may rerun a stage while later ones stand.
+
+Scan flush
+----------
+
+``scripts/scan_flush.py LEVEL`` writes the level's netlist from its database
+in OpenROAD and traces every chain from ``scan_in[i]`` to ``scan_out[i]``
+through buffers and inverters (``scripts/scan_flush.tcl``). The traced length
+must equal the one in ``reports/scan_chains.txt``. At the top, a chain that
+enters a partition continues at the partition's ``scan_out`` of the same
+index, and the partition's own traced chain is counted in, so the top's run
+simulates the partitions' netlists too.
+
+The bench (``tb/scan_flush_tb.v``) shifts with ``scan_en`` high and both
+clocks at 10 ns. It drives ``0011`` repeated for the longest chain plus 16
+cycles, and then a single one in zeros, which catches a chain that is off by
+a multiple of four. At every cycle after the chain's length, ``scan_out`` must
+equal the input of that many cycles before, inverted once for every ``SDFH``
+stage and every inverter on the chain.
+
+The cell models are a run-time copy of the kit's RVT models, duplicated under
+the LVT and SLVT names because the kit ships RVT models only. The copy delays
+every flop output by 20 ps, because with zero-delay clock buffers a flop
+could otherwise take its neighbour's new value at the same edge. The
+memories are the models in ``tb/models``.
+
+Not covered: capture, any clock other than the two at 10 ns, and timing. The
+shift timing is signed off in the shift mode.
+
+Reset X-check
+-------------
+
+``scripts/reset_xcheck.py`` runs ``tb/reset_xcheck_tb.v`` in Icarus. Flops
+and memory words start unknown. Both resets are held low for eight rising
+edges of each clock, the minimum of the interface specification, and then
+released together. The bench then sends a configuration with a step limit of
+four, six rays and two fill packets (an indirection write of an invalid entry
+and a fence), and takes every result.
+
+From the release on, the bench checks at every falling edge that
+``ray_ready``, ``result_valid`` and ``fill_ready`` are 0 or 1, and likewise
+``rsp_valid`` and ``grd_valid`` of every bank and ``smp_valid`` and
+``hit_valid`` of the sampling partition. While a valid is high, its data must
+hold no unknown bit. All six results must arrive.
+
+The rays only read entries that the indirection clear has written invalid,
+so they never use voxel data, which is still unknown. Every sample is
+invalid, and the rays retire with a miss after four samples.
+
+The first run is the RTL. Then one run replaces a level's RTL with its
+netlist, for each level that has a database, and a last run uses all
+netlists together. A level without a database is named in the output.
+
+Not covered: a reset asserted during traffic, a reset of one domain alone,
+hits and gathers, and reads of unknown voxel data.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` first prepares each level in OpenROAD. From a
+routed database (``final`` or ``route``) it writes the netlist and extracts
+parasitics with the kit's rules. When a full sign-off run has written
+``build/signoff_LEVEL_full/layout/final.v`` and a SPEF per corner, those are
+taken instead. From a placed database it writes estimated parasitics, and
+every later line says so.
+
+One ``sta`` session per corner and mode then reads the SS or FF libraries,
+the three netlists, links ``rcu_top`` and reads the top's SPEF and each
+partition's SPEF with ``-path`` for each instance. It reads the top's SDC and
+reports the worst setup and hold slack and the worst paths. Clocks are
+propagated only when every level has a clock tree. Otherwise they are ideal,
+because the top's clock net before clock tree synthesis is one unbuffered
+wire. The memories are timed from their typical view at both corners, since
+the kit has no other.
+
+Target check
+------------
+
+``scripts/check_targets.tcl`` covers the targets of the plan that sign-off
+does not measure. The floorplan targets are left to
+``scripts/check_floorplan.tcl``, which this check runs on each placed
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Checked by
+   * - SLVT share of cells, each level
+     - at most 25%, aim under 12%
+     - this check, a note above the aim
+   * - starting utilization
+     - bank 52%, sampling partition 58%
+     - floorplan check
+   * - channel width at the top
+     - at most 12 um
+     - floorplan check
+   * - pin sides and layers
+     - as in the plan
+     - floorplan check
+   * - macro and partition orientation
+     - as in the plan
+     - floorplan check
+   * - M7 supply straps
+     - minimum width on tracks 3k and 3k+1
+     - floorplan check
+   * - M7 reservation
+     - no shape of ours within minimum spacing of a minimum-width wire on
+       track 3k+2, counted from the die's west edge
+     - this check, on wires, vias and pins
+   * - cells over all levels
+     - four banks, sampling partition and top, about 110,000
+     - this check
+
+Cells are standard cells of any flavour, ties included, without taps, fill,
+decaps, memories and partitions. The total is printed with its deviation
+from the plan. It fails only above 1.5 times the plan, the bar that
+sign-off's size check sets for each level, since a smaller design is no
+fault.
+
+A partition must have no M7 shape at all. At the top, the check looks at
+every M7 shape: supply wires, signal wires, the M7 part of every via and the
+pins. Not covered: fill shapes, which the flow does not add on M7, and wider
+spacing rules than the minimum.

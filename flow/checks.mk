@@ -1,0 +1,139 @@
+# Own checks that sign-off does not make: scan flush, reset X-check, flat timing, targets
+# Each check fails when it cannot run, and each has a selftest that must see it fail.
+
+CHECK_LEVELS := rcu_bank rcu_sample rcu_top
+CHECK_SCRATCH := $(BUILD)/scratch_checks
+CHECK_THREADS ?= 4
+
+.PHONY: own-checks scan-flush reset-xcheck flat-timing check-targets
+.PHONY: scan-flush-selftest reset-xcheck-selftest flat-timing-selftest check-targets-selftest flat-timing-prepare
+.PHONY: $(addprefix scan-flush-,$(CHECK_LEVELS))
+
+# Every check runs even after another failed, and the last line counts them
+OWN_CHECKS := scan-flush reset-xcheck flat-timing check-targets
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "own-checks: $$check failed"; fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Scan flush on each level's stitched netlist
+$(addprefix scan-flush-,$(CHECK_LEVELS)): scan-flush-%:
+	python3 scripts/scan_flush.py $*
+
+scan-flush:
+	@failed=0; \
+	for level in $(CHECK_LEVELS); do \
+	  $(MAKE) --no-print-directory scan-flush-$$level || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The flush must fail on the bank netlist with one scan flop's SE tied low
+scan-flush-selftest:
+	python3 scripts/scan_flush.py rcu_bank --work $(CHECK_SCRATCH)/selftest_flush_good
+	@mkdir -p $(CHECK_SCRATCH)/selftest_flush_bad
+	@awk 'BEGIN {done = 0} \
+	  /^ SDFH/ && !done {inside = 1} \
+	  inside && /\.SE\(/ {sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)"); inside = 0; done = 1} \
+	  {print} END {exit !done}' \
+	  $(CHECK_SCRATCH)/selftest_flush_good/rcu_bank.v > $(CHECK_SCRATCH)/selftest_flush_bad/rcu_bank_se_low.v
+	@if python3 scripts/scan_flush.py rcu_bank --work $(CHECK_SCRATCH)/selftest_flush_bad \
+	    --netlist $(CHECK_SCRATCH)/selftest_flush_bad/rcu_bank_se_low.v > $(CHECK_SCRATCH)/selftest_flush_bad.log 2>&1; then \
+	  echo "scan-flush-selftest: a chain with a flop out of shift passed"; exit 1; fi
+	@grep "SCAN FLUSH MISMATCH" $(CHECK_SCRATCH)/selftest_flush_bad.log | head -n 3
+	@grep "scan-flush: FAIL" $(CHECK_SCRATCH)/selftest_flush_bad.log
+	@echo "scan-flush-selftest: the flush fails on a flop out of shift, as it must"
+
+# Four-state reset run on the RTL and each level's netlist
+reset-xcheck:
+	python3 scripts/reset_xcheck.py
+
+# The run must fail on a bank whose response valid is not reset
+reset-xcheck-selftest:
+	@mkdir -p $(CHECK_SCRATCH)/selftest_xcheck
+	@awk 'BEGIN {done = 0} /^[ \t]*rsp_valid <= 1.b0;/ && !done {done = 1; next} {print} END {exit !done}' \
+	  rtl/rcu_bank.v > $(CHECK_SCRATCH)/selftest_xcheck/rcu_bank_no_reset.v
+	@if python3 scripts/reset_xcheck.py --work $(CHECK_SCRATCH)/selftest_xcheck \
+	    --replace rcu_bank=$(CHECK_SCRATCH)/selftest_xcheck/rcu_bank_no_reset.v > $(CHECK_SCRATCH)/selftest_xcheck.log 2>&1; then \
+	  echo "reset-xcheck-selftest: an unreset valid passed"; exit 1; fi
+	@grep "RESET XCHECK UNKNOWN" $(CHECK_SCRATCH)/selftest_xcheck.log | head -n 3
+	@echo "reset-xcheck-selftest: the run fails on an unreset valid, as it must"
+
+# Flat timing: each level's netlist and parasitics, then one sta session per corner and mode
+FLAT_WORK := $(CHECK_SCRATCH)/flat_timing
+FLAT_RUNS := SS.func SS.shift FF.func FF.shift
+
+flat-timing-prepare:
+	@mkdir -p $(FLAT_WORK)
+	@rm -f $(FLAT_WORK)/*.source
+	@failed=0; pids=""; \
+	for level in $(CHECK_LEVELS); do \
+	  FLAT_STEP=prepare FLAT_WORK=$(FLAT_WORK) LEVEL=$$level \
+	    timeout 1800 openroad -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \
+	    > $(FLAT_WORK)/prepare_$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	grep -h "^flat-timing" $(FLAT_WORK)/prepare_*.log; \
+	if [ $$failed -ne 0 ]; then echo "flat-timing: FAIL a level could not be prepared, logs in $(FLAT_WORK)"; exit 1; fi
+
+flat-timing: flat-timing-prepare
+	@pids=""; \
+	for run in $(FLAT_RUNS); do \
+	  FLAT_STEP=time FLAT_WORK=$(FLAT_WORK) CORNER=$${run%.*} MODE=$${run#*.} \
+	    timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_WORK)/time_$$run.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || true; done
+	@failed=0; \
+	for run in $(FLAT_RUNS); do \
+	  log=$(FLAT_WORK)/time_$$run.log; \
+	  grep -h "^flat-timing: \(NOTE\|RESULT\|FAIL\)" $$log | sort -u || true; \
+	  grep -q "^flat-timing: PASS" $$log || { failed=$$((failed + 1)); echo "flat-timing: FAIL $$run, log in $$log"; }; \
+	done; \
+	echo "flat-timing: $$failed of $(words $(FLAT_RUNS)) corner and mode runs failed"; \
+	[ $$failed -eq 0 ]
+
+# Flat timing must fail on the func constraints with the clk period cut to 700 ps
+flat-timing-selftest: flat-timing-prepare
+	@sed 's/^set clk_period 1040$$/set clk_period 700/' constraints/rcu_top.func.sdc > $(FLAT_WORK)/rcu_top.tight.sdc
+	@grep -q "^set clk_period 700$$" $(FLAT_WORK)/rcu_top.tight.sdc
+	@if FLAT_STEP=time FLAT_WORK=$(FLAT_WORK) CORNER=SS MODE=func FLAT_SDC=$(FLAT_WORK)/rcu_top.tight.sdc \
+	    timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_WORK)/selftest.log 2>&1; then \
+	  echo "flat-timing-selftest: a 700 ps clock passed"; exit 1; fi
+	@grep "^flat-timing: \(RESULT\|FAIL\)" $(FLAT_WORK)/selftest.log
+	@echo "flat-timing-selftest: flat timing fails on a clock it cannot meet, as it must"
+
+# Targets: the floorplan check on each placed database, then Vt shares, cells and M7 on the latest ones
+TARGET_WORK := $(CHECK_SCRATCH)/targets
+
+check-targets:
+	@mkdir -p $(TARGET_WORK)
+	@rm -f $(TARGET_WORK)/*.cells
+	@failed=0; \
+	for level in $(CHECK_LEVELS); do \
+	  LEVEL=$$level DB=$(BUILD)/$$level/place.odb timeout 1800 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(TARGET_WORK)/floorplan_$$level.log 2>&1 || failed=$$((failed + 1)); \
+	  grep -h "^check-floorplan" $(TARGET_WORK)/floorplan_$$level.log || echo "check-targets: FAIL no floorplan check output for $$level"; \
+	  TARGET_STEP=level TARGET_WORK=$(TARGET_WORK) LEVEL=$$level timeout 1800 openroad -no_init -no_splash -exit scripts/check_targets.tcl \
+	    > $(TARGET_WORK)/targets_$$level.log 2>&1 || failed=$$((failed + 1)); \
+	  grep -h "^check-targets" $(TARGET_WORK)/targets_$$level.log || echo "check-targets: FAIL no output for $$level"; \
+	done; \
+	TARGET_STEP=total TARGET_WORK=$(TARGET_WORK) timeout 600 openroad -no_init -no_splash -exit scripts/check_targets.tcl \
+	  > $(TARGET_WORK)/total.log 2>&1 || failed=$$((failed + 1)); \
+	grep -h "^check-targets" $(TARGET_WORK)/total.log || echo "check-targets: FAIL no output for the total"; \
+	echo "check-targets: $$failed failed of $(words $(CHECK_LEVELS)) floorplan checks, $(words $(CHECK_LEVELS)) level checks and the total"; \
+	[ $$failed -eq 0 ]
+
+# The target check must fail on the top with a signal wire planted on a reserved M7 track
+check-targets-selftest:
+	@mkdir -p $(TARGET_WORK)/selftest
+	GOOD_DB=$(BUILD)/rcu_top/place.odb BAD_DB=$(TARGET_WORK)/selftest/rcu_top_m7.odb \
+	  openroad -no_init -no_splash -exit scripts/check_targets.selftest.tcl > $(TARGET_WORK)/selftest/plant.log 2>&1
+	@if TARGET_STEP=level TARGET_WORK=$(TARGET_WORK)/selftest LEVEL=rcu_top TARGET_DB=$(TARGET_WORK)/selftest/rcu_top_m7.odb \
+	    openroad -no_init -no_splash -exit scripts/check_targets.tcl > $(TARGET_WORK)/selftest/check.log 2>&1; then \
+	  echo "check-targets-selftest: a wire on a reserved M7 track passed"; exit 1; fi
+	@grep "reaches reserved track" $(TARGET_WORK)/selftest/check.log | head -n 1
+	@echo "check-targets-selftest: the check fails on a wire on a reserved M7 track, as it must"
