@@ -53,6 +53,28 @@ proc read_kit_libs {{lib_corner ""} {sta_corner ""} {views_dir views}} {
   }
 }
 
+# Cell area of a netlist that is not loaded, with every DFF*QN counted as the
+# scan twin that the floorplan swaps in
+proc netlist_cell_area {netlist} {
+  set db [ord::get_db]
+  set file [open $netlist]
+  set text [read $file]
+  close $file
+  set area 0.0
+  foreach {line name} [regexp -all -inline -line {^\s*(\w+_ASAP7_75t_\w+)\s} $text] {
+    if {![info exists master_area($name)]} {
+      regsub {^DFF([HL])QN(x[123]_)} $name {SDF\1\2} twin
+      set master [$db findMaster $twin]
+      if {$master eq "NULL"} {
+        error "netlist_cell_area: no master $twin in the kit"
+      }
+      set master_area($name) [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    }
+    set area [expr {$area + $master_area($name)}]
+  }
+  return $area
+}
+
 proc read_stage_db {stage} {
   global build_dir
   read_db $build_dir/$stage.odb

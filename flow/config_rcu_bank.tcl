@@ -2,12 +2,13 @@
 
 # Floorplan
 set target_util 0.52
-set plan_aspect [expr {171.0 / 104.0}]
+set top_aspect 1.6
 set core_margin_x 1.08
 set core_margin_y 2.16
 set macro_halo 2.0
 set channel_rows 14.04
-set east_logic_min 8.0
+set index_channel_rows 10.8
+set east_logic_min 6.0
 
 # Placement
 set place_density 0.6

@@ -12,18 +12,20 @@ KLAYOUT ?= klayout
 phys_netlist = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/synth.v)
 phys_env = NETLIST=$(call phys_netlist,$(1)) SDC=constraints/$(1).func.sdc
 
-# The sampling column is as tall as both bank rows, and the top is built from the partitions' views
-floorplan_inputs_rcu_bank :=
+# The bank's outline is sized for the top's aspect with the sampling column's area, the sampling
+# column is as tall as both bank rows, and the top is built from the partitions' views
+floorplan_inputs_rcu_bank := $(call phys_netlist,rcu_sample) flow/config_rcu_sample.tcl flow/config_rcu_top.tcl
 floorplan_inputs_rcu_sample := $(BUILD)/rcu_bank/outline.txt
 floorplan_inputs_rcu_top := $(foreach block,$(PHYS_PARTITIONS),$(BUILD)/$(block)/views.stamp $(BUILD)/$(block)/outline.txt)
 
+floorplan-rcu_bank: $(call phys_netlist,rcu_sample)
 floorplan-rcu_sample: floorplan-rcu_bank
 floorplan-rcu_top: views-rcu_bank views-rcu_sample
 
 .SECONDEXPANSION:
 $(addprefix floorplan-,$(PHYS_LEVELS)): floorplan-%: $$(call phys_netlist,$$*)
-	$(call phys_env,$*) flow/stage.sh $* floorplan $(PHYS_COMMON) flow/config_$*.tcl \
-	  flow/floorplan.tcl flow/floorplan_$*.tcl flow/pins_$*.tcl $(floorplan_inputs_$*)
+	$(call phys_env,$*) SAMPLE_NETLIST=$(call phys_netlist,rcu_sample) flow/stage.sh $* floorplan \
+	  $(PHYS_COMMON) flow/config_$*.tcl flow/floorplan.tcl flow/floorplan_$*.tcl flow/pins_$*.tcl $(floorplan_inputs_$*)
 
 $(addprefix pdn-,$(PHYS_LEVELS)): pdn-%: floorplan-%
 	$(call phys_env,$*) flow/stage.sh $* pdn $(PHYS_COMMON) flow/config_$*.tcl flow/pdn.tcl \
@@ -50,16 +52,22 @@ $(addprefix check-floorplan-,$(PHYS_LEVELS)): check-floorplan-%: place-%
 
 check-floorplan: $(addprefix check-floorplan-,$(PHYS_LEVELS))
 
-# The check must fail on a database with one voxel macro flipped
-check-floorplan-selftest: place-rcu_bank
+# The check must fail on a bank with one voxel macro flipped and on a top 3% too wide
+check-floorplan-selftest: place-rcu_bank place-rcu_top
 	@mkdir -p $(BUILD)/scratch_phys
 	openroad -no_init -no_splash -exit scripts/check_floorplan_flip.tcl \
 	  > $(BUILD)/scratch_phys/selftest_flip.log 2>&1
 	@if LEVEL=rcu_bank DB=$(BUILD)/scratch_phys/rcu_bank_flipped.odb \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/scratch_phys/selftest.log 2>&1; then \
 	  echo "check-floorplan-selftest: the check passed a flipped macro"; exit 1; fi
-	@grep "^check-floorplan: FAIL" $(BUILD)/scratch_phys/selftest.log
-	@echo "check-floorplan-selftest: the check fails on a flipped macro, as it must"
+	@grep "^check-floorplan: FAIL rcu_bank macro .*R0" $(BUILD)/scratch_phys/selftest.log
+	openroad -no_init -no_splash -exit scripts/check_floorplan_stretch.tcl \
+	  > $(BUILD)/scratch_phys/selftest_stretch.log 2>&1
+	@if LEVEL=rcu_top DB=$(BUILD)/scratch_phys/rcu_top_stretched.odb \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/scratch_phys/selftest_top.log 2>&1; then \
+	  echo "check-floorplan-selftest: the check passed a top 3% too wide"; exit 1; fi
+	@grep "^check-floorplan: FAIL rcu_top outline: aspect" $(BUILD)/scratch_phys/selftest_top.log
+	@echo "check-floorplan-selftest: the check fails on a flipped macro and on a stretched top, as it must"
 
 # CI: the bank through global placement, failing on loose constraints, bad macros or supplies
 ci-place-bank: pdn-rcu_bank

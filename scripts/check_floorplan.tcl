@@ -21,8 +21,9 @@ proc check {condition message} {
 set plan [dict create \
   rcu_bank   {util 0.52 top_layer M6 supply_layer M6} \
   rcu_sample {util 0.58 top_layer M6 supply_layer M6} \
-  rcu_top    {util 0 top_layer M7 supply_layer M7}]
+  rcu_top    {util 0 top_layer M7 supply_layer M7 aspect 1.6}]
 set util_tolerance 0.03
+set aspect_tolerance 0.01
 set placed_util_max 0.80
 set channel_max 12.0
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
@@ -214,6 +215,12 @@ if {$level eq "rcu_top"} {
     set box [[$block findInst $name] getBBox]
     check {[$sample_box yMin] <= [$box yMin] + $dbu || [$sample_box yMax] >= [$box yMax] - $dbu} "partition u_sample: not as tall as the bank rows"
   }
+
+  # Outline
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  puts [format "check-floorplan: %s die %.3f x %.3f um, aspect %.3f:1" $level [um [$die dx]] [um [$die dy]] $aspect]
+  check {abs($aspect / [dict get $target aspect] - 1) <= $aspect_tolerance} \
+    [format "outline: aspect %.3f:1, plan %.1f:1 within %.0f%%" $aspect [dict get $target aspect] [expr {100 * $aspect_tolerance}]]
 
   # Channels between partitions and along the die's edges
   set bank0 [[$block findInst u_bank0] getBBox]

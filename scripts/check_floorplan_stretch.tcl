@@ -1,0 +1,8 @@
+# A bad input for the floorplan check: the top database with its die 3% wider
+read_db build/rcu_top/place.odb
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set width [expr {round([$die dx] * 1.03)}]
+$block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMin] + $width}] [$die yMax]]
+puts "stretched the die to [expr {$width / 1e3}] x [expr {[$die dy] / 1e3}] um"
+write_db build/scratch_phys/rcu_top_stretched.odb
