@@ -3,6 +3,8 @@ read_db build/rcu_top/place.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set width [expr {round([$die dx] * 1.03)}]
-$block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMin] + $width}] [$die yMax]]
+set stretched [odb::Rect]
+$stretched init [$die xMin] [$die yMin] [expr {[$die xMin] + $width}] [$die yMax]
+$block setDieArea $stretched
 puts "stretched the die to [expr {$width / 1e3}] x [expr {[$die dy] / 1e3}] um"
 write_db build/scratch_phys/rcu_top_stretched.odb
