@@ -44,3 +44,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at floorplan and the chains are stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["req_y[0]", "req_z[0]"]
+reason = "the row and layer parity is the partition's own number, so the bank reads only the upper bits"

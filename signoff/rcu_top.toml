@@ -41,6 +41,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at floorplan and the chains are stitched after placement"
 
+[[allow]]
+what = "constant_output"
+names = [
+  "result_data[10]", "result_data[11]", "result_data[12]", "result_data[13]", "result_data[14]",
+  "result_data[15]", "result_data[44]", "result_data[45]", "result_data[46]", "result_data[47]",
+  "result_data[96]", "result_data[97]", "result_data[98]", "result_data[99]", "result_data[100]",
+  "result_data[101]", "result_data[102]", "result_data[103]", "result_data[104]",
+  "result_data[105]", "result_data[106]", "result_data[107]", "result_data[108]",
+  "result_data[109]", "result_data[110]", "result_data[111]", "result_data[112]",
+  "result_data[113]", "result_data[114]", "result_data[115]", "result_data[116]",
+  "result_data[117]", "result_data[118]", "result_data[119]", "result_data[120]",
+  "result_data[121]", "result_data[122]", "result_data[123]", "result_data[124]",
+  "result_data[125]", "result_data[126]", "result_data[127]"
+]
+reason = "result packet fields that the specification fixes at zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ray_data[122]", "ray_data[123]", "ray_data[124]", "ray_data[125]"]
+reason = "ray packet field that the specification fixes at zero, so the ray input ignores it"
+
 # Crossings
 [[crossing]]
 scheme = "reset"
