@@ -70,7 +70,7 @@ sdc-check-selftest: synth-rcu_bank
 early: $(addprefix early-,$(LEVELS))
 
 $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/synth.v
-	signoff run signoff/$*.toml --early $(BUILD)/$*/synth.v --out $(BUILD)/signoff_$*_early
+	signoff run signoff/$*.toml --early $(BUILD)/$*/synth.v --out $(BUILD)/signoff_$*_early -j $(THREADS)
 
 # CI: each check runs even after another failed, and the last line counts them
 CI_CHECKS := synth sdc-check sdc-check-selftest early
