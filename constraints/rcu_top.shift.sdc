@@ -27,13 +27,13 @@ set result_out [get_ports {result_valid result_data*}]
 set fill_in [get_ports {fill_valid fill_first fill_data*}]
 set fill_out [get_ports fill_ready]
 
-# Scan bits 45 to 47 carry the clk_fill chains, the rest clk chains
+# Scan bits 49 to 51 carry the clk_fill chains, the rest clk chains
 set scan_core_in [get_ports scan_en]
 set scan_core_out {}
 set scan_fill_in {}
 set scan_fill_out {}
-for {set bit 0} {$bit < 48} {incr bit} {
-  if {$bit < 45} {
+for {set bit 0} {$bit < 52} {incr bit} {
+  if {$bit < 49} {
     lappend scan_core_in {*}[get_ports scan_in\[$bit\]]
     lappend scan_core_out {*}[get_ports scan_out\[$bit\]]
   } else {

@@ -115,13 +115,13 @@ the data unchanged, until the transfer.
      - scan shift enable
    * - ``scan_in``
      - in
-     - 48
+     - 52
      - both
      - north
      - chain inputs
    * - ``scan_out``
      - out
-     - 48
+     - 52
      - both
      - north
      - chain outputs
@@ -329,7 +329,7 @@ Sampling partition ports
      - core clock, synchronous reset from the top
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 8, 8
+     - 1, 12, 12
      - scan
    * - ``bankK_rsp_valid``, ``bankK_rsp_ok``, ``bankK_rsp_sx``
      - in

@@ -477,10 +477,10 @@ the ``rcu_clock_gate`` wrapper with ``SE`` on ``scan_en``.
 Scan shift runs both clocks at 10 ns with ``scan_en`` high. Chains are
 stitched after placement inside each level and clock domain, at most about
 400 flops each. The scan ports are ``scan_in[3:0]``/``scan_out[3:0]`` on a
-bank partition, ``[7:0]`` on the sampling partition and ``[47:0]`` on the
-top, where bits 0 to 15 serve the banks (four each), 16 to 23 the sampling
-partition and 24 to 47 the top's own chains. Of those, bits 45 to 47 carry the
+bank partition, ``[11:0]`` on the sampling partition and ``[51:0]`` on the
+top, where bits 0 to 15 serve the banks (four each), 16 to 27 the sampling
+partition and 28 to 51 the top's own chains. Of those, bits 49 to 51 carry the
 ``clk_fill`` chains and the rest ``clk`` chains, so that each port is timed
-against the clock of its chain. The port counts are fixed and take precedence
-over the 400-flop guide, so the sampling partition's eight chains hold about
-575 flops each.
+against the clock of its chain. The counts follow from the flops at first
+synthesis: about 700 in a bank partition, 4,700 in the sampling partition and
+8,600 at the top, of which about 1,040 are in ``clk_fill``.

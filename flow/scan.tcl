@@ -18,14 +18,14 @@ switch $level {
     set chain_ports [dict create clk {0 1 2 3}]
   }
   rcu_sample {
-    set chain_ports [dict create clk {0 1 2 3 4 5 6 7}]
+    set chain_ports [dict create clk {0 1 2 3 4 5 6 7 8 9 10 11}]
   }
   rcu_top {
     set core_bits {}
-    for {set bit 24} {$bit <= 44} {incr bit} {
+    for {set bit 28} {$bit <= 48} {incr bit} {
       lappend core_bits $bit
     }
-    set chain_ports [dict create clk $core_bits clk_fill {45 46 47}]
+    set chain_ports [dict create clk $core_bits clk_fill {49 50 51}]
   }
 }
 

@@ -8,9 +8,9 @@ module rcu_sample (
     // chains are stitched after placement, so the RTL leaves these open
     /* verilator lint_off UNUSEDSIGNAL */
     input scan_en,
-    input [7:0] scan_in,
+    input [11:0] scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output [7:0] scan_out,
+    output [11:0] scan_out,
     input bank0_rsp_valid,
     input bank0_rsp_ok,
     input [15:0] bank0_rsp_sx,
@@ -71,7 +71,7 @@ module rcu_sample (
     output reg [15:0] hit_nz
 );
 
-    assign scan_out = 8'd0;
+    assign scan_out = 12'd0;
 
     reg rst_n_q;
 

@@ -19,8 +19,8 @@ module rcu_top (
     input  [127:0] fill_data,
 
     input          scan_en,
-    input  [47:0]  scan_in,
-    output [47:0]  scan_out
+    input  [51:0]  scan_in,
+    output [51:0]  scan_out
 );
 
     localparam RAYS = 18;
@@ -653,8 +653,8 @@ module rcu_top (
         .clk             (clk),
         .rst_n           (partition_rst_n),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[23:16]),
-        .scan_out        (scan_out[23:16]),
+        .scan_in         (scan_in[27:16]),
+        .scan_out        (scan_out[27:16]),
         .bank0_rsp_valid (rsp_valid[0]),
         .bank0_rsp_ok    (rsp_ok[0]),
         .bank0_rsp_sx    (rsp_sx[15:0]),
@@ -716,7 +716,7 @@ module rcu_top (
     );
 
     // the top's own chains are stitched after placement
-    assign scan_out[47:24] = 24'd0;
+    assign scan_out[51:28] = 24'd0;
 
     // stages 12 to 16
     wire [7:0]  miss_tag;

@@ -23,7 +23,7 @@ module reset_xcheck_tb;
     reg fill_first = 1'b0;
     reg [127:0] fill_data = 128'd0;
     wire fill_ready;
-    wire [47:0] scan_out;
+    wire [51:0] scan_out;
 
     always #(CLK_PERIOD / 2) clk = ~clk;
 
@@ -49,7 +49,7 @@ module reset_xcheck_tb;
         .fill_first   (fill_first),
         .fill_data    (fill_data),
         .scan_en      (1'b0),
-        .scan_in      (48'd0),
+        .scan_in      (52'd0),
         .scan_out     (scan_out)
     );
 
