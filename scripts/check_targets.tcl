@@ -39,6 +39,22 @@ if {$step eq "total"} {
   exit 0
 }
 
+# An earlier stage rerun after this one leaves this database behind the latest placement
+proc stale_note {check level stage} {
+  set order {floorplan pdn place scan cts route final}
+  set path build/$level/$stage.odb
+  set newer {}
+  foreach earlier [lrange $order 0 [expr {[lsearch $order $stage] - 1}]] {
+    set other build/$level/$earlier.odb
+    if {[file exists $other] && [file mtime $other] > [file mtime $path]} {
+      lappend newer $earlier
+    }
+  }
+  if {[llength $newer]} {
+    puts "$check: NOTE $path is older than the [join $newer {, }] database of $level, so it does not show the latest placement"
+  }
+}
+
 # One level, from its latest database unless TARGET_DB names another
 set level $::env(LEVEL)
 set database ""
@@ -55,6 +71,9 @@ if {$database eq "" || ![file exists $database]} {
   fail "$level has no placed or routed database"
 }
 set source [file rootname [file tail $database]]
+if {![info exists ::env(TARGET_DB)]} {
+  stale_note check-targets $level $source
+}
 read_db $database
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]

@@ -28,6 +28,22 @@ proc read_corner_libs {corner} {
   }
 }
 
+# An earlier stage rerun after this one leaves this database behind the latest placement
+proc stale_note {check level stage} {
+  set order {floorplan pdn place scan cts route final}
+  set path build/$level/$stage.odb
+  set newer {}
+  foreach earlier [lrange $order 0 [expr {[lsearch $order $stage] - 1}]] {
+    set other build/$level/$earlier.odb
+    if {[file exists $other] && [file mtime $other] > [file mtime $path]} {
+      lappend newer $earlier
+    }
+  }
+  if {[llength $newer]} {
+    puts "$check: NOTE $path is older than the [join $newer {, }] database of $level, so it does not show the latest placement"
+  }
+}
+
 # Signoff's own parasitics of a corner, when a full run has written them
 proc signoff_spef {level corner} {
   set aliases [dict get {SS {ss slow max} FF {ff fast min}} $corner]
@@ -52,6 +68,7 @@ if {$step eq "prepare"} {
   if {$source eq ""} {
     fail "$level has no placed or routed database"
   }
+  stale_note flat-timing $level $source
   set routed [expr {$source in {final route}}]
   set tree [expr {$source in {final route cts}}]
   set info [open $work/$level.source w]
@@ -70,7 +87,28 @@ if {$step eq "prepare"} {
       read_liberty build/$block/views/${block}_ss.lib
     }
   }
-  write_verilog $work/$level.v
+  # A flop named like an output bit (grd_x[0]) makes sta read that port net's SPEF nodes
+  # (grd_x[0]:1) as pins of the flop, so such flops are renamed in this copy.
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach bterm [$block getBTerms] {
+    set name [string map {[ \\[ ] \\]} [$bterm getName]]
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst rename "${name}_reg"
+      incr renamed
+    }
+  }
+  puts "flat-timing: $level has $renamed flops renamed apart from their ports"
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $work/$level.v
   if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -23,7 +23,7 @@ def rtl_files():
 
 
 def level_netlist(level, work):
-    stage, database = latest_database(level, NETLIST_STAGES)
+    stage, database = latest_database(level, NETLIST_STAGES, "reset-xcheck")
     if database is None:
         return None, None
     netlist = os.path.join(work, f"{level}_{stage}.v")

@@ -24,10 +24,20 @@ def say(check, message):
     print(f"{check}: {message}", flush=True)
 
 
-def latest_database(level, stages=STITCHED_STAGES):
+FLOW_STAGES = ("floorplan", "pdn", "place", "scan", "cts", "route", "final")
+
+
+def latest_database(level, stages=STITCHED_STAGES, check="scan-flush"):
+    """The most advanced database of a level, with a note when an earlier stage is newer."""
     for stage in stages:
         path = f"build/{level}/{stage}.odb"
         if os.path.isfile(path):
+            earlier = FLOW_STAGES[:FLOW_STAGES.index(stage)]
+            newer = [s for s in earlier if os.path.isfile(f"build/{level}/{s}.odb")
+                     and os.path.getmtime(f"build/{level}/{s}.odb") > os.path.getmtime(path)]
+            if newer:
+                say(check, f"NOTE {path} is older than the {', '.join(newer)} database of {level}, "
+                    "so it does not show the latest placement")
             return stage, path
     return None, None
 
