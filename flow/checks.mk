@@ -3,7 +3,6 @@
 
 CHECK_LEVELS := rcu_bank rcu_sample rcu_top
 CHECK_SCRATCH := $(BUILD)/scratch_checks
-CHECK_THREADS ?= 4
 
 .PHONY: own-checks scan-flush reset-xcheck flat-timing check-targets
 .PHONY: scan-flush-selftest reset-xcheck-selftest flat-timing-selftest check-targets-selftest flat-timing-prepare
@@ -116,7 +115,10 @@ check-targets:
 	for level in $(CHECK_LEVELS); do \
 	  LEVEL=$$level DB=$(BUILD)/$$level/place.odb timeout 1800 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	    > $(TARGET_WORK)/floorplan_$$level.log 2>&1 || failed=$$((failed + 1)); \
-	  grep -h "^check-floorplan" $(TARGET_WORK)/floorplan_$$level.log || echo "check-targets: FAIL no floorplan check output for $$level"; \
+	  awk '/^check-floorplan/ && !/FAIL/ {print} /^check-floorplan: FAIL/ && ++fails <= 10 {print} \
+	    END {if (fails > 10) print "check-floorplan: and " fails - 10 " more FAIL lines"}' $(TARGET_WORK)/floorplan_$$level.log; \
+	  grep -q "^check-floorplan: .*\(PASS\|failed of\)" $(TARGET_WORK)/floorplan_$$level.log \
+	    || echo "check-targets: FAIL the floorplan check of $$level gave no verdict, log in $(TARGET_WORK)/floorplan_$$level.log"; \
 	  TARGET_STEP=level TARGET_WORK=$(TARGET_WORK) LEVEL=$$level timeout 1800 openroad -no_init -no_splash -exit scripts/check_targets.tcl \
 	    > $(TARGET_WORK)/targets_$$level.log 2>&1 || failed=$$((failed + 1)); \
 	  grep -h "^check-targets" $(TARGET_WORK)/targets_$$level.log || echo "check-targets: FAIL no output for $$level"; \
