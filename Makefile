@@ -72,14 +72,42 @@ early: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/synth.v
 	signoff run signoff/$*.toml --early $(BUILD)/$*/synth.v --out $(BUILD)/signoff_$*_early -j $(THREADS)
 
-# CI: each check runs even after another failed, and the last line counts them
-CI_CHECKS := synth sdc-check sdc-check-selftest early
+# CI: the function checks of the three levels run in the background while the flow
+# checks run in turn. Each check runs even after another failed, and the last line
+# counts them. Every sign-off run has its own output folder, since a run empties it.
+CI_FUNCTION := lock,design,bench,coverage,mutants
+CI_CHECKS := model-check synth sdc-check sdc-check-selftest ci-place-bank early-place-rcu_bank \
+  early-rcu_sample early-rcu_top check-floorplan-rcu_bank check-floorplan-selftest
+
+.PHONY: model-check early-place-rcu_bank $(addprefix function-,$(LEVELS))
+
+model-check:
+	python3 model/check_model.py
+	python3 model/gen_cases.py --verify
+
+$(addprefix function-,$(LEVELS)): function-%:
+	signoff run signoff/$*.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(BUILD)/signoff_$*_function
+
+# The bank's early run reads the database that CI placed
+early-place-rcu_bank: ci-place-bank
+	signoff run signoff/rcu_bank.toml --early $(BUILD)/rcu_bank/ci_gpl.odb -j $(THREADS) \
+	  --out $(BUILD)/signoff_rcu_bank_early_place
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(BUILD)/ci
+	@for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory function-$$level > $(BUILD)/ci/function-$$level.log 2>&1 & \
+	  echo $$! > $(BUILD)/ci/function-$$level.pid; \
+	done; \
+	passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$check failed"; fi; \
+	done; \
+	for level in $(LEVELS); do \
+	  if wait $$(cat $(BUILD)/ci/function-$$level.pid); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: function-$$level failed"; fi; \
+	  tail -n 25 $(BUILD)/ci/function-$$level.log; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -32,6 +32,7 @@ foreach net {VDD VSS} {
 }
 
 global_placement -timing_driven -density $place_density
+write_db $::env(BUILD_DIR)/ci_gpl.odb
 
 # Unconstrained endpoints
 utl::teeStringBegin
