@@ -270,15 +270,16 @@ module rcu_sample (
             hit_valid <= normal_valid;
     end
 
-    // fields are read with hit_valid only, so they load every cycle
     always @(posedge clk) begin
-        hit_tag <= refined_tag;
-        hit_count <= refined_count;
-        hit_t <= refined_t;
-        hit_nvalid <= normal_nvalid;
-        hit_nx <= normal_x;
-        hit_ny <= normal_y;
-        hit_nz <= normal_z;
+        if (normal_valid) begin
+            hit_tag <= refined_tag;
+            hit_count <= refined_count;
+            hit_t <= refined_t;
+            hit_nvalid <= normal_nvalid;
+            hit_nx <= normal_x;
+            hit_ny <= normal_y;
+            hit_nz <= normal_z;
+        end
     end
 
 endmodule
