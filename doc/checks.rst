@@ -118,10 +118,18 @@ parasitics with the kit's rules. When a full sign-off run has written
 taken instead. From a placed database it writes estimated parasitics, and
 every later line says so.
 
+Our own extraction leaves out via resistance, which the kit's rules do not
+hold and sign-off's parasitics include, so its slack is slightly optimistic.
+A flop that has the name of an output bit (``grd_x[0]``) is renamed in the
+netlist and SPEF that we write, because ``sta`` would otherwise read the
+nodes of that port's net as pins of the flop and leave the net unannotated.
+Sign-off's own files are read as they are.
+
 One ``sta`` session per corner and mode then reads the SS or FF libraries,
 the three netlists, links ``rcu_top`` and reads the top's SPEF and each
 partition's SPEF with ``-path`` for each instance. It reads the top's SDC and
-reports the worst setup and hold slack and the worst paths. Clocks are
+reports the worst setup and hold slack, the worst paths and how many nets
+were left without parasitics. Clocks are
 propagated only when every level has a clock tree. Otherwise they are ideal,
 because the top's clock net before clock tree synthesis is one unbuffered
 wire. The memories are timed from their typical view at both corners, since

@@ -176,6 +176,12 @@ foreach level {rcu_top rcu_bank rcu_sample} {
     lappend placed $level
   }
   puts "flat-timing: $level netlist from $stage, parasitics $kind ($spef)"
+  set handle [open $spef]
+  set header [read $handle 2000]
+  close $handle
+  if {![regexp -line {^\*DIVIDER (\S+)} $header -> divider] || $divider ne "/"} {
+    fail "$spef has no '*DIVIDER /' line, which reading it under an instance path needs"
+  }
   if {$level eq "rcu_top"} {
     read_spef $spef
   } else {
@@ -207,7 +213,15 @@ if {$all_trees} {
   puts "flat-timing: NOTE ideal clocks, since not every level has a clock tree yet"
 }
 
+# Annotation summary: nets with a load but no parasitics, and nets with only part of them
+sta::redirect_string_begin
 report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "no parasitic annotation summary"
+}
+puts "flat-timing: RESULT $corner $mode annotation: $unannotated drivers without parasitics, $partial partly without"
 
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
