@@ -24,11 +24,20 @@ own-checks:
 $(addprefix scan-flush-,$(CHECK_LEVELS)): scan-flush-%:
 	python3 scripts/scan_flush.py $*
 
+# The three levels run side by side, one process each
 scan-flush:
-	@failed=0; \
+	@mkdir -p $(CHECK_SCRATCH)
+	@pids=""; \
 	for level in $(CHECK_LEVELS); do \
-	  $(MAKE) --no-print-directory scan-flush-$$level || failed=$$((failed + 1)); \
+	  python3 scripts/scan_flush.py $$level > $(CHECK_SCRATCH)/scan_flush_$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || true; done; \
+	failed=0; \
+	for level in $(CHECK_LEVELS); do \
+	  cat $(CHECK_SCRATCH)/scan_flush_$$level.log; \
+	  grep -q "^scan-flush: PASS $$level" $(CHECK_SCRATCH)/scan_flush_$$level.log || failed=$$((failed + 1)); \
+	done; \
+	echo "scan-flush: $$failed of $(words $(CHECK_LEVELS)) levels failed"; \
 	[ $$failed -eq 0 ]
 
 # The flush must fail on the bank netlist with one scan flop's SE tied low
