@@ -816,8 +816,10 @@ module rcu_top (
     end
 
     // a sample returns 11 cycles after its pick, 12 after a two-beat pick
+    // The raw rst_n keeps the check off until reset has acted, since from a
+    // random start the synchronized resets may read released at first.
     always @(posedge clk) begin
-        if (core_rst_n & partition_rst_n) begin
+        if (rst_n & core_rst_n & partition_rst_n) begin
             assert (smp_valid == expect_valid[9]) else $error("sample return out of step with its pick");
             assert (!smp_valid || smp_ray == expect_ray[49:45]) else $error("sample returned for ray %0d, expected ray %0d", smp_ray, expect_ray[49:45]);
         end
