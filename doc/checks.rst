@@ -50,9 +50,10 @@ Databases
 
 A check takes the most advanced database of a level, in the order
 ``final``, ``route``, ``cts``, ``scan`` and ``place``, and prints which one it
-used. The scan flush needs stitched chains, so it starts at ``scan``. A
-database that is older than the stage before it is still taken, because the
-back end may rerun a stage while later ones stand.
+used. The scan flush needs stitched chains, so it starts at ``scan``. The
+back end may rerun an early stage while the later databases stand, so a
+database that is older than an earlier stage's is still taken, with a note
+that it does not show the latest placement.
 
 Scan flush
 ----------
