@@ -138,6 +138,7 @@ class Phase:
         self.tag_base = tag_base
         self.origin = (0, 0, 0)
         self.notes = []
+        self.traffic_start = None
 
     def beat(self, first, data, wait=0):
         self.fill_lines.append((wait, first, data))
@@ -184,6 +185,7 @@ class Case:
         self.phases = []
         self.table = [0] * 256
         self.goals = []
+        self.resets = []
 
     def goal(self, text, test):
         """A property of the results that the case exists for."""
@@ -220,6 +222,7 @@ class PhaseRun:
     def __init__(self):
         self.traces = []
         self.fill_writes = []
+        self.fill_changes = []
         self.fence_lines = {}
         self.configs = []
 
@@ -237,6 +240,7 @@ def run_phase(model, phase):
             wait, first, data = fills[fill_index]
             writes, fence = model.fill_beat(first, data)
             run.fill_writes.append(writes)
+            run.fill_changes.append(model.changed)
             if fence is not None:
                 run.fence_lines[fill_index] = fence
                 last_fence = fill_index
@@ -266,9 +270,10 @@ def check_phase(phase, run):
     barriers = sorted({n for n, _, _ in run.configs} | {0, total})
     waits = [line[0] for line in phase.fill_lines]
 
+    # a rewrite of the same value cannot change what a ray reads
     writers = {}
     windows = {}
-    for index, writes in enumerate(run.fill_writes):
+    for index, writes in enumerate(run.fill_changes):
         if not writes:
             continue
         done_before = max(n for n in barriers if n <= waits[index])
@@ -288,16 +293,18 @@ def check_phase(phase, run):
                                     % (index, key, number))
 
     # A configuration must be taken before the next fence can replace its own.
+    # A fence that repeats the tile before it changes nothing.
     fences = sorted(run.fence_lines)
     for before, tile, fence in run.configs:
-        following = [f for f in fences if f > fence]
+        following = [f for f in fences if f > fence and run.fence_lines[f] != tile]
         if not following:
             continue
         if max(waits[fence + 1:following[0] + 1]) <= before:
             raise CaseError("fence at fill line %d may pass before the tile %d configuration"
                             % (following[0], tile))
 
-    tiles = [run.fence_lines[f] for f in fences]
+    tiles = [run.fence_lines[f] for n, f in enumerate(fences)
+             if n == 0 or run.fence_lines[fences[n - 1]] != run.fence_lines[f]]
     if len(set(tiles)) != len(tiles):
         raise CaseError("a fence tile repeats within a phase")
 
@@ -312,7 +319,9 @@ def evaluate(case):
     model = rm.RcuModel()
     runs = []
     for index, phase in enumerate(case.phases):
-        if index:
+        if index and case.resets:
+            sweep_reset(model, case.resets[index - 1][0], case.phases[index - 1], runs[-1])
+        elif index:
             previous, earlier = case.phases[index - 1], runs[-1]
             last_fence = max(earlier.fence_lines) if earlier.fence_lines else -1
             late = [k for line, writes in enumerate(earlier.fill_writes) if line > last_fence
@@ -324,15 +333,26 @@ def evaluate(case):
             else:
                 model.reset_core()
                 model.voxel_words.clear()
+        model.lane_use = []
         try:
             run = run_phase(model, phase)
         except rm.UnknownRead as error:
             raise CaseError("%s phase %d reads unwritten memory: %s" % (case.name, index, error))
+        run.lane_use = model.lane_use
+        model.lane_use = None
         check_phase(phase, run)
         if index:
             earlier_tags = {trace.tag for trace in runs[-1].traces}
             if earlier_tags & {trace.tag for trace in run.traces}:
-                raise CaseError("phase 1 reuses a tag of phase 0")
+                raise CaseError("phase %d reuses a tag of phase %d" % (index, index - 1))
+        if index and case.resets and case.resets[index - 1][0] == RESET_FILL:
+            read = set()
+            for trace in runs[-1].traces:
+                read |= trace.reads
+            for line, keys in enumerate(run.fill_changes[:phase.traffic_start]):
+                if read.intersection(keys):
+                    raise CaseError("phase %d fill line %d changes storage that phase %d rays read"
+                                    % (index, line, index - 1))
         if index and case.reset == "reset_fill":
             read = set()
             for trace in runs[-1].traces:
@@ -379,13 +399,23 @@ def case_files(case, runs):
         files[name] = "\n".join(text) + "\n"
 
     info = [len(case.phases)]
+    streams = {"rays": [], "fill": [], "expect": []}
     for k, (phase, run) in enumerate(zip(case.phases, runs)):
-        write("p%d_rays.hex" % k, ["%04x%032x" % line for line in phase.ray_lines])
-        write("p%d_fill.hex" % k, ["%04x%01x%032x" % line for line in phase.fill_lines])
-        write("p%d_expect.hex" % k, ["%032x" % trace.packet for trace in run.traces])
+        lines = {"rays": ["%04x%032x" % line for line in phase.ray_lines],
+                 "fill": ["%04x%01x%032x" % line for line in phase.fill_lines],
+                 "expect": ["%032x" % trace.packet for trace in run.traces]}
+        for name in streams:
+            if case.resets:
+                streams[name] += lines[name]
+            else:
+                write("p%d_%s.hex" % (k, name), lines[name])
         info += [len(phase.ray_lines), len(phase.fill_lines), len(run.traces)]
         info += list(counts(run))
     write("info.hex", ["%08x" % value for value in info])
+    if case.resets:
+        for name in streams:
+            write("%s.hex" % name, streams[name])
+        write("resets.hex", ["%04x%04x%04x" % reset for reset in case.resets])
     return files
 
 
@@ -420,6 +450,27 @@ def differences(folder, files):
 
 def hits(runs, phase=0):
     return [t for t in runs[phase].traces if t.hit]
+
+
+def lane_points(runs):
+    """Voxel weights that a stuck weight bit in some partition, bank and lane
+    would turn around: a zero weight as the only unusable voxel of a sample or
+    gather, and a weight of 1, 2, 4 or 8 in a fully usable one."""
+    points = set()
+    for run in runs:
+        for group in run.lane_use:
+            if None in group:
+                continue
+            zeros = [use for use in group if use[3] == 0]
+            if len(zeros) == 1:
+                points.add(zeros[0][:3] + (0,))
+            elif not zeros:
+                points |= {use[:3] + (use[3],) for use in group if use[3] in (1, 2, 4, 8)}
+    return points
+
+
+def all_lane_points(runs):
+    return len(lane_points(runs)) == 4 * 2 * 8 * 5
 
 
 def normal_valid(trace):
@@ -791,6 +842,177 @@ def case_reset_both():
     return case_reset("reset_both", "both resets during brick and ray traffic, then a fresh tile")
 
 
+# Reset sweep
+
+RESET_CORE = 1
+RESET_FILL = 2
+RESET_BOTH = 3
+
+SWEEP_OBJECTS = [
+    ("sphere", (27.5, 27.5, 19.5), 4.0),
+    ("box", (43.5, 37.5, 27.5), (3.0, 3.0, 3.0)),
+]
+SWEEP_PROBE_BRICK = (12, 10, 3)
+SWEEP_PROBE_START = (96.4, 83.5, 27.5)
+SWEEP_KINDS = (RESET_CORE, RESET_FILL, RESET_BOTH)
+SWEEP_MARKERS = ("indirection", "fence", "brick header", "brick data")
+SWEEP_OFFSETS_PS = range(0, 12000, 1000)
+SWEEP_DATA_BEAT = 20
+SWEEP_RAYS = 5
+SWEEP_LOOSE_RAYS = 3
+SWEEP_LIMIT = 20
+
+
+def sweep_reset(model, kind, phase, run):
+    """Model state after a reset that may have cut the traffic of phase,
+    where any line from phase.traffic_start on may or may not have landed."""
+    uncertain = [key for keys in run.fill_changes[phase.traffic_start:] for key in keys]
+    model.forget_voxel_words([key for key in uncertain if key[0] == "v"])
+    if kind == RESET_FILL:
+        model.reset_fill()
+        model.forget_indirection([key[1] for key in uncertain if key[0] == "i"])
+        model.fence = None
+    else:
+        model.reset_core()
+
+
+def sweep_traffic(phase, marker, tile_number, probe_word, probe_entry, cut_slot, cut_voxels,
+                  scene_word, wait):
+    """Packets that the reset cuts. Every brick and indirection write repeats
+    what the storage holds, except the probe word after a core reset, and the
+    fences repeat the phase's tile, so the state stays known wherever the cut
+    lands. Returns the marker line."""
+    lines = {}
+    phase.traffic_start = len(phase.fill_lines)
+    lines["indirection"] = len(phase.fill_lines)
+    phase.indirection(probe_word, probe_entry, wait)
+    lines["fence"] = len(phase.fill_lines)
+    phase.fence(tile_number, wait)
+    lines["brick header"] = len(phase.fill_lines)
+    lines["brick data"] = lines["brick header"] + 1 + SWEEP_DATA_BEAT
+    phase.brick(cut_slot, cut_voxels, wait)
+    phase.indirection(scene_word[0], scene_word[1], wait)
+    phase.beat(1, (3 << 126) | 0x5A5A, wait)
+    phase.beat(0, 0x600D, wait)
+    phase.fence(tile_number, wait)
+    return lines[marker]
+
+
+def case_reset_sweep():
+    case = Case("reset_sweep", "each reset alone and both together at minimum length, "
+                "stepped through the passage of fill beats and packet headers")
+    rng = random.Random(1111)
+    tile, targets = object_scene(SWEEP_OBJECTS, 4.0)
+    tile.add(SWEEP_PROBE_BRICK, plane(0, 99.6, -1))
+    mapping = tile.assign(range(64))
+    words = table_words(mapping)
+    probe_word = brick_address(SWEEP_PROBE_BRICK)
+    probe_entry = words[probe_word]
+    scene = [(address, words[address]) for address in range(256) if words[address] and address != probe_word]
+
+    # The brick that the traffic rewrites is the one with the most surface
+    def surface_voxels(brick):
+        return sum(1 for plane_z in tile.bricks[brick] for row in plane_z for voxel in row
+                   if abs(rm.signed(voxel >> 4, 12)) < 512)
+    cut_brick = max((b for b in mapping if b != SWEEP_PROBE_BRICK), key=surface_voxels)
+
+    # A scratch model with the probe word unknown, to keep rays off it
+    scratch = rm.RcuModel()
+    for brick, slot in mapping.items():
+        scratch.fill_beat(1, rm.brick_header(slot))
+        for word in rm.brick_beats(tile.bricks[brick]):
+            scratch.fill_beat(0, word)
+    for address, word in scene:
+        scratch.indirection[address] = word
+    scratch.indirection[probe_word] = None
+
+    def add_rays(phase, count, wild=False):
+        added = 0
+        while added < count:
+            if wild:
+                start = [rng.uniform(2.0, rm.WINDOW[a] - 3.0) for a in range(3)]
+                heading = random_unit(rng)
+            else:
+                trial = Phase()
+                camera_rays(trial, rng, targets, 1, 0.1, distance=(6, 12))
+                packet = trial.ray_lines[0][1]
+                start = [rm.signed(packet >> (8 + 22 * a), 22) / 256 for a in range(3)]
+                heading = [rm.signed(packet >> (74 + 16 * a), 16) for a in range(3)]
+            packet = rm.ray_packet(0, [fixed(c * 256) for c in start], direction_fixed(heading))
+            try:
+                scratch.trace(packet)
+            except rm.UnknownRead:
+                continue
+            phase.ray(start, heading)
+            added += 1
+
+    def configure(phase, tile_number):
+        scratch.config = rm.Config(tile_number, 64, 128, SWEEP_LIMIT)
+        phase.config(tile_number, trunc=64, scale=128, limit=SWEEP_LIMIT)
+
+    schedule = [(kind, marker, offset) for marker in SWEEP_MARKERS
+                for offset in SWEEP_OFFSETS_PS for kind in SWEEP_KINDS]
+
+    tags = 0
+    for number in range(len(schedule) + 1):
+        phase = case.phase(tags)
+        previous = schedule[number - 1][0] if number else RESET_BOTH
+        tile_number = 1 + number % 2
+
+        # After every reset a data beat without a packet, which must be dropped
+        phase.beat(0, 0)
+        if not number:
+            case.load_bricks(phase, tile, mapping)
+        for address, word in scene:
+            phase.indirection(address, word)
+
+        # After a core reset the probe word holds zero, and a probe ray on the
+        # reset configuration checks that nothing from before the reset
+        # mapped it again
+        if previous != RESET_FILL:
+            phase.config(0, trunc=64, scale=128, limit=8)
+            phase.ray(SWEEP_PROBE_START, (1.0, 0.0, 0.0))
+            phase.fence(tile_number, wait=1)
+        else:
+            phase.fence(tile_number)
+        configure(phase, tile_number)
+        if not number:
+            add_rays(phase, 24, wild=True)
+        add_rays(phase, SWEEP_RAYS)
+
+        # The checked rays end at a second configuration, which starts the
+        # loose rays once they are all done. The traffic waits for the same
+        # results, so the loose rays are in flight when the reset comes.
+        if number < len(schedule):
+            kind, marker, offset = schedule[number]
+            before = phase.rays
+            configure(phase, tile_number)
+            add_rays(phase, SWEEP_LOOSE_RAYS)
+            line = sweep_traffic(phase, marker, tile_number, probe_word, probe_entry, mapping[cut_brick],
+                                 tile.bricks[cut_brick], scene[0], before)
+            case.resets.append((kind, line, offset))
+        tags += phase.rays
+
+    def probes_miss(runs):
+        return all(not run.traces[0].hit for k, run in enumerate(runs)
+                   if k == 0 or case.resets[k - 1][0] != RESET_FILL)
+
+    case.goal("every probe after a core reset misses", probes_miss)
+    case.goal("a probe hits once its word is mapped", lambda runs: probe_hits(mapping, tile))
+    return case
+
+
+def probe_hits(mapping, tile):
+    trial = Case("probe", "")
+    phase = trial.phase()
+    trial.load_bricks(phase, tile, mapping)
+    trial.load_table(phase, mapping)
+    phase.fence(0)
+    phase.config(0, trunc=64, scale=128, limit=8)
+    phase.ray(SWEEP_PROBE_START, (1.0, 0.0, 0.0))
+    return evaluate(trial)[0].traces[0].hit
+
+
 # Brick and word straddles
 
 def row_plane(tile, by, bz, surface, facing, skip_x=(), weight=default_weight):
@@ -870,6 +1092,14 @@ def case_straddle():
 
 # Window faces, unmapped and unobserved neighbours
 
+SPECKLE_RAYS = 150
+
+
+def speckled_weight(x, y, z):
+    draw = random.Random((x << 16) | (y << 8) | z).randrange(20)
+    return (0, 0, 1, 1, 1, 2, 2, 2, 4, 4, 4, 8, 8, 8, 3, 5, 6, 7, 9, 15)[draw]
+
+
 def case_faces():
     case = Case("faces", "hits at the window faces and beside unmapped or unobserved voxels")
     phase = case.phase()
@@ -893,6 +1123,11 @@ def case_faces():
         return 0 if z == 42 else default_weight(x, y, z)
     tile.add_near(plane(0, 100.6, -1), (11, 8, 5), (13, 8, 5), weight=unobserved_row)
     tile.add_near(plane(0, 100.6, -1), (11, 10, 5), (13, 10, 5))
+
+    # Speckled weights, so that every lane of every bank reads weights 0, 1,
+    # 2, 4 and 8 where the one voxel decides whether a sample is usable
+    speckle = (59.5, 60.5, 28.5)
+    tile.add_near(sphere(speckle, 5.0), (6, 6, 2), (8, 8, 4), weight=speckled_weight)
 
     mapping = tile.assign(range(64))
     if (1, 12, 1) not in mapping or (0, 12, 1) in mapping:
@@ -918,6 +1153,7 @@ def case_faces():
     straight_rays(phase, rng, (94.0, 48.5, 43.5), (1.0, 0.0, 0.0), 6, spread=(1.0, 0.4, 1.0))
     straight_rays(phase, rng, (94.0, 67.5, 40.5), (1.0, 0.0, 0.0), 6, spread=(1.0, 1.0, 0.4))
     straight_rays(phase, rng, (94.0, 83.5, 43.5), (1.0, 0.0, 0.0), 6, spread=(1.0, 1.0, 1.0), tilt=0.05)
+    camera_rays(phase, rng, [(speckle, 5.0)], SPECKLE_RAYS, 0.1, distance=(9, 16))
 
     def faces_hit(runs):
         found = set()
@@ -943,6 +1179,7 @@ def case_faces():
     case.goal("invalid normals beside the unobserved brick",
               lambda runs: any(hit_x0(t) == 8 and 32 <= t.hit_cell[0][1] < 40 and not normal_valid(t)
                                for t in hits(runs)))
+    case.goal("weights 0, 1, 2, 4 and 8 decide a sample in every lane of every bank", all_lane_points)
     case.goal("valid normals beside the defects",
               lambda runs: sum(1 for t in hits(runs) if normal_valid(t)) >= 6)
     return case
@@ -1022,6 +1259,7 @@ CASES_BUILT = {
     "reset_core": case_reset_core,
     "reset_fill": case_reset_fill,
     "reset_both": case_reset_both,
+    "reset_sweep": case_reset_sweep,
     "straddle": case_straddle,
     "faces": case_faces,
     "steplimit": case_steplimit,

@@ -171,6 +171,8 @@ class RcuModel:
         self.voxel_words = {}
         self.reset_core()
         self.guards = []
+        self.lane_use = None
+        self.changed = []
 
     # Resets
 
@@ -195,7 +197,9 @@ class RcuModel:
     # Fill stream
 
     def fill_beat(self, first, data):
-        """Apply one fill beat. Returns (storage keys written, fence tile or None)."""
+        """Apply one fill beat. Returns (storage keys written, fence tile or
+        None) and leaves in changed the keys whose value the beat altered."""
+        self.changed = []
         if first:
             self.brick_slot = None
             kind = data >> 126
@@ -205,6 +209,7 @@ class RcuModel:
                 return [], None
             if kind == 1:
                 address = (data >> 64) & 0xFF
+                self.changed = [("i", address)] if self.indirection[address] != data & MASK64 else []
                 self.indirection[address] = data & MASK64
                 return [("i", address)], None
             if kind == 2:
@@ -218,6 +223,8 @@ class RcuModel:
         beat = self.brick_beat
         slot = self.brick_slot
         key = ("v", beat >> 4, (beat >> 3) & 1, slot >> 5, ((slot & 31) << 3) | (beat & 7))
+        if self.voxel_words.get(key) != data & ((1 << 128) - 1):
+            self.changed = [key]
         self.voxel_words[key] = data & ((1 << 128) - 1)
         self.brick_beat += 1
         if self.brick_beat == 64:
@@ -260,6 +267,28 @@ class RcuModel:
             return None
         return signed(value >> 4, 12)
 
+    def voxel_use(self, x, y, z):
+        """(partition, x-parity bank, lane, weight) of a mapped voxel inside
+        the window, else None. Records no read."""
+        if not in_window(x, y, z):
+            return None
+        word = self.indirection[indirection_address(x, y, z)]
+        if word is None:
+            return None
+        entry = (word >> (8 * indirection_lane(x))) & 0xFF
+        if not entry & 0x80:
+            return None
+        data = self.voxel_words.get(voxel_key(entry & 63, x, y, z))
+        if data is None:
+            return None
+        weight = (data >> (16 * voxel_lane(x, y))) & 15
+        return ((y & 1) | ((z & 1) << 1), x & 1, voxel_lane(x, y), weight)
+
+    def note_use(self, voxels):
+        # voxels that one sample or gather beat combines, for lane coverage
+        if self.lane_use is not None:
+            self.lane_use.append([self.voxel_use(*v) for v in voxels])
+
     def locate(self, position):
         cell = []
         fraction = []
@@ -274,6 +303,7 @@ class RcuModel:
         fx, fy, fz = fraction
         usable = True
         sx = {}
+        self.note_use([(x0 + i, y0 + j, z0 + k) for i in (0, 1) for j in (0, 1) for k in (0, 1)])
         for k in (0, 1):
             for j in (0, 1):
                 a = self.voxel(x0, y0 + j, z0 + k, reads)
@@ -296,6 +326,7 @@ class RcuModel:
         fx, fy, fz = fraction
         total = [0, 0, 0]
         usable = True
+        corners = []
 
         for partition in range(4):
             y_up = (y0 & 1) != (partition & 1)
@@ -319,6 +350,7 @@ class RcuModel:
                 (OP_ZOUTER, x0, x0 + 1, y_corner, z_outer),
             )
             for op, xl, xh, y, z in beats:
+                corners += [(xl, y, z), (xh, y, z)]
                 a = self.voxel(xl, y, z, reads)
                 b = self.voxel(xh, y, z, reads)
                 if a is None or b is None:
@@ -342,6 +374,7 @@ class RcuModel:
 
         for axis in range(3):
             check_signed(total[axis], 22, "gradient sum")
+        self.note_use(corners)
         return total, usable
 
     @staticmethod
