@@ -74,7 +74,9 @@
       "+test=reset_both",
       "+test=straddle",
       "+test=faces",
-      "+test=steplimit"
+      "+test=steplimit",
+      "+test=reset_sweep",
+      "+test=fill_traffic +period_ns=2.6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,6 +4,7 @@
 module rcu_tb;
 
   localparam RAYS = 18;
+  localparam MAX_PHASES = 256;
   localparam MAX_RAY_LINES = 16384;
   localparam MAX_FILL_LINES = 32768;
   localparam MAX_RESULTS = 16384;
@@ -12,6 +13,7 @@ module rcu_tb;
   localparam BRICK_BEATS = 64;
   localparam CUT_BEATS = 16;
   localparam STALL_LIMIT = 40000;
+  localparam SWEEP_STALL_LIMIT = 4000;
   localparam MAX_CYCLES = 3000000;
   localparam DRAIN_CYCLES = 200;
   localparam MAX_ERRORS = 10;
@@ -37,8 +39,8 @@ module rcu_tb;
   reg fill_first;
   reg [127:0] fill_data;
   reg scan_en;
-  reg [51:0] scan_in;
-  wire [51:0] scan_out;
+  reg [47:0] scan_in;
+  wire [47:0] scan_out;
 
   rcu_top dut (
     .clk(clk),
@@ -61,7 +63,8 @@ module rcu_tb;
   );
 
   // case data
-  reg [31:0] info [0:12];
+  reg [31:0] info [0:6*MAX_PHASES];
+  reg [47:0] reset_line [0:MAX_PHASES-2];
   reg [143:0] ray_line [0:MAX_RAY_LINES-1];
   reg [147:0] fill_line [0:MAX_FILL_LINES-1];
   reg [127:0] expect_packet [0:MAX_RESULTS-1];
@@ -71,15 +74,15 @@ module rcu_tb;
   integer expect_cycle [0:MAX_RESULTS-1];
 
   integer phases;
-  integer ray_base [0:1];
-  integer ray_count [0:1];
-  integer fill_base [0:1];
-  integer fill_count [0:1];
-  integer expect_base [0:1];
-  integer expect_count [0:1];
-  integer sample_count [0:1];
-  integer hit_count [0:1];
-  integer straddle_count [0:1];
+  integer ray_base [0:MAX_PHASES-1];
+  integer ray_count [0:MAX_PHASES-1];
+  integer fill_base [0:MAX_PHASES-1];
+  integer fill_count [0:MAX_PHASES-1];
+  integer expect_base [0:MAX_PHASES-1];
+  integer expect_count [0:MAX_PHASES-1];
+  integer sample_count [0:MAX_PHASES-1];
+  integer hit_count [0:MAX_PHASES-1];
+  integer straddle_count [0:MAX_PHASES-1];
 
   // run settings
   string test_name;
@@ -88,6 +91,7 @@ module rcu_tb;
   integer seed;
   reg reset_core;
   reg reset_fill;
+  reg sweep;
 
   // stream state
   integer cycle;
@@ -103,9 +107,9 @@ module rcu_tb;
   reg fill_abort;
   integer result_phase;
   reg overlap;
-  integer accepted_rays [0:1];
-  integer result_total [0:1];
-  integer open_low [0:1];
+  integer accepted_rays [0:MAX_PHASES-1];
+  integer result_total [0:MAX_PHASES-1];
+  integer open_low [0:MAX_PHASES-1];
   integer ray_transfers;
   integer fill_transfers;
   integer fill_transfers_seen;
@@ -114,10 +118,16 @@ module rcu_tb;
   integer last_result_cycle;
   integer last_progress;
   integer stall_left;
+  integer stall_limit;
   reg draining;
   reg finished;
   reg run_over;
   integer errors;
+
+  // fill line that times the next reset of the sweep
+  integer marker_line;
+  reg marker_seen;
+  real marker_time;
 
   // brick cut by the run reset
   integer cut_line;
@@ -249,19 +259,19 @@ module rcu_tb;
         fail($sformatf("cannot open %s", path));
         stop_run();
       end
-      if (info_lines < 7 || info_lines > 13 || format_error_line != 0) begin
+      if (info_lines < 7 || info_lines > 1 + 6 * MAX_PHASES || format_error_line != 0) begin
         fail($sformatf("%s is not 1 + 6 x phases values of 8 hex digits", path));
         stop_run();
       end
       $readmemh(path, info, 0, info_lines - 1);
       phases = info[0];
-      if ((phases != 1 && phases != 2) || info_lines != 1 + 6 * phases) begin
+      if (phases < 1 || phases > MAX_PHASES || info_lines != 1 + 6 * phases) begin
         fail($sformatf("%s gives %0d phases in %0d lines", path, phases, info_lines));
         stop_run();
       end
-      if ((phases == 2) != (reset_core || reset_fill)) begin
-        fail($sformatf("run %s expects %0d phase(s), %s gives %0d", test_name,
-                       (reset_core || reset_fill) ? 2 : 1, path, phases));
+      if (sweep ? phases < 2 : ((phases == 2) != (reset_core || reset_fill) || phases > 2)) begin
+        fail($sformatf("run %s expects %s phase(s), %s gives %0d", test_name,
+                       sweep ? "at least 2" : ((reset_core || reset_fill) ? "2" : "1"), path, phases));
         stop_run();
       end
 
@@ -272,9 +282,9 @@ module rcu_tb;
         sample_count[phase] = info[4 + 6 * phase];
         hit_count[phase] = info[5 + 6 * phase];
         straddle_count[phase] = info[6 + 6 * phase];
-        ray_base[phase] = (phase == 0) ? 0 : ray_count[0];
-        fill_base[phase] = (phase == 0) ? 0 : fill_count[0];
-        expect_base[phase] = (phase == 0) ? 0 : expect_count[0];
+        ray_base[phase] = (phase == 0) ? 0 : ray_base[phase - 1] + ray_count[phase - 1];
+        fill_base[phase] = (phase == 0) ? 0 : fill_base[phase - 1] + fill_count[phase - 1];
+        expect_base[phase] = (phase == 0) ? 0 : expect_base[phase - 1] + expect_count[phase - 1];
         open_low[phase] = expect_base[phase];
       end
       if (ray_base[phases - 1] + ray_count[phases - 1] > MAX_RAY_LINES ||
@@ -284,22 +294,41 @@ module rcu_tb;
         stop_run();
       end
 
+      // a sweep keeps its phases back to back in one file per stream, and its reset schedule
+      if (sweep) begin
+        if (!check_file({folder, "rays.hex"}, 36, ray_base[phases - 1] + ray_count[phases - 1]) ||
+            !check_file({folder, "fill.hex"}, 37, fill_base[phases - 1] + fill_count[phases - 1]) ||
+            !check_file({folder, "expect.hex"}, 32, expect_base[phases - 1] + expect_count[phases - 1]) ||
+            !check_file({folder, "resets.hex"}, 12, phases - 1))
+          stop_run();
+        $readmemh({folder, "rays.hex"}, ray_line, 0, ray_base[phases - 1] + ray_count[phases - 1] - 1);
+        $readmemh({folder, "fill.hex"}, fill_line, 0, fill_base[phases - 1] + fill_count[phases - 1] - 1);
+        $readmemh({folder, "expect.hex"}, expect_packet, 0, expect_base[phases - 1] + expect_count[phases - 1] - 1);
+        $readmemh({folder, "resets.hex"}, reset_line, 0, phases - 2);
+        for (phase = 0; phase < phases - 1; phase = phase + 1)
+          if (reset_line[phase][47:32] < 1 || reset_line[phase][47:32] > 3 ||
+              reset_line[phase][31:16] >= fill_count[phase])
+            fail($sformatf("resets.hex line %0d names no reset or no fill line of phase %0d", phase, phase));
+      end
+
       for (phase = 0; phase < phases; phase = phase + 1) begin
         path = $sformatf("%sp%0d_rays.hex", folder, phase);
-        if (!check_file(path, 36, ray_count[phase]))
-          stop_run();
-        if (ray_count[phase] > 0)
-          $readmemh(path, ray_line, ray_base[phase], ray_base[phase] + ray_count[phase] - 1);
-        path = $sformatf("%sp%0d_fill.hex", folder, phase);
-        if (!check_file(path, 37, fill_count[phase]))
-          stop_run();
-        if (fill_count[phase] > 0)
-          $readmemh(path, fill_line, fill_base[phase], fill_base[phase] + fill_count[phase] - 1);
-        path = $sformatf("%sp%0d_expect.hex", folder, phase);
-        if (!check_file(path, 32, expect_count[phase]))
-          stop_run();
-        if (expect_count[phase] > 0)
-          $readmemh(path, expect_packet, expect_base[phase], expect_base[phase] + expect_count[phase] - 1);
+        if (!sweep) begin
+          if (!check_file(path, 36, ray_count[phase]))
+            stop_run();
+          if (ray_count[phase] > 0)
+            $readmemh(path, ray_line, ray_base[phase], ray_base[phase] + ray_count[phase] - 1);
+          path = $sformatf("%sp%0d_fill.hex", folder, phase);
+          if (!check_file(path, 37, fill_count[phase]))
+            stop_run();
+          if (fill_count[phase] > 0)
+            $readmemh(path, fill_line, fill_base[phase], fill_base[phase] + fill_count[phase] - 1);
+          path = $sformatf("%sp%0d_expect.hex", folder, phase);
+          if (!check_file(path, 32, expect_count[phase]))
+            stop_run();
+          if (expect_count[phase] > 0)
+            $readmemh(path, expect_packet, expect_base[phase], expect_base[phase] + expect_count[phase] - 1);
+        end
 
         // pair every ray with its expected result
         results = 0;
@@ -340,7 +369,7 @@ module rcu_tb;
     end
   endfunction
 
-  // after a fill reset both phases can have rays in flight, and their tags are distinct
+  // after a fill reset this phase and the one before can have rays in flight, and their tags are distinct
   task automatic take_result;
     integer phase;
     integer found;
@@ -349,7 +378,7 @@ module rcu_tb;
       phase = result_phase;
       found = find_outstanding(phase, result_data[7:0]);
       if (found < 0 && overlap) begin
-        phase = 1 - result_phase;
+        phase = result_phase - 1;
         found = find_outstanding(phase, result_data[7:0]);
         if (found < 0)
           phase = result_phase;
@@ -379,7 +408,7 @@ module rcu_tb;
     integer shown;
     begin
       $display("rcu_tb: no transfer for %0d cycles. Ray stream phase %0d at line %0d of %0d (valid %0d, ready %0d), fill stream phase %0d at line %0d of %0d (valid %0d, ready %0d), results %0d of %0d",
-               STALL_LIMIT, ray_phase, ray_pointer - ray_base[ray_phase], ray_count[ray_phase], ray_valid, ray_ready,
+               stall_limit, ray_phase, ray_pointer - ray_base[ray_phase], ray_count[ray_phase], ray_valid, ray_ready,
                fill_phase, fill_pointer - fill_base[fill_phase], fill_count[fill_phase], fill_valid, fill_ready,
                result_total[result_phase], expect_count[result_phase]);
       if (ray_pointer < ray_end)
@@ -388,7 +417,7 @@ module rcu_tb;
         $display("rcu_tb: next fill line waits for %0d results", fill_line[fill_pointer][147:132]);
       shown = 0;
       for (phase = 0; phase < phases; phase = phase + 1)
-        if (phase == result_phase || overlap)
+        if (phase == result_phase || (overlap && phase == result_phase - 1))
           for (index = open_low[phase]; index < expect_base[phase] + accepted_rays[phase]; index = index + 1)
             if (expect_state[index] == 1 && shown < 8) begin
               $display("rcu_tb: missing result of phase %0d ray line %0d, tag %02h, accepted at cycle %0d",
@@ -476,7 +505,7 @@ module rcu_tb;
       last_progress = cycle;
       fill_transfers_seen = fill_transfers;
     end
-    if (checks_on && !finished && !draining && cycle - last_progress > STALL_LIMIT)
+    if (checks_on && !finished && !draining && cycle - last_progress > stall_limit)
       report_stall();
     if (cycle > MAX_CYCLES) begin
       fail($sformatf("run not finished after %0d cycles", MAX_CYCLES));
@@ -500,6 +529,10 @@ module rcu_tb;
 
     fill_taken = 0;
     if (checks_on && fill_valid && fill_ready) begin
+      if (fill_pointer == marker_line) begin
+        marker_seen = 1;
+        marker_time = $realtime;
+      end
       if (fill_line[fill_pointer][128]) begin
         cut_open = (fill_line[fill_pointer][127:126] == 2'd0);
         cut_beats = 0;
@@ -634,30 +667,27 @@ module rcu_tb;
     end
   endtask
 
-  task automatic run_core_reset;
+  task automatic run_core_reset(input integer phase, input bit both);
     begin
-      @(posedge clk);
-      #(EDGE_OFFSET);
       rst_n = 0;
-      if (reset_fill)
+      if (both)
         rst_fill_n = 0;
       ray_abort = 1;
       fill_abort = 1;
       #(RESET_NS);
       cut_open = 0;
-      start_phase(1, 1, 1);
+      overlap = 0;
+      start_phase(phase + 1, 1, 1);
       rst_n = 1;
       rst_fill_n = 1;
       core_rise_time = $realtime;
     end
   endtask
 
-  task automatic run_fill_reset;
+  task automatic run_fill_reset(input integer phase);
     integer rays_before;
     integer results_before;
     begin
-      @(posedge clk_fill);
-      #(EDGE_OFFSET);
       rst_fill_n = 0;
       fill_abort = 1;
       rays_before = ray_transfers;
@@ -668,13 +698,57 @@ module rcu_tb;
       $display("rcu_tb: %0d ray packets and %0d results taken while rst_fill_n was low",
                ray_transfers - rays_before, result_transfers - results_before);
 
-      // rays and results of phase 0 carry on, so the ray stream turns to phase 1 after its last phase 0 line
+      // rays and results of this phase carry on, so the ray stream turns to the next phase after its last line
       overlap = 1;
-      start_phase(1, 0, 1);
+      start_phase(phase + 1, 0, 1);
       while (ray_pointer < ray_end)
         @(posedge clk);
       #(EDGE_OFFSET);
-      start_phase(1, 1, 0);
+      start_phase(phase + 1, 1, 0);
+    end
+  endtask
+
+  // Each reset of the sweep starts a fixed time after the transfer of a
+  // chosen fill line of the phase before it
+  task automatic run_sweep;
+    integer phase;
+    integer kind;
+    real delay;
+    begin
+      for (phase = 0; phase < phases - 1; phase = phase + 1) begin
+        kind = reset_line[phase][47:32];
+        while (!marker_seen) begin
+          @(posedge clk_fill or posedge marker_seen);
+          if (fill_pointer == fill_end && !marker_seen) begin
+            fail($sformatf("phase %0d ended its fill stream without the line that times its reset", phase));
+            stop_run();
+          end
+        end
+        delay = marker_time + EDGE_OFFSET + reset_line[phase][15:0] / 1000.0 - $realtime;
+        if (delay < -0.001)
+          fail($sformatf("reset %0d starts %0.3f ns later than its schedule", phase, -delay));
+        else if (delay > 0.0)
+          #(delay);
+        if (overlap && result_total[phase - 1] != expect_count[phase - 1])
+          fail($sformatf("%0d results of phase %0d missing at the next reset",
+                         expect_count[phase - 1] - result_total[phase - 1], phase - 1));
+        overlap = 0;
+        $display("rcu_tb: reset %0d (%s) %0.3f ns after the transfer of phase %0d fill line %0d, %0d rays in flight",
+                 phase, kind == 1 ? "rst_n" : (kind == 2 ? "rst_fill_n" : "both"), $realtime - marker_time,
+                 phase, reset_line[phase][31:16], accepted_rays[phase] - result_total[phase]);
+        if (phase + 1 < phases - 1) begin
+          marker_seen = 0;
+          marker_line = fill_base[phase + 1] + reset_line[phase + 1][31:16];
+        end
+        if (kind == 2)
+          run_fill_reset(phase);
+        else
+          run_core_reset(phase, kind == 3);
+      end
+      wait_phase_done(phases - 1);
+      if (overlap)
+        while (result_total[phases - 2] < expect_count[phases - 2])
+          @(posedge clk);
     end
   endtask
 
@@ -702,7 +776,7 @@ module rcu_tb;
     fill_end = 0;
     result_phase = 0;
     overlap = 0;
-    for (index = 0; index < 2; index = index + 1) begin
+    for (index = 0; index < MAX_PHASES; index = index + 1) begin
       accepted_rays[index] = 0;
       result_total[index] = 0;
       open_low[index] = 0;
@@ -721,6 +795,10 @@ module rcu_tb;
     last_result_cycle = -1;
     last_progress = 0;
     stall_left = 0;
+    stall_limit = STALL_LIMIT;
+    marker_line = -1;
+    marker_seen = 0;
+    marker_time = 0.0;
     cut_line = -1;
     cut_beats = 0;
     cut_open = 0;
@@ -746,7 +824,7 @@ module rcu_tb;
     fill_first = 0;
     fill_data = 128'd0;
     scan_en = 0;
-    scan_in = 52'd0;
+    scan_in = 48'd0;
     clk = 0;
     clk_fill = 0;
 
@@ -761,10 +839,13 @@ module rcu_tb;
     random_gaps = (test_name == "backpressure");
     reset_core = (test_name == "reset_core" || test_name == "reset_both");
     reset_fill = (test_name == "reset_fill" || test_name == "reset_both");
+    sweep = (test_name == "reset_sweep");
+    // the sweep's rays take at most 20 samples, so a shorter watchdog ends a hung mutant sooner
+    stall_limit = sweep ? SWEEP_STALL_LIMIT : STALL_LIMIT;
     if (test_name != "workload" && test_name != "backpressure" && test_name != "config" &&
         test_name != "fill_traffic" && test_name != "reset_core" && test_name != "reset_fill" &&
         test_name != "reset_both" && test_name != "straddle" && test_name != "faces" &&
-        test_name != "steplimit") begin
+        test_name != "steplimit" && test_name != "reset_sweep") begin
       fail("unknown run name");
       stop_run();
     end
@@ -787,16 +868,25 @@ module rcu_tb;
     core_rise_time = $realtime;
     checks_on = 1;
     last_progress = cycle;
+    if (sweep)
+      marker_line = fill_base[0] + reset_line[0][31:16];
     start_phase(0, 1, 1);
 
-    if (phases == 1) begin
+    if (sweep) begin
+      run_sweep();
+    end else if (phases == 1) begin
       wait_phase_done(0);
     end else begin
       cut_phase_zero();
-      if (reset_core)
-        run_core_reset();
-      else
-        run_fill_reset();
+      if (reset_core) begin
+        @(posedge clk);
+        #(EDGE_OFFSET);
+        run_core_reset(0, reset_fill);
+      end else begin
+        @(posedge clk_fill);
+        #(EDGE_OFFSET);
+        run_fill_reset(0);
+      end
       wait_phase_done(1);
       if (reset_fill && !reset_core)
         while (result_total[0] < expect_count[0])
