@@ -70,6 +70,7 @@ gds, top, png = sys.argv[1:]
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
 view.load_layout(gds, True)
 view.max_hier()
 colors = {20: 0x9ecae1, 30: 0x74c476, 40: 0xfd8d3c, 50: 0x9e9ac8, 60: 0xe6550d, 70: 0x636363}

@@ -18,7 +18,12 @@ if {$antenna_nets > 0} {
 }
 
 # Fill and supplies
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# Each gap takes fill of its neighbours' threshold voltage, so all three flavours are offered.
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

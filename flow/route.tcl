@@ -79,8 +79,10 @@ puts "route: after global route setup SS $groute_setup ps, hold FF $groute_hold 
 write_db $build_dir/groute.odb
 
 # Detailed routing starts only with timing nearly met: the router takes most of the
-# stage's time and gains about 20 ps of setup at most.
-if {$repaired_setup < -40 || $repaired_hold < -5} {
+# stage's time and gains about 20 ps of setup at most. A run that must reach the end
+# anyway, for views or a sign-off report, names a lower floor in ROUTE_SETUP_FLOOR_PS.
+set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR_PS)] ? $::env(ROUTE_SETUP_FLOOR_PS) : -40}]
+if {$repaired_setup < $setup_floor || $repaired_hold < -5} {
   error "route: timing too far off for detailed routing (setup SS $repaired_setup ps, hold FF $repaired_hold ps)"
 }
 
@@ -99,6 +101,7 @@ puts $summary "groute_setup_ss_ps $groute_setup"
 puts $summary "groute_hold_ff_ps $groute_hold"
 puts $summary "repaired_setup_ss_ps $repaired_setup"
 puts $summary "repaired_hold_ff_ps $repaired_hold"
+puts $summary "setup_floor_ps $setup_floor"
 puts $summary "drc_markers $markers"
 puts $summary "instances [llength [$block getInsts]]"
 close $summary
