@@ -43,7 +43,8 @@ Each check has a selftest that must see it fail on a broken input.
    * - ``flat-timing-selftest``
      - the top's func constraints with ``clk`` at 700 ps
    * - ``check-targets-selftest``
-     - the top database with a signal wire planted on M7 track 302
+     - the top database with a signal wire on M7 track 302 and an M6 to M7
+       via on track 305
 
 Databases
 ---------

@@ -138,7 +138,7 @@ check-targets:
 	echo "check-targets: $$failed failed of $(words $(CHECK_LEVELS)) floorplan checks, $(words $(CHECK_LEVELS)) level checks and the total"; \
 	[ $$failed -eq 0 ]
 
-# The target check must fail on the top with a signal wire planted on a reserved M7 track
+# The target check must fail on the top with a wire and a via planted on reserved M7 tracks
 check-targets-selftest:
 	@mkdir -p $(TARGET_WORK)/selftest
 	GOOD_DB=$(BUILD)/rcu_top/place.odb BAD_DB=$(TARGET_WORK)/selftest/rcu_top_m7.odb \
@@ -146,5 +146,6 @@ check-targets-selftest:
 	@if TARGET_STEP=level TARGET_WORK=$(TARGET_WORK)/selftest LEVEL=rcu_top TARGET_DB=$(TARGET_WORK)/selftest/rcu_top_m7.odb \
 	    openroad -no_init -no_splash -exit scripts/check_targets.tcl > $(TARGET_WORK)/selftest/check.log 2>&1; then \
 	  echo "check-targets-selftest: a wire on a reserved M7 track passed"; exit 1; fi
-	@grep "reaches reserved track" $(TARGET_WORK)/selftest/check.log | head -n 1
-	@echo "check-targets-selftest: the check fails on a wire on a reserved M7 track, as it must"
+	@grep "reaches reserved track 302" $(TARGET_WORK)/selftest/check.log | head -n 1
+	@grep "reaches reserved track 305" $(TARGET_WORK)/selftest/check.log
+	@echo "check-targets-selftest: the check fails on a wire and a via on reserved M7 tracks, as it must"
