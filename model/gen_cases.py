@@ -69,7 +69,9 @@ class Tile:
         self.trunc = trunc
         self.bricks = {}
 
-    def voxelize(self, brick, field, weight=default_weight):
+    def voxelize(self, brick, field, weight=default_weight, deep=False):
+        """Voxels of a brick. Voxels more than a truncation inside are
+        unobserved unless deep is set."""
         voxels = [[[0] * 8 for _ in range(8)] for _ in range(8)]
         near = False
         for lz in range(8):
@@ -78,12 +80,12 @@ class Tile:
                     x, y, z = brick[0] * 8 + lx, brick[1] * 8 + ly, brick[2] * 8 + lz
                     distance = field(x, y, z)
                     near = near or abs(distance) <= self.trunc
-                    w = weight(x, y, z) if distance >= -self.trunc else 0
+                    w = weight(x, y, z) if deep or distance >= -self.trunc else 0
                     voxels[lz][ly][lx] = ((quantize(distance, self.trunc) & 0xFFF) << 4) | (w & 15)
         return voxels, near
 
-    def add(self, brick, field, weight=default_weight):
-        self.bricks[brick] = self.voxelize(brick, field, weight)[0]
+    def add(self, brick, field, weight=default_weight, deep=False):
+        self.bricks[brick] = self.voxelize(brick, field, weight, deep)[0]
 
     def add_near(self, field, low, high, weight=default_weight, skip=()):
         """Add each brick in the box low..high (brick coordinates) that holds a
@@ -1094,6 +1096,94 @@ def case_straddle():
 
 SPECKLE_RAYS = 150
 
+# Roots r = floor(sqrt(q)) at which the last radix-4 digit of floor(2^31 / r)
+# comes within 8 of the next divisor multiple while bit 3 of r is set, so a
+# single low divisor bit decides it. Each gets a plane of its own steepness
+# and one ray, found by a short deterministic search.
+RECIPROCAL_PLANES = [
+    (26650, (-1.0, 0.13, 0.07), ((4, 13, 6), (5, 13, 6)), (41.0, 107.0, 51.5)),
+    (34346, (-1.0, 0.45, 0.3), ((4, 13, 4), (5, 13, 4)), (41.0, 107.0, 35.5)),
+]
+
+
+# Planes from steep to nearly flat, so that the top one of the gradient
+# magnitude takes the values 7, 8, 11 and 15 and each bit of its index is
+# seen at 0 and at 1. Twelve-bit voxels keep every gradient sum below 2^16,
+# so the index never reaches 16. Each plane fills one brick, crossing x at
+# 4.3 voxels into it, and every voxel is observed so that the gathers stay
+# usable beyond the truncation.
+GRADIENT_PLANES = [(0.6, (9, 13, 0)), (24.0, (11, 13, 0)), (190.0, (13, 13, 0)), (300.0, (9, 13, 2))]
+
+
+def gradient_top(trace):
+    gradient, usable = trace.gradient
+    if not usable or not any(gradient):
+        return None
+    return (abs(gradient[0]) | abs(gradient[1]) | abs(gradient[2])).bit_length() - 1
+
+
+def normal_root(trace):
+    """floor(sqrt(q)) of a hit with a valid normal, else None."""
+    gradient, usable = trace.gradient
+    if not usable or not any(gradient):
+        return None
+    top = (abs(gradient[0]) | abs(gradient[1]) | abs(gradient[2])).bit_length() - 1
+    unit = [g >> (top - 14) if top >= 14 else g << (14 - top) for g in gradient]
+    return math.isqrt(sum(u * u for u in unit)), unit
+
+
+def reciprocal_plane(root, normal, bricks, point):
+    """Voxels of a plane through point and a ray whose hit has the given root
+    and whose normal moves when the reciprocal changes in its last bit."""
+    rng = random.Random(root)
+    length = math.sqrt(sum(v * v for v in normal))
+    unit_normal = [v / length for v in normal]
+    offset = sum(a * b for a, b in zip(unit_normal, point))
+
+    def field(x, y, z):
+        return sum(a * b for a, b in zip(unit_normal, (x, y, z))) - offset
+    heading = tuple(-v for v in normal)
+    steepness = 3.5
+    for attempt in range(200):
+        tile = Tile(steepness)
+        for brick in bricks:
+            tile.add(brick, field)
+        trial = Case("reciprocal", "")
+        phase = trial.phase()
+        mapping = tile.assign(range(64))
+        trial.load_bricks(phase, tile, mapping)
+        trial.load_table(phase, mapping)
+        phase.fence(1)
+        phase.config(1, trunc=64, scale=128, limit=12)
+        starts = [(point[0] - 4.0 - rng.uniform(0, 1), point[1] + rng.uniform(-1.5, 1.5),
+                   point[2] + rng.uniform(-1.5, 1.5)) for _ in range(40)]
+        for start in starts:
+            phase.ray(start, heading)
+        found = []
+        for start, trace in zip(starts, evaluate(trial)[0].traces):
+            got = normal_root(trace) if trace.hit else None
+            if got is None:
+                continue
+            found.append(got[0])
+            scale = (1 << 31) // got[0]
+            if got[0] == root and any((u * scale) >> 17 != (u * (scale + 1)) >> 17 for u in got[1]):
+                return tile.bricks, start, heading
+        if not found:
+            raise CaseError("no valid normal on the reciprocal plane at steepness %.4f" % steepness)
+        # The root follows 1 / steepness within an octave of the gradient.
+        # Aim for a few rounds, then step through the neighbourhood.
+        if attempt < 4:
+            steepness *= sorted(found)[len(found) // 2] / root
+            while steepness < 2.5:
+                steepness *= 2
+            while steepness > 5.0:
+                steepness /= 2
+            aim = steepness
+        else:
+            steepness = aim * (1 + 0.00004 * (attempt // 2) * (1 if attempt % 2 else -1))
+    raise CaseError("no ray found at root %d" % root)
+
+
 
 def speckled_weight(x, y, z):
     draw = random.Random((x << 16) | (y << 8) | z).randrange(20)
@@ -1129,6 +1219,19 @@ def case_faces():
     speckle = (59.5, 60.5, 28.5)
     tile.add_near(sphere(speckle, 5.0), (6, 6, 2), (8, 8, 4), weight=speckled_weight)
 
+    for steepness, brick in GRADIENT_PLANES:
+        flat = Tile(steepness)
+        crossing = (brick[0] * 8 + 4.3, brick[1] * 8 + 3.5, brick[2] * 8 + 3.5)
+        flat.add(brick, lambda x, y, z, c=crossing: (c[0] - x + 0.2 * (y - c[1]) + 0.1 * (z - c[2])) / 1.025,
+                 deep=True)
+        tile.bricks.update(flat.bricks)
+
+    reciprocal_rays = []
+    for root, normal, bricks, point in RECIPROCAL_PLANES:
+        voxels, start, heading = reciprocal_plane(root, normal, bricks, point)
+        tile.bricks.update(voxels)
+        reciprocal_rays.append((start, heading))
+
     mapping = tile.assign(range(64))
     if (1, 12, 1) not in mapping or (0, 12, 1) in mapping:
         raise CaseError("the x = 11.3 surface needs brick 0 unmapped and brick 1 mapped")
@@ -1154,6 +1257,12 @@ def case_faces():
     straight_rays(phase, rng, (94.0, 67.5, 40.5), (1.0, 0.0, 0.0), 6, spread=(1.0, 1.0, 0.4))
     straight_rays(phase, rng, (94.0, 83.5, 43.5), (1.0, 0.0, 0.0), 6, spread=(1.0, 1.0, 1.0), tilt=0.05)
     camera_rays(phase, rng, [(speckle, 5.0)], SPECKLE_RAYS, 0.1, distance=(9, 16))
+    for start, heading in reciprocal_rays:
+        phase.ray(start, heading)
+    for _, brick in GRADIENT_PLANES:
+        for lateral in (-0.7, 0.6):
+            phase.ray((brick[0] * 8 + 0.2, brick[1] * 8 + 3.5 + lateral, brick[2] * 8 + 3.4 - lateral),
+                      (1.0, 0.03, -0.02))
 
     def faces_hit(runs):
         found = set()
@@ -1180,6 +1289,12 @@ def case_faces():
               lambda runs: any(hit_x0(t) == 8 and 32 <= t.hit_cell[0][1] < 40 and not normal_valid(t)
                                for t in hits(runs)))
     case.goal("weights 0, 1, 2, 4 and 8 decide a sample in every lane of every bank", all_lane_points)
+    reciprocal_lines = slice(-len(RECIPROCAL_PLANES) - 2 * len(GRADIENT_PLANES), -2 * len(GRADIENT_PLANES))
+    case.goal("hits at each root where a low divisor bit decides the reciprocal",
+              lambda runs: [normal_root(t)[0] for t in runs[0].traces[reciprocal_lines]]
+              == [plane[0] for plane in RECIPROCAL_PLANES])
+    case.goal("gradients whose top one is at bits 7, 8, 11 and 15",
+              lambda runs: {7, 8, 11, 15} <= {gradient_top(t) for t in runs[0].traces if t.hit})
     case.goal("valid normals beside the defects",
               lambda runs: sum(1 for t in hits(runs) if normal_valid(t)) >= 6)
     return case
