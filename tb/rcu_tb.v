@@ -714,9 +714,11 @@ module rcu_tb;
     integer phase;
     integer kind;
     real delay;
+    string reset_name;
     begin
       for (phase = 0; phase < phases - 1; phase = phase + 1) begin
         kind = reset_line[phase][47:32];
+        reset_name = (kind == 1) ? "rst_n" : ((kind == 2) ? "rst_fill_n" : "both resets");
         while (!marker_seen) begin
           @(posedge clk_fill or posedge marker_seen);
           if (fill_pointer == fill_end && !marker_seen) begin
@@ -734,7 +736,7 @@ module rcu_tb;
                          expect_count[phase - 1] - result_total[phase - 1], phase - 1));
         overlap = 0;
         $display("rcu_tb: reset %0d (%s) %0.3f ns after the transfer of phase %0d fill line %0d, %0d rays in flight",
-                 phase, kind == 1 ? "rst_n" : (kind == 2 ? "rst_fill_n" : "both"), $realtime - marker_time,
+                 phase, reset_name, $realtime - marker_time,
                  phase, reset_line[phase][31:16], accepted_rays[phase] - result_total[phase]);
         if (phase + 1 < phases - 1) begin
           marker_seen = 0;
@@ -861,8 +863,8 @@ module rcu_tb;
       end
     join_none
 
-    // power-on reset of both domains
-    #(2 * RESET_NS + 0.3);
+    // power-on reset of both domains, at least eight periods of a slowed clk
+    #((2 * RESET_NS > 10 * period_ns ? 2 * RESET_NS : 10 * period_ns) + 0.3);
     rst_n = 1;
     rst_fill_n = 1;
     core_rise_time = $realtime;
