@@ -39,8 +39,8 @@ module rcu_tb;
   reg fill_first;
   reg [127:0] fill_data;
   reg scan_en;
-  reg [47:0] scan_in;
-  wire [47:0] scan_out;
+  reg [51:0] scan_in;
+  wire [51:0] scan_out;
 
   rcu_top dut (
     .clk(clk),
@@ -826,7 +826,7 @@ module rcu_tb;
     fill_first = 0;
     fill_data = 128'd0;
     scan_en = 0;
-    scan_in = 48'd0;
+    scan_in = 52'd0;
     clk = 0;
     clk_fill = 0;
 
