@@ -468,8 +468,10 @@ Clocks and resets
 -----------------
 
 ``clk`` runs at 1,040 ps (961.5 MHz) and ``clk_fill`` at 1,250 ps (800 MHz).
-They are asynchronous. ``rst_n`` and ``rst_fill_n`` are asynchronous and
-active low. Each is synchronized by a two-flop chain in each domain and then
+They are asynchronous, and the block works at any ratio of the two, where a
+slower ``clk`` only throttles ``fill_ready``. ``rst_n`` and ``rst_fill_n`` are
+asynchronous and active low. Each is synchronized by a two-flop chain in each
+domain and then
 used synchronously, so every flop can be a scan flop. The FIFO is held in
 reset while either reset is asserted. Clock gates are ``ICGx*`` cells behind
 the ``rcu_clock_gate`` wrapper with ``SE`` on ``scan_en``.
