@@ -471,10 +471,9 @@ Clocks and resets
 They are asynchronous, and the block works at any ratio of the two, where a
 slower ``clk`` only throttles ``fill_ready``. ``rst_n`` and ``rst_fill_n`` are
 asynchronous and active low. Each is synchronized by a two-flop chain in each
-domain and then
-used synchronously, so every flop can be a scan flop. The FIFO is held in
-reset while either reset is asserted. Clock gates are ``ICGx*`` cells behind
-the ``rcu_clock_gate`` wrapper with ``SE`` on ``scan_en``.
+domain and then used synchronously, so every flop can be a scan flop. The FIFO
+is held in reset while either reset is asserted. Clock gates are ``ICGx*``
+cells behind the ``rcu_clock_gate`` wrapper with ``SE`` on ``scan_en``.
 
 Scan shift runs both clocks at 10 ns with ``scan_en`` high. Chains are
 stitched after placement inside each level and clock domain, at most about
