@@ -84,7 +84,11 @@ if {$step eq "prepare"} {
   read_corner_libs SS
   if {$level eq "rcu_top"} {
     foreach block $partitions {
-      read_liberty build/$block/views/${block}_ss.lib
+      set view build/$block/final_views/${block}_ss.lib
+      if {![file exists $view]} {
+        set view build/$block/views/${block}_ss.lib
+      }
+      read_liberty $view
     }
   }
   # A flop named like an output bit (grd_x[0]) makes sta read that port net's SPEF nodes
@@ -205,7 +209,16 @@ if {[info exists ::env(FLAT_SDC)]} {
   set sdc $::env(FLAT_SDC)
 }
 puts "flat-timing: constraints $sdc"
+sta::redirect_string_begin
 read_sdc $sdc
+set sdc_log [sta::redirect_string_end]
+puts -nonewline $sdc_log
+set missing [regexp -all -inline -line {^.*not found.*$} $sdc_log]
+set sdc_problem ""
+if {[llength $missing]} {
+  set sdc_problem "[llength $missing] names in $sdc match nothing in the netlist, first: [lindex $missing 0]"
+  puts "flat-timing: NOTE $sdc_problem"
+}
 if {$all_trees} {
   set_propagated_clock [all_clocks]
   puts "flat-timing: clocks propagated through every level's tree"
@@ -241,6 +254,10 @@ report_checks -path_delay min -format full_clock_expanded -fields {slew cap fano
 puts [format "flat-timing: RESULT %s %s setup %.1f ps hold %.1f ps" $corner $mode $setup_ps $hold_ps]
 if {$setup_ps < 0 || $hold_ps < 0} {
   puts "flat-timing: FAIL $corner $mode has negative slack"
+  exit 1
+}
+if {$sdc_problem ne ""} {
+  puts "flat-timing: FAIL $corner $mode: $sdc_problem"
   exit 1
 }
 puts "flat-timing: PASS $corner $mode"
