@@ -130,9 +130,10 @@ Sign-off's own files are read as they are.
 One ``sta`` session per corner and mode then reads the SS or FF libraries,
 the three netlists, links ``rcu_top`` and reads the top's SPEF and each
 partition's SPEF with ``-path`` for each instance. It reads the top's SDC,
-which must name nothing that the netlist lacks, and reports the worst setup and hold slack, the worst paths and how many nets
-were left without parasitics. Clocks are
-propagated only when every level has a clock tree. Otherwise they are ideal,
+which must name nothing that the netlist lacks, and reports the worst setup
+and hold slack, the worst paths and how many nets were left without
+parasitics. Clocks are propagated only when every level has a clock tree.
+Otherwise they are ideal,
 because the top's clock net before clock tree synthesis is one unbuffered
 wire. The memories are timed from their typical view at both corners, since
 the kit has no other.
