@@ -6,7 +6,7 @@ set macro_halo 0.0
 set core_margin_y 0.54
 
 # Placement
-set place_density 0.5
+set place_density 0.6
 
 # Pins and supply
 set pin_hor_layers {M4 M6}

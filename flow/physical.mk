@@ -18,6 +18,9 @@ floorplan_inputs_rcu_bank := $(call phys_netlist,rcu_sample) flow/config_rcu_sam
 floorplan_inputs_rcu_sample := $(BUILD)/rcu_bank/outline.txt
 floorplan_inputs_rcu_top := $(foreach block,$(PHYS_PARTITIONS),$(BUILD)/$(block)/views.stamp $(BUILD)/$(block)/outline.txt)
 
+# The top's units are seeded in their channels before placement
+place_inputs_rcu_top := flow/place_rcu_top.tcl
+
 floorplan-rcu_bank: $(call phys_netlist,rcu_sample)
 floorplan-rcu_sample: floorplan-rcu_bank
 floorplan-rcu_top: views-rcu_bank views-rcu_sample
@@ -33,7 +36,7 @@ $(addprefix pdn-,$(PHYS_LEVELS)): pdn-%: floorplan-%
 
 $(addprefix place-,$(PHYS_LEVELS)): place-%: pdn-%
 	$(call phys_env,$*) flow/stage.sh $* place $(PHYS_COMMON) flow/config_$*.tcl flow/place.tcl \
-	  flow/pins_$*.tcl constraints/$*.func.sdc $(BUILD)/$*/pdn.stamp
+	  flow/pins_$*.tcl constraints/$*.func.sdc $(BUILD)/$*/pdn.stamp $(place_inputs_$*)
 	@cat $(BUILD)/$*/reports/place_summary.txt
 	@if [ ! runs/$*_place.png -nt $(BUILD)/$*/place.stamp ]; then \
 	  $(KLAYOUT) -zz -rd box_file=$(BUILD)/$*/place_boxes.txt -rd png_file=runs/$*_place.png \

@@ -11,12 +11,16 @@ file mkdir $reports
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
 # Global placement
-# A first pass without pins lets the pins follow the cells that use them.
+# A first pass without pins lets the pins follow the cells that use them. The
+# top's pins stay where the floorplan put them, and its units start from seeds.
 if {$level ne "rcu_top"} {
   global_placement -skip_io -density $place_density
   source $flow_dir/pins_$level.tcl
+  global_placement -timing_driven -density $place_density
+} else {
+  source $flow_dir/place_$level.tcl
+  global_placement -skip_initial_place -timing_driven -density $place_density
 }
-global_placement -timing_driven -density $place_density
 if {[info exists ::env(PLACE_GLOBAL_ONLY)]} {
   return
 }
@@ -35,6 +39,9 @@ check_placement -verbose
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
   > $reports/place_paths.rpt
+if {$level eq "rcu_top"} {
+  report_channels $reports/place_channels.txt
+}
 set wns [sta::format_time [sta::worst_slack_cmd max] 1]
 set tns [sta::format_time [sta::total_negative_slack_cmd max] 1]
 report_design_area

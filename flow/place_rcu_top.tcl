@@ -1,0 +1,140 @@
+# rcu_top unit seeds
+# The netlist keeps hierarchical names on registers only, so each unit's
+# registers are seeded in the channels where its data flows and held there while
+# the initial placement puts the logic around them. They are then released, and
+# the timing-driven placement starts from that picture.
+
+proc inst_box {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+lassign [inst_box u_bank0] - bank0_bottom bank0_east bank0_top
+lassign [inst_box u_bank1] bank1_west bank1_bottom - bank1_top
+lassign [inst_box u_bank2] - bank2_bottom bank2_east bank2_top
+lassign [inst_box u_bank3] bank3_west bank3_bottom - bank3_top
+lassign [inst_box u_sample] sample_west sample_bottom sample_east sample_top
+set die [$block getDieArea]
+set die_east [$die xMax]
+set die_top [$die yMax]
+set south_top [expr {min($bank2_bottom, $bank3_bottom, $sample_bottom)}]
+set north_bottom [expr {max($bank0_top, $bank1_top, $sample_top)}]
+set column_height [expr {$north_bottom - $south_top}]
+set middle_west [expr {$bank0_east / 2}]
+
+# Channels, as {x1 y1 x2 y2} in database units
+set channels [dict create \
+  west_middle [list 0 $bank2_top $bank0_east $bank0_bottom] \
+  west_middle_east [list $middle_west $bank2_top $bank0_east $bank0_bottom] \
+  east_middle [list $bank1_west $bank3_top $die_east $bank1_bottom] \
+  west_column [list $bank0_east $south_top $sample_west $north_bottom] \
+  west_column_middle [list $bank0_east [expr {$south_top + $column_height / 4}] \
+    $sample_west [expr {$north_bottom - $column_height / 4}]] \
+  east_column [list $sample_east $south_top $bank1_west $north_bottom] \
+  north_west [list 0 $north_bottom $sample_west $die_top] \
+  south_west [list 0 0 $sample_west $south_top] \
+  south_middle [list [expr {$bank2_east - 30000}] 0 [expr {$bank3_west + 30000}] $south_top]]
+
+# Units and their channels
+# The configuration registers of the ray input feed the step and address units,
+# so the input sits at the east end of its channel, where the west column meets
+# it, rather than at the ray pins.
+set unit_channels {
+  u_input   {west_middle_east}
+  u_table   {west_middle west_column north_west south_west}
+  u_step    {west_column_middle west_middle_east}
+  u_arbiter {west_column_middle}
+  u_address {west_column_middle}
+  u_queue   {east_middle east_column}
+  u_fill    {south_middle}
+}
+
+# Seeds on a grid over each unit's channels, in name order, so that the bits of
+# one register start side by side
+set seeded {}
+foreach {unit names} $unit_channels {
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string match $unit.* [$inst getName]]} {
+      lappend members [list [$inst getName] $inst]
+    }
+  }
+  set members [lsort -dictionary -index 0 $members]
+  set total_area 0.0
+  foreach name $names {
+    lassign [dict get $channels $name] x1 y1 x2 y2
+    set total_area [expr {$total_area + double($x2 - $x1) * ($y2 - $y1)}]
+  }
+  set next 0
+  foreach name $names {
+    lassign [dict get $channels $name] x1 y1 x2 y2
+    set width [expr {double($x2 - $x1)}]
+    set height [expr {double($y2 - $y1)}]
+    set count [expr {$name eq [lindex $names end] ? [llength $members] - $next :
+      round([llength $members] * $width * $height / $total_area)}]
+    if {$count <= 0} {
+      continue
+    }
+    set columns [expr {max(1, int(ceil(sqrt($count * $width / $height))))}]
+    set rows [expr {int(ceil(double($count) / $columns))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set inst [lindex $members [expr {$next + $index}] 1]
+      set x [expr {round($x1 + ($index % $columns + 0.5) * $width / $columns)}]
+      set y [expr {round($y1 + ($index / $columns + 0.5) * $height / $rows)}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend seeded $inst
+    }
+    incr next $count
+  }
+  puts [format "place: %s seeded with %d registers in %s" $unit [llength $members] [join $names ", "]]
+}
+
+global_placement -skip_nesterov_place -density $place_density
+foreach inst $seeded {
+  $inst setPlacementStatus PLACED
+}
+
+# Registers of each unit and cell area in each channel, after placement
+dict set channels north [list 0 $north_bottom $die_east $die_top]
+dict set channels south [list 0 0 $die_east $south_top]
+proc report_channels {file_name} {
+  global channels unit_channels
+  set block [ord::get_db_block]
+  set names {west_middle east_middle west_column east_column north south}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    regexp {^(u_[a-z]+)\.} [$inst getName] -> unit
+    foreach name $names {
+      lassign [dict get $channels $name] x1 y1 x2 y2
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        dict incr area $name [expr {[$master getWidth] * [$master getHeight]}]
+        if {[info exists unit]} {
+          dict incr registers $name,$unit
+        }
+        break
+      }
+    }
+    unset -nocomplain unit
+  }
+  set report [open $file_name w]
+  puts $report [format "%-12s %7s %5s  %s" channel area_um2 util registers]
+  foreach name $names {
+    lassign [dict get $channels $name] x1 y1 x2 y2
+    set used [expr {[dict exists $area $name] ? [dict get $area $name] / 1e6 : 0.0}]
+    set units {}
+    foreach unit {u_input u_table u_step u_arbiter u_address u_request u_queue u_fill u_reset} {
+      if {[dict exists $registers $name,$unit]} {
+        lappend units "$unit [dict get $registers $name,$unit]"
+      }
+    }
+    puts $report [format "%-12s %7.0f %4.0f%%  %s" $name $used \
+      [expr {100 * $used * 1e6 / (double($x2 - $x1) * ($y2 - $y1))}] [join $units ", "]]
+  }
+  close $report
+}
