@@ -1,0 +1,118 @@
+Floorplan and clocking
+======================
+
+The die is tiled by the partitions. The four bank partitions take the corners,
+the sampling partition is a full-height column between the bank columns, and
+the top's own logic lives only in channels of at most 12 um between them. The
+figures on this page come from the placement runs recorded in ``runs/`` (bank
+run 1, sampling run 1 and top run 1); they move a little with every netlist.
+
+Partition sizes
+---------------
+
+Each size follows from the synthesized cell area, counted with the scan twins
+of the flops, and the macros, at the starting utilization of the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macros (um2)
+     - Cells (um2)
+     - Target
+     - Core (um)
+     - Die (um)
+   * - ``rcu_bank``
+     - 6,320 (4 x 1,404 + 702)
+     - about 890
+     - 52%
+     - 150.3 x 92.3
+     - 152.5 x 96.7
+   * - ``rcu_sample``
+     - none
+     - about 4,150
+     - 58%
+     - 35.9 x 200.9
+     - 38.0 x 205.3
+   * - ``rcu_top``
+     - five partitions
+     - about 4,600 in channels
+     - channels of 11.7 um
+     - 366.6 x 227.3
+     - 366.6 x 228.4
+
+The bank is sized by its macros. Its height is chosen so that the top comes
+out at 1.6:1: the top is two bank widths plus the sampling column and two
+channels wide, and two bank heights plus three channels high, so with the
+bank's area fixed one equation gives the bank height (96.7 um) and the top is
+366.6 x 228.4 um (1.605:1). The sampling column is as tall as both bank rows
+and the channel between them (205.3 um), and its width follows from its area
+at 58%. The plan's first estimate was a 390 x 244 um die; the real sizes are
+smaller, because the bank partition has about a third of the planned cells.
+
+Bank partition
+--------------
+
+The four ``fakeram_256x128`` stand in a row along the west (outer) edge in
+two facing pairs, ``MY`` then ``R0``, so the pins of each x-parity bank face
+one shared channel that also holds that bank's read mux. The
+``fakeram_256x64`` stands between the pairs. Every macro has a 2 um keep-out.
+The channels between facing macros have 14 um of rows, which is the shortest
+row that still gets a tap. The logic fills the east strip, where all signal
+pins sit on M4 and M6. In the top the copies are placed ``R0`` (north-west,
+``u_bank0``), ``MY`` (north-east, ``u_bank1``), ``MX`` (south-west,
+``u_bank2``) and ``R180`` (south-east, ``u_bank3``), so every copy's port edge
+faces the sampling column.
+
+Sampling partition
+------------------
+
+The responses of ``u_bank0`` and ``u_bank2`` enter on the west edge and those
+of ``u_bank1`` and ``u_bank3`` on the east edge, in the north and south
+halves. Each half combines its y pair, and the z interpolation sits in the
+middle. The tag bus and the sample and hit outputs use the north and south
+ends, where the top's perimeter channels reach the column.
+
+Top channels
+------------
+
+The ray input, ray table, address unit and step unit sit in the west channels,
+where the ray bus arrives along the west middle channel. The result queue sits
+in the east channels, and results leave along the east middle channel. The
+fill FIFO and the brick loader sit in the south perimeter channel beside the
+fill pins. Requests to the east banks cross the sampling column through the
+north or south perimeter channel, since M7 runs north to south and nothing of
+the top can cross a partition horizontally.
+
+Budgets
+-------
+
+Every partition port is registered on the partition side. The partition
+constraints put 70% of the period (728 ps) outside the partition on every
+port, so a register-to-port or port-to-register path inside the partition has
+312 ps. A hop from one partition's output register to another's input
+register then leaves the top about 416 ps for the channel wire and its
+buffers, which covers the longest hop of about 300 um. The top's own ports
+follow the requirements: 40% outside on the ray stream, 50% on the result
+stream and 560 ps on the fill stream, each counted from the mean clock
+arrival at the registers.
+
+Clocking
+--------
+
+``clk`` (1,040 ps) and ``clk_fill`` (1,250 ps) are asynchronous. Each level
+builds its own clock tree, and every SRAM clock pin is a sink of the same tree
+as the registers, sized and balanced with them, so a macro is clocked close
+to the registers that feed it. The top balances its own registers against the
+partitions' insertion delay as their timing views give it. Clock gates are
+``ICGx1`` cells behind ``rcu_clock_gate`` with ``SE`` on ``scan_en``. The ray
+table's entries, the FIFO's entries and the voxel write data are gated.
+
+Power grid
+----------
+
+The partitions have M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and
+their supply pins on the M6 straps. The top adds M7 straps, which are
+minimum-width wires on M7 tracks ``3k`` and ``3k + 1`` counted from the die's
+west edge, so track ``3k + 2`` stays free for the chip's own buses. The IR
+budget is 1.3% for the top's grid and 0.7% for each partition.
