@@ -1,0 +1,72 @@
+rcu_bank back end
+=================
+
+Runs of ``make scan-rcu_bank`` through ``make final-views-rcu_bank`` on 8 threads,
+with the machine shared with other jobs. Slack is in ps, SS with setup and FF with
+hold, from OpenROAD's estimates (placement or global route) or its extraction.
+
+Clock tree
+----------
+
+The first tree used the builder's defaults with the fakerams shown as plain sinks.
+Leaf buffers sat up to 80 um from their drivers, and one leaf stage took 160 ps::
+
+    9   51.2   60.2   43.8  244.7 ^ clkbuf_3_0_0_clk_regs/Y (BUFx12_ASAP7_75t_R)
+    7    4.5   28.2  160.4  405.1 ^ clkbuf_leaf_34_clk_regs/Y (BUFx8_ASAP7_75t_R)
+
+Register arrivals spread from 270 to 414 ps and the worst setup path lost 65 ps to
+skew. With ``-distance_between_buffers 30`` and clusters of 16 flops within 20 um the
+registers came within 270 to 320 ps. A fakeram clock pin loads 25 fF, so a memory in
+a flop cluster slowed that cluster's leaf. Each memory now gets a leaf buffer of its
+own beside the leaf nearest its pin. The memories are still clocked 30 to 60 ps after
+the mean of the registers, because the nearest leaf's parent net ends tens of um away
+from the macro row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup SS
+     - hold FF
+     - cells
+   * - after placement and scan
+     - -71.3
+     -
+     - 9,219 placed
+   * - tree, before repair
+     - -112.5
+     - -43.3
+     -
+   * - tree, after repair
+     - +2.3
+     - +9.9
+     - 12,387 instances, 1,171 hold buffers
+   * - global route, before repair
+     - -38.5
+     - -4.6
+     -
+   * - global route, after repair
+     - -6.8
+     - +8.6
+     -
+
+Routing
+-------
+
+The first global route passed its overflow gate but stopped at the timing gate with
+hold at -12.8 ps on scan paths (``s5_wr_data[95]/QN`` to ``s5_wr_data[99]/SI``),
+where the routed clock put 46 ps between neighbours. The clock now routes on M4 and
+above, as the tree was sized for, and hold gets a second round after the incremental
+route. Detailed routing then ended with no violation (27 minutes)::
+
+    route: after global route setup SS -38.47 ps, hold FF -4.63 ps; after repair setup SS -6.76 ps, hold FF 8.62 ps
+    drc_markers 0
+
+Finishing gave 9,831 cells (1,189 um2 without taps, fill or macros) at 54.2% of the
+core, no antenna violation (the technology LEF has no antenna rules), and a GDS with
+the cells as instances. The partition views of this run gave a clock insertion of 201
+to 279 ps at SS and 114 to 159 ps at FF.
+
+This run was made on the placement of 23:57, with the 156.4 x 95.0 um outline. The
+bank was then reshaped to 152.5 x 96.7 um and resynthesized, so the flow is run again
+from scan on the new placement.
