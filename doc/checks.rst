@@ -132,7 +132,8 @@ the three netlists, links ``rcu_top`` and reads the top's SPEF and each
 partition's SPEF with ``-path`` for each instance. It reads the top's SDC,
 which must name nothing that the netlist lacks, and reports the worst setup
 and hold slack, the worst paths and how many nets were left without
-parasitics. Clocks are propagated only when every level has a clock tree.
+parasitics. It also gives the worst setup and hold path through the
+partitions' pins, since those paths are timed whole only here. Clocks are propagated only when every level has a clock tree.
 Otherwise they are ideal,
 because the top's clock net before clock tree synthesis is one unbuffered
 wire. The memories are timed from their typical view at both corners, since

@@ -244,6 +244,24 @@ if {$setup eq "" || $hold eq ""} {
 set setup_ps [expr {$setup * 1e12}]
 set hold_ps [expr {$hold * 1e12}]
 
+# Paths through the partitions' pins, the ones that only a flat run times whole
+set boundary {}
+foreach {instance master} $instances {
+  foreach pin [get_pins -of_objects [get_cells $instance]] {
+    if {![string match */clk [get_full_name $pin]]} {
+      lappend boundary $pin
+    }
+  }
+}
+foreach {delay check} {max setup min hold} {
+  set path [lindex [find_timing_paths -through $boundary -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    fail "$corner $mode: no $check path through the partitions' pins"
+  }
+  puts [format "flat-timing: RESULT %s %s across partition pins: worst %s %.1f ps, %s to %s" $corner $mode $check \
+    [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
 puts "flat-timing: worst setup paths, $corner $mode"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout}
