@@ -53,8 +53,9 @@ A check takes the most advanced database of a level, in the order
 ``final``, ``route``, ``cts``, ``scan`` and ``place``, and prints which one it
 used. The scan flush needs stitched chains, so it starts at ``scan``. The
 back end may rerun an early stage while the later databases stand, so a
-database that is older than an earlier stage's is still taken, with a note
-that it does not show the latest placement.
+database that is older than an earlier stage's is passed over with a note.
+Only when every database is overtaken like this is the most advanced one
+taken, again with a note.
 
 Scan flush
 ----------

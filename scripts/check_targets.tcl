@@ -39,41 +39,52 @@ if {$step eq "total"} {
   exit 0
 }
 
-# An earlier stage rerun after this one leaves this database behind the latest placement
-proc stale_note {check level stage} {
+# The most advanced database that no earlier stage has overtaken, else the most
+# advanced one with a note, since the back end may rerun an early stage while later ones stand
+proc pick_database {check level stages} {
   set order {floorplan pdn place scan cts route final}
-  set path build/$level/$stage.odb
-  set newer {}
-  foreach earlier [lrange $order 0 [expr {[lsearch $order $stage] - 1}]] {
-    set other build/$level/$earlier.odb
-    if {[file exists $other] && [file mtime $other] > [file mtime $path]} {
-      lappend newer $earlier
+  set found {}
+  foreach stage $stages {
+    if {[file exists build/$level/$stage.odb]} {
+      lappend found $stage
     }
   }
-  if {[llength $newer]} {
-    puts "$check: NOTE $path is older than the [join $newer {, }] database of $level, so it does not show the latest placement"
+  foreach stage $found {
+    set path build/$level/$stage.odb
+    set current 1
+    foreach earlier [lrange $order 0 [expr {[lsearch $order $stage] - 1}]] {
+      set other build/$level/$earlier.odb
+      if {[file exists $other] && [file mtime $other] > [file mtime $path]} {
+        set current 0
+      }
+    }
+    if {$current} {
+      set skipped [lrange $found 0 [expr {[lsearch $found $stage] - 1}]]
+      if {[llength $skipped]} {
+        puts "$check: NOTE [join $skipped {, }] of $level left out, as an earlier stage has been rerun since"
+      }
+      return $stage
+    }
   }
+  if {[llength $found]} {
+    puts "$check: NOTE every database of $level from [lindex $found end] on is older than an earlier stage's, so [lindex $found 0].odb does not show the latest placement"
+    return [lindex $found 0]
+  }
+  return ""
 }
 
 # One level, from its latest database unless TARGET_DB names another
 set level $::env(LEVEL)
-set database ""
-foreach stage {final route cts scan place} {
-  if {[file exists build/$level/$stage.odb]} {
-    set database build/$level/$stage.odb
-    break
-  }
-}
 if {[info exists ::env(TARGET_DB)]} {
   set database $::env(TARGET_DB)
+} else {
+  set stage [pick_database check-targets $level {final route cts scan place}]
+  set database [expr {$stage eq "" ? "" : "build/$level/$stage.odb"}]
 }
 if {$database eq "" || ![file exists $database]} {
   fail "$level has no placed or routed database"
 }
 set source [file rootname [file tail $database]]
-if {![info exists ::env(TARGET_DB)]} {
-  stale_note check-targets $level $source
-}
 read_db $database
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]

@@ -28,17 +28,28 @@ FLOW_STAGES = ("floorplan", "pdn", "place", "scan", "cts", "route", "final")
 
 
 def latest_database(level, stages=STITCHED_STAGES, check="scan-flush"):
-    """The most advanced database of a level, with a note when an earlier stage is newer."""
-    for stage in stages:
+    """The most advanced database of a level that no earlier stage has overtaken.
+
+    The back end may rerun an early stage while later databases stand. Those are
+    passed over, and only when none is current is the most advanced one taken,
+    with a note.
+    """
+    found = [stage for stage in stages if os.path.isfile(f"build/{level}/{stage}.odb")]
+    for stage in found:
         path = f"build/{level}/{stage}.odb"
-        if os.path.isfile(path):
-            earlier = FLOW_STAGES[:FLOW_STAGES.index(stage)]
-            newer = [s for s in earlier if os.path.isfile(f"build/{level}/{s}.odb")
-                     and os.path.getmtime(f"build/{level}/{s}.odb") > os.path.getmtime(path)]
-            if newer:
-                say(check, f"NOTE {path} is older than the {', '.join(newer)} database of {level}, "
-                    "so it does not show the latest placement")
+        earlier = FLOW_STAGES[:FLOW_STAGES.index(stage)]
+        newer = [s for s in earlier if os.path.isfile(f"build/{level}/{s}.odb")
+                 and os.path.getmtime(f"build/{level}/{s}.odb") > os.path.getmtime(path)]
+        if not newer:
+            skipped = found[:found.index(stage)]
+            if skipped:
+                say(check, f"NOTE {', '.join(skipped)} of {level} left out, as an earlier stage has been rerun since")
             return stage, path
+    if found:
+        path = f"build/{level}/{found[0]}.odb"
+        say(check, f"NOTE every database of {level} from {found[-1]} on is older than an earlier stage's, "
+                   f"so {path} does not show the latest placement")
+        return found[0], path
     return None, None
 
 
