@@ -8,15 +8,15 @@ gds = "build/rcu_top/final.gds"
 
 [[macro]]
 name = "rcu_bank"
-lef = "build/rcu_bank/views/rcu_bank.lef"
+lef = "build/rcu_bank/final_views/rcu_bank.lef"
 gds = "build/rcu_bank/final.gds"
-lib = { slow = "build/rcu_bank/views/rcu_bank_ss.lib", typical = "build/rcu_bank/views/rcu_bank_tt.lib", fast = "build/rcu_bank/views/rcu_bank_ff.lib" }
+lib = { slow = "build/rcu_bank/final_views/rcu_bank_ss.lib", typical = "build/rcu_bank/final_views/rcu_bank_tt.lib", fast = "build/rcu_bank/final_views/rcu_bank_ff.lib" }
 
 [[macro]]
 name = "rcu_sample"
-lef = "build/rcu_sample/views/rcu_sample.lef"
+lef = "build/rcu_sample/final_views/rcu_sample.lef"
 gds = "build/rcu_sample/final.gds"
-lib = { slow = "build/rcu_sample/views/rcu_sample_ss.lib", typical = "build/rcu_sample/views/rcu_sample_tt.lib", fast = "build/rcu_sample/views/rcu_sample_ff.lib" }
+lib = { slow = "build/rcu_sample/final_views/rcu_sample_ss.lib", typical = "build/rcu_sample/final_views/rcu_sample_tt.lib", fast = "build/rcu_sample/final_views/rcu_sample_ff.lib" }
 
 # The banks' memories, for the bench and the hardened blocks
 [[macro]]
