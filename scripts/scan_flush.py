@@ -116,7 +116,7 @@ def kit_models(out_dir):
     return out_path
 
 
-def write_netlist(level, database, work, check):
+def write_netlist(level, database, work):
     """Writes the netlist of a database and traces its chains in OpenROAD."""
     netlist = os.path.join(work, f"{level}.v")
     chains = os.path.join(work, f"{level}.chains")
@@ -186,7 +186,7 @@ def prepare_level(level, work, netlist_override=None):
     if database is None:
         raise CheckError(f"{level} has no stitched database ({', '.join(s + '.odb' for s in STITCHED_STAGES)})")
     say("scan-flush", f"{level} from {database}")
-    netlist, chain_file = write_netlist(level, database, work, "scan-flush")
+    netlist, chain_file = write_netlist(level, database, work)
     if netlist_override:
         netlist = netlist_override
     chains = read_chains(chain_file)
