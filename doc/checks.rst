@@ -9,7 +9,8 @@ tool, database, report or report section, a line it cannot parse, a crash and
 a time-out all count as failures. ``make own-checks`` runs all four and counts
 the failures. The scratch files go to ``build/scratch_checks/``.
 
-Each check has a selftest that must see it fail on a broken input.
+Each check has a selftest that must see it fail on a broken input, and
+``make own-checks-selftest`` runs all four.
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@
 CHECK_LEVELS := rcu_bank rcu_sample rcu_top
 CHECK_SCRATCH := $(BUILD)/scratch_checks
 
-.PHONY: own-checks scan-flush reset-xcheck flat-timing check-targets
+.PHONY: own-checks own-checks-selftest scan-flush reset-xcheck flat-timing check-targets
 .PHONY: scan-flush-selftest reset-xcheck-selftest flat-timing-selftest check-targets-selftest flat-timing-prepare
 .PHONY: $(addprefix scan-flush-,$(CHECK_LEVELS))
 
@@ -18,6 +18,15 @@ own-checks:
 	  else failed=$$((failed + 1)); echo "own-checks: $$check failed"; fi; \
 	done; \
 	echo "own-checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+own-checks-selftest:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check-selftest; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "own-checks-selftest: $$check-selftest failed"; fi; \
+	done; \
+	echo "own-checks-selftest: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # Scan flush on each level's stitched netlist
@@ -111,7 +120,8 @@ flat-timing-selftest: flat-timing-prepare
 	@if FLAT_STEP=time FLAT_WORK=$(FLAT_WORK) CORNER=SS MODE=func FLAT_SDC=$(FLAT_WORK)/rcu_top.tight.sdc \
 	    timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_WORK)/selftest.log 2>&1; then \
 	  echo "flat-timing-selftest: a 700 ps clock passed"; exit 1; fi
-	@grep "^flat-timing: \(RESULT\|FAIL\)" $(FLAT_WORK)/selftest.log
+	@grep "^flat-timing: RESULT SS func setup" $(FLAT_WORK)/selftest.log
+	@grep "^flat-timing: FAIL SS func has negative slack" $(FLAT_WORK)/selftest.log
 	@echo "flat-timing-selftest: flat timing fails on a clock it cannot meet, as it must"
 
 # Targets: the floorplan check on each placed database, then Vt shares, cells and M7 on the latest ones
