@@ -22,7 +22,7 @@ back_inputs_rcu_top := $(foreach block,$(BACK_PARTITIONS),$(BUILD)/$(block)/fina
 .SECONDEXPANSION:
 $(addprefix scan-,$(BACK_LEVELS)): scan-%: $$(call upstream,place-%)
 	$(call phys_env,$*) flow/stage.sh $* scan $(BACK_COMMON) flow/config_$*.tcl flow/scan.tcl \
-	  constraints/$*.func.sdc $(BUILD)/$*/place.stamp
+	  constraints/$*.func.sdc $(BUILD)/$*/place.stamp $(back_inputs_$*)
 	@cat $(BUILD)/$*/reports/scan_chains.txt
 
 $(addprefix cts-,$(BACK_LEVELS)): cts-%: $$(call upstream,scan-%)

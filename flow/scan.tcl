@@ -12,6 +12,27 @@ file mkdir $reports
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
+# Partition masters from their routed abstracts
+# The top was placed with the placement abstracts, whose obstructions stop short of the
+# routed wires. Each partition is swapped to its routed abstract, read as a library of
+# its own, and the old library is dropped, so the database holds the view that sign-off
+# is given. Size and pins are the same.
+if {$level eq "rcu_top"} {
+  foreach partition $partitions {
+    set routed_lef $build_dir/logs/${partition}_routed.lef
+    file copy -force build/$partition/final_views/$partition.lef $routed_lef
+    set placed_master [$db findMaster $partition]
+    read_lef -library $routed_lef
+    set routed_master [[$db findLib ${partition}_routed] findMaster $partition]
+    foreach inst [$block getInsts] {
+      if {[$inst getMaster] eq $placed_master && ![$inst swapMaster $routed_master]} {
+        error "scan: [$inst getName] does not take the routed abstract of $partition"
+      }
+    }
+    odb::dbLib_destroy [$placed_master getLib]
+  }
+}
+
 # Chain ports of each clock
 switch $level {
   rcu_bank {
