@@ -43,10 +43,10 @@ Sizes and constants
      - 32 (2.0 voxels)
      - smallest truncation distance that a configuration can set
    * - ``LOOP``
-     - 16 cycles
+     - 17 cycles
      - from a ray's issue to the first cycle it can issue again
 
-The 16-cycle loop leaves two of the 18 cycles that ``RAYS = 18`` allows as
+The 17-cycle loop leaves one of the 18 cycles that ``RAYS = 18`` allows as
 margin, so the issue slot stays full while every ray is marching.
 
 Number formats
@@ -437,14 +437,17 @@ A ray picked at cycle ``c`` returns its sample to the step unit at
      - step input register
    * - 13
      - top
-     - step length, hit and retire decisions
+     - scaled step ``S * TS``, hit and retire decisions
    * - 14
      - top
-     - step times direction
+     - step length
    * - 15
      - top
-     - new position and ``t``
+     - step times direction
    * - 16
+     - top
+     - new position and ``t``
+   * - 17
      - top
      - ray state written, ray ready for the next pick
 

@@ -44,7 +44,7 @@ module rcu_ray_table #(
     output     [19:0]     gather_prev_t,
     output     [19:0]     gather_t,
 
-    // step unit ports, stages 13 and 14
+    // step unit ports, stages 13 to 15
     input      [RAYS-1:0] state_select,
     output     [7:0]      state_tag,
     output     [7:0]      state_count,
@@ -60,7 +60,7 @@ module rcu_ray_table #(
     output     [21:0]     pos_y,
     output     [21:0]     pos_z,
 
-    // retire and write-back, stages 14 and 16
+    // retire and write-back, stages 14 and 17
     input      [RAYS-1:0] retire,
     input      [RAYS-1:0] store,
     input                 store_hit,

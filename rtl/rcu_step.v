@@ -1,11 +1,12 @@
-// Step unit, stages 12 to 16.
-// Stage 13 applies the step rules and decides hit and retire, stage 14
-// multiplies the step by the direction, stages 15 and 16 form the new
-// position and t, and the ray state is written back at the end of stage 16.
-// Direction and position are read from the table one stage ahead of their
-// use, so no read mux sits in front of a multiplier or an adder. A hit is
-// written back with a zero step, so the ray keeps its cell for the gather,
-// and its previous sample stays in the table for the refinement.
+// Step unit, stages 12 to 17.
+// Stage 13 forms the scaled step and decides hit and retire, stage 14 picks
+// the step length, stage 15 multiplies it by the direction, stages 16 and 17
+// form the new position and t, and the ray state is written back at the end
+// of stage 17. Direction and position are read from the table one stage
+// ahead of their use, so no read mux sits in front of a multiplier or an
+// adder. A hit is written back with a zero step, so the ray keeps its cell
+// for the gather, and its previous sample stays in the table for the
+// refinement.
 module rcu_step #(
     parameter RAYS = 18
 ) (
@@ -151,9 +152,8 @@ module rcu_step #(
         sample_value <= smp_value;
     end
 
-    // stage 13, step rules and the TS multiply, with the direction read
+    // stage 13, step rules and the TS multiply
     assign state_select = sample_ray;
-    assign dir_select = sample_ray;
 
     wire        negative = sample_value[15];
     wire        hit = sample_ok & negative & state_prev_valid & ~state_prev_negative;
@@ -172,14 +172,6 @@ module rcu_step #(
             fixed_step = MIN_STEP;
     end
 
-    // eight digits cover a signed 16-bit direction, the ninth stays zero
-    wire [26:0] digits_x = booth_digits({{2{dir_x[15]}}, dir_x});
-    wire [26:0] digits_y = booth_digits({{2{dir_y[15]}}, dir_y});
-    wire [26:0] digits_z = booth_digits({{2{dir_z[15]}}, dir_z});
-    wire [26:0] direction_x = {3'b000, digits_x[23:0]};
-    wire [26:0] direction_y = {3'b000, digits_y[23:0]};
-    wire [26:0] direction_z = {3'b000, digits_z[23:0]};
-
     reg            decide_valid;
     reg [RAYS-1:0] decide_ray;
     reg            decide_hit;
@@ -187,9 +179,6 @@ module rcu_step #(
     reg            decide_scaled;
     reg [12:0]     decide_product;
     reg [12:0]     decide_fixed;
-    reg [26:0]     decide_dir_x;
-    reg [26:0]     decide_dir_y;
-    reg [26:0]     decide_dir_z;
     reg [19:0]     decide_t;
     reg [7:0]      decide_count;
     reg [7:0]      decide_tag;
@@ -219,9 +208,6 @@ module rcu_step #(
         decide_scaled <= sample_ok & ~negative;
         decide_product <= scaled[30:18];
         decide_fixed <= fixed_step;
-        decide_dir_x <= direction_x;
-        decide_dir_y <= direction_y;
-        decide_dir_z <= direction_z;
         decide_t <= state_t;
         decide_count <= count_next;
         decide_tag <= state_tag;
@@ -238,14 +224,67 @@ module rcu_step #(
     assign miss_t = decide_t;
     assign retire = decide_ray & {RAYS{finished}};
 
-    // stage 14, step times direction, with the position read
-    assign pos_select = decide_ray;
+    // stage 14, step length, with the direction read
+    // The selection has its own stage because it drives the 13-bit step into
+    // all three direction multipliers, and after placement the compare, the
+    // mux and their fanout buffers left no room for the multiply behind them.
+    assign dir_select = decide_ray;
 
-    wire               product_short = decide_product < MIN_STEP;
-    wire        [12:0] step = (decide_scaled & ~product_short) ? decide_product : decide_fixed;
-    wire        [33:0] move_x = booth_product({3'b000, step}, decide_dir_x);
-    wire        [33:0] move_y = booth_product({3'b000, step}, decide_dir_y);
-    wire        [33:0] move_z = booth_product({3'b000, step}, decide_dir_z);
+    wire        product_short = decide_product < MIN_STEP;
+    wire [12:0] step = (decide_scaled & ~product_short) ? decide_product : decide_fixed;
+
+    // eight digits cover a signed 16-bit direction, the ninth stays zero
+    wire [26:0] digits_x = booth_digits({{2{dir_x[15]}}, dir_x});
+    wire [26:0] digits_y = booth_digits({{2{dir_y[15]}}, dir_y});
+    wire [26:0] digits_z = booth_digits({{2{dir_z[15]}}, dir_z});
+
+    reg            length_valid;
+    reg [RAYS-1:0] length_ray;
+    reg            length_hit;
+    reg [12:0]     length_step;
+    reg [23:0]     length_dir_x;
+    reg [23:0]     length_dir_y;
+    reg [23:0]     length_dir_z;
+    reg [19:0]     length_t;
+    reg [7:0]      length_count;
+    reg            length_ok;
+    reg [15:0]     length_value;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            length_valid <= 1'b0;
+        else
+            length_valid <= decide_valid & ~decide_retire;
+    end
+
+    wire length_clk;
+
+    rcu_clock_gate u_length_gate (
+        .clk       (clk),
+        .enable    (decide_valid),
+        .scan_en   (scan_en),
+        .gated_clk (length_clk)
+    );
+
+    always @(posedge length_clk) begin
+        length_ray <= decide_ray;
+        length_hit <= decide_hit;
+        length_step <= step;
+        length_dir_x <= digits_x[23:0];
+        length_dir_y <= digits_y[23:0];
+        length_dir_z <= digits_z[23:0];
+        length_t <= decide_t;
+        length_count <= decide_count;
+        length_ok <= decide_ok;
+        length_value <= decide_value;
+    end
+
+    // stage 15, step times direction, with the position read
+    assign pos_select = length_ray;
+
+    wire [33:0] move_x = booth_product({3'b000, length_step}, {3'b000, length_dir_x});
+    wire [33:0] move_y = booth_product({3'b000, length_step}, {3'b000, length_dir_y});
+    wire [33:0] move_z = booth_product({3'b000, length_step}, {3'b000, length_dir_z});
 
     reg            move_valid;
     reg [RAYS-1:0] move_ray;
@@ -266,39 +305,39 @@ module rcu_step #(
         if (!rst_n)
             move_valid <= 1'b0;
         else
-            move_valid <= decide_valid & ~decide_retire;
+            move_valid <= length_valid;
     end
 
     wire move_clk;
 
     rcu_clock_gate u_move_gate (
         .clk       (clk),
-        .enable    (decide_valid),
+        .enable    (length_valid),
         .scan_en   (scan_en),
         .gated_clk (move_clk)
     );
 
     always @(posedge move_clk) begin
-        move_ray <= decide_ray;
-        move_hit <= decide_hit;
+        move_ray <= length_ray;
+        move_hit <= length_hit;
         move_delta_x <= move_x[29:14];
         move_delta_y <= move_y[29:14];
         move_delta_z <= move_z[29:14];
         move_pos_x <= pos_x;
         move_pos_y <= pos_y;
         move_pos_z <= pos_z;
-        move_step <= step;
-        move_t <= decide_t;
-        move_count <= decide_count;
-        move_ok <= decide_ok;
-        move_value <= decide_value;
+        move_step <= length_step;
+        move_t <= length_t;
+        move_count <= length_count;
+        move_ok <= length_ok;
+        move_value <= length_value;
     end
 
-    // stage 15, lower half of the new position and t
+    // stage 16, lower half of the new position and t
     // The upper bits of the position and of t only take the carry of the
-    // lower add (and the sign of the delta), so they are finished in stage 16,
+    // lower add (and the sign of the delta), so they are finished in stage 17,
     // which has time to spare. This keeps a full 22-bit carry chain out of
-    // stage 15.
+    // stage 16.
     reg            update_valid;
     reg [RAYS-1:0] update_ray;
     reg            update_hit;
@@ -350,7 +389,7 @@ module rcu_step #(
         update_value <= move_value;
     end
 
-    // stage 16, upper bits, beat-count flags and write-back
+    // stage 17, upper bits, beat-count flags and write-back
     // the sign-extended delta adds all ones to the upper bits, the carry one
     wire [5:0] high_x = update_high_x + {6{update_down[0]}} + {5'd0, update_low_x[16]};
     wire [5:0] high_y = update_high_y + {6{update_down[1]}} + {5'd0, update_low_y[16]};
@@ -369,5 +408,9 @@ module rcu_step #(
     assign store_ok = update_ok;
     assign store_sample = update_value;
     assign store_sample_t = update_t;
+
+    // lint sink: the low product bits only carry into the kept ones, the top
+    // ones repeat the sign, and the ninth direction digit is always zero
+    wire unused_bits = ^{scaled[33:31], scaled[17:0], digits_x[26:24], digits_y[26:24], digits_z[26:24], move_x[33:30], move_x[13:0], move_y[33:30], move_y[13:0], move_z[33:30], move_z[13:0]};
 
 endmodule

@@ -718,7 +718,7 @@ module rcu_top (
     // the top's own chains are stitched after placement
     assign scan_out[51:28] = 24'd0;
 
-    // stages 12 to 16
+    // stages 12 to 17
     wire [7:0]  miss_tag;
     wire [7:0]  miss_count;
     wire [19:0] miss_t;
