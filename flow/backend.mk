@@ -5,6 +5,8 @@ BACK_LEVELS := rcu_bank rcu_sample rcu_top
 BACK_PARTITIONS := rcu_bank rcu_sample
 BACK_COMMON := flow/stage.sh flow/common.tcl
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: $(foreach stage,scan cts route finish backend signoff,$(addprefix $(stage)-,$(BACK_LEVELS)))
 .PHONY: $(addprefix final-views-,$(BACK_PARTITIONS)) backend
@@ -57,7 +59,7 @@ backend: $(addprefix backend-,$(BACK_LEVELS))
 
 # Full sign-off of one level; it takes a while, so start it in the background
 $(addprefix signoff-,$(BACK_LEVELS)): signoff-%: $$(call upstream,backend-%)
-	@status=0; signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_$*_full \
+	@status=0; signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_$*_full \
 	  > $(BUILD)/signoff_$*_full.log 2>&1 || status=$$?; \
 	tail -n 3 $(BUILD)/signoff_$*_full.log; exit $$status
 

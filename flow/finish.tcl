@@ -29,6 +29,23 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
+# Port nets named like a flop
+# A flop named like its output bit (grd_x[0]) makes the SPEF reader take that port
+# net's nodes (grd_x[0]:1) for pins of the flop, so such nets are renamed. Ports,
+# flops and wires keep their names.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$block findInst [string map {[ \\[ ] \\]} [$net getName]]] ne "NULL"} {
+    $net rename "[string trim [regsub -all {[][]} [$net getName] _] _]_port"
+    incr renamed
+  }
+}
+puts "finish: $renamed port nets renamed apart from flops"
+
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 

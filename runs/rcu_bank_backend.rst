@@ -68,5 +68,35 @@ the cells as instances. The partition views of this run gave a clock insertion o
 to 279 ps at SS and 114 to 159 ps at FF.
 
 This run was made on the placement of 23:57, with the 156.4 x 95.0 um outline. The
-bank was then reshaped to 152.5 x 96.7 um and resynthesized, so the flow is run again
+bank was then reshaped to 152.5 x 96.7 um and resynthesized, so the flow was run again
 from scan on the new placement.
+
+Second run, 152.5 x 96.7 um
+---------------------------
+
+The same scripts, on the placement of 01:05 (+0.5 ps WNS at placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup SS
+     - hold FF
+   * - tree, before repair
+     - -93.5
+     - -39.9
+   * - tree, after repair (1,140 hold buffers)
+     - +4.0
+     - +11.1
+   * - global route, before repair
+     - -39.3
+     - +3.4
+   * - global route, after repair
+     - -15.2
+     - +6.9
+
+Global routing had no overflow and detailed routing ended with no violation. The
+final database has 9,243 cells (1,127 um2) at 54.2% of the core, 12,000 instances
+with taps and buffers, and no antenna violation. The routed abstract differs from the
+placement one only in its obstructions, which reach 14 nm higher (94.631 um against
+94.617), so the top takes the routed abstract before its own back end.
