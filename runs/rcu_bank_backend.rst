@@ -100,3 +100,37 @@ final database has 9,243 cells (1,127 um2) at 54.2% of the core, 12,000 instance
 with taps and buffers, and no antenna violation. The routed abstract differs from the
 placement one only in its obstructions, which reach 14 nm higher (94.631 um against
 94.617), so the top takes the routed abstract before its own back end.
+
+Sign-off
+--------
+
+The first full run (``signoff run signoff/rcu_bank.toml -j 8``) failed parasitics,
+power and drop on one fault::
+
+    fail SS: 70 of 10014 loaded nets have no or partial parasitics (unrouted or open?): grd_x[0], ...
+    error run: the parasitics do not fit the layout (pin grd_z[3]:10 not found)
+
+The output flops carry their port's name, so the SPEF reader took the port net's
+nodes (``grd_z[3]:10``) for pins of the flop. The finish stage now renames those 70
+port nets (``grd_z_3_port``), leaving ports, flops and wires as they were. The next
+run, with ``--record``, ended ``SIGNOFF PASS rcu_bank: 27 passed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack SS, TT, FF (func)
+     - +11.5, +134.4, +174.2 ps
+   * - hold slack SS, TT, FF
+     - +27.8, +15.5, +4.8 ps
+   * - clock latency, skew, slew at TT
+     - 252 ps, 60 ps, 29.4 ps
+   * - worst port register from the mean arrival
+     - 25.6 ps
+   * - router violations, DRC violations
+     - 0, 0
+   * - placed cells, cell area, utilization
+     - 9,243, 1,127 um2, 54.2%
+   * - power, static drop
+     - 24.3 mW, 2.5 mV (0.36%)

@@ -1,0 +1,53 @@
+rcu_sample back end
+===================
+
+Runs of ``make scan-rcu_sample`` through ``make final-views-rcu_sample`` on 8 threads,
+with the machine shared with other jobs. Slack is in ps, SS with setup and FF with
+hold, from OpenROAD's estimates.
+
+First placement, eight chains
+-----------------------------
+
+The placement of 00:05 (-48 ps WNS at placement) gave eight chains of 574 flops and
+-68 ps after scan. The tree with the bank's settings (clusters of 16 within 20 um)
+spread the register arrivals from 269 to 329 ps and left -57.9 ps after repair, on a
+30-stage ripple carry in ``u_normal.sum_squares`` whose launch leaf was 39 ps later
+than its capture leaf::
+
+    313.6 ^ u_normal.pair_zq[0]/CLK (SDFHx1_ASAP7_75t_R)
+   1338.0   data arrival time
+    274.9   clock network delay at u_normal.sum_squares[31]/CLK
+    -57.9   slack (VIOLATED)
+
+Clusters of 12 flops within 15 um brought the arrivals within 293 to 318 ps. The
+route of that placement was stopped when the partition moved to twelve scan ports.
+
+Second placement, twelve chains
+-------------------------------
+
+The placement of 01:11 (+1.9 ps WNS) gave twelve chains of 391 or 392 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup SS
+     - hold FF
+   * - scan and port buffers
+     - -25.2
+     -
+   * - tree, before repair
+     - -56.7
+     - -28.6
+   * - tree, after repair (1,140 hold buffers)
+     - +1.1
+     - +11.2
+   * - global route, before repair
+     - -30.3
+     - +8.8
+   * - global route, after repair
+     - -18.6
+     - +8.9
+
+Global routing had no overflow. The port buffers cost about 25 ps on the input paths,
+whose budget leaves 30% of the cycle inside the partition.
