@@ -77,7 +77,7 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/synth.v
 # counts them. Every sign-off run has its own output folder, since a run empties it.
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_CHECKS := model-check synth sdc-check sdc-check-selftest ci-place-bank early-place-rcu_bank \
-  early-rcu_sample early-rcu_top check-floorplan-rcu_bank check-floorplan-selftest
+  early-rcu_sample early-rcu_top check-floorplan-rcu_bank check-floorplan-selftest-bank
 
 .PHONY: model-check early-place-rcu_bank $(addprefix function-,$(LEVELS))
 

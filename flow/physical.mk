@@ -6,7 +6,7 @@ PHYS_COMMON := flow/stage.sh flow/common.tcl
 KLAYOUT ?= klayout
 
 .PHONY: $(foreach stage,floorplan pdn place views check-floorplan,$(addprefix $(stage)-,$(PHYS_LEVELS)))
-.PHONY: physical check-floorplan check-floorplan-selftest ci-place-bank
+.PHONY: physical check-floorplan check-floorplan-selftest check-floorplan-selftest-bank check-floorplan-selftest-top ci-place-bank
 
 # A level may be run on another netlist, e.g. make place-rcu_bank NETLIST_rcu_bank=build/scratch/x.v
 phys_netlist = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/synth.v)
@@ -56,7 +56,10 @@ $(addprefix check-floorplan-,$(PHYS_LEVELS)): check-floorplan-%: place-%
 check-floorplan: $(addprefix check-floorplan-,$(PHYS_LEVELS))
 
 # The check must fail on a bank with one voxel macro flipped and on a top 3% too wide
-check-floorplan-selftest: place-rcu_bank place-rcu_top
+# The bank half runs in CI; the top half needs the placed top
+check-floorplan-selftest: check-floorplan-selftest-bank check-floorplan-selftest-top
+
+check-floorplan-selftest-bank: place-rcu_bank
 	@mkdir -p $(BUILD)/scratch_phys
 	openroad -no_init -no_splash -exit scripts/check_floorplan_flip.tcl \
 	  > $(BUILD)/scratch_phys/selftest_flip.log 2>&1
@@ -64,13 +67,17 @@ check-floorplan-selftest: place-rcu_bank place-rcu_top
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/scratch_phys/selftest.log 2>&1; then \
 	  echo "check-floorplan-selftest: the check passed a flipped macro"; exit 1; fi
 	@grep "^check-floorplan: FAIL rcu_bank macro .*R0" $(BUILD)/scratch_phys/selftest.log
+	@echo "check-floorplan-selftest-bank: the check fails on a flipped macro, as it must"
+
+check-floorplan-selftest-top: place-rcu_top
+	@mkdir -p $(BUILD)/scratch_phys
 	openroad -no_init -no_splash -exit scripts/check_floorplan_stretch.tcl \
 	  > $(BUILD)/scratch_phys/selftest_stretch.log 2>&1
 	@if LEVEL=rcu_top DB=$(BUILD)/scratch_phys/rcu_top_stretched.odb \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/scratch_phys/selftest_top.log 2>&1; then \
 	  echo "check-floorplan-selftest: the check passed a top 3% too wide"; exit 1; fi
 	@grep "^check-floorplan: FAIL rcu_top outline: aspect" $(BUILD)/scratch_phys/selftest_top.log
-	@echo "check-floorplan-selftest: the check fails on a flipped macro and on a stretched top, as it must"
+	@echo "check-floorplan-selftest-top: the check fails on a stretched top, as it must"
 
 # CI: the bank through global placement, failing on loose constraints, bad macros or supplies
 ci-place-bank: pdn-rcu_bank
