@@ -50,4 +50,12 @@ The placement of 01:11 (+1.9 ps WNS) gave twelve chains of 391 or 392 flops.
      - +8.9
 
 Global routing had no overflow. The port buffers cost about 25 ps on the input paths,
-whose budget leaves 30% of the cycle inside the partition.
+whose budget leaves 30% of the cycle inside the partition. This run was given a setup
+floor of -80 ps for detailed routing (``ROUTE_SETUP_FLOOR_PS``), so that the top would
+get views whatever the estimate said. It was not needed: the estimate after repair was
+-18.6 ps, inside the stage's own floor of -40 ps.
+
+Detailed routing ended with no violation. The finish stage renamed 84 port nets apart
+from their flops. The final database has 30,494 cells (4,510 um2) at 63.4% of the
+core, and the routed view gives the clock pin 3.1 fF (2.1 pF in the placement view,
+before the tree).
