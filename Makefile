@@ -20,6 +20,7 @@ help:
 	@echo "make sdc-check     read every level's SDC in OpenROAD against its netlist"
 	@echo "make early         signoff --early on every level's netlist"
 	@echo "make ci            the checks that CI runs"
+	@echo "make signoff       every level to GDS, the sign-off command and the own checks (hours)"
 
 # Synthesis
 # A level is resynthesized only when the hash of its inputs changes. The hash file is
@@ -110,6 +111,22 @@ ci:
 	  tail -n 25 $(BUILD)/ci/function-$$level.log; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Full sign-off, outside CI: every level from synthesis to GDS, the sign-off command at
+# each level (partitions first, since the top reads their views), then the own checks.
+# Every step runs even after another failed, and the last line counts them.
+SIGNOFF_STEPS := signoff-rcu_bank signoff-rcu_sample signoff-rcu_top check-floorplan \
+  check-floorplan-selftest own-checks own-checks-selftest
+
+.PHONY: signoff
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 -include flow/physical.mk
