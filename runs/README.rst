@@ -1,0 +1,137 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ps: setup at SS, hold
+at FF. Figures before routing are OpenROAD's estimates from placement or global
+routing parasitics; those of a sign-off run come from signoff's own extraction.
+The record of each run is the ``.rst`` file named in the last column, and the
+layout pictures are the ``.png`` files beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - rcu_bank
+     - place 0
+     - c6487ca
+     - placement
+     - +1.4
+     - 0
+     -
+     -
+     -
+     - 14,863 die
+     - rcu_bank_place_1.rst (before)
+   * - rcu_bank
+     - place 1
+     - 638dd1d
+     - placement
+     - +0.5
+     - 0
+     -
+     -
+     -
+     - 14,740 die
+     - rcu_bank_place_1.rst
+   * - rcu_bank
+     - back end 1
+     - 1e75a04
+     - detailed route
+     - -6.8
+     -
+     - +8.6
+     - 0
+     - 0
+     - 14,863 die
+     - rcu_bank_backend.rst
+   * - rcu_bank
+     - sign-off 1
+     - d2f2b90
+     - sign-off, SIGNOFF PASS
+     - +11.5
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 14,740 die, 1,127 cells
+     - rcu_bank_backend.rst, signoff.csv
+   * - rcu_sample
+     - place 0
+     - c6487ca
+     - placement
+     - -48.1
+     - -114.6
+     -
+     -
+     -
+     - 7,770 die
+     - rcu_sample_place_1.rst (before)
+   * - rcu_sample
+     - place 1
+     - 1e0d9af
+     - placement
+     - +1.9
+     - 0
+     -
+     -
+     -
+     - 7,805 die
+     - rcu_sample_place_1.rst
+   * - rcu_sample
+     - back end 1
+     - 064fedd
+     - detailed route
+     - -18.6
+     -
+     - +8.9
+     - 0
+     - 0
+     - 7,805 die, 4,510 cells
+     - rcu_sample_backend.rst
+   * - rcu_top
+     - place 0
+     - c6487ca
+     - placement
+     - -51.6
+     - -338.6
+     -
+     -
+     -
+     - 84,490 die
+     - rcu_top_place_1.rst (before)
+   * - rcu_top
+     - place 1
+     - 1e0d9af
+     - placement
+     - -77.3
+     - -637.4
+     -
+     -
+     -
+     - 83,727 die
+     - rcu_top_place_1.rst
+   * - rcu_top
+     - place 2
+     - 95f279e
+     - placement
+     - -18.9
+     - -18.9
+     -
+     -
+     -
+     - 83,727 die
+     - rcu_top_place_2.rst
+
+The function checks ran in a clean clone of commit 564739c under ``make ci``
+(CI run of 564739c, 14 min 50 s on a shared machine): bench, coverage and
+mutants pass at all three levels, with a throughput figure of 104.69.
