@@ -59,3 +59,37 @@ Detailed routing ended with no violation. The finish stage renamed 84 port nets 
 from their flops. The final database has 30,494 cells (4,510 um2) at 63.4% of the
 core, and the routed view gives the clock pin 3.1 fF (2.1 pF in the placement view,
 before the tree).
+
+Sign-off
+--------
+
+``signoff run signoff/rcu_sample.toml -j 8 --record`` passed 25 checks and failed one
+item of slack::
+
+    fail hold/func/FF: -0.002318 ns (at least 0), rst_n to rst_n_q/D; 1 of 9384 endpoints miss
+
+The input delay of ``rst_n`` refers to the register nearest the mean clock arrival,
+which the routed tree clocks 24 ps before ``rst_n_q``. The route stage repaired hold
+with an 8 ps margin on global-route estimates, and extraction took 10 ps off this
+path. The miss stands in signoff/pending. A hold round on extracted parasitics, with
+an incremental route, is the planned fix and has not been written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack SS, TT, FF (func)
+     - +2.9, +97.5, +133.9 ps
+   * - hold slack SS, TT, FF
+     - +11.8, +3.7, -2.3 ps
+   * - clock latency, skew, slew at TT
+     - 264 ps, 24.6 ps, 27.1 ps
+   * - worst port register from the mean arrival
+     - 12.0 ps
+   * - router violations, DRC violations
+     - 0, 0
+   * - placed cells, cell area, utilization
+     - 30,494, 4,510 um2, 63.4%
+   * - power, static drop
+     - 11.1 mW, 2.6 mV (0.37%)
