@@ -35,7 +35,9 @@ partitions, 400 ps ahead of the flops that launch their enables::
    -333.44 target latency u_table.entry[4].u_entry.u_fixed_gate.u_icg/CLK ^
 
 Before repair, setup was at -260 ps on the gates' ENA pins (493 endpoints) and hold at
--197 ps on chain paths between branches (4,305 endpoints). Setup repair added 265
-buffers without reaching the gates. The delay that the builder puts under each gate
+-130 ps at FF, mostly on chain paths between branches (4,305 endpoints). Repair added
+265 setup buffers and 8,272 hold buffers, and left setup at -105.5 ps (SS) with hold
+at +9.2 ps (FF), on 51,426 instances. The delay that the builder puts under each gate
 has to move above it, so that a gate is clocked with the flops of its enable. That
-step is not written yet, and the top did not reach routing in this round.
+step is not written yet. The route stage was started with a floor of -150 ps
+(``ROUTE_SETUP_FLOOR_PS``), so that the rest of the flow could be seen on the top.
