@@ -71,8 +71,14 @@ item of slack::
 The input delay of ``rst_n`` refers to the register nearest the mean clock arrival,
 which the routed tree clocks 24 ps before ``rst_n_q``. The route stage repaired hold
 with an 8 ps margin on global-route estimates, and extraction took 10 ps off this
-path. The miss stands in signoff/pending. A hold round on extracted parasitics, with
-an incremental route, is the planned fix and has not been written.
+path. The miss stands in signoff/pending.
+
+A hold round on extracted parasitics was tried in the finish stage: extraction, one
+hold buffer from ``repair_timing -hold``, then an incremental detailed route. The
+router climbed to 616,147 violations at 80% of its first pass, because
+``extract_parasitics`` drops the router's patches from the wires it reads. The run was
+stopped and the stage put back as it was. The check has to run in a session of its
+own, with the repair done on the unextracted database, and is not written yet.
 
 .. list-table::
    :header-rows: 1
