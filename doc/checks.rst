@@ -117,9 +117,9 @@ Flat timing
 
 ``scripts/flat_timing.tcl`` first prepares each level in OpenROAD. From a
 routed database (``final`` or ``route``) it writes the netlist and extracts
-parasitics with the kit's rules. When a full sign-off run has written
-``build/signoff_LEVEL_full/layout/final.v`` and a SPEF per corner, those are
-taken instead. From a placed database it writes estimated parasitics, and
+parasitics with the kit's rules. When a full sign-off run of the same
+``final.odb`` has written ``build/signoff_LEVEL_full/layout/final.v`` and a
+SPEF per corner, those are taken instead. From a placed database it writes estimated parasitics, and
 every later line says so.
 
 Our own extraction leaves out via resistance, which the kit's rules do not

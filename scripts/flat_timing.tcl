@@ -84,7 +84,12 @@ if {$step eq "prepare"} {
   set tree [expr {$source in {final route cts}}]
   set info [open $work/$level.source w]
   set signoff_netlist build/signoff_${level}_full/layout/final.v
-  if {$source eq "final" && [file exists $signoff_netlist] && [signoff_spef $level SS] ne "" && [signoff_spef $level FF] ne ""} {
+  set signoff_current [expr {$source eq "final" && [file exists $signoff_netlist] &&
+    [file mtime $signoff_netlist] >= [file mtime build/$level/final.odb]}]
+  if {$source eq "final" && [file exists $signoff_netlist] && !$signoff_current} {
+    puts "flat-timing: NOTE signoff's files of $level are older than final.odb, so we extract our own"
+  }
+  if {$source eq "final" && $signoff_current && [signoff_spef $level SS] ne "" && [signoff_spef $level FF] ne ""} {
     file copy -force $signoff_netlist $work/$level.v
     puts $info "$level $source $tree signoff [signoff_spef $level SS] [signoff_spef $level FF]"
     close $info
