@@ -23,7 +23,6 @@ module reset_xcheck_tb;
     reg fill_first = 1'b0;
     reg [127:0] fill_data = 128'd0;
     wire fill_ready;
-    wire [51:0] scan_out;
 
     always #(CLK_PERIOD / 2) clk = ~clk;
 
@@ -49,8 +48,8 @@ module reset_xcheck_tb;
         .fill_first   (fill_first),
         .fill_data    (fill_data),
         .scan_en      (1'b0),
-        .scan_in      (52'd0),
-        .scan_out     (scan_out)
+        .scan_in      ('0),
+        .scan_out     ()
     );
 
     reg released = 1'b0;
