@@ -20,7 +20,6 @@ if {$level ne "rcu_top"} {
 } else {
   source $flow_dir/place_$level.tcl
   global_placement -skip_initial_place -timing_driven -density $place_density
-  release_held
 }
 if {[info exists ::env(PLACE_GLOBAL_ONLY)]} {
   return

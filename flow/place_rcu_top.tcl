@@ -2,10 +2,12 @@
 # The netlist keeps hierarchical names on registers only, so each unit's
 # registers are seeded in the channels where its data flows and held there while
 # the initial placement puts the logic around them. They are then released, and
-# the timing-driven placement starts from that picture. The two register files,
-# the ray table and the result queue, stay held through global placement too.
-# Released, the table drifted across the sampling column and took the step unit
-# with it, and the queue's write bus pulled the step unit east.
+# the timing-driven placement starts from that picture. Nothing stays held
+# through global placement. Holding the ray table and the result queue helped
+# while the step select shared a stage with the multipliers, but with the step
+# length in a stage of its own it cost 16% more cell area in buffers and three
+# times as many nets across the sampling column, and missed timing where the
+# free placement meets it.
 
 proc inst_box {name} {
   set box [[[ord::get_db_block] findInst $name] getBBox]
@@ -32,44 +34,33 @@ set channels [dict create \
   west_column [list $bank0_east $south_top $sample_west $north_bottom] \
   west_column_middle [list $bank0_east [expr {$south_top + $column_height / 4}] \
     $sample_west [expr {$north_bottom - $column_height / 4}]] \
-  west_middle_table [list 0 $bank2_top [expr {$bank0_east - 25000}] $bank0_bottom] \
   east_column [list $sample_east $south_top $bank1_west $north_bottom] \
   north_west [list 0 $north_bottom $sample_west $die_top] \
   south_west [list 0 0 $sample_west $south_top] \
   south_middle [list [expr {$bank2_east - 30000}] 0 [expr {$bank3_west + 30000}] $south_top]]
 
-# Units, their channels and whether they stay held through global placement
+# Units and their channels
 # The configuration registers of the ray input feed the step and address units,
 # so the input sits at the east end of its channel, where the west column meets
-# it, rather than at the ray pins. The table keeps the west column free for the
-# units of the ray loop, and a held register file needs room around it, since
-# global placement diverged with the table in the west column or the queue in
-# the east middle channel alone.
+# it, rather than at the ray pins.
 set unit_channels {
-  u_input   {west_middle_east} free
-  u_table   {west_middle_table north_west south_west} held
-  u_step    {west_column_middle west_middle_east} free
-  u_arbiter {west_column_middle} free
-  u_address {west_column_middle} free
-  u_queue   {east_middle east_column} held
-  u_fill    {south_middle} free
+  u_input   {west_middle_east}
+  u_table   {west_middle west_column north_west south_west}
+  u_step    {west_column_middle west_middle_east}
+  u_arbiter {west_column_middle}
+  u_address {west_column_middle}
+  u_queue   {east_middle east_column}
+  u_fill    {south_middle}
 }
 
-# Seeds on a grid over each unit's channels. They are sorted by name with the
-# first index last, so that the copies of one bit in the entries of a register
-# file start side by side, as its read multiplexer wants them.
+# Seeds on a grid over each unit's channels, in name order, so that the bits of
+# one register start side by side
 set seeded {}
-set held {}
-foreach {unit names hold} $unit_channels {
+foreach {unit names} $unit_channels {
   set members {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match $unit.* $name]} {
-      set key $name
-      if {[regexp {^(.*?)\[([0-9]+)\](.*)$} $name -> head index tail]} {
-        set key [format "%s%s %04d" $head $tail $index]
-      }
-      lappend members [list $key $inst]
+    if {[string match $unit.* [$inst getName]]} {
+      lappend members [list [$inst getName] $inst]
     }
   }
   set members [lsort -dictionary -index 0 $members]
@@ -96,26 +87,16 @@ foreach {unit names hold} $unit_channels {
       set y [expr {round($y1 + ($index / $columns + 0.5) * $height / $rows)}]
       $inst setLocation $x $y
       $inst setPlacementStatus FIRM
-      if {$hold eq "held"} {
-        lappend held $inst
-      } else {
-        lappend seeded $inst
-      }
+      lappend seeded $inst
     }
     incr next $count
   }
-  puts [format "place: %s seeded with %d registers in %s, %s" $unit [llength $members] [join $names ", "] $hold]
+  puts [format "place: %s seeded with %d registers in %s" $unit [llength $members] [join $names ", "]]
 }
 
 global_placement -skip_nesterov_place -density $place_density
 foreach inst $seeded {
   $inst setPlacementStatus PLACED
-}
-
-proc release_held {} {
-  foreach inst $::held {
-    $inst setPlacementStatus PLACED
-  }
 }
 
 # Registers of each unit and cell area in each channel, after placement
