@@ -98,6 +98,17 @@ layout pictures are the ``.png`` files beside it.
      - 0
      - 7,805 die, 4,510 cells
      - rcu_sample_backend.rst
+   * - rcu_sample
+     - sign-off 1
+     - a786df5
+     - sign-off, one hold miss
+     - +2.9
+     - 0
+     - -2.3
+     - 0
+     - 0
+     - 7,805 die, 4,510 cells
+     - rcu_sample_backend.rst, signoff.csv
    * - rcu_top
      - place 0
      - c6487ca
@@ -131,6 +142,17 @@ layout pictures are the ``.png`` files beside it.
      -
      - 83,727 die
      - rcu_top_place_2.rst
+   * - rcu_top
+     - place 3
+     - cdd9332
+     - placement
+     - +2.9
+     - 0
+     -
+     -
+     -
+     - 83,727 die
+     - rcu_top_place_3.rst
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
 (CI run of 564739c, 14 min 50 s on a shared machine): bench, coverage and
