@@ -39,7 +39,7 @@ $(addprefix route-,$(BACK_LEVELS)): route-%: $$(call upstream,cts-%)
 
 $(addprefix finish-,$(BACK_LEVELS)): finish-%: $$(call upstream,route-%)
 	$(call phys_env,$*) flow/stage.sh $* finish $(BACK_COMMON) flow/config_$*.tcl flow/finish.tcl \
-	  $(BUILD)/$*/route.stamp $(back_inputs_$*) \
+	  constraints/$*.func.sdc $(BUILD)/$*/route.stamp $(back_inputs_$*) \
 	  $(if $(filter rcu_top,$*),$(foreach block,$(BACK_PARTITIONS),$(BUILD)/$(block)/finish.stamp))
 	@cat $(BUILD)/$*/reports/final_summary.txt
 	@if [ ! runs/$*_route.png -nt $(BUILD)/$*/finish.stamp ]; then \

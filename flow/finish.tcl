@@ -1,13 +1,99 @@
-# Finishing stage: antennas, fill cells, supplies, final database, DEF and GDS
+# Finishing stage: hold on extracted parasitics, antennas, fill cells, supplies, final database, DEF and GDS
 
 source $::env(FLOW_DIR)/common.tcl
 set_thread_count 8
+suppress_message STA 1111
+suppress_message STA 1140
 suppress_message STA 1212
-read_stage_db route
+read_db $build_dir/route.odb
+define_corners ss ff
+read_kit_libs SS ss final_views
+read_kit_libs FF ff final_views
 set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set_layers_and_rc
+set_routing_layers -signal M2-$route_top_layer -clock M4-$route_top_layer
+
+# Port nets named like a flop
+# A flop named like its output bit (grd_x[0]) makes the SPEF reader take that port
+# net's nodes (grd_x[0]:1) for pins of the flop, so such nets are renamed. Ports,
+# flops and wires keep their names.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$block findInst [string map {[ \\[ ] \\]} [$net getName]]] ne "NULL"} {
+    $net rename "[string trim [regsub -all {[][]} [$net getName] _] _]_port"
+    incr renamed
+  }
+}
+puts "finish: $renamed port nets renamed apart from flops"
+
+# Hold on extracted parasitics
+# The route stage repairs hold on global-route estimates, and extraction can take a
+# few ps off a short path. Extraction drops the router's patches from the wires it
+# reads, so it runs on a copy in a session of its own. A miss at FF gets hold
+# buffers, which alone may move, and the nets they touch are routed again.
+write_db $build_dir/logs/finish_extract.odb
+set spef $build_dir/logs/finish.spef
+set extract [open $build_dir/logs/finish_extract.tcl w]
+puts $extract "read_db $build_dir/logs/finish_extract.odb"
+puts $extract "define_process_corner -ext_model_index 0 X"
+puts $extract "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
+puts $extract "write_spef $spef"
+close $extract
+exec openroad -no_init -no_splash -threads 8 -exit $build_dir/logs/finish_extract.tcl \
+  > $build_dir/logs/finish_extract.log 2>@1
+foreach sta_corner {ss ff} {
+  read_spef -corner $sta_corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set routed_hold [corner_slack ff min]
+set hold_buffers 0
+if {$routed_hold < 0} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 4 -max_buffer_percent 5
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    incr hold_buffers
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/finish_drc.rpt -droute_end_iter 64 -verbose 1
+}
+puts "finish: hold at FF on extracted parasitics $routed_hold ps, $hold_buffers hold buffers added"
 
 # Antennas
 # The ASAP7 technology LEF has no antenna rules, so we expect none here.
@@ -29,22 +115,6 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-# Port nets named like a flop
-# A flop named like its output bit (grd_x[0]) makes the SPEF reader take that port
-# net's nodes (grd_x[0]:1) for pins of the flop, so such nets are renamed. Ports,
-# flops and wires keep their names.
-set renamed 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$block findInst [string map {[ \\[ ] \\]} [$net getName]]] ne "NULL"} {
-    $net rename "[string trim [regsub -all {[][]} [$net getName] _] _]_port"
-    incr renamed
-  }
-}
-puts "finish: $renamed port nets renamed apart from flops"
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
@@ -126,5 +196,7 @@ puts $summary [format "cells %d" $cells]
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary [format "utilization_pct %.1f" [expr {100.0 * $placed_area / $core_area}]]
 puts $summary "antenna_violations $antenna_nets"
+puts $summary "routed_hold_ff_ps $routed_hold"
+puts $summary "hold_buffers $hold_buffers"
 close $summary
 puts [exec cat $reports/final_summary.txt]
