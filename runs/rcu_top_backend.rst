@@ -41,3 +41,11 @@ at +9.2 ps (FF), on 51,426 instances. The delay that the builder puts under each
 has to move above it, so that a gate is clocked with the flops of its enable. That
 step is not written yet. The route stage was started with a floor of -150 ps
 (``ROUTE_SETUP_FLOOR_PS``), so that the rest of the flow could be seen on the top.
+
+Routing
+-------
+
+Global routing found overflow in its first pass and went into its extra iterations,
+about 1.5 minutes each with the M7 tracks 3k+2 taken out and the 8,272 hold buffers
+in the channels. It was stopped at the sixth of 50, when the top was being placed
+again, so the top has no routed database in this round.
