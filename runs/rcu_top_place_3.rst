@@ -103,7 +103,25 @@ from ``u_step.sample_value`` to ``u_step.decide_product`` (+5.6 ps).
    south            615   15%  u_fill 1112, ...
 
 The ray table still splits over both columns, about a third of it east of the
-sampling column, against the plan's west channels. A global route of the H
-database with the back end's settings (layer adjustment 0.25, 50 congestion
-iterations) did not finish in 28 minutes. It was still removing overflow at
-iteration 20, so routability of this placement is open.
+sampling column, against the plan's west channels.
+
+Routability is open. A global route of this database with the back end's
+settings (layer adjustment 0.25, 50 congestion iterations) was still removing
+overflow at iteration 20 when its 28-minute limit ended it. A shorter probe
+with 10 iterations and congestion allowed finished in 3 minutes 21 seconds::
+
+   M2   502216  145475  28.97%   2 /  1 / 6015
+   M4   524710  138543  26.40%   2 /  1 / 7861
+   Total                24.38%   8 / 10 / 15676
+   JUDGE groute wns -366.8 tns -6794.1
+
+Most of the overflow is on the horizontal layers M2 and M4 (where on the die
+was not mapped). On route parasitics the worst endpoints are the
+step unit's reads of the ray table (``u_step.decide_retire`` -366.8 ps,
+``u_step.length_dir_y[22]`` -266.4 ps, ``u_step.decide_count[7]``
+-246.6 ps) and ``u_input.trunc_scale[14]`` (-226.5 ps). These are the nets that
+cross the sampling column, which placement estimates straight and routing takes
+around it. The same probe on the run 2 and J databases, which have three times as many
+crossing nets, did not finish within its 28-minute limit (both were at extra
+iteration 9 of 10). That held placements route worse is an inference from this
+and was not measured to the end.
