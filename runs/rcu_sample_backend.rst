@@ -73,29 +73,17 @@ which the routed tree clocks 24 ps before ``rst_n_q``. The route stage repaired 
 with an 8 ps margin on global-route estimates, and extraction took 10 ps off this
 path. The miss stands in signoff/pending.
 
-A hold round on extracted parasitics was tried in the finish stage: extraction, one
-hold buffer from ``repair_timing -hold``, then an incremental detailed route. The
-router climbed to 616,147 violations at 80% of its first pass, because
-``extract_parasitics`` drops the router's patches from the wires it reads. The run was
-stopped and the stage put back as it was. The check has to run in a session of its
-own, with the repair done on the unextracted database, and is not written yet.
+A hold round on extracted parasitics was first tried in the finish stage's own
+session: extraction, one hold buffer from ``repair_timing -hold``, then an incremental
+detailed route. The router climbed to 616,147 violations at 80% of its first pass,
+because ``extract_parasitics`` drops the router's patches from the wires it reads, so
+that run was stopped. The finish stage now extracts from a copy of the database in a
+session of its own and reads the SPEF back. It read the same miss as sign-off::
 
-.. list-table::
-   :header-rows: 1
+    finish: hold at FF on extracted parasitics -2.33 ps, 1 hold buffers added
 
-   * - figure
-     - value
-   * - setup slack SS, TT, FF (func)
-     - +2.9, +97.5, +133.9 ps
-   * - hold slack SS, TT, FF
-     - +11.8, +3.7, -2.3 ps
-   * - clock latency, skew, slew at TT
-     - 264 ps, 24.6 ps, 27.1 ps
-   * - worst port register from the mean arrival
-     - 12.0 ps
-   * - router violations, DRC violations
-     - 0, 0
-   * - placed cells, cell area, utilization
-     - 30,494, 4,510 um2, 63.4%
-   * - power, static drop
-     - 11.1 mW, 2.6 mV (0.37%)
+The buffer went in with only new cells free to move, and the incremental detailed
+route (four passes, 18 minutes) ended with no violation. The next full run passed
+every check but two items of slack, which only asked for the now empty pending rows
+to be removed. Hold at FF is +5.5 ps, setup at SS +2.9 ps, and the other figures
+above are unchanged (30,495 cells).
