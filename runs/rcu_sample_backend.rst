@@ -87,3 +87,6 @@ route (four passes, 18 minutes) ended with no violation. The next full run passe
 every check but two items of slack, which only asked for the now empty pending rows
 to be removed. Hold at FF is +5.5 ps, setup at SS +2.9 ps, and the other figures
 above are unchanged (30,495 cells).
+
+With the pending rows gone, ``signoff run signoff/rcu_sample.toml -j 8`` ended
+``SIGNOFF PASS rcu_sample: 27 passed``.
