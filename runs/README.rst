@@ -109,6 +109,17 @@ layout pictures are the ``.png`` files beside it.
      - 0
      - 7,805 die, 4,510 cells
      - rcu_sample_backend.rst, signoff.csv
+   * - rcu_sample
+     - sign-off 2
+     - 3cf3620
+     - sign-off, SIGNOFF PASS
+     - +2.9
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 7,805 die, 4,510 cells
+     - rcu_sample_backend.rst, signoff.csv
    * - rcu_top
      - place 0
      - c6487ca
@@ -143,6 +154,17 @@ layout pictures are the ``.png`` files beside it.
      - 83,727 die
      - rcu_top_place_2.rst
    * - rcu_top
+     - back end 1
+     - c123206
+     - clock tree; global route stopped on overflow
+     - -105.5
+     -
+     - +9.2
+     - overflow
+     -
+     - 83,727 die, 51,426 instances
+     - rcu_top_backend.rst
+   * - rcu_top
      - place 3
      - cdd9332
      - placement
@@ -151,7 +173,7 @@ layout pictures are the ``.png`` files beside it.
      -
      -
      -
-     - 83,727 die
+     - 83,727 die (global route probe: 15,676 overflow, -366.8)
      - rcu_top_place_3.rst
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
