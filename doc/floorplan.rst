@@ -84,6 +84,15 @@ fill pins. Requests to the east banks cross the sampling column through the
 north or south perimeter channel, since M7 runs north to south and nothing of
 the top can cross a partition horizontally.
 
+Placement estimates a net straight over the sampling column, so a free
+placement put about a third of the ray table east of it, and global routing
+then found no horizontal track for those nets. After the free placement, the
+place stage gives every cell a side: the registers by their unit, and every
+other cell by the side that most of its neighbours have. Cells of the ray
+loop that lie east of the column are mirrored to the west side, and the west
+side is placed again with the east side blocked and every other cell held.
+The result queue is treated the same way toward the east.
+
 Budgets
 -------
 
@@ -107,6 +116,14 @@ to the registers that feed it. The top balances its own registers against the
 partitions' insertion delay as their timing views give it. Clock gates are
 ``ICGx1`` cells behind ``rcu_clock_gate`` with ``SE`` on ``scan_en``. The ray
 table's entries, the FIFO's entries and the voxel write data are gated.
+
+At the top a gate's registers are spread along a channel, and the tree builder
+gives each gate a subtree of its own, three levels deep, so the gate itself
+was clocked about 400 ps ahead of the registers that launch its enable. The
+clock tree stage therefore clones every top-level gate for each group of at
+most 16 of its registers within 20 um (half perimeter), before the tree is
+built. Each clone then drives one leaf, and is clocked close to the registers
+around it. The clones share the gate's enable and ``SE`` nets.
 
 Power grid
 ----------

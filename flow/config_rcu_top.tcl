@@ -16,3 +16,8 @@ set m7_supply_pitch_tracks 48
 
 # Routing
 set route_top_layer M7
+
+# Clock tree
+# Registers behind one clock gate, at most, in a group within this half perimeter (dbu)
+set gate_group_size 16
+set gate_group_span 20000

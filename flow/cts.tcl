@@ -21,6 +21,80 @@ set_layers_and_rc
 # The platform estimates clock wires at 51 ohm/um, and the tree will run on M5 with 19.
 set_wire_rc -clock -layer M5
 
+# Clock gate clones
+# The builder gives each clock gate a subtree of its own and balances it as one sink.
+# At the top a gate's registers spread along a channel, so the subtree is three levels
+# deep and the gate is clocked 400 ps ahead of the registers that launch its enable.
+# Such a gate is cloned for each group of nearby registers, so that every clone drives
+# one leaf and is clocked with the registers around it.
+if {[info exists gate_group_size]} {
+  proc split_sinks {sinks} {
+    global gate_group_size gate_group_span
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $gate_group_size && $width + $height <= $gate_group_span} {
+      return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]
+  }
+
+  proc group_center {group} {
+    set count [llength $group]
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double($count))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double($count))}]
+    list $x $y
+  }
+
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set clone_count 0
+  foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set groups [split_sinks $sinks]
+    $gate setLocation {*}[group_center [lindex $groups 0]]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$index"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_clone_$index"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $clone setLocation {*}[group_center $group]
+      $clone setPlacementStatus PLACED
+      incr clone_count
+    }
+  }
+  puts "cts: [llength $gates] clock gates, $clone_count clones"
+  detailed_placement
+}
+
 # Tree
 # The builder would give the fakerams a macro tree of their own, clocked well ahead of
 # the registers. We show them to it as ordinary sinks, so they join the register tree,

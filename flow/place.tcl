@@ -20,6 +20,7 @@ if {$level ne "rcu_top"} {
 } else {
   source $flow_dir/place_$level.tcl
   global_placement -skip_initial_place -timing_driven -density $place_density
+  release_keep_out
 }
 if {[info exists ::env(PLACE_GLOBAL_ONLY)]} {
   return

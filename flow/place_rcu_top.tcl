@@ -49,7 +49,7 @@ set unit_channels {
   u_step    {west_column_middle west_middle_east}
   u_arbiter {west_column_middle}
   u_address {west_column_middle}
-  u_queue   {east_middle east_column}
+  u_queue   {east_middle}
   u_fill    {south_middle}
 }
 
@@ -97,6 +97,22 @@ foreach {unit names} $unit_channels {
 global_placement -skip_nesterov_place -density $place_density
 foreach inst $seeded {
   $inst setPlacementStatus PLACED
+}
+
+# Keep-out east of the sampling column
+# Placement estimates take a net straight over the sampling column, but routing has no
+# horizontal layer there and must go round through the north or south channel. In a
+# free placement a third of the ray table landed in the east column channel, and global
+# routing found no track for its nets. So that channel and the west end of the east
+# middle channel are blocked while global placement runs. The ray loop then stays west
+# of the column and reaches the east only through the perimeter channels, and the
+# result queue takes the rest of the east middle channel. The keep-out is removed
+# before repair, so that buffers may use it.
+set keep_out [odb::dbBlockage_create $block $sample_east $south_top [expr {$bank1_west + 40000}] $north_bottom]
+
+proc release_keep_out {} {
+  global keep_out
+  odb::dbBlockage_destroy $keep_out
 }
 
 # Registers of each unit and cell area in each channel, after placement
