@@ -75,6 +75,18 @@ proc netlist_cell_area {netlist} {
   return $area
 }
 
+# Legalization, with a longer reach where a level sets legalize_displacement (um):
+# at the top, repair can leave a buffer over a partition, further from a row than
+# the default reach.
+proc legalize {} {
+  global legalize_displacement
+  if {[info exists legalize_displacement]} {
+    detailed_placement -max_displacement $legalize_displacement
+  } else {
+    detailed_placement
+  }
+}
+
 proc read_stage_db {stage} {
   global build_dir
   read_db $build_dir/$stage.odb
@@ -85,6 +97,25 @@ proc set_layers_and_rc {} {
   global platform route_top_layer
   source $platform/setRC.tcl
   set_routing_layers -signal M2-$route_top_layer -clock M2-$route_top_layer
+}
+
+# Global routing takes a hardened block as blocking every layer up to the top routing
+# layer, so with M7 on top it would not cross a partition on M7, although the
+# partitions have nothing there. A level that sets route_spare_layer routes globally up
+# to that layer at no capacity, and the detailed router stops at the top layer.
+proc set_route_layers {} {
+  global route_top_layer route_spare_layer
+  if {[info exists route_spare_layer]} {
+    set_routing_layers -signal M2-$route_spare_layer -clock M4-$route_spare_layer
+    set_global_routing_layer_adjustment $route_spare_layer 1.0
+  } else {
+    set_routing_layers -signal M2-$route_top_layer -clock M4-$route_top_layer
+  }
+}
+
+proc route_detail {report} {
+  global route_top_layer
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 -top_routing_layer $route_top_layer
 }
 
 proc snap {value grid} {

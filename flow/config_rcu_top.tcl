@@ -7,6 +7,7 @@ set core_margin_y 0.54
 
 # Placement
 set place_density 0.6
+set legalize_displacement {200 100}
 
 # Pins and supply
 set pin_hor_layers {M4 M6}
@@ -16,8 +17,17 @@ set m7_supply_pitch_tracks 48
 
 # Routing
 set route_top_layer M7
+set route_spare_layer M8
 
 # Clock tree
 # Registers behind one clock gate, at most, in a group within this half perimeter (dbu)
 set gate_group_size 16
 set gate_group_span 20000
+
+# Repair
+# Setup repair works on the worst endpoint only: over all 567 failing endpoints after
+# the tree it had not finished its first pass in 25 minutes.
+set repair_tns_percent 0
+
+# Global routing ends with its overflow, so that the congestion report can be read
+set route_allow_congestion 1

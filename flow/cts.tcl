@@ -92,7 +92,7 @@ if {[info exists gate_group_size]} {
     }
   }
   puts "cts: [llength $gates] clock gates, $clone_count clones"
-  detailed_placement
+  legalize
 }
 
 # Tree
@@ -191,7 +191,7 @@ puts "cts: $memory_count memory clock pins on leaf buffers of their own"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 60
-detailed_placement
+legalize
 
 # Constraints again, with port budgets from the built tree
 set ::clock_tree_built 1
@@ -210,9 +210,12 @@ set before_hold [corner_slack ff min]
 
 # Repair
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 5
+# A level may name the share of failing endpoints that setup repair works on
+# (repair_tns_percent); the top's enables and ports take the repair far longer.
+set tns_percent [expr {[info exists repair_tns_percent] ? $repair_tns_percent : 100}]
+repair_timing -setup -repair_tns $tns_percent -setup_margin 5
 repair_timing -hold -hold_margin 12 -max_buffer_percent 30
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

@@ -16,7 +16,7 @@ file mkdir $reports
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set_layers_and_rc
-set_routing_layers -signal M2-$route_top_layer -clock M4-$route_top_layer
+set_route_layers
 
 # Port nets named like a flop
 # A flop named like its output bit (grd_x[0]) makes the SPEF reader take that port
@@ -74,7 +74,7 @@ if {$routed_hold < 0} {
       lappend held $inst
     }
   }
-  detailed_placement
+  legalize
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
@@ -91,7 +91,7 @@ if {$routed_hold < 0} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $reports/finish_drc.rpt -droute_end_iter 64 -verbose 1
+  route_detail $reports/finish_drc.rpt
 }
 puts "finish: hold at FF on extracted parasitics $routed_hold ps, $hold_buffers hold buffers added"
 

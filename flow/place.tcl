@@ -27,12 +27,15 @@ if {[info exists ::env(PLACE_GLOBAL_ONLY)]} {
 }
 
 # Timing repair
+if {$level eq "rcu_top"} {
+  cross_repeaters
+}
 estimate_parasitics -placement
 repair_design
-detailed_placement
+legalize
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

@@ -6,8 +6,8 @@
 # through global placement. Holding the ray table and the result queue helped
 # while the step select shared a stage with the multipliers, but with the step
 # length in a stage of its own it cost 16% more cell area in buffers and three
-# times as many nets across the sampling column, and missed timing where the
-# free placement meets it.
+# times as many nets across the sampling column. Holding the queue alone at its
+# seeds left -1,258 ps inside it.
 
 proc inst_box {name} {
   set box [[[ord::get_db_block] findInst $name] getBBox]
@@ -113,6 +113,99 @@ set keep_out [odb::dbBlockage_create $block $sample_east $south_top [expr {$bank
 proc release_keep_out {} {
   global keep_out
   odb::dbBlockage_destroy $keep_out
+}
+
+# Repeaters for nets across the sampling column
+# A net with sinks on both sides of the column is cut by its Steiner tree into pieces
+# that run straight over the column, and global routing searches each piece only near
+# its own box, so it does not find the way round through a perimeter channel (13,187
+# overflow there on the placement of run 4). Such a net gets a repeater in the
+# perimeter channel above or below the column, at each of its edges, and the pair
+# drives the sinks on the far side from the driver. The pairs are spread over the
+# rows of the channel and up to 10 um out from the column's edges. Every piece of the net then has
+# all its pins on one side of the column, or runs along the perimeter channel between
+# the two repeaters, so no piece can be routed over the column.
+proc cross_repeaters {} {
+  global sample_west sample_east south_top north_bottom die_top
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set center_x [expr {($sample_west + $sample_east) / 2}]
+  set edge_west [expr {$sample_west - 1500}]
+  set edge_east [expr {$sample_east + 1500}]
+  set north_y [expr {($north_bottom + $die_top) / 2}]
+  set south_y [expr {$south_top / 2}]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver {}
+    set west {}
+    set east {}
+    set y_sum 0.0
+    set pins 0
+    set output_port 0
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      } else {
+        set output_port 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set y_sum [expr {$y_sum + $y}]
+      incr pins
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } elseif {$x < $sample_west} {
+        lappend west $iterm
+      } elseif {$x > $sample_east} {
+        lappend east $iterm
+      }
+    }
+    if {$output_port || [llength $driver] == 0 || $pins == 0} {
+      continue
+    }
+    lassign $driver driver_x driver_y
+    set far [expr {$driver_x < $center_x ? $east : $west}]
+    if {[llength $far] == 0} {
+      continue
+    }
+    if {$driver_y > $north_bottom} {
+      set y $north_y
+    } elseif {$driver_y < $south_top} {
+      set y $south_y
+    } else {
+      set y [expr {$y_sum / $pins > $die_top / 2 ? $north_y : $south_y}]
+    }
+    set near_x [expr {$driver_x < $center_x ? $edge_west : $edge_east}]
+    set far_x [expr {$driver_x < $center_x ? $edge_east : $edge_west}]
+    set near [odb::dbInst_create $block $master cross_repeater_${count}_near]
+    set repeater [odb::dbInst_create $block $master cross_repeater_${count}_far]
+    set channel_net [odb::dbNet_create $block cross_net_${count}_channel]
+    set far_net [odb::dbNet_create $block cross_net_${count}_far]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    [$near findITerm A] connect $net
+    [$near findITerm Y] connect $channel_net
+    [$repeater findITerm A] connect $channel_net
+    [$repeater findITerm Y] connect $far_net
+    set offset_x [expr {(($count / 12) % 8) * 1200}]
+    set offset_y [expr {($count % 12) * 810 - 4455}]
+    set row_y [expr {round($y + $offset_y)}]
+    $near setLocation [expr {round($driver_x < $center_x ? $near_x - $offset_x : $near_x + $offset_x)}] $row_y
+    $repeater setLocation [expr {round($driver_x < $center_x ? $far_x + $offset_x : $far_x - $offset_x)}] $row_y
+    $near setPlacementStatus PLACED
+    $repeater setPlacementStatus PLACED
+    incr count
+  }
+  puts "place: $count nets across the sampling column get a pair of repeaters in a perimeter channel"
 }
 
 # Registers of each unit and cell area in each channel, after placement

@@ -23,7 +23,7 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_layers_and_rc
 # The tree was built for M5's resistance, so its wires stay on M4 and above.
-set_routing_layers -signal M2-$route_top_layer -clock M4-$route_top_layer
+set_route_layers
 
 # Top M7 tracks
 # Every third M7 track (3k+2, counted from the die's west edge) belongs to the chip
@@ -42,10 +42,30 @@ if {$level eq "rcu_top"} {
 
 # Global route
 set_global_routing_layer_adjustment M2-$route_top_layer 0.25
-if {[catch {global_route -congestion_iterations 50 \
+# A level sets route_allow_congestion (or a run sets ROUTE_ALLOW_CONGESTION) to have
+# global routing end with its overflow, which is then reported below.
+set congestion_args {}
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] || [info exists route_allow_congestion]} {
+  set congestion_args -allow_congestion
+}
+file delete -force $reports/congestion.rpt
+if {[catch {global_route -congestion_iterations 50 {*}$congestion_args \
       -congestion_report_file $reports/congestion.rpt -verbose} message]} {
   write_db $build_dir/groute_failed.odb
   error "route: global routing failed ($message), see $reports/congestion.rpt"
+}
+
+# Detailed routing needs a global route without overflow. With congestion allowed the
+# global route still ends, and its database and report are kept for reading.
+set overflow_cells 0
+if {[file exists $reports/congestion.rpt]} {
+  set overflow_cells [llength [regexp -all -inline {violation type} [exec cat $reports/congestion.rpt]]]
+}
+if {$overflow_cells > 0} {
+  write_db $build_dir/groute_failed.odb
+  estimate_parasitics -global_routing
+  puts "route: setup SS [corner_slack ss max] ps, hold FF [corner_slack ff min] ps on the congested route"
+  error "route: global routing left $overflow_cells congested gcells, see $reports/congestion.rpt"
 }
 
 # Repair on global route parasitics
@@ -56,15 +76,16 @@ set groute_setup [corner_slack ss max]
 set groute_hold [corner_slack ff min]
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 5
+set tns_percent [expr {[info exists repair_tns_percent] ? $repair_tns_percent : 100}]
+repair_timing -setup -repair_tns $tns_percent -setup_margin 5
 repair_timing -hold -hold_margin 8 -max_buffer_percent 30
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
 estimate_parasitics -global_routing
 if {[corner_slack ff min] < 0} {
   global_route -start_incremental
   repair_timing -hold -hold_margin 8 -max_buffer_percent 30
-  detailed_placement
+  legalize
   global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
   estimate_parasitics -global_routing
 }
@@ -80,14 +101,19 @@ write_db $build_dir/groute.odb
 
 # Detailed routing starts only with timing nearly met: the router takes most of the
 # stage's time and gains about 20 ps of setup at most. A run that must reach the end
-# anyway, for views or a sign-off report, names a lower floor in ROUTE_SETUP_FLOOR_PS.
-set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR_PS)] ? $::env(ROUTE_SETUP_FLOOR_PS) : -40}]
-if {$repaired_setup < $setup_floor || $repaired_hold < -5} {
+# anyway, for views or a sign-off report, names lower floors in its settings
+# (route_setup_floor_ps, route_hold_floor_ps) or in ROUTE_SETUP_FLOOR_PS.
+set setup_floor [expr {[info exists route_setup_floor_ps] ? $route_setup_floor_ps : -40}]
+if {[info exists ::env(ROUTE_SETUP_FLOOR_PS)]} {
+  set setup_floor $::env(ROUTE_SETUP_FLOOR_PS)
+}
+set hold_floor [expr {[info exists route_hold_floor_ps] ? $route_hold_floor_ps : -5}]
+if {$repaired_setup < $setup_floor || $repaired_hold < $hold_floor} {
   error "route: timing too far off for detailed routing (setup SS $repaired_setup ps, hold FF $repaired_hold ps)"
 }
 
 # Detailed route
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+route_detail $reports/route_drc.rpt
 set markers 0
 if {[file exists $reports/route_drc.rpt]} {
   set markers [llength [regexp -all -inline {violation type} [exec cat $reports/route_drc.rpt]]]

@@ -262,7 +262,7 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

@@ -49,3 +49,30 @@ Global routing found overflow in its first pass and went into its extra iteratio
 about 1.5 minutes each with the M7 tracks 3k+2 taken out and the 8,272 hold buffers
 in the channels. It was stopped at the sixth of 50, when the top was being placed
 again, so the top has no routed database in this round.
+
+Clock gate clones
+-----------------
+
+The tree stage now clones each top clock gate for every group of at most 16 of its
+registers within 20 um, before the tree is built (``gate_group_size`` and
+``gate_group_span`` in the top's settings). On the scan database of top place 3 that
+made 900 clones of 93 gates, and on top place 4 2,067. Clock arrivals at SS on
+placement parasitics, straight after the tree and before any repair (scan database of
+top place 3, every fifth register or gate):
+
+.. code-block:: text
+
+   partition clock pins  505 to 524 ps
+   clock gates           n=197  p10 693  median 735  p90 810
+   gated registers       n=1586 median 829  p90 867   (clk_fill ones at 269 to 280)
+   ungated registers     n=146  p10 757  median 772  p90 805
+
+So a gate is now clocked about 40 ps ahead of the ungated registers that launch most
+enables, against about 400 ps before. The worst enable before repair was still
+-264.7 ps (place 3) and -357.7 ps (place 4), on clones whose enable nets now fan
+out to up to 50 clones over a channel (224 ps of wire on one of them before repair)
+and, on place 4, on the result queue's gate, whose enable comes from the
+``result_ready`` port across the die. The setup repair after the tree did not finish
+its first pass over 567 failing endpoints in 25 minutes on place 4, and the run was
+stopped. The top's setup repair now works on the worst endpoint only
+(``repair_tns_percent 0``); no tree stage has run to the end since.
