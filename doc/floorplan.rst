@@ -86,12 +86,19 @@ the top can cross a partition horizontally.
 
 Placement estimates a net straight over the sampling column, so a free
 placement put about a third of the ray table east of it, and global routing
-then found no horizontal track for those nets. After the free placement, the
-place stage gives every cell a side: the registers by their unit, and every
-other cell by the side that most of its neighbours have. Cells of the ray
-loop that lie east of the column are mirrored to the west side, and the west
-side is placed again with the east side blocked and every other cell held.
-The result queue is treated the same way toward the east.
+then found no horizontal track for those nets. The place stage therefore
+blocks the east column channel and the west end of the east middle channel
+during global placement, so that the ray loop stays west and the result
+queue takes the rest of the east middle channel.
+
+Every net that still has sinks on both sides of the column gets a pair of
+repeaters in the perimeter channel nearest its driver, one at each edge of
+the column, and the pair drives the far side. Each piece of such a net then
+has its pins on one side, so the global router cannot take it over the
+column. The global router also treats a partition as blocking every layer up
+to its top routing layer, M7 included, although the abstracts block only M1
+to M6, so the top is routed globally up to M8 at no capacity there, and the
+detailed router stops at M7.
 
 Budgets
 -------

@@ -115,7 +115,9 @@ proc set_route_layers {} {
 
 proc route_detail {report} {
   global route_top_layer
-  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 -top_routing_layer $route_top_layer
+  set_routing_layers -signal M2-$route_top_layer -clock M4-$route_top_layer
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+  set_route_layers
 }
 
 proc snap {value grid} {

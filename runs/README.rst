@@ -175,6 +175,28 @@ layout pictures are the ``.png`` files beside it.
      -
      - 83,727 die (global route probe: 15,676 overflow, -366.8)
      - rcu_top_place_3.rst
+   * - rcu_top
+     - place 4
+     - df648ef
+     - placement (global route probe: 19,340 overflow, -273.1)
+     - -95.6
+     - -2,165.3
+     -
+     - 19,340
+     -
+     - 83,727 die, 33,460 instances
+     - rcu_top_place_4.rst, rcu_top_place_5.rst
+   * - rcu_top
+     - place 5
+     - 211e04b
+     - placement (global route probe: 17,958 overflow, -521.0)
+     - -109.9
+     - -2,323.3
+     -
+     - 17,958
+     -
+     - 83,727 die, 34,743 instances
+     - rcu_top_place_5.rst
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
 (CI run of 564739c, 14 min 50 s on a shared machine): bench, coverage and
