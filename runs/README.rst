@@ -65,6 +65,17 @@ layout pictures are the ``.png`` files beside it.
      - 0
      - 14,740 die, 1,127 cells
      - rcu_bank_backend.rst, signoff.csv
+   * - rcu_bank
+     - sign-off 2 (rebuild)
+     - 8219ab4
+     - sign-off, SIGNOFF PASS
+     - +11.5
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 14,740 die, 1,127 cells
+     - rcu_bank_backend.rst
    * - rcu_sample
      - place 0
      - c6487ca
@@ -197,6 +208,17 @@ layout pictures are the ``.png`` files beside it.
      -
      - 83,727 die, 34,743 instances
      - rcu_top_place_5.rst
+   * - rcu_top
+     - back end 2
+     - 8219ab4
+     - clock tree (not routed)
+     - -459.0
+     -
+     - -108.8
+     -
+     -
+     - 83,727 die, 57,981 instances
+     - rcu_top_backend.rst
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
 (CI run of 564739c, 14 min 50 s on a shared machine): bench, coverage and

@@ -134,3 +134,21 @@ run, with ``--record``, ended ``SIGNOFF PASS rcu_bank: 27 passed``.
      - 9,243, 1,127 um2, 54.2%
    * - power, static drop
      - 24.3 mW, 2.5 mV (0.36%)
+
+Rebuild in a clean clone
+------------------------
+
+The shared stage scripts changed after bank sign-off 1 (legalization, routing layers
+and repair settings, each guarded for the top). To check that the signed-off bank
+still follows from the committed files, a clean clone was built from synthesis to
+sign-off in an empty build folder with ``make BACK_UPSTREAM=1 signoff-rcu_bank``.
+The first attempt stopped in detailed routing on ``-top_routing_layer``, which this
+OpenROAD no longer takes::
+
+   [ERROR DRT-0510] -top_routing_layer is deprecated. Use set_routing_layers command instead.
+
+With that fixed (commit 8219ab4) the rebuild gave the same figures as sign-off 1::
+
+   route: after global route setup SS -39.28 ps, hold FF 3.43 ps; after repair setup SS -15.21 ps, hold FF 6.90 ps
+   SIGNOFF PASS rcu_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   setup_slack_func_SS_ns 0.011499   hold_slack_func_FF_ns 0.004788   ir_drop_pct 0.358

@@ -76,3 +76,45 @@ and, on place 4, on the result queue's gate, whose enable comes from the
 its first pass over 567 failing endpoints in 25 minutes on place 4, and the run was
 stopped. The top's setup repair now works on the worst endpoint only
 (``repair_tns_percent 0``); no tree stage has run to the end since.
+
+Back end 2: scan and clock tree on top place 5
+----------------------------------------------
+
+``make BACK_UPSTREAM=0 scan-rcu_top cts-rcu_top`` on top place 5 (commit 211e04b),
+8 threads. The tree stage made 1,631 clones of the 93 gates, and the builder then
+balanced with 139 delay buffers on ``clk_fill`` and 1,362 on ``clk``::
+
+   cts: 93 clock gates, 1631 clones
+   [INFO CTS-0036]  inserted 139 delay buffers
+   [INFO CTS-0036]  inserted 1362 delay buffers
+   [INFO RSZ-0032] Inserted 5634 hold buffers.
+
+.. code-block:: text
+
+   level rcu_top
+   setup_ss_ps -459.04
+   setup_ff_ps -101.72
+   hold_ss_ps -126.76
+   hold_ff_ps -108.83
+   setup_ss_before_repair_ps -1093.35
+   hold_ff_before_repair_ps -122.78
+   instances 57981
+
+Clock arrivals at SS on placement parasitics after the stage (every fifth register):
+
+.. code-block:: text
+
+   partition clock pins  1,086 to 1,211 ps
+   clock gates           n=349   p10 1206  median 1331  p90 1380
+   gated registers       n=1578  median 1413  p90 1464   (clk_fill ones from 502)
+   ungated registers     n=147   p10 1267  median 1315  p90 1426
+
+The clones bring the gates close to their registers, but the builder now balances
+1,631 gated branches and five partition pins, and the tree came out 1.1 to 1.5 ns
+deep, against 0.5 to 0.8 ns with 93 gates. At that depth the 5% derate on the part of
+the tree that two registers do not share is worth more than 50 ps, and the skew
+report shows 557 ps of setup skew and -444 ps of hold skew. So this tree is not
+usable. The top needs a clock structure of its own (a trunk to the partitions
+and to each channel, built by hand, with the gates and their clones as its leaves)
+rather than the builder's balancing. Not started; the top's tree stage stays as it
+is until then.
