@@ -118,3 +118,7 @@ usable. The top needs a clock structure of its own (a trunk to the partitions
 and to each channel, built by hand, with the gates and their clones as its leaves)
 rather than the builder's balancing. Not started; the top's tree stage stays as it
 is until then.
+
+The same scan database with ``-no_insertion_delay`` (tree only, no repair, scratch
+run) spread further: ungated registers from 348 to 1,030 ps, gated ones from 508 to
+1,424 ps, and the partitions' pins from 341 (east banks) to 946 ps (west banks).

@@ -68,6 +68,13 @@ vertical direction (1,000 overflow there), and the router leaves it sideways
 over the column to reach M7 there, which it can only do through layers that
 the column blocks.
 
+The same probe with 40 congestion iterations in place of 10 (59 minutes on
+4 threads, sharing the machine) ended at 14,502 overflow, against 17,958
+after 10, so more iterations remove it only slowly::
+
+   Total          3478900       1031337           29.65%            13 / 14 / 14502
+   JUDGE groute wns -1108.4 tns -224568.1
+
 What this leaves is a capacity question. The west column channel carries the
 write data and request buses to both west banks (their pins are spread along
 the banks' east edges over 96 um each), the ray loop's own traffic, and cells
