@@ -122,3 +122,7 @@ is until then.
 The same scan database with ``-no_insertion_delay`` (tree only, no repair, scratch
 run) spread further: ungated registers from 348 to 1,030 ps, gated ones from 508 to
 1,424 ps, and the partitions' pins from 341 (east banks) to 946 ps (west banks).
+With the tree built only from the two clock ports' nets (``-clk_nets``, tree only,
+scratch run), the gated nets were left for the builder's own balancing and the
+spread was worse again: ungated registers from 712 ps up to 12.7 ns on unbuilt high
+fanout nets, partition pins from 292 to 1,404 ps.
