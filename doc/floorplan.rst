@@ -130,7 +130,10 @@ was clocked about 400 ps ahead of the registers that launch its enable. The
 clock tree stage therefore clones every top-level gate for each group of at
 most 16 of its registers within 20 um (half perimeter), before the tree is
 built. Each clone then drives one leaf, and is clocked close to the registers
-around it. The clones share the gate's enable and ``SE`` nets.
+around it. The clones share the gate's enable and ``SE`` nets. The builder
+then balances every clone's branch against the others and the partitions,
+and on the current top placement that gave a tree 1.1 to 1.5 ns deep, so the
+top still needs a clock trunk of its own with the clones as its leaves.
 
 Power grid
 ----------
