@@ -131,6 +131,17 @@ layout pictures are the ``.png`` files beside it.
      - 0
      - 7,805 die, 4,510 cells
      - rcu_sample_backend.rst, signoff.csv
+   * - rcu_sample
+     - sign-off 3 (rebuild)
+     - 8219ab4
+     - sign-off, SIGNOFF PASS
+     - +2.9
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 7,805 die, 4,510 cells
+     - rcu_sample_backend.rst
    * - rcu_top
      - place 0
      - c6487ca

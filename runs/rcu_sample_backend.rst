@@ -90,3 +90,16 @@ above are unchanged (30,495 cells).
 
 With the pending rows gone, ``signoff run signoff/rcu_sample.toml -j 8`` ended
 ``SIGNOFF PASS rcu_sample: 27 passed``.
+
+Rebuild in a clean clone
+------------------------
+
+As for the bank, the sampling partition was rebuilt from synthesis to sign-off in a
+clean clone with the scripts of commit 8219ab4 (``make BACK_UPSTREAM=1
+signoff-rcu_sample``). Every stage summary and the sign-off figures equal those of
+sampling sign-off 2::
+
+   route: groute_setup_ss_ps -30.32  repaired_setup_ss_ps -18.61  drc_markers 0
+   finish: routed_hold_ff_ps -2.33  hold_buffers 1
+   SIGNOFF PASS rcu_sample: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+   setup_slack_func_SS_ns 0.002908   hold_slack_func_FF_ns 0.005513   ir_drop_pct 0.367
