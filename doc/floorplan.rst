@@ -79,8 +79,9 @@ Top channels
 The ray input, ray table, address unit and step unit sit in the west channels,
 where the ray bus arrives along the west middle channel. The result queue sits
 in the east channels, and results leave along the east middle channel. The
-fill FIFO and the brick loader sit in the south perimeter channel beside the
-fill pins. Requests to the east banks cross the sampling column through the
+fill FIFO and the brick loader sit in the south perimeter channel west of the
+column, beside the fill pins, which take the south edge west of the column
+only. Requests to the east banks cross the sampling column through the
 north or south perimeter channel, since M7 runs north to south and nothing of
 the top can cross a partition horizontally.
 
@@ -89,13 +90,19 @@ placement put about a third of the ray table east of it, and global routing
 then found no horizontal track for those nets. The place stage therefore
 blocks the east column channel and the west end of the east middle channel
 during global placement, so that the ray loop stays west and the result
-queue takes the rest of the east middle channel.
+queue takes the rest of the east middle channel. The stretches of the north
+and south perimeter channels right above and below the column carry every
+net between west and east on the horizontal layers, so they hold no cells at
+any stage (soft blockages, which keep the rows' tap cells).
 
 Every net that still has sinks on both sides of the column gets a pair of
 repeaters in the perimeter channel nearest its driver, one at each edge of
 the column, and the pair drives the far side. Each piece of such a net then
 has its pins on one side, so the global router cannot take it over the
-column. The global router also treats a partition as blocking every layer up
+column. The wire between the two repeaters is marked don't-touch, so that
+repair can neither buffer it nor remove the pair. Repair and legalization
+make new nets across the column, so the pass runs again after timing repair.
+Clock nets get no repeaters, since the clock tree stage builds them. The global router also treats a partition as blocking every layer up
 to its top routing layer, M7 included, although the abstracts block only M1
 to M6, so the top is routed globally up to M8 at no capacity there, and the
 detailed router stops at M7.
@@ -124,16 +131,30 @@ partitions' insertion delay as their timing views give it. Clock gates are
 ``ICGx1`` cells behind ``rcu_clock_gate`` with ``SE`` on ``scan_en``. The ray
 table's entries, the FIFO's entries and the voxel write data are gated.
 
-At the top a gate's registers are spread along a channel, and the tree builder
-gives each gate a subtree of its own, three levels deep, so the gate itself
-was clocked about 400 ps ahead of the registers that launch its enable. The
-clock tree stage therefore clones every top-level gate for each group of at
-most 16 of its registers within 20 um (half perimeter), before the tree is
-built. Each clone then drives one leaf, and is clocked close to the registers
-around it. The clones share the gate's enable and ``SE`` nets. The builder
-then balances every clone's branch against the others and the partitions,
-and on the current top placement that gave a tree 1.1 to 1.5 ns deep, so the
-top still needs a clock trunk of its own with the clones as its leaves.
+At the top a gate's registers are spread along a channel, so the clock tree
+stage clones every top-level gate for each group of at most 16 of its
+registers within 20 um (half perimeter), before the tree is built, and sizes
+each clone for its group (``ICGx1`` up to five registers, ``ICGx2`` up to
+eleven, ``ICGx3`` above). The clones share the gate's enable and ``SE`` nets,
+and each drives its group directly, without a tree.
+
+The tree builder takes a clock gate for a macro, clusters macro sinks in
+fours over hundreds of um, and balances them on a tree of their own against
+the registers. With the clones as macro sinks that tree came out 1.1 to 1.5 ns
+deep. So while the tree is built, each gate's clock pin is stood in for by a
+flop at the gate's place, which the builder clusters with the registers, and
+the gate takes the flop's place on the tree afterwards. A gated register is
+then clocked one gate delay after its leaf buffer, so the ungated registers of
+each leaf get a buffer of their own between them and the leaf. The top's
+buffers stand 90 um apart, since at 30 um the register tree was ten levels
+and 730 ps deep.
+
+The builder's balance of this tree is coarse: by region the registers' mean
+latency ran from 414 to 586 ps. After the tree, each leaf whose registers are
+early on the mean gets a chain of ``BUFx2`` ahead of it, up to the 90th
+percentile of the leaves. The partitions' clock pins stay on the builder's
+macro tree, which places them ahead of the top's registers by about the
+insertion delay that their timing views give.
 
 Power grid
 ----------

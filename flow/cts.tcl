@@ -92,6 +92,29 @@ if {[info exists gate_group_size]} {
     }
   }
   puts "cts: [llength $gates] clock gates, $clone_count clones"
+
+  # The builder takes a clock gate for a macro, and clusters macros in fours over
+  # hundreds of um, so the gates' tree came out 1.1 to 1.5 ns deep (top back end 2).
+  # While the tree is built, each gate's clock pin is stood in for by a flop at its
+  # place, which the builder clusters with the registers. Each clone then drives its
+  # group of registers without a tree, sized for the group.
+  set gate_proxies {}
+  set proxy_master [$db findMaster DFFHQNx1_ASAP7_75t_R]
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set sink_count [llength [[[$gate findITerm GCLK] getNet] getITerms]]
+    set size [expr {$sink_count <= 5 ? 1 : ($sink_count <= 11 ? 2 : 3)}]
+    $gate swapMaster [$db findMaster ICGx${size}_ASAP7_75t_R]
+    set proxy [odb::dbInst_create $block $proxy_master "cts_proxy_[llength $gate_proxies]"]
+    $proxy setLocation {*}[$gate getLocation]
+    $proxy setPlacementStatus PLACED
+    set clock_pin [$gate findITerm CLK]
+    [$proxy findITerm CLK] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    lappend gate_proxies [list $gate $proxy]
+  }
   legalize
 }
 
@@ -114,11 +137,14 @@ if {$level eq "rcu_bank"} {
 } else {
   set cluster {12 15}
 }
+# Buffers every 30 um made the top's register tree ten levels and 730 ps deep
+# (top back end 3), so there they stand further apart.
+set buffer_distance [expr {$level eq "rcu_top" ? 90 : 30}]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -sink_clustering_enable -sink_clustering_size [lindex $cluster 0] \
   -sink_clustering_max_diameter [lindex $cluster 1] \
-  -distance_between_buffers 30 -dont_use_dummy_load
+  -distance_between_buffers $buffer_distance -dont_use_dummy_load
 foreach master $memories {
   $master setType BLOCK
 }
@@ -188,6 +214,50 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $memory_count memory clock pins on leaf buffers of their own"
 
+# Clock gates on the tree
+# Each gate takes its proxy's place on the tree. Its registers are then clocked one
+# gate delay after the leaf, so every register that a leaf drives directly gets a
+# buffer of its own leaf in between, which stands in for that delay.
+if {[info exists gate_proxies]} {
+  foreach entry $gate_proxies {
+    lassign $entry gate proxy
+    set net [[$proxy findITerm CLK] getNet]
+    odb::dbInst_destroy $proxy
+    [$gate findITerm CLK] connect $net
+  }
+  set delay_master [$db findMaster BUFx4_ASAP7_75t_R]
+  set delay_count 0
+  foreach leaf [$block getInsts] {
+    if {![string match clkbuf_* [$leaf getName]]} {
+      continue
+    }
+    set leaf_net [[$leaf findITerm Y] getNet]
+    set registers {}
+    foreach iterm [$leaf_net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $delay_master clkbuf_register_$delay_count]
+    set net [odb::dbNet_create $block clk_register_$delay_count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_net
+    [$buffer findITerm Y] connect $net
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation {*}[$leaf getLocation]
+    $buffer setPlacementStatus PLACED
+    incr delay_count
+  }
+  puts "cts: [llength $gate_proxies] clock gates on the tree, $delay_count leaves of ungated registers behind a buffer"
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 60
@@ -202,6 +272,95 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
+
+# Leaf balancing
+# The builder balances on its own estimate, and with the gates on the tree the top's
+# registers still came out 360 to 620 ps late by region (top back end 3), which took
+# 4,558 hold buffers. A leaf whose registers are early on the mean gets a chain of
+# buffers ahead of it, so that it comes up to the 90th percentile of the leaves.
+if {[info exists gate_proxies]} {
+  proc clock_leaf {iterm} {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set inst [[driver_of [[$inst findITerm CLK] getNet]] getInst]
+    } elseif {[string match clkbuf_register_* [$inst getName]]} {
+      set inst [[driver_of [[$inst findITerm A] getNet]] getInst]
+    }
+    # Only a buffer that drives no other tree buffer is a leaf
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      set name [[$load getInst] getName]
+      if {[$load isInputSignal] && [string match clkbuf_* $name] && ![string match clkbuf_register_* $name]} {
+        return ""
+      }
+    }
+    return $inst
+  }
+  set delay_master [$db findMaster BUFx2_ASAP7_75t_R]
+  set step 25e-12
+  set chain_count 0
+  for {set round 0} {$round < 3} {incr round} {
+    set leaf_times [dict create]
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+      dict for {pin corners} $pins {
+        if {![dict exists $corners ss]} {
+          continue
+        }
+        set leaf [clock_leaf [sta::sta_to_db_pin $pin]]
+        if {$leaf eq ""} {
+          continue
+        }
+        dict lappend leaf_times "$clock $leaf" [dict get $corners ss]
+      }
+    }
+    set means [dict create]
+    dict for {key times} $leaf_times {
+      dict set means $key [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    set buffers 0
+    foreach clock [lsort -unique [lmap key [dict keys $means] {lindex $key 0}]] {
+      set values [lsort -real [dict values [dict filter $means key "$clock *"]]]
+      set target [lindex $values [expr {int(0.9 * ([llength $values] - 1))}]]
+      puts [format "cts: leaf balancing round %d, %s leaves %d, mean latency %.0f to %.0f ps, target %.0f ps" \
+        $round $clock [llength $values] [expr {[lindex $values 0] * 1e12}] [expr {[lindex $values end] * 1e12}] [expr {$target * 1e12}]]
+      if {$round == 2} {
+        continue
+      }
+      dict for {key mean} [dict filter $means key "$clock *"] {
+        set count [expr {min(8, int(($target - $mean) / $step))}]
+        if {$count <= 0} {
+          continue
+        }
+        set leaf [lindex $key 1]
+        set pin [$leaf findITerm A]
+        set net [$pin getNet]
+        $pin disconnect
+        for {set index 0} {$index < $count} {incr index} {
+          set buffer [odb::dbInst_create $block $delay_master clkbuf_delay_$chain_count]
+          set next [odb::dbNet_create $block clk_delay_$chain_count]
+          $next setSigType CLOCK
+          [$buffer findITerm A] connect $net
+          [$buffer findITerm Y] connect $next
+          $buffer setLocation {*}[$leaf getLocation]
+          $buffer setPlacementStatus PLACED
+          set net $next
+          incr chain_count
+          incr buffers
+        }
+        $pin connect $net
+      }
+    }
+    if {$round < 2} {
+      legalize
+      estimate_parasitics -placement
+    }
+  }
+  puts "cts: $chain_count delay buffers ahead of early leaves"
+}
+
 report_clock_skew -setup > $reports/cts_skew.rpt
 report_clock_skew -hold >> $reports/cts_skew.rpt
 

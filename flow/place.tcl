@@ -36,6 +36,12 @@ legalize
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 legalize
+if {$level eq "rcu_top"} {
+  cross_repeaters
+  estimate_parasitics -placement
+  repair_design
+  legalize
+}
 optimize_mirroring
 check_placement -verbose
 

@@ -37,7 +37,7 @@ set channels [dict create \
   east_column [list $sample_east $south_top $bank1_west $north_bottom] \
   north_west [list 0 $north_bottom $sample_west $die_top] \
   south_west [list 0 0 $sample_west $south_top] \
-  south_middle [list [expr {$bank2_east - 30000}] 0 [expr {$bank3_west + 30000}] $south_top]]
+  south_fill [list [expr {$bank2_east / 3}] 0 $sample_west $south_top]]
 
 # Units and their channels
 # The configuration registers of the ray input feed the step and address units,
@@ -50,7 +50,7 @@ set unit_channels {
   u_arbiter {west_column_middle}
   u_address {west_column_middle}
   u_queue   {east_middle}
-  u_fill    {south_middle}
+  u_fill    {south_fill}
 }
 
 # Seeds on a grid over each unit's channels, in name order, so that the bits of
@@ -95,8 +95,17 @@ foreach {unit names} $unit_channels {
 }
 
 global_placement -skip_nesterov_place -density $place_density
+
+# The result queue's registers stay at their seeds through global placement. Free,
+# the queue straddled the column, and in top place 10 its head pointer sat west of
+# it and reached the ring's mux through four column crossings (-603 ps).
+set held {}
 foreach inst $seeded {
-  $inst setPlacementStatus PLACED
+  if {[string match u_queue.* [$inst getName]]} {
+    lappend held $inst
+  } else {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Keep-out east of the sampling column
@@ -111,8 +120,21 @@ foreach inst $seeded {
 set keep_out [odb::dbBlockage_create $block $sample_east $south_top [expr {$bank1_west + 40000}] $north_bottom]
 
 proc release_keep_out {} {
-  global keep_out
+  global keep_out held
   odb::dbBlockage_destroy $keep_out
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Keep-outs in the perimeter channels above and below the column
+# These two stretches carry every net between the west and the east of the die
+# on the horizontal layers, so no cell may take tracks there. In top place 5 the
+# fill FIFO and part of the ray table sat over the column and 619 nets had to
+# cross it. The keep-outs stay for the rest of the flow.
+# They are soft, since the rows under them keep their tap cells.
+foreach {y1 y2} [list 0 $south_top $north_bottom $die_top] {
+  [odb::dbBlockage_create $block $sample_west $y1 $sample_east $y2] setSoft
 }
 
 # Repeaters for nets across the sampling column
@@ -124,7 +146,10 @@ proc release_keep_out {} {
 # drives the sinks on the far side from the driver. The pairs are spread over the
 # rows of the channel and up to 10 um out from the column's edges. Every piece of the net then has
 # all its pins on one side of the column, or runs along the perimeter channel between
-# the two repeaters, so no piece can be routed over the column.
+# the two repeaters, so no piece can be routed over the column. Repair and
+# legalization make new nets across the column (in top place 6 a repair buffer at
+# x = 134.6 um drove cells at x = 202.5 um), so a second pass follows them.
+set cross_count 0
 proc cross_repeaters {} {
   global sample_west sample_east south_top north_bottom die_top
   set block [ord::get_db_block]
@@ -134,9 +159,18 @@ proc cross_repeaters {} {
   set edge_east [expr {$sample_east + 1500}]
   set north_y [expr {($north_bottom + $die_top) / 2}]
   set south_y [expr {$south_top / 2}]
-  set count 0
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  global cross_count
+  set first $cross_count
+  set count $cross_count
+  set crossings [dict create]
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [string match cross_net_*_channel [$net getName]]} {
       continue
     }
     set driver {}
@@ -144,13 +178,17 @@ proc cross_repeaters {} {
     set east {}
     set y_sum 0.0
     set pins 0
-    set output_port 0
+    set skip 0
+    set driver_master NULL
+    set driver_name port
     foreach bterm [$net getBTerms] {
       set box [$bterm getBBox]
-      if {[$bterm getIoType] eq "INPUT"} {
+      if {[$bterm getName] in $clock_ports} {
+        set skip 1
+      } elseif {[$bterm getIoType] eq "INPUT"} {
         set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       } else {
-        set output_port 1
+        set skip 1
       }
     }
     foreach iterm [$net getITerms] {
@@ -161,13 +199,19 @@ proc cross_repeaters {} {
       incr pins
       if {[$iterm isOutputSignal]} {
         set driver [list $x $y]
+        set driver_master [[$iterm getInst] getMaster]
+        set driver_name [[$iterm getInst] getName]
       } elseif {$x < $sample_west} {
         lappend west $iterm
       } elseif {$x > $sample_east} {
         lappend east $iterm
       }
     }
-    if {$output_port || [llength $driver] == 0 || $pins == 0} {
+    # Clock nets are left to the clock tree stage, which also clones the clock gates
+    if {$skip || [llength $driver] == 0 || $pins == 0} {
+      continue
+    }
+    if {$driver_master ne "NULL" && [string match ICG* [$driver_master getName]]} {
       continue
     }
     lassign $driver driver_x driver_y
@@ -182,6 +226,9 @@ proc cross_repeaters {} {
     } else {
       set y [expr {$y_sum / $pins > $die_top / 2 ? $north_y : $south_y}]
     }
+    set unit other
+    regexp {^(u_[a-z]+)\.} $driver_name -> unit
+    dict incr crossings "$unit [expr {$y == $north_y ? "north" : "south"}] [expr {$driver_x < $center_x ? "west" : "east"}]"
     set near_x [expr {$driver_x < $center_x ? $edge_west : $edge_east}]
     set far_x [expr {$driver_x < $center_x ? $edge_east : $edge_west}]
     set near [odb::dbInst_create $block $master cross_repeater_${count}_near]
@@ -205,7 +252,11 @@ proc cross_repeaters {} {
     $repeater setPlacementStatus PLACED
     incr count
   }
-  puts "place: $count nets across the sampling column get a pair of repeaters in a perimeter channel"
+  set cross_count $count
+  puts "place: [expr {$count - $first}] nets across the sampling column get a pair of repeaters in a perimeter channel"
+  foreach key [lsort [dict keys $crossings]] {
+    puts "place: nets across the column from $key side: [dict get $crossings $key]"
+  }
 }
 
 # Registers of each unit and cell area in each channel, after placement

@@ -41,7 +41,11 @@ if {$level eq "rcu_top"} {
 }
 
 # Global route
-set_global_routing_layer_adjustment M2-$route_top_layer 0.25
+# The top's west column channel carries the write data and request buses of both west
+# banks beside the ray loop's logic. At 0.25 global routing detoured the overflow over
+# the sampling column (11,155 after ten iterations on top place 10), at 0.10 it left
+# 3,001, of which 1,102 on clock nets that the tree stage replaces.
+set_global_routing_layer_adjustment M2-$route_top_layer [expr {$level eq "rcu_top" ? 0.10 : 0.25}]
 # A level sets route_allow_congestion (or a run sets ROUTE_ALLOW_CONGESTION) to have
 # global routing end with its overflow, which is then reported below.
 set congestion_args {}

@@ -126,3 +126,67 @@ With the tree built only from the two clock ports' nets (``-clk_nets``, tree onl
 scratch run), the gated nets were left for the builder's own balancing and the
 spread was worse again: ungated registers from 712 ps up to 12.7 ns on unbuilt high
 fanout nets, partition pins from 292 to 1,404 ps.
+
+Back end 3: gates on the register tree (scratch runs on top place 6)
+--------------------------------------------------------------------
+
+The tree log of back end 2 showed why the tree was so deep. The builder split
+``clk`` into a macro net and a register net, and counted every clock gate clone
+as a macro (``cross_net_104_far`` for macros has 1,641 sinks), and it clusters
+macro sinks in fours with a diameter of up to 410 um. That net was itself the far
+side of a repeater pair that ``cross_repeaters`` had put on the clock port's net
+(fixed in place 6). The clock tree stage of the top now hides each gate behind a
+flop at its place while the tree is built (``cts_proxy_*``), hangs the gate on the
+net of its flop afterwards, and puts a buffer between each leaf and the ungated
+registers that it drives, to stand in for the gate delay that the gated registers
+see. Each variant below ran the whole clock tree stage (tree, setup repair of the
+worst endpoint, hold repair) on the scan database of place 6, in a scratch folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Register tree depth
+     - Register latency at SS (ps)
+     - Partition pins (ps)
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Hold buffers
+   * - proxies, buffers 30 um apart
+     - 9 to 10
+     - up to 780
+     - 281 (``u_sample``)
+     - -217.5
+     - +10.0
+     - 4,079
+   * - proxies, 90 um
+     - 4 to 5
+     - mean 486, 376 to 620
+     - 211 to 282
+     - -196.0
+     - +10.0
+     - 4,558
+   * - proxies, 90 um, no ``repair_clock_nets``
+     - 4 to 5
+     - mean 487, 361 to 621
+     - 239 to 342
+     - -171.2
+     - +8.2
+     - 7,982
+
+The second variant is kept. Its clock path to ``u_request.tag_fz[7]`` runs
+through 15 buffers, ten of them added by ``repair_clock_nets`` after the builder
+had balanced the tree, but leaving that repair out spread the latencies no less
+and nearly doubled the hold buffers. By 40 um squares, the mean latency of the
+registers ran from 414 ps (west middle channel) to 586 ps (west column channel).
+A leaf balancing step now follows the tree: the mean latency of each leaf's
+registers is read from STA, and each early leaf gets a chain of ``BUFx2`` ahead of
+it, up to the 90th percentile of the leaves. Tried on the database of the second
+variant, it took the leaves' means from 382 to 609 ps to 532 to 612 ps with 627
+buffers. A first version counted buffers that drive other tree buffers as leaves
+and delayed whole subtrees, so every round raised the target (604, 710 and 811 ps);
+only buffers that drive no other tree buffer count now.
+
+Setup at the top is set by the result queue in every variant (``result_ready`` to
+``u_queue.u_result_gate`` clones, -196 ps in the kept variant): the queue straddles
+the column, which the placement records take up.

@@ -406,7 +406,16 @@ if {$misplaced > 5} {
 puts "check-floorplan: $level M7 shapes [llength $m7_shapes]"
 
 # Scan: every flop a scan flop, every SE and clock gate test pin on scan_en
-set scan_enable [[$block findBTerm scan_en] getNet]
+# Repair may buffer scan_en, so the nets behind its buffers count as scan_en too
+set scan_enable [list [[$block findBTerm scan_en] getNet]]
+for {set index 0} {$index < [llength $scan_enable]} {incr index} {
+  foreach iterm [[lindex $scan_enable $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend scan_enable [[$inst findITerm Y] getNet]
+    }
+  }
+}
 set plain 0
 set loose 0
 set flops 0
@@ -415,7 +424,7 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {[string match SDF* $name] || [string match ICG* $name]} {
     incr flops
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    if {[[$inst findITerm SE] getNet] ni $scan_enable} {
       incr loose
     }
   } elseif {[$master isSequential] && ![$master isBlock]} {
