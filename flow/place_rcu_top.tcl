@@ -95,17 +95,8 @@ foreach {unit names} $unit_channels {
 }
 
 global_placement -skip_nesterov_place -density $place_density
-
-# The result queue's registers stay at their seeds through global placement. Free,
-# the queue straddled the column, and in top place 10 its head pointer sat west of
-# it and reached the ring's mux through four column crossings (-603 ps).
-set held {}
 foreach inst $seeded {
-  if {[string match u_queue.* [$inst getName]]} {
-    lappend held $inst
-  } else {
-    $inst setPlacementStatus PLACED
-  }
+  $inst setPlacementStatus PLACED
 }
 
 # Keep-out east of the sampling column
@@ -120,11 +111,8 @@ foreach inst $seeded {
 set keep_out [odb::dbBlockage_create $block $sample_east $south_top [expr {$bank1_west + 40000}] $north_bottom]
 
 proc release_keep_out {} {
-  global keep_out held
+  global keep_out
   odb::dbBlockage_destroy $keep_out
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
 }
 
 # Keep-outs in the perimeter channels above and below the column
