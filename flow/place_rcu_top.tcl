@@ -42,14 +42,19 @@ set channels [dict create \
 # Units and their channels
 # The configuration registers of the ray input feed the step and address units,
 # so the input sits at the east end of its channel, where the west column meets
-# it, rather than at the ray pins.
+# it, rather than at the ray pins. The result queue starts west, beside the step
+# unit that writes its ring, and only its result register starts east, at the
+# result pins. Seeded east, the whole queue straddled the column after global
+# placement (top place 10, -603 ps); so seeded, setup at placement was -253 ps
+# (top place 12). A pattern takes only registers that no earlier one has taken.
 set unit_channels {
   u_input   {west_middle_east}
   u_table   {west_middle west_column north_west south_west}
   u_step    {west_column_middle west_middle_east}
   u_arbiter {west_column_middle}
   u_address {west_column_middle}
-  u_queue   {east_middle}
+  u_queue.result {east_middle}
+  u_queue   {north_west west_middle}
   u_fill    {south_fill}
 }
 
@@ -59,7 +64,7 @@ set seeded {}
 foreach {unit names} $unit_channels {
   set members {}
   foreach inst [$block getInsts] {
-    if {[string match $unit.* [$inst getName]]} {
+    if {[string match $unit* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
       lappend members [list [$inst getName] $inst]
     }
   }

@@ -190,3 +190,39 @@ only buffers that drive no other tree buffer count now.
 Setup at the top is set by the result queue in every variant (``result_ready`` to
 ``u_queue.u_result_gate`` clones, -196 ps in the kept variant): the queue straddles
 the column, which the placement records take up.
+
+Back ends 4 and 5: the tree stage on places 10 and 12
+-----------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Leaves' mean latency after balancing (ps)
+     - Delay buffers
+     - Setup SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+     - Hold buffers
+   * - back end 4
+     - place 10
+     - 588 to 766, target 613
+     - 730
+     - -205.1
+     - +5.8
+     - +7.9
+     - 5,111
+   * - back end 5
+     - place 12
+     - 527 to 599, target 552
+     - 351
+     - -120.9
+     - +71.8
+     - +9.6
+     - 4,665
+
+In back end 4 a few leaves overshot the target: their delay chains, stacked at
+the leaf's place, were spread by legalization. Back end 5's worst setup paths
+run from the ``result_ready`` port into the ray input's admission logic
+(``u_input.ray_ready``, -120.9 ps) and the step unit (-96.5 ps).

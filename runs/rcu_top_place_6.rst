@@ -145,3 +145,32 @@ column channel (both west banks' write data and request buses beside the ray
 loop's logic) for detours over the column. At 0.10, 1,102 of the 3,001 are on
 gated clock nets, which the tree stage replaces. The route stage of the top
 now uses 0.10.
+
+Place 12 seeds the result queue west (north-west and west middle channels),
+beside the step unit that writes all 18 entries of its ring from one bus, and
+only the result register (``result_word``, ``result_valid``) east at the result
+pins; nothing is held through global placement. After global placement most of
+the queue still sat east (920 registers in the east middle channel, 775 in the
+north channel), but the straddle was gone from the worst paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Crossings, first and second pass
+     - WNS (ps)
+     - TNS (ps)
+     - Worst paths
+   * - place 10
+     - 650 + 73
+     - -603.3
+     - -17,100.6
+     - result queue, head pointer to result register
+   * - place 12
+     - 608 + 58
+     - -253.4
+     - -6,925.8
+     - step unit, ``length_step`` to ``move_delta``
+
+Place 12 ran in a scratch folder with a copy of the flow that differed only
+in these seeds, which the flow now has.
