@@ -180,12 +180,22 @@ database.
    * - cells over all levels
      - four banks, sampling partition and top, about 110,000
      - this check
+   * - scan flops and clock gates
+     - every flop a scan flop, every ``SE`` on ``scan_en`` or on a net that
+       buffers of ``scan_en`` drive
+     - floorplan check
 
 Cells are standard cells of any flavour, ties included, without taps, fill,
 decaps, memories and partitions. The total is printed with its deviation
 from the plan. It fails only above 1.5 times the plan, the bar that
 sign-off's size check sets for each level, since a smaller design is no
 fault.
+
+The floorplan check has a selftest of its own, ``check-floorplan-selftest``,
+which runs in CI for the bank: the bank's placed database with one voxel
+macro flipped and one scan flop's ``SE`` fed through an inverter from
+``scan_en`` must fail on both. Its top half needs the placed top, with the
+outline stretched 3%.
 
 A partition must have no M7 shape at all. At the top, the check looks at
 every M7 shape: supply wires, signal wires, the M7 part of every via and the

@@ -55,7 +55,8 @@ $(addprefix check-floorplan-,$(PHYS_LEVELS)): check-floorplan-%: place-%
 
 check-floorplan: $(addprefix check-floorplan-,$(PHYS_LEVELS))
 
-# The check must fail on a bank with one voxel macro flipped and on a top 3% too wide
+# The check must fail on a bank with one voxel macro flipped and one scan enable
+# inverted, and on a top 3% too wide
 # The bank half runs in CI; the top half needs the placed top
 check-floorplan-selftest: check-floorplan-selftest-bank check-floorplan-selftest-top
 
@@ -67,7 +68,8 @@ check-floorplan-selftest-bank: place-rcu_bank
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/scratch_phys/selftest.log 2>&1; then \
 	  echo "check-floorplan-selftest: the check passed a flipped macro"; exit 1; fi
 	@grep "^check-floorplan: FAIL rcu_bank macro .*R0" $(BUILD)/scratch_phys/selftest.log
-	@echo "check-floorplan-selftest-bank: the check fails on a flipped macro, as it must"
+	@grep "^check-floorplan: FAIL rcu_bank scan: 1 scan or gate cells with SE off scan_en" $(BUILD)/scratch_phys/selftest.log
+	@echo "check-floorplan-selftest-bank: the check fails on a flipped macro and an inverted scan enable, as it must"
 
 check-floorplan-selftest-top: place-rcu_top
 	@mkdir -p $(BUILD)/scratch_phys

@@ -76,6 +76,17 @@ layout pictures are the ``.png`` files beside it.
      - 0
      - 14,740 die, 1,127 cells
      - rcu_bank_backend.rst
+   * - rcu_bank
+     - sign-off 3 (rebuild from placement)
+     - d5d3d76
+     - sign-off, SIGNOFF PASS
+     - +11.5
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 14,740 die, 1,127 cells
+     - rcu_bank_backend.rst
    * - rcu_sample
      - place 0
      - c6487ca
@@ -134,6 +145,17 @@ layout pictures are the ``.png`` files beside it.
    * - rcu_sample
      - sign-off 3 (rebuild)
      - 8219ab4
+     - sign-off, SIGNOFF PASS
+     - +2.9
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 7,805 die, 4,510 cells
+     - rcu_sample_backend.rst
+   * - rcu_sample
+     - sign-off 4 (rebuild from placement)
+     - d5d3d76
      - sign-off, SIGNOFF PASS
      - +2.9
      - 0
@@ -229,6 +251,116 @@ layout pictures are the ``.png`` files beside it.
      -
      -
      - 83,727 die, 57,981 instances
+     - rcu_top_backend.rst
+   * - rcu_top
+     - place 6
+     - before aed0170
+     - placement (global route probe: 12,791 overflow, -682.2)
+     - -95.0
+     - -1,973.0
+     -
+     - 12,791
+     -
+     - 83,727 die
+     - rcu_top_place_6.rst
+   * - rcu_top
+     - place 7
+     - not committed
+     - placement, dropped (803 nets across the column)
+     -
+     -
+     -
+     -
+     -
+     - 83,727 die
+     - rcu_top_place_6.rst
+   * - rcu_top
+     - place 8 (scratch)
+     - not committed
+     - placement
+     - -481.2
+     -
+     -
+     -
+     -
+     - 83,727 die
+     - rcu_top_place_6.rst
+   * - rcu_top
+     - place 9 (scratch)
+     - not committed
+     - placement, stopped in repair (1,927 nets across the column)
+     - -1,178.3
+     -
+     -
+     -
+     -
+     - 83,727 die
+     - rcu_top_place_6.rst
+   * - rcu_top
+     - place 10
+     - 35bc655
+     - placement (global route probe: 11,155 overflow, 3,001 at adjustment 0.10)
+     - -603.3
+     - -17,100.6
+     -
+     - 3,001
+     -
+     - 83,727 die, 35,484 instances
+     - rcu_top_place_6.rst
+   * - rcu_top
+     - place 11 (scratch)
+     - aed0170
+     - placement, stopped (2,570 nets across the column)
+     -
+     -
+     -
+     -
+     -
+     - 83,727 die
+     - rcu_top_place_6.rst
+   * - rcu_top
+     - place 12 (scratch)
+     - d5d3d76
+     - placement
+     - -253.4
+     - -6,925.8
+     -
+     -
+     -
+     - 83,727 die
+     - rcu_top_place_6.rst
+   * - rcu_top
+     - back end 3 (scratch, three variants)
+     - before aed0170
+     - clock tree on place 6
+     - -196.0
+     -
+     - +10.0
+     -
+     -
+     - 83,727 die, 43,837 instances
+     - rcu_top_backend.rst
+   * - rcu_top
+     - back end 4
+     - 35bc655
+     - clock tree on place 10
+     - -205.1
+     -
+     - +7.9
+     -
+     -
+     - 83,727 die, 45,308 instances
+     - rcu_top_backend.rst
+   * - rcu_top
+     - back end 5 (scratch)
+     - d5d3d76
+     - clock tree on place 12 (global route probe: 3,417 overflow at 0.10)
+     - -120.9
+     -
+     - +9.6
+     - 3,417
+     -
+     - 83,727 die, 44,210 instances
      - rcu_top_backend.rst
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``

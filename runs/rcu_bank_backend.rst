@@ -152,3 +152,18 @@ With that fixed (commit 8219ab4) the rebuild gave the same figures as sign-off 1
    route: after global route setup SS -39.28 ps, hold FF 3.43 ps; after repair setup SS -15.21 ps, hold FF 6.90 ps
    SIGNOFF PASS rcu_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
    setup_slack_func_SS_ns 0.011499   hold_slack_func_FF_ns 0.004788   ir_drop_pct 0.358
+
+Rebuild from placement (bank sign-off 3)
+----------------------------------------
+
+The top's work changed the shared place, clock tree and route scripts (commit
+d5d3d76); every change there applies to the top only, but the stage hashes of
+the bank changed with them. The bank was therefore built again from placement to
+sign-off with ``make signoff-rcu_bank``. Every figure equals sign-off 1's::
+
+   route: groute_setup_ss_ps -39.28  repaired_setup_ss_ps -15.21  drc_markers 0
+   SIGNOFF PASS rcu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   setup_slack_ns 0.011499   hold_slack_ns 0.004788   ir_drop_pct 0.358
+
+``lock`` passed in this run, where the earlier runs list it as not applicable;
+the cause was not looked into.

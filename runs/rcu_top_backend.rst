@@ -226,3 +226,28 @@ In back end 4 a few leaves overshot the target: their delay chains, stacked at
 the leaf's place, were spread by legalization. Back end 5's worst setup paths
 run from the ``result_ready`` port into the ray input's admission logic
 (``u_input.ray_ready``, -120.9 ps) and the step unit (-96.5 ps).
+
+Global routing of the tree databases
+------------------------------------
+
+The route stage on back end 4 (layer adjustment 0.10, 50 congestion
+iterations) ran its 50 iterations in 110 minutes and then, with overflow
+left, started over after relaxing a clock net's non-default rule
+(``GRT-0273 Disabled NDR (to reduce congestion) for net: net22670``), which it
+repeats one net at a time. It was stopped there, without a final figure. A
+probe on back end 5 with the clock nets' non-default rules taken off and ten
+congestion iterations (scratch) gave:
+
+::
+
+    M2   589449  210782  35.76%   5 / 0 /  155
+    M4   591051  205459  34.76%   4 / 1 /  369
+    M6   412100   79299  19.24%   5 / 0 / 2649
+    M7  1166676  116148   9.96%   1 / 2 /  157
+    Total                        15 / 11 / 3417
+
+By location, 1,860 of it lies on horizontal edges over the column and 307 over
+the column at the height of the middle channels, 775 over the west banks, all
+at zero capacity, and only 46 on vertical edges of the west column channel: the
+router still pays for the west column channel's vertical shortage with detours
+over the partitions. 216 of the 3,417 are on clock nets.
