@@ -86,3 +86,9 @@ set_output_delay {*}$fill_outside -min 0 $scan_fill_out
 set_max_delay 1000 -ignore_clock_latency -from $resets
 # Hold is meaningless on an asynchronous input that the synchronizers resolve
 set_false_path -hold -from $resets
+
+# Clock domain crossings
+# Every chain stays inside one clock domain, and with scan_en high every scan flop
+# takes its chain input, so no path from one clock to the other is captured in shift.
+set_false_path -from [get_clocks clk_fill] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -to [get_clocks clk_fill]
