@@ -89,6 +89,8 @@ set_false_path -hold -from $resets
 
 # Clock domain crossings
 # Every chain stays inside one clock domain, and with scan_en high every scan flop
-# takes its chain input, so no path from one clock to the other is captured in shift.
-set_false_path -from [get_clocks clk_fill] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -to [get_clocks clk_fill]
+# takes its chain input, so the crossings keep the functional bound and no hold check
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fill] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_fill]
+set_false_path -hold -from [get_clocks clk_fill] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_fill]

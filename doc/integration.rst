@@ -56,10 +56,10 @@ Scan
 
 Scan shift runs both clocks at 10 ns with ``scan_en`` high. There is no
 separate test-mode pin, and ``scan_en`` must be low in functional operation.
-The shift constraints time no path between ``clk`` and ``clk_fill``, since
-every chain stays in one clock domain and every scan flop takes its chain
-input while ``scan_en`` is high, so the two clocks need no phase relation
-during shift.
+Between ``clk`` and ``clk_fill`` the shift constraints keep the functional
+bound of 1,000 ps and drop the hold check, since every chain stays in one
+clock domain and every scan flop takes its chain input while ``scan_en`` is
+high, so the two clocks need no phase relation during shift.
 The 52 chains are:
 
 .. list-table::
