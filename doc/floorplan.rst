@@ -62,38 +62,59 @@ row that still gets a tap. The logic fills the east strip, where all signal
 pins sit on M4 and M6. In the top the copies are placed ``R0`` (north-west,
 ``u_bank0``), ``MY`` (north-east, ``u_bank1``), ``MX`` (south-west,
 ``u_bank2``) and ``R180`` (south-east, ``u_bank3``), so every copy's port edge
-faces the sampling column.
+faces the sampling column and every copy's south end (in the bank's own frame)
+faces a middle channel.
+
+The pins are grouped by where their nets go in the top. Requests, write data,
+clock, reset and scan take the first 16 um of the east edge from the south
+end, where the request unit's nets arrive along the middle channel. The 74
+response pins take a 6 um span near the north end, in a fixed order, and the
+sampling column places its pins for that copy level with them in the same
+order, so the responses cross the column channel as straight wires. In the
+first top placements the pins were spread over the whole edge, and the column
+channel then had to carry about 600 nets past every height (request and write
+buses running up to their pins, responses jogging to the column's pins), about
+as many as it has vertical tracks (top back end 5).
 
 Sampling partition
 ------------------
 
 The responses of ``u_bank0`` and ``u_bank2`` enter on the west edge and those
-of ``u_bank1`` and ``u_bank3`` on the east edge, in the north and south
-halves. Each half combines its y pair, and the z interpolation sits in the
-middle. The tag bus and the sample and hit outputs use the north and south
-ends, where the top's perimeter channels reach the column.
+of ``u_bank1`` and ``u_bank3`` on the east edge, each level with its bank's
+response pins. Each half combines its y pair, and the z interpolation sits in
+the middle. The tag bus and the samples use the west end of the top's middle
+channel, where the request and step units sit, and the hits the east end, where
+the result queue sits.
 
 Top channels
 ------------
 
-The ray input, ray table, address unit and step unit sit in the west channels,
-where the ray bus arrives along the west middle channel. The result queue sits
-in the east channels, and results leave along the east middle channel. The
-fill FIFO and the brick loader sit in the south perimeter channel west of the
-column, beside the fill pins, which take the south edge west of the column
-only. Requests to the east banks cross the sampling column through the
-north or south perimeter channel, since M7 runs north to south and nothing of
-the top can cross a partition horizontally.
+The ray input, ray table, address unit, arbiter, request unit and step unit
+sit in the west channels, where the ray bus arrives along the west middle
+channel. The result queue sits in the east middle channel, between the
+sampling column's hit pins and the result pins. The fill FIFO and the brick
+loader sit in the south perimeter channel east of the column, beside the fill
+pins, and the three pipeline registers that carry the write data to the banks
+(in the arbiter, the address unit and the request unit) sit east with them, so
+the write data crosses the column once, to the west banks. Requests to the
+east banks cross the sampling column through the north or south perimeter
+channel, since M7 runs north to south and nothing of the top can cross a
+partition horizontally.
 
-Placement estimates a net straight over the sampling column, so a free
-placement put about a third of the ray table east of it, and global routing
-then found no horizontal track for those nets. The place stage therefore
-blocks the east column channel and the west end of the east middle channel
-during global placement, so that the ray loop stays west and the result
-queue takes the rest of the east middle channel. The stretches of the north
-and south perimeter channels right above and below the column carry every
-net between west and east on the horizontal layers, so they hold no cells at
-any stage (soft blockages, which keep the rows' tap cells).
+Placement estimates a net straight over the sampling column, but the top has
+no horizontal layer there, so a net across it must go round through a
+perimeter channel and along the column channel on the far side. Placed
+freely, every unit straddled the column (752 nets across it in top place 14),
+and the detours overflowed the column channels. The place stage therefore
+gives every cell a side. Registers take the side of their unit, as above, and
+every other cell the side of most of its neighbours. The west cells are
+placed first with the east blocked, and the east cells then with the west
+blocked. The fill path went east because, with it, the west cells filled 68%
+of the free area of the west channels (top place 15); without it they fill 65%.
+The stretches of the north and south perimeter channels right
+above and below the column carry every net between west and east on the
+horizontal layers, so they hold no cells at any stage (soft blockages, which
+keep the rows' tap cells).
 
 Every net that still has sinks on both sides of the column gets a pair of
 repeaters in the perimeter channel nearest its driver, one at each edge of

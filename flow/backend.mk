@@ -21,6 +21,9 @@ back_inputs_rcu_bank :=
 back_inputs_rcu_sample :=
 back_inputs_rcu_top := $(foreach block,$(BACK_PARTITIONS),$(BUILD)/$(block)/final_views.stamp)
 
+# The top's own routing settings
+route_inputs_rcu_top := flow/route_rcu_top.tcl
+
 .SECONDEXPANSION:
 $(addprefix scan-,$(BACK_LEVELS)): scan-%: $$(call upstream,place-%)
 	$(call phys_env,$*) flow/stage.sh $* scan $(BACK_COMMON) flow/config_$*.tcl flow/scan.tcl \
@@ -34,7 +37,7 @@ $(addprefix cts-,$(BACK_LEVELS)): cts-%: $$(call upstream,scan-%)
 
 $(addprefix route-,$(BACK_LEVELS)): route-%: $$(call upstream,cts-%)
 	$(call phys_env,$*) flow/stage.sh $* route $(BACK_COMMON) flow/config_$*.tcl flow/route.tcl \
-	  constraints/$*.func.sdc $(BUILD)/$*/cts.stamp $(back_inputs_$*)
+	  constraints/$*.func.sdc $(BUILD)/$*/cts.stamp $(back_inputs_$*) $(route_inputs_$*)
 	@cat $(BUILD)/$*/reports/route_summary.txt
 
 $(addprefix finish-,$(BACK_LEVELS)): finish-%: $$(call upstream,route-%)

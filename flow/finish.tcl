@@ -68,11 +68,19 @@ if {$routed_hold < 0} {
   global_route -start_incremental
   repair_timing -hold -hold_margin 4 -max_buffer_percent 5
   set held {}
+  set added {}
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added [$inst getName]
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
+  }
+  # A hold buffer legalized against a routed flop took away its SE pin's last
+  # access point (DRT-1231 on the bank), so the buffers keep a site clear each side.
+  if {[llength $added]} {
+    set_placement_padding -instances $added -left 1 -right 1
   }
   legalize
   foreach inst $held {

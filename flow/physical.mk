@@ -14,8 +14,9 @@ phys_env = NETLIST=$(call phys_netlist,$(1)) SDC=constraints/$(1).func.sdc
 
 # The bank's outline is sized for the top's aspect with the sampling column's area, the sampling
 # column is as tall as both bank rows, and the top is built from the partitions' views
-floorplan_inputs_rcu_bank := $(call phys_netlist,rcu_sample) flow/config_rcu_sample.tcl flow/config_rcu_top.tcl
-floorplan_inputs_rcu_sample := $(BUILD)/rcu_bank/outline.txt
+floorplan_inputs_rcu_bank := $(call phys_netlist,rcu_sample) flow/config_rcu_sample.tcl flow/config_rcu_top.tcl \
+  flow/bank_pins.tcl
+floorplan_inputs_rcu_sample := $(BUILD)/rcu_bank/outline.txt flow/bank_pins.tcl
 floorplan_inputs_rcu_top := $(foreach block,$(PHYS_PARTITIONS),$(BUILD)/$(block)/views.stamp $(BUILD)/$(block)/outline.txt)
 
 # The top's units are seeded in their channels before placement

@@ -41,6 +41,8 @@ if {$level eq "rcu_top"} {
   estimate_parasitics -placement
   repair_design
   legalize
+  cross_repeaters
+  legalize
 }
 optimize_mirroring
 check_placement -verbose

@@ -37,24 +37,23 @@ set channels [dict create \
   east_column [list $sample_east $south_top $bank1_west $north_bottom] \
   north_west [list 0 $north_bottom $sample_west $die_top] \
   south_west [list 0 0 $sample_west $south_top] \
-  south_fill [list [expr {$bank2_east / 3}] 0 $sample_west $south_top]]
+  south_fill [list $sample_east 0 [expr {$bank3_west + ($die_east - $bank3_west) * 2 / 3}] $south_top]]
 
 # Units and their channels
 # The configuration registers of the ray input feed the step and address units,
 # so the input sits at the east end of its channel, where the west column meets
-# it, rather than at the ray pins. The result queue starts west, beside the step
-# unit that writes its ring, and only its result register starts east, at the
-# result pins. Seeded east, the whole queue straddled the column after global
-# placement (top place 10, -603 ps); so seeded, setup at placement was -253 ps
-# (top place 12). A pattern takes only registers that no earlier one has taken.
+# it, rather than at the ray pins. The result queue sits east, between the hit
+# pins of the sampling column and the result pins, so only the step unit's misses
+# and the pop cross the column. Seeded west, it was pulled east all the same once
+# the hits left the column on its west edge (top place 13). A pattern takes only
+# registers that no earlier one has taken.
 set unit_channels {
   u_input   {west_middle_east}
   u_table   {west_middle west_column north_west south_west}
   u_step    {west_column_middle west_middle_east}
   u_arbiter {west_column_middle}
   u_address {west_column_middle}
-  u_queue.result {east_middle}
-  u_queue   {north_west west_middle}
+  u_queue   {east_middle}
   u_fill    {south_fill}
 }
 
@@ -104,15 +103,135 @@ foreach inst $seeded {
   $inst setPlacementStatus PLACED
 }
 
-# Keep-out east of the sampling column
-# Placement estimates take a net straight over the sampling column, but routing has no
-# horizontal layer there and must go round through the north or south channel. In a
-# free placement a third of the ray table landed in the east column channel, and global
-# routing found no track for its nets. So that channel and the west end of the east
-# middle channel are blocked while global placement runs. The ray loop then stays west
-# of the column and reaches the east only through the perimeter channels, and the
-# result queue takes the rest of the east middle channel. The keep-out is removed
-# before repair, so that buffers may use it.
+# Sides of the sampling column
+# Global placement takes a net straight over the sampling column, but the top has
+# no horizontal layer there, so a net across it must go round through a perimeter
+# channel and down the column channel on the far side. Placed freely, every unit
+# straddled the column: 752 nets crossed it in top place 14, and the column
+# channels overflowed with the detours. So every cell is given a side. The result
+# queue is east, between the hit pins and the result pins. The fill path is east
+# too, with the fill pins, and so are the three pipeline registers that carry its
+# write data to the banks, so that the data crosses once, to the west banks. All
+# else is west. A register takes its side from its name, and a cell without one
+# the side of most of its neighbours; global placement then starts with every
+# cell on its side.
+set center_x [expr {($sample_west + $sample_east) / 2}]
+set east_registers {u_queue.* u_fill.* u_arbiter.issue_wr_data* u_address.address_wr_data* u_request.wr_data*}
+set side [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![string match u_* [$inst getName]]} {
+    continue
+  }
+  dict set side $inst W
+  foreach pattern $east_registers {
+    if {[string match $pattern [$inst getName]]} {
+      dict set side $inst E
+    }
+  }
+}
+
+# Neighbours over nets of up to 32 pins, pins of partitions and ports by position
+proc pin_side {x} {
+  global center_x
+  expr {$x < $center_x ? "W" : "E"}
+}
+set neighbours [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+    continue
+  }
+  set cells {}
+  set fixed {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] - x
+      lappend fixed [pin_side $x]
+    } else {
+      lappend cells $inst
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend fixed [pin_side [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  foreach inst $cells {
+    foreach other $cells {
+      if {$other ne $inst} {
+        dict lappend neighbours $inst $other
+      }
+    }
+    if {[llength $fixed]} {
+      dict lappend neighbours $inst {*}$fixed
+    }
+  }
+}
+for {set round 0} {$round < 20} {incr round} {
+  set found {}
+  dict for {inst others} $neighbours {
+    if {[dict exists $side $inst]} {
+      continue
+    }
+    set west 0
+    set east 0
+    foreach other $others {
+      set label [expr {$other in {W E} ? $other : ([dict exists $side $other] ? [dict get $side $other] : "")}]
+      if {$label eq "W"} {
+        incr west
+      } elseif {$label eq "E"} {
+        incr east
+      }
+    }
+    if {$west != $east} {
+      lappend found $inst [expr {$west > $east ? "W" : "E"}]
+    }
+  }
+  if {[llength $found] == 0} {
+    break
+  }
+  dict for {inst label} $found {
+    dict set side $inst $label
+  }
+}
+set east_cells {}
+set west_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict exists $side $inst] && [dict get $side $inst] eq "E"} {
+    lappend east_cells $inst
+  } else {
+    lappend west_cells $inst
+  }
+}
+puts "place: [llength $west_cells] cells west of the column, [llength $east_cells] east, after $round rounds"
+
+# Start of global placement
+# Cells on the wrong side start from their mirror image across the column, the
+# east cells that the initial placement put west from a grid in the east middle
+# channel. Held on their sides by blockages, global placement stalled at 40%
+# overflow in every attempt (top places 16 to 19), so it runs free from this
+# start, with a keep-out over the east column channel and the west end of the
+# east middle channel that keeps the ray loop's overflow out of them.
+foreach inst $west_cells {
+  lassign [$inst getLocation] x y
+  if {$x >= $sample_west} {
+    set mirror [expr {2 * $center_x - $x - [[$inst getMaster] getWidth]}]
+    $inst setLocation [expr {max(0, min($mirror, $sample_west - 2000))}] $y
+  }
+}
+lassign [dict get $channels east_middle] x1 y1 x2 y2
+set columns [expr {max(1, int(ceil(sqrt([llength $east_cells] * double($x2 - $x1) / ($y2 - $y1)))))}]
+set rows [expr {int(ceil(double([llength $east_cells]) / $columns))}]
+set index 0
+foreach inst $east_cells {
+  if {[lindex [$inst getLocation] 0] < $sample_east} {
+    $inst setLocation [expr {round($x1 + ($index % $columns + 0.5) * ($x2 - $x1) / $columns)}] \
+      [expr {round($y1 + ($index / $columns + 0.5) * ($y2 - $y1) / $rows)}]
+  }
+  incr index
+}
 set keep_out [odb::dbBlockage_create $block $sample_east $south_top [expr {$bank1_west + 40000}] $north_bottom]
 
 proc release_keep_out {} {
@@ -141,7 +260,10 @@ foreach {y1 y2} [list 0 $south_top $north_bottom $die_top] {
 # all its pins on one side of the column, or runs along the perimeter channel between
 # the two repeaters, so no piece can be routed over the column. Repair and
 # legalization make new nets across the column (in top place 6 a repair buffer at
-# x = 134.6 um drove cells at x = 202.5 um), so a second pass follows them.
+# x = 134.6 um drove cells at x = 202.5 um), so a pass follows each of them. The
+# sampling partition's own pins count on the side of the edge they sit on; taken
+# for neither side, its tag bus was left straight over the column from drivers in
+# the east (687 overflow edges in the global route probe of top place 13).
 set cross_count 0
 proc cross_repeaters {} {
   global sample_west sample_east south_top north_bottom die_top
@@ -194,9 +316,9 @@ proc cross_repeaters {} {
         set driver [list $x $y]
         set driver_master [[$iterm getInst] getMaster]
         set driver_name [[$iterm getInst] getName]
-      } elseif {$x < $sample_west} {
+      } elseif {$x < $center_x} {
         lappend west $iterm
-      } elseif {$x > $sample_east} {
+      } else {
         lappend east $iterm
       }
     }

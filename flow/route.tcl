@@ -2,6 +2,9 @@
 
 source $::env(FLOW_DIR)/common.tcl
 set_thread_count 8
+if {[file exists $flow_dir/route_$level.tcl]} {
+  source $flow_dir/route_$level.tcl
+}
 suppress_message STA 1111
 suppress_message STA 1140
 suppress_message STA 1212
@@ -40,6 +43,18 @@ if {$level eq "rcu_top"} {
   $grid addGridPatternY {*}$rows
 }
 
+# Clock nets' non-default rules at the top
+# With overflow left after its iterations, global routing starts over once for each
+# clock net whose rule it relaxes (GRT-0273 on top back end 4, after 110 minutes), so
+# the top's clock nets are routed on default rules from the start.
+if {$level eq "rcu_top"} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
 # Global route
 # The top's west column channel carries the write data and request buses of both west
 # banks beside the ray loop's logic. At 0.25 global routing detoured the overflow over
@@ -52,8 +67,9 @@ set congestion_args {}
 if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] || [info exists route_allow_congestion]} {
   set congestion_args -allow_congestion
 }
+set congestion_iterations [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 50}]
 file delete -force $reports/congestion.rpt
-if {[catch {global_route -congestion_iterations 50 {*}$congestion_args \
+if {[catch {global_route -congestion_iterations $congestion_iterations {*}$congestion_args \
       -congestion_report_file $reports/congestion.rpt -verbose} message]} {
   write_db $build_dir/groute_failed.odb
   error "route: global routing failed ($message), see $reports/congestion.rpt"
@@ -65,11 +81,17 @@ set overflow_cells 0
 if {[file exists $reports/congestion.rpt]} {
   set overflow_cells [llength [regexp -all -inline {violation type} [exec cat $reports/congestion.rpt]]]
 }
+# A level that must reach the end anyway, for a sign-off report while it does not
+# route yet, sets route_allow_overflow; the detailed router's violations then stand
+# in its report.
 if {$overflow_cells > 0} {
   write_db $build_dir/groute_failed.odb
   estimate_parasitics -global_routing
   puts "route: setup SS [corner_slack ss max] ps, hold FF [corner_slack ff min] ps on the congested route"
-  error "route: global routing left $overflow_cells congested gcells, see $reports/congestion.rpt"
+  if {![info exists route_allow_overflow]} {
+    error "route: global routing left $overflow_cells congested gcells, see $reports/congestion.rpt"
+  }
+  puts "route: WARNING going on to detailed routing with $overflow_cells congested gcells"
 }
 
 # Repair on global route parasitics
@@ -117,7 +139,13 @@ if {$repaired_setup < $setup_floor || $repaired_hold < $hold_floor} {
 }
 
 # Detailed route
-route_detail $reports/route_drc.rpt
+if {[info exists route_detail_iterations]} {
+  set_routing_layers -signal M2-$route_top_layer -clock M4-$route_top_layer
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_detail_iterations -verbose 1
+  set_route_layers
+} else {
+  route_detail $reports/route_drc.rpt
+}
 set markers 0
 if {[file exists $reports/route_drc.rpt]} {
   set markers [llength [regexp -all -inline {violation type} [exec cat $reports/route_drc.rpt]]]
@@ -132,6 +160,7 @@ puts $summary "groute_hold_ff_ps $groute_hold"
 puts $summary "repaired_setup_ss_ps $repaired_setup"
 puts $summary "repaired_hold_ff_ps $repaired_hold"
 puts $summary "setup_floor_ps $setup_floor"
+puts $summary "groute_overflow_gcells $overflow_cells"
 puts $summary "drc_markers $markers"
 puts $summary "instances [llength [$block getInsts]]"
 close $summary

@@ -247,7 +247,10 @@ proc pin_rule {name} {
   global level
   switch $level {
     rcu_bank {
-      return {right}
+      if {[string match rsp_* $name] || [string match grd_* $name]} {
+        return {right north}
+      }
+      return {right south}
     }
     rcu_sample {
       foreach {pattern side band} {bank0_* left north bank2_* left south bank1_* right north bank3_* right south
@@ -269,6 +272,11 @@ proc pin_rule {name} {
   return {}
 }
 set bank_height 0
+# The bank's responses leave within 10 um of its north end and everything else
+# enters within 20 um of its south end, next to the top's middle channel
+if {$level eq "rcu_bank"} {
+  set bands [list north [list [expr {[$die yMax] - 10 * $dbu}] [$die yMax]] south [list 0 [expr {20 * $dbu}]]]
+}
 if {$level eq "rcu_sample"} {
   set outline [open build/rcu_bank/outline.txt]
   set bank_height [expr {round([lindex [regexp -inline {die_height ([0-9.]+)} [read $outline]] 1] * $dbu)}]
