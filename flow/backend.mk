@@ -21,7 +21,7 @@ back_inputs_rcu_bank :=
 back_inputs_rcu_sample :=
 back_inputs_rcu_top := $(foreach block,$(BACK_PARTITIONS),$(BUILD)/$(block)/final_views.stamp)
 
-# The top's own routing settings
+# The top's own routing settings, for the route and finish stages
 route_inputs_rcu_top := flow/route_rcu_top.tcl
 
 .SECONDEXPANSION:
@@ -42,7 +42,7 @@ $(addprefix route-,$(BACK_LEVELS)): route-%: $$(call upstream,cts-%)
 
 $(addprefix finish-,$(BACK_LEVELS)): finish-%: $$(call upstream,route-%)
 	$(call phys_env,$*) flow/stage.sh $* finish $(BACK_COMMON) flow/config_$*.tcl flow/finish.tcl \
-	  constraints/$*.func.sdc $(BUILD)/$*/route.stamp $(back_inputs_$*) \
+	  constraints/$*.func.sdc $(BUILD)/$*/route.stamp $(back_inputs_$*) $(route_inputs_$*) \
 	  $(if $(filter rcu_top,$*),$(foreach block,$(BACK_PARTITIONS),$(BUILD)/$(block)/finish.stamp))
 	@cat $(BUILD)/$*/reports/final_summary.txt
 	@if [ ! runs/$*_route.png -nt $(BUILD)/$*/finish.stamp ]; then \

@@ -2,6 +2,9 @@
 
 source $::env(FLOW_DIR)/common.tcl
 set_thread_count 8
+if {[file exists $flow_dir/route_$level.tcl]} {
+  source $flow_dir/route_$level.tcl
+}
 suppress_message STA 1111
 suppress_message STA 1140
 suppress_message STA 1212
@@ -60,7 +63,9 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set routed_hold [corner_slack ff min]
 set hold_buffers 0
-if {$routed_hold < 0} {
+# A level routed with overflow (route_skip_repair) gets no hold round here either,
+# since its violations would send the router through all its iterations again.
+if {$routed_hold < 0 && ![info exists route_skip_repair]} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1

@@ -96,27 +96,34 @@ if {$overflow_cells > 0} {
 
 # Repair on global route parasitics
 # The routed clock spreads wider than the tree stage's estimate, so hold gets a second
-# round once the incremental route has settled.
+# round once the incremental route has settled. A level that goes on with overflow
+# skips it (route_skip_repair): the detours leave no parasitics worth repairing on,
+# and on the top the repair had not finished its first pass in 15 minutes.
 estimate_parasitics -global_routing
 set groute_setup [corner_slack ss max]
 set groute_hold [corner_slack ff min]
-global_route -start_incremental
-repair_design
-set tns_percent [expr {[info exists repair_tns_percent] ? $repair_tns_percent : 100}]
-repair_timing -setup -repair_tns $tns_percent -setup_margin 5
-repair_timing -hold -hold_margin 8 -max_buffer_percent 30
-legalize
-global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
-estimate_parasitics -global_routing
-if {[corner_slack ff min] < 0} {
+if {[info exists route_skip_repair]} {
+  set repaired_setup $groute_setup
+  set repaired_hold $groute_hold
+} else {
   global_route -start_incremental
+  repair_design
+  set tns_percent [expr {[info exists repair_tns_percent] ? $repair_tns_percent : 100}]
+  repair_timing -setup -repair_tns $tns_percent -setup_margin 5
   repair_timing -hold -hold_margin 8 -max_buffer_percent 30
   legalize
   global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
   estimate_parasitics -global_routing
+  if {[corner_slack ff min] < 0} {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+    legalize
+    global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
+    estimate_parasitics -global_routing
+  }
+  set repaired_setup [corner_slack ss max]
+  set repaired_hold [corner_slack ff min]
 }
-set repaired_setup [corner_slack ss max]
-set repaired_hold [corner_slack ff min]
 report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew cap fanout} -digits 1 \
   > $reports/groute_setup.rpt
 report_checks -path_delay min -scenes ff -group_path_count 10 -fields {slew cap fanout} -digits 1 \

@@ -1,10 +1,12 @@
 # rcu_top routing settings
 # The top does not yet route without overflow. So that it still reaches a routed
 # database, a GDS and a sign-off report, its route stage goes on to the detailed
-# router with the overflow and the timing it has, and caps both routers'
-# iterations to end in a few hours. Every violation that this leaves is listed.
+# router with the overflow and the timing it has, without the repair on global
+# route parasitics or the finish stage's hold round, and caps both routers'
+# iterations to end in about two hours. Every violation that this leaves is listed.
 set route_allow_overflow 1
+set route_skip_repair 1
 set route_congestion_iterations 15
-set route_detail_iterations 16
-set route_setup_floor_ps -1000
-set route_hold_floor_ps -1000
+set route_detail_iterations 5
+set route_setup_floor_ps -5000
+set route_hold_floor_ps -5000

@@ -167,3 +167,25 @@ sign-off with ``make signoff-rcu_bank``. Every figure equals sign-off 1's::
 
 ``lock`` passed in this run, where the earlier runs list it as not applicable;
 the cause was not looked into.
+
+Pins by data flow (bank sign-off 4)
+-----------------------------------
+
+The bank's requests, write data, clock, reset and scan now enter within 16 um
+of the south end of its east edge, and its responses leave in one ordered group
+near the north end (``runs/rcu_top_place_7.rst`` gives the reason at the top).
+Built from the floorplan to sign-off (commit 2886d54, the run with
+``--record``)::
+
+   route: groute_setup_ss_ps -34.00  repaired_setup_ss_ps -26.79  drc_markers 0
+   finish: routed_hold_ff_ps -20.68, 8 hold buffers
+   SIGNOFF FAIL rcu_bank (not signed off): 26 passed; failed: slack
+   fail setup/func/SS: -0.005287 ns, req_xl_in to s4_xl_in/D; 2 of 2049 endpoints miss
+   hold_slack_ns 0.00612   ir_drop_pct 0.570   wire_length_um 74416
+
+The finish stage's first hold round failed in the detailed router
+(``DRT-1231 Pin s4_wr_data[89]/SE does not have access point``): a hold buffer
+had been legalized against the flop. Hold buffers now keep one site clear on
+each side. The two setup misses are input registers that the placer put
+farther from the gathered request pins than the 312 ps inside the partition
+allow; they stand in ``signoff/pending``.

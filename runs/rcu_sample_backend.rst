@@ -115,3 +115,24 @@ with ``make signoff-rcu_sample``. Every figure equals sampling sign-off 2's::
    finish: routed_hold_ff_ps -2.33
    SIGNOFF PASS rcu_sample: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
    setup_slack_ns 0.002908   hold_slack_ns 0.005513   ir_drop_pct 0.367
+
+Pins level with the banks (sampling sign-off 5)
+-----------------------------------------------
+
+Each bank's 74 response pins now sit in a 4.7 um group level with that bank's
+own, in the same order, and the tag bus and samples at the west end of the
+middle channel, the hits at its east end (``runs/rcu_top_place_7.rst``). Built
+from the floorplan to sign-off (commit 2886d54, the run with ``--record``)::
+
+   route: groute_setup_ss_ps -31.88  repaired_setup_ss_ps -15.74  drc_markers 0
+   finish: routed_hold_ff_ps 1.78, no hold buffers
+   SIGNOFF FAIL rcu_sample (not signed off): 24 passed; failed: slack, electrical
+   fail setup/func/SS: -0.008097 ns, bank0_rsp_ok to rsp_ok_q[0]/D; 1 of 9384 endpoints miss
+   fail slew/func/SS: worst rsp_ok_q[0]/D 0.3472 ns (at most 0.32)
+   hold_slack_ns 0.000822   ir_drop_pct 0.226   wire_length_um 142790
+
+Both misses are on one net: the port buffer of ``bank0_rsp_ok`` drives 32 fF to
+its input register, which the placer put away from the response group. Wire
+length rose by 12.5% against sampling sign-off 4, since the grouped pins pull
+the input registers of each bank together. Both misses stand in
+``signoff/pending``.
