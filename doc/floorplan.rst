@@ -107,11 +107,15 @@ perimeter channel and along the column channel on the far side. Placed
 freely, every unit straddled the column (752 nets across it in top place 14),
 and the detours overflowed the column channels. The place stage therefore
 gives every cell a side. Registers take the side of their unit, as above, and
-every other cell the side of most of its neighbours. The west cells are
-placed first with the east blocked, and the east cells then with the west
-blocked. The fill path went east because, with it, the west cells filled 68%
-of the free area of the west channels (top place 15); without it they fill 65%.
-The stretches of the north and south perimeter channels right
+every other cell the side of most of its neighbours. Every cell then starts
+global placement on its side (a west cell that the initial placement put east
+from its mirror image across the column), and a keep-out over the east column
+channel and the west end of the east middle channel holds back the west's
+overflow while global placement runs. Held on their sides by blockages, the
+cells did not settle: global placement stalled at 32 to 45% overflow in every
+attempt (top places 15 to 19). The fill path went east because, with it, the
+west cells filled 68% of the free area of the west channels; without it they
+fill 65%. The stretches of the north and south perimeter channels right
 above and below the column carry every net between west and east on the
 horizontal layers, so they hold no cells at any stage (soft blockages, which
 keep the rows' tap cells).

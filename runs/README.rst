@@ -362,6 +362,94 @@ layout pictures are the ``.png`` files beside it.
      -
      - 83,727 die, 44,210 instances
      - rcu_top_backend.rst
+   * - rcu_bank
+     - sign-off 4 (data-flow pins)
+     - 2886d54
+     - sign-off, SIGNOFF FAIL (slack)
+     - -5.3
+     - -8.2
+     - +6.1
+     - 0
+     - 0
+     - 14,740 die, 1,113 cells
+     - rcu_bank_backend.rst, signoff.csv
+   * - rcu_sample
+     - sign-off 5 (data-flow pins)
+     - 2886d54
+     - sign-off, SIGNOFF FAIL (slack, electrical)
+     - -8.1
+     - -8.1
+     - +0.8
+     - 0
+     - 0
+     - 7,805 die, 4,522 cells
+     - rcu_sample_backend.rst, signoff.csv
+   * - rcu_top
+     - place 13 (scratch)
+     - before 2886d54
+     - placement (global route probe: 2,891 overflow)
+     - -442.3
+     - -25,458.7
+     -
+     - 2,891
+     -
+     - 83,727 die, 35,257 instances
+     - rcu_top_place_7.rst
+   * - rcu_top
+     - place 14 (scratch)
+     - before 2886d54
+     - placement (global route probe: 3,851 overflow)
+     - -445.9
+     - -15,036.8
+     -
+     - 3,851
+     -
+     - 83,727 die, 35,275 instances
+     - rcu_top_place_7.rst
+   * - rcu_top
+     - places 15 to 19 (scratch)
+     - before 2886d54
+     - global placement stalled (sides held by blockages)
+     -
+     -
+     -
+     -
+     -
+     - 83,727 die
+     - rcu_top_place_7.rst
+   * - rcu_top
+     - place 20
+     - 2886d54
+     - placement (global route probe: 2,745 overflow)
+     - -299.5
+     - -8,323.1
+     -
+     - 2,745
+     -
+     - 83,727 die, 35,184 instances
+     - rcu_top_place_7.rst
+   * - rcu_top
+     - back end 6 (five router passes, stopped)
+     - 5746007
+     - clock tree; global route 4,431 overflow; detailed route stopped half way through its first pass (23,578 violations)
+     - -328.4
+     -
+     - +6.25
+     - 4,431
+     -
+     - 83,727 die, 43,901 instances
+     - rcu_top_backend.rst
+   * - rcu_top
+     - back end 6 (two router passes)
+     - 5746007
+     - detailed route (23,796 violations); finish stopped on 613 M7 points on reserved tracks
+     - -1,895 (global route)
+     -
+     - -262.7 (global route)
+     - 4,431
+     - 23,796
+     - 83,727 die, 43,901 instances
+     - rcu_top_backend.rst
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
 (CI run of 564739c, 14 min 50 s on a shared machine): bench, coverage and

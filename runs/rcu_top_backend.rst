@@ -251,3 +251,66 @@ the column at the height of the middle channels, 775 over the west banks, all
 at zero capacity, and only 46 on vertical edges of the west column channel: the
 router still pays for the west column channel's vertical shortage with detours
 over the partitions. 216 of the 3,417 are on clock nets.
+
+Back end 6: place 20 to a routed database
+-----------------------------------------
+
+Back end 6 takes top place 20 (``runs/rcu_top_place_7.rst``) through the tree,
+global and detailed routing and finishing, with the route settings of
+``flow/route_rcu_top.tcl``: the stage goes on with overflow, skips the repair
+on global route parasitics and the finish stage's hold round, and caps the
+routers' iterations. The clock tree stage gave::
+
+   setup_ss_ps -328.35   hold_ff_ps 6.25   (before repair -1017.89 / -60.40)
+   cts: leaf balancing round 2, clk leaves 278, mean latency 533 to 609 ps, target 558 ps
+   instances 43901
+
+The worst setup paths run from ``result_ready`` to the result queue's clock
+gates: the port's net crosses the column to the queue's pop logic, which
+global placement put west, and crosses back to the gates (two repeater pairs,
+about 380 ps of wire), and the gates' clock arrives 123 ps before the port's
+reference latency.
+
+Global routing (15 congestion iterations, adjustment 0.10, clock non-default
+rules off)::
+
+   M6   386267  100204  25.94%   8 / 0 / 4011
+   Total                        15 / 14 / 4431
+   route: setup SS -1895.11 ps, hold FF -262.74 ps on the congested route
+
+By location, 1,923 of the overflowing edges lie horizontally over the column
+and 759 over the west banks, all at zero capacity, and 131 on vertical edges of
+the west column channel. By net, the gated clock nets of the queue's ring no
+longer appear (the tree's clones are local); most overflowing edges belong to
+repair nets (3,967) and the far side of repeater pairs (654). The router escapes the west column channel's
+shortage of vertical tracks by a short horizontal step onto M7 over the
+column, which the detailed router cannot follow.
+
+A first detailed route with five iterations reached 23,578 violations half
+way through its first pass after 12 minutes, which put the end of five passes
+after the time left in this round, so it was stopped, and the route stage ran
+again with an end iteration of 1, which the router takes as two passes::
+
+   [INFO DRT-0199]   Number of violations = 53398.
+   [INFO DRT-0199]   Number of violations = 23796.
+   drc_markers 23796   groute_overflow_gcells 2986
+
+By type: 8,993 end-of-line keep-out, 7,922 shorts, 2,631 metal spacing,
+1,781 end-of-line spacing, 1,537 cut spacing, 299 cut shorts and 632 left for
+a recheck. This is the top's first routed database; the route stage's
+comment in ``flow/route_rcu_top.tcl`` was corrected after the run (one pass
+was meant, two were run), with no change of setting.
+
+The finish stage then stopped before the GDS::
+
+   [INFO DPL-0001] Placed 326748 filler instances.
+   finish: 613 M7 signal points on tracks 3k+2
+   Error: finish.tcl, 153 finish: M7 signal wiring on tracks reserved for the chip level
+
+The route stage takes the reserved tracks out of M7's track grid, but under
+this congestion the detailed router still put wire on them. The top therefore
+has a routed database (``route.odb``) but no final database, GDS or full
+sign-off run. Routing blockages on the reserved tracks would keep the router
+off them; room for the west column channel's vertical traffic remains the
+main item.
+
