@@ -172,6 +172,11 @@ module rcu_request #(
             wire       z_corner_in = z_up ? address_z_inside[2] : address_z_inside[1];
             wire [5:0] z_beyond = z_up ? z_minus : z_plus2;
             wire       z_beyond_in = z_up ? address_z_inside[0] : address_z_inside[3];
+            // A part's rows all have its own parity: y_up and z_up step an odd
+            // cell to the even neighbour and back, so the lowest bits of y and z
+            // are the part's number and need no register.
+            wire [6:0] y_next = y_outer ? y_beyond : y_corner;
+            wire [5:0] z_next = z_outer ? z_beyond : z_corner;
 
             reg       read_valid;
             reg [2:0] read_op;
@@ -181,9 +186,9 @@ module rcu_request #(
             reg       read_xl_in;
             reg [6:0] read_xh;
             reg       read_xh_in;
-            reg [6:0] read_y;
+            reg [6:1] read_y;
             reg       read_y_in;
-            reg [5:0] read_z;
+            reg [5:1] read_z;
             reg       read_z_in;
             reg [7:0] read_fx;
             reg [7:0] read_fy;
@@ -213,9 +218,9 @@ module rcu_request #(
                 read_xl_in <= pair_low_in;
                 read_xh <= pair_high;
                 read_xh_in <= pair_high_in;
-                read_y <= y_outer ? y_beyond : y_corner;
+                read_y <= y_next[6:1];
                 read_y_in <= y_outer ? y_beyond_in : y_corner_in;
-                read_z <= z_outer ? z_beyond : z_corner;
+                read_z <= z_next[5:1];
                 read_z_in <= z_outer ? z_beyond_in : z_corner_in;
                 read_fx <= address_fx;
                 read_fy <= address_fy;
@@ -238,9 +243,9 @@ module rcu_request #(
             assign req_xl_in[k] = read_xl_in;
             assign req_xh[7*k +: 7] = read_xh;
             assign req_xh_in[k] = read_xh_in;
-            assign req_y[7*k +: 7] = read_y;
+            assign req_y[7*k +: 7] = {read_y, PART[0]};
             assign req_y_in[k] = read_y_in;
-            assign req_z[6*k +: 6] = read_z;
+            assign req_z[6*k +: 6] = {read_z, PART[1]};
             assign req_z_in[k] = read_z_in;
             assign req_fx[8*k +: 8] = read_fx;
             assign req_fy[8*k +: 8] = read_fy;
