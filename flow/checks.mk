@@ -148,7 +148,7 @@ check-targets:
 	echo "check-targets: $$failed failed of $(words $(CHECK_LEVELS)) floorplan checks, $(words $(CHECK_LEVELS)) level checks and the total"; \
 	[ $$failed -eq 0 ]
 
-# The target check must fail on the top with a wire and a via planted on reserved M7 tracks
+# The target check must fail on the top with a wire, a via and a patch planted on reserved M7 tracks
 check-targets-selftest:
 	@mkdir -p $(TARGET_WORK)/selftest
 	GOOD_DB=$(BUILD)/rcu_top/place.odb BAD_DB=$(TARGET_WORK)/selftest/rcu_top_m7.odb \
@@ -158,4 +158,5 @@ check-targets-selftest:
 	  echo "check-targets-selftest: a wire on a reserved M7 track passed"; exit 1; fi
 	@grep "reaches reserved track 302" $(TARGET_WORK)/selftest/check.log | head -n 1
 	@grep "reaches reserved track 305" $(TARGET_WORK)/selftest/check.log
-	@echo "check-targets-selftest: the check fails on a wire and a via on reserved M7 tracks, as it must"
+	@grep "an M7 patch .* reaches reserved track 308" $(TARGET_WORK)/selftest/check.log
+	@echo "check-targets-selftest: the check fails on a wire, a via and a router's patch on reserved M7 tracks, as it must"

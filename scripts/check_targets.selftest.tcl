@@ -1,4 +1,4 @@
-# A bad input for the target check: the top with an M7 wire and an M6-M7 via on reserved tracks
+# A bad input for the target check: the top with an M7 wire, an M6-M7 via and an M7 patch on reserved tracks
 
 read_db $::env(GOOD_DB)
 set block [ord::get_db_block]
@@ -37,5 +37,15 @@ $encoder addPoint $x 40000
 $encoder addTechVia $via
 $encoder end
 puts "planted a VIA67 on track 305 at x $x"
+
+# A wire on track 306 (a free track) with a router's patch that reaches track 308
+set x [expr {$origin + 306 * $pitch}]
+set encoder [encoder_for ray_data\[0\]]
+$encoder newPath $m7 ROUTED
+$encoder addPoint $x 50000
+$encoder addPoint $x 50400
+$encoder addRect -16 -100 [expr {2 * $pitch + 16}] 100
+$encoder end
+puts "planted an M7 patch from track 306 to track 308 at x $x"
 
 write_db $::env(BAD_DB)

@@ -129,6 +129,7 @@ close $handle
 # M7 shapes: supply and signal wires, vias and pins, as x extents in database units
 set m7 [$tech findLayer M7]
 set shapes {}
+set m7_patches 0
 proc add_shape {owner low high} {
   global shapes
   lappend shapes [list $owner $low $high]
@@ -198,11 +199,44 @@ foreach net [$block getNets] {
       }
       set previous [expr {$layer eq $m7 ? $x : ""}]
     } elseif {$opcode == $::odb::dbWireDecoder_RECT && $layer eq $m7} {
-      set point [$decoder getPoint]
-      set rect [$decoder getRect]
-      add_shape $name [expr {[lindex $point 0] + [lindex $rect 0]}] [expr {[lindex $point 0] + [lindex $rect 2]}]
+      # The decoder's rectangle is out of reach from Tcl (reference arguments), so
+      # the router's patches are read from a DEF of the database below.
+      incr m7_patches
     }
   }
+}
+
+# The router's M7 patches, from the DEF: a RECT counts from the point before it,
+# as in 'NEW M7 ( x y ) RECT ( dx1 dy1 dx2 dy2 )' or 'M7 ( x y ) ( * y2 ) RECT ( ... )'
+if {$m7_patches > 0} {
+  set def_file $work/${level}_patches.def
+  write_def $def_file
+  set patch_lines [exec grep -E {(ROUTED|FIXED|COVER|NEW) M7 \(.* RECT \(} $def_file]
+  file delete $def_file
+  set found 0
+  foreach line [split $patch_lines "\n"] {
+    set body [string range $line [string first "M7 (" $line] end]
+    set x ""
+    foreach token [regexp -all -inline {RECT \( -?\d+ -?\d+ -?\d+ -?\d+ \)|\( [-0-9*]+ [-0-9*]+(?: -?\d+)? \)|[A-Za-z][A-Za-z0-9_]*} $body] {
+      if {[regexp {^RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)$} $token -> x1 y1 x2 y2]} {
+        if {$x eq ""} {
+          fail "an M7 patch without a point before it in the DEF of $level: $line"
+        }
+        add_shape "an M7 patch" [expr {$x + min($x1, $x2)}] [expr {$x + max($x1, $x2)}]
+        incr found
+      } elseif {[regexp {^\( ([-0-9*]+) } $token -> point_x]} {
+        if {$point_x ne "*"} {
+          set x $point_x
+        }
+      } elseif {$token ne "M7"} {
+        fail "a via or rule ($token) in an M7 statement with a patch, unparsed, in the DEF of $level: $line"
+      }
+    }
+  }
+  if {$found != $m7_patches} {
+    fail "$m7_patches M7 patches in the database of $level, $found in its DEF"
+  }
+  puts "check-targets: $level has $found M7 patches, read from its DEF"
 }
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -224,7 +258,10 @@ if {$level ne "rcu_top"} {
   if {$grid eq "NULL"} {
     fail "rcu_top has no M7 track grid"
   }
-  lassign [$grid getGridPatternX 0] origin count pitch
+  # The route stage keeps only tracks 3k and 3k+1 in the grid (two patterns of three
+  # pitches), so the reserved tracks count in the layer's own pitch from the grid's origin.
+  lassign [$grid getGridPatternX 0] origin count grid_pitch
+  set pitch [$m7 getPitch]
   set die_west [[$block getDieArea] xMin]
   set width [$m7 getWidth]
   set spacing [$m7 getSpacing]
