@@ -61,29 +61,84 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+set routed_setup [corner_slack ss max]
 set routed_hold [corner_slack ff min]
 set hold_buffers 0
-# A level routed with overflow (route_skip_repair) gets no hold round here either,
-# since its violations would send the router through all its iterations again.
-if {$routed_hold < 0 && ![info exists route_skip_repair]} {
+set eco_cells 0
+# ECO round on extracted parasitics
+# A miss that the route stage left on its estimates (a few ps of setup on an input
+# register, a slew just over the limit on a port net, or a hold path that extraction
+# shortened) is repaired here: slew and capacitance with a margin, then setup, then
+# hold. Only new and resized cells may move; every net whose connections changed,
+# or that touches a cell that moved, loses its wires and is routed again.
+# A level routed with overflow (route_skip_repair) gets no round here, since its
+# violations would send the router through all its iterations again.
+set setup_target [expr {[info exists finish_setup_margin_ps] ? $finish_setup_margin_ps : 10}]
+if {($routed_hold < 0 || $routed_setup < $setup_target) && ![info exists route_skip_repair]} {
+  proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  }
   set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
+  set net_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set net_before [$net getName] [net_pins $net]
+    }
+  }
+  # The repair needs the incremental global route open, since every change calls
+  # back into it (a crash in its dirty-net callback without it). The global routes
+  # that it reads back from a routed database are incomplete, so a move that
+  # rebuilds a net's tree from them fails (RSZ-0074 on the bank, see below).
+  # Nets that the repair changes are estimated from placement, and all others keep
+  # their extracted parasitics.
   global_route -start_incremental
+  estimate_parasitics -placement
+  foreach sta_corner {ss ff} {
+    read_spef -corner $sta_corner $spef
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  if {[corner_slack ss max] < $setup_target} {
+    # Removing, adding or cloning a buffer rebuilds the net's tree from its global
+    # route (RSZ-0074 on the bank), so the round sizes cells, swaps threshold
+    # voltages and swaps pins.
+    repair_timing -setup -setup_margin $setup_target -repair_tns 100 \
+      -skip_buffering -skip_buffer_removal -skip_gate_cloning
+  }
   repair_timing -hold -hold_margin 4 -max_buffer_percent 5
+  # A cell swapped for another threshold voltage keeps its outline and pins, so it
+  # stays in place with its wires; only new cells and cells of another width move.
+  # Padding the swapped cells as well moved twelve of them on the bank, and the
+  # router then left 109 violations around them.
   set held {}
   set added {}
+  set swapped 0
   foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      lappend added [$inst getName]
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {![dict exists $before $name]} {
+      lappend added $name
+      continue
+    }
+    set old_master [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]
+    if {$old_master ne $master && [$old_master getWidth] != [$master getWidth]} {
+      lappend added $name
+      continue
+    }
+    if {$old_master ne $master} {
+      incr swapped
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
   }
+  puts "finish: [llength $added] new or resized cells, $swapped cells swapped in place"
   # A hold buffer legalized against a routed flop took away its SE pin's last
-  # access point (DRT-1231 on the bank), so the buffers keep a site clear each side.
+  # access point (DRT-1231 on the bank), so new and resized cells keep a site
+  # clear each side.
   if {[llength $added]} {
     set_placement_padding -instances $added -left 1 -right 1
   }
@@ -91,22 +146,66 @@ if {$routed_hold < 0 && ![info exists route_skip_repair]} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+  set touched [dict create]
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      incr eco_cells
+    }
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] eq \
+        [list [$inst getLocation] [$inst getOrient]] && [[$inst getMaster] getWidth] ==
+        [[[ord::get_db] findMaster [lindex [dict get $before $name] 0]] getWidth]} {
       continue
     }
-    incr hold_buffers
+    if {![dict exists $before $name]} {
+      incr eco_cells
+    }
+    if {![dict exists $before $name] && [string match *hold* $name]} {
+      incr hold_buffers
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
       }
     }
   }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && (![dict exists $net_before [$net getName]] ||
+        [dict get $net_before [$net getName]] ne [net_pins $net])} {
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "finish: ECO round changed or added $eco_cells cells and routes [dict size $touched] nets again"
   global_route -end_incremental
-  route_detail $reports/finish_drc.rpt
+  # The router can stop on a pin without an access point (DRT-1231) on a net that
+  # the round did not touch, next to one that it did (a flop's SE pin on the bank).
+  # That net then loses its wires too, and the router starts again, at most four times.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {route_detail $reports/finish_drc.rpt} message]} {
+      break
+    }
+    set log [exec cat $build_dir/logs/finish.log]
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log]
+    if {$attempt >= 4 || ![string match *DRT-1231* $message] || [llength $found] < 3} {
+      error "finish: detailed routing of the ECO round failed: $message"
+    }
+    set inst [$block findInst [lindex $found end-1]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [lindex $found end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+      error "finish: DRT-1231 on [lindex $found end-1]/[lindex $found end], whose net has no wires to take away"
+    }
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+    puts "finish: DRT-1231 on [lindex $found end-1]/[lindex $found end], net [[$iterm getNet] getName] routed again"
+  }
 }
-puts "finish: hold at FF on extracted parasitics $routed_hold ps, $hold_buffers hold buffers added"
+puts "finish: on extracted parasitics setup at SS $routed_setup ps, hold at FF $routed_hold ps;\
+  $eco_cells cells changed or added, $hold_buffers of them hold buffers"
 
 # Antennas
 # The ASAP7 technology LEF has no antenna rules, so we expect none here.
@@ -137,7 +236,10 @@ write_def $build_dir/final.def
 set dbu [$block getDbUnitsPerMicron]
 if {$level eq "rcu_top"} {
   set grid [$block findTrackGrid [[$db getTech] findLayer M7]]
-  lassign [$grid getGridPatternX 0] origin count pitch
+  # The route stage keeps only tracks 3k and 3k+1 in the grid (two patterns of three
+  # pitches), so the reserved tracks count in the layer's own pitch from the grid's origin.
+  lassign [$grid getGridPatternX 0] origin count grid_pitch
+  set pitch [[[$db getTech] findLayer M7] getPitch]
   set def_text [exec cat $build_dir/final.def]
   set nets [string range $def_text [string first "\nNETS " $def_text] end]
   set on_free_track 0
@@ -209,7 +311,9 @@ puts $summary [format "cells %d" $cells]
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary [format "utilization_pct %.1f" [expr {100.0 * $placed_area / $core_area}]]
 puts $summary "antenna_violations $antenna_nets"
+puts $summary "routed_setup_ss_ps $routed_setup"
 puts $summary "routed_hold_ff_ps $routed_hold"
+puts $summary "eco_cells $eco_cells"
 puts $summary "hold_buffers $hold_buffers"
 close $summary
 puts [exec cat $reports/final_summary.txt]

@@ -8,11 +8,11 @@ rcu_bank,excepted_endpoints,0
 rcu_bank,exceptions,2
 rcu_bank,hold_slack_ns,0.00612
 rcu_bank,period_ns,1.04
-rcu_bank,power_mw,24.2601
-rcu_bank,setup_slack_ns,-0.005287
+rcu_bank,power_mw,24.2606
+rcu_bank,setup_slack_ns,0.004789
 rcu_bank,synth_cells,6434
 rcu_bank,timed_endpoints,4254
-rcu_bank,wire_length_um,74415.9
+rcu_bank,wire_length_um,74394.6
 rcu_sample,bench_cycles,35316
 rcu_sample,bench_throughput_pct,104.69
 rcu_sample,cell_area_um2,4522.38
