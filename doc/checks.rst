@@ -44,8 +44,8 @@ Each check has a selftest that must see it fail on a broken input, and
    * - ``flat-timing-selftest``
      - the top's func constraints with ``clk`` at 700 ps
    * - ``check-targets-selftest``
-     - the top database with a signal wire on M7 track 302 and an M6 to M7
-       via on track 305
+     - the top database with a signal wire on M7 track 302, an M6 to M7
+       via on track 305 and a router's patch from track 306 to track 308
 
 Databases
 ---------
@@ -198,6 +198,10 @@ macro flipped and one scan flop's ``SE`` fed through an inverter from
 outline stretched 3%.
 
 A partition must have no M7 shape at all. At the top, the check looks at
-every M7 shape: supply wires, signal wires, the M7 part of every via and the
-pins. Not covered: fill shapes, which the flow does not add on M7, and wider
+every M7 shape: supply wires, signal wires, the M7 part of every via, the
+router's patches and the pins. Tracks count in M7's own pitch from the grid's
+origin, since the route stage keeps only tracks 3k and 3k+1 in the grid. The
+patches are read from a DEF that the check writes, as the wire decoder's
+rectangle cannot be read from Tcl; a patch line it cannot parse, or a count
+that differs from the database's, fails the check. Not covered: fill shapes, which the flow does not add on M7, and wider
 spacing rules than the minimum.

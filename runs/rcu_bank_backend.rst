@@ -189,3 +189,54 @@ had been legalized against the flop. Hold buffers now keep one site clear on
 each side. The two setup misses are input registers that the placer put
 farther from the gathered request pins than the 312 ps inside the partition
 allow; they stand in ``signoff/pending``.
+
+ECO round in the finish stage (bank sign-off 5)
+-----------------------------------------------
+
+The finish stage's round on extracted parasitics now repairs setup and slew as
+well as hold (``flow/finish.tcl``). It was run on sign-off 4's routed database
+(the finish stage and the views again, then ``signoff run`` with ``--record``;
+commit f0a7cd9 holds the stage as run). The first attempts showed three traps
+of the tool, each now handled in the stage:
+
+- With the incremental global route open, setup repair rebuilt the changed
+  nets' trees from the global routes read back from the routed database, which
+  are incomplete (``RSZ-0074 Failed to build tree from global routes for pin
+  's8_sample[4]/QN'``); without it, the first threshold-voltage swap crashed in
+  the global router's dirty-net callback. The round therefore keeps the
+  incremental route open and repairs setup by swaps, sizing and pin swaps
+  only (no buffering, buffer removal or cloning).
+- Padding and legalizing the swapped cells too moved twelve of them, and the
+  router left 109 violations around them (clock net and port nets against
+  VDD). Swapped cells now stay in place with their wires.
+- ``DRT-1231`` (no access point on ``s4_wr_data[89]/SE``) stopped the router
+  once; the stage now takes the named pin's net's wires away and routes again,
+  at most four times. It did not recur in the final run.
+
+The final run::
+
+   [INFO RSZ-0051] Resized 12 instances: 0 up, 0 up match, 0 down, 12 VT
+   [INFO RSZ-0043] Swapped pins on 4 instances.
+   [INFO RSZ-0032] Inserted 8 hold buffers.
+   finish: 8 new or resized cells, 12 cells swapped in place
+   finish: ECO round changed or added 20 cells and routes 24 nets again
+   [INFO DRT-0199]   Number of violations = 136. ... 43. ... 46. ... 0.
+   finish: on extracted parasitics setup at SS -3.51 ps, hold at FF -20.68 ps
+   SIGNOFF FAIL rcu_bank (not signed off): 25 passed; failed: slack
+   fail pending/*: nothing fails under the pending row rcu_bank:slack: remove the row
+   setup_slack_func_SS_ns 0.004789   hold_slack_func_FF_ns 0.00612
+   router_violations 0   drc_violations 0   ir_drop_pct 0.569   wire_length_um 74394.6
+
+The only failure left was the pending row itself, which was then removed.
+This run was made in a separate work tree, where ``lock`` had nothing to
+compare (not applicable); the figures above are in ``runs/signoff.csv``. The
+hold figure of OpenROAD's own extraction (-20.68 ps on the input register
+``s4_wr_data[107]``) is below the sign-off run's (+6.1 ps); the round's eight
+hold buffers answer the former.
+
+The same database was then signed off again in the project's own tree, with
+the pending row gone (bank sign-off 6, ``--record``)::
+
+   SIGNOFF PASS rcu_bank: 27 passed; not applicable: frozen, antenna, rebuilt,
+     levels, goals, faults, record
+   setup_slack_ns 0.004789   hold_slack_ns 0.00612   ir_drop_pct 0.569   drc_violations 0

@@ -136,3 +136,30 @@ its input register, which the placer put away from the response group. Wire
 length rose by 12.5% against sampling sign-off 4, since the grouped pins pull
 the input registers of each bank together. Both misses stand in
 ``signoff/pending``.
+
+ECO round in the finish stage (sampling sign-off 6)
+---------------------------------------------------
+
+The finish stage's round on extracted parasitics (``runs/rcu_bank_backend.rst``,
+bank sign-off 5, gives the stage and the traps it handles) was run on sign-off
+5's routed database, and then the views and ``signoff run`` with ``--record``
+(commit f0a7cd9 holds the stage as run)::
+
+   finish: on extracted parasitics setup at SS -8.28 ps, hold at FF 1.78 ps
+   [INFO RSZ-0034] Found 2 slew violations.
+   [INFO RSZ-0038] Inserted 4 buffers in 2 nets.
+   repair_timing -setup: WNS 8.975 ps before its first move, 12.404 ps after one VT swap
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   finish: 5 new or resized cells, 1 cells swapped in place
+   finish: ECO round changed or added 6 cells and routes 8 nets again
+   [INFO DRT-0199]   Number of violations = 148. ... 22. ... 21. ... 0.
+   SIGNOFF PASS rcu_sample: 26 passed; not applicable: frozen, macros, antenna,
+     rebuilt, levels, goals, faults, record
+   setup_slack_ns 0.011835   hold_slack_ns 0.004793   ir_drop_pct 0.226
+   router_violations 0   drc_violations 0   wire_length_um 142784
+
+The slew repair (with its 10% margin) buffered the ``bank0_rsp_ok`` port net,
+which also took the setup miss on it from -8.1 ps to a pass. Both pending rows
+of the sampling partition were removed before this run; an earlier start of it
+with the rows still in had failed only on them ("nothing fails under the
+pending row").

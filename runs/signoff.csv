@@ -15,15 +15,15 @@ rcu_bank,timed_endpoints,4254
 rcu_bank,wire_length_um,74394.6
 rcu_sample,bench_cycles,35316
 rcu_sample,bench_throughput_pct,104.69
-rcu_sample,cell_area_um2,4522.38
+rcu_sample,cell_area_um2,4523.5
 rcu_sample,core_area_um2,7202.75
 rcu_sample,die_area_um2,7805.45
 rcu_sample,excepted_endpoints,0
 rcu_sample,exceptions,2
-rcu_sample,hold_slack_ns,0.000822
+rcu_sample,hold_slack_ns,0.004793
 rcu_sample,period_ns,1.04
-rcu_sample,power_mw,11.116
-rcu_sample,setup_slack_ns,-0.008097
+rcu_sample,power_mw,11.1181
+rcu_sample,setup_slack_ns,0.011835
 rcu_sample,synth_cells,26723
 rcu_sample,timed_endpoints,19010
-rcu_sample,wire_length_um,142793
+rcu_sample,wire_length_um,142784
