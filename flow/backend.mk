@@ -23,6 +23,8 @@ back_inputs_rcu_top := $(foreach block,$(BACK_PARTITIONS),$(BUILD)/$(block)/fina
 
 # The top's own routing settings, for the route and finish stages
 route_inputs_rcu_top := flow/route_rcu_top.tcl
+# The top's repeater pass for nets across the sampling column, run again after the tree
+cts_inputs_rcu_top := flow/cross_rcu_top.tcl
 
 .SECONDEXPANSION:
 $(addprefix scan-,$(BACK_LEVELS)): scan-%: $$(call upstream,place-%)
@@ -32,7 +34,7 @@ $(addprefix scan-,$(BACK_LEVELS)): scan-%: $$(call upstream,place-%)
 
 $(addprefix cts-,$(BACK_LEVELS)): cts-%: $$(call upstream,scan-%)
 	$(call phys_env,$*) flow/stage.sh $* cts $(BACK_COMMON) flow/config_$*.tcl flow/cts.tcl \
-	  constraints/$*.func.sdc $(BUILD)/$*/scan.stamp $(back_inputs_$*)
+	  constraints/$*.func.sdc $(BUILD)/$*/scan.stamp $(back_inputs_$*) $(cts_inputs_$*)
 	@cat $(BUILD)/$*/reports/cts_summary.txt
 
 $(addprefix route-,$(BACK_LEVELS)): route-%: $$(call upstream,cts-%)

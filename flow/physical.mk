@@ -20,7 +20,7 @@ floorplan_inputs_rcu_sample := $(BUILD)/rcu_bank/outline.txt flow/bank_pins.tcl
 floorplan_inputs_rcu_top := $(foreach block,$(PHYS_PARTITIONS),$(BUILD)/$(block)/views.stamp $(BUILD)/$(block)/outline.txt)
 
 # The top's units are seeded in their channels before placement
-place_inputs_rcu_top := flow/place_rcu_top.tcl
+place_inputs_rcu_top := flow/place_rcu_top.tcl flow/cross_rcu_top.tcl
 
 floorplan-rcu_bank: $(call phys_netlist,rcu_sample)
 floorplan-rcu_sample: floorplan-rcu_bank

@@ -126,7 +126,18 @@ foreach inst [$block getInsts] {
 puts "scan: [dict size $second_stages] synchronizers kept in order"
 
 # Serpentine order over strips of the core, then equal cuts
+# At the top the strips stop at the sampling column, which has no horizontal layer
+# for the top: taken across the die, each strip in the bank rows crossed it (the
+# u_queue chain nets over the column in the global route of top back end 6). So
+# the chains first run through the cells west of the column from south to north,
+# and then through those east of it from north to south, crossing once, in the
+# north perimeter channel.
 set strip [expr {int(10.8 * [$block getDbUnitsPerMicron])}]
+set column_x ""
+if {$level eq "rcu_top"} {
+  set column [[$block findInst u_sample] getBBox]
+  set column_x [expr {([$column xMin] + [$column xMax]) / 2}]
+}
 set chains {}
 dict for {port members} $flops {
   set followers {}
@@ -141,14 +152,20 @@ dict for {port members} $flops {
     lassign [center $inst] x y
     set row [expr {$y / $strip}]
     set key [expr {$row % 2 ? -$x : $x}]
+    set side 0
+    if {$column_x ne "" && $x >= $column_x} {
+      set side 1
+      set row [expr {-$row}]
+    }
     set unit [list $inst]
     if {[dict exists $second_stages [$inst getName]]} {
       lappend unit [dict get $second_stages [$inst getName]]
     }
-    lappend units [list $row $key $unit]
+    lappend units [list $row $key $unit $side]
   }
   set units [lsort -integer -index 1 $units]
   set units [lsort -integer -index 0 $units]
+  set units [lsort -integer -index 3 $units]
   set bits [dict get $chain_ports $port]
   set total [llength $members]
   set count [llength $bits]

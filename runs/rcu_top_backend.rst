@@ -307,10 +307,53 @@ The finish stage then stopped before the GDS::
    finish: 613 M7 signal points on tracks 3k+2
    Error: finish.tcl, 153 finish: M7 signal wiring on tracks reserved for the chip level
 
-The route stage takes the reserved tracks out of M7's track grid, but under
-this congestion the detailed router still put wire on them. The top therefore
-has a routed database (``route.odb``) but no final database, GDS or full
-sign-off run. Routing blockages on the reserved tracks would keep the router
-off them; room for the west column channel's vertical traffic remains the
-main item.
+The route stage takes the reserved tracks out of M7's track grid, and the
+finish stage's count read the pitch from that reduced grid, whose two patterns
+have three tracks' pitch; it therefore counted points on tracks 9k+6, which
+are free tracks (see below). The conclusion drawn at the time, that the
+router had used the reserved tracks, was wrong.
+
+Back end 6 finished, and the top's first full sign-off run
+----------------------------------------------------------
+
+With the count reading M7's own pitch (commit f0a7cd9), the target check finds
+on ``route.odb`` and on the final database 0 of 26,738 M7 shapes within reach
+of a 3k+2 track (108 router patches read from the DEF). The finish stage then
+ran on back end 6's routed database, without a repair round (the top's route
+settings skip it)::
+
+   finish: on extracted parasitics setup at SS -1619.99 ps, hold at FF -243.41 ps
+   cells 39812   cell_area_um2 6889.4   utilization_pct 88.5
+   (final.gds written, 3 min 27 s)
+
+The full ``signoff`` run on it (top sign-off 1, run without ``--record``,
+partitions of bank sign-off 4 and sampling sign-off 5, 85 minutes at six jobs,
+of which the DRC deck took 55)::
+
+   SIGNOFF FAIL rcu_top (not signed off): 21 passed; failed: rtl, routing, drc,
+     lvs, slack, clocks, electrical, levels, record
+   setup -1.620 ns at SS (u_input.held_data[6] to u_input.origin_x[0]), 1,883 of
+     21,106 endpoints; hold -0.275 ns at SS, -0.243 ns at FF (u_sample/smp_ray[0]
+     to u_step.sample_ray[17]), 1,797 endpoints at FF
+   router_violations 23734   drc_violations 3299   lvs shorts 557
+   slew up to 2.07 ns on 1,606 pins at SS; clock slew 73.6 ps at TT (60 allowed)
+     on 86 register clock pins; port skew 107 ps at SS (52 allowed)
+   ir_drop_pct 0.647   power_mw 123.3   wire_length_um 599,814
+
+Passed: lock, size, placement, design, structure, equiv, crossings, coverage,
+grid, bench, parasitics, macros, corners, exceptions, constrained, sdc, power,
+gatesim, ir, mutants and goals. The routing, DRC, LVS, slack, slew and clock
+figures follow from the unfinished detailed route (overflow left by global
+routing, two router passes). ``levels`` failed because the partitions' runs were
+older than an RTL change made during this run (below) and because their last
+runs had failed on slack; ``record`` because the run was not recorded.
+
+The ``rtl`` check found four registers of the RTL without a partner in the
+layout (``req_y[7]``, ``req_z[12]``, ``req_y[21]``, ``req_z[18]``) and the
+banks' inputs behind them differing: bit 0 of y and z in each bank's request
+is the bank's own parity, so synthesis had replaced these registers by
+constants, while the RTL's registers start unknown until the first request.
+The RTL now drives those bits as constants (commit b5694e8); the top's
+function run on that change passes bench (104.69), coverage (100/100) and
+mutants (100/90).
 
