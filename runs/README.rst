@@ -450,7 +450,132 @@ layout pictures are the ``.png`` files beside it.
      - 23,796
      - 83,727 die, 43,901 instances
      - rcu_top_backend.rst
+   * - rcu_top
+     - sign-off 1 (back end 6 finished)
+     - f0a7cd9
+     - GDS, full sign-off, SIGNOFF FAIL (rtl, routing, drc, lvs, slack, clocks, electrical, levels, record)
+     - -1,620.0
+     - -267,400
+     - -274.7
+     - 4,431
+     - 23,734 router, 3,299 deck
+     - 83,728 die, 39,812 cells
+     - rcu_top_backend.rst
+   * - rcu_bank
+     - sign-off 5 (ECO round, work tree)
+     - f0a7cd9
+     - sign-off, SIGNOFF FAIL (only the pending row left)
+     - +4.8
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 14,740 die, 1,113 cells
+     - rcu_bank_backend.rst
+   * - rcu_bank
+     - sign-off 6 (same database)
+     - 1271e4b
+     - sign-off, SIGNOFF PASS
+     - +4.8
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 14,740 die, 1,113 cells
+     - rcu_bank_backend.rst, signoff.csv
+   * - rcu_sample
+     - sign-off 6 (ECO round)
+     - 1271e4b
+     - sign-off, SIGNOFF PASS
+     - +11.8
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 7,805 die, 4,524 cells
+     - rcu_sample_backend.rst, signoff.csv
+   * - rcu_top
+     - place 21 (all cells to their sides)
+     - b5694e8
+     - placement; 1,146 nets across the column
+     - -1,117.5
+     - -427,503.9
+     -
+     -
+     -
+     - 83,728 die, 36,180 instances
+     - rcu_top_place_8.rst
+   * - rcu_top
+     - place 22 (east cells to their side)
+     - b5694e8
+     - global placement, stopped; 911 nets across the column
+     -
+     -
+     -
+     -
+     -
+     -
+     - rcu_top_place_8.rst
+   * - rcu_top
+     - place 23
+     - 3ac3007
+     - placement; 602 nets across the column
+     - -542.9
+     - -9,974.1
+     -
+     -
+     -
+     - 83,728 die, 34,675 instances
+     - rcu_top_place_8.rst
+   * - rcu_top
+     - place 24 (queue registers in a region)
+     - b5694e8
+     - global placement, stopped; 3,678 nets across the column
+     -
+     -
+     -
+     -
+     -
+     -
+     - rcu_top_place_8.rst
+   * - rcu_top
+     - place 25 (queue and its logic in a region)
+     - b5694e8
+     - global placement, stopped; 1,664 nets across the column
+     -
+     -
+     -
+     -
+     -
+     -
+     - rcu_top_place_8.rst
+   * - rcu_top
+     - back end 7 (two router passes)
+     - 3ac3007
+     - clock tree -442.9 / +9.43; global route 2,934 overflow; detailed route 20,714 violations; finish, GDS
+     - -763.7 (extracted)
+     -
+     - -211.2 (extracted)
+     - 2,934
+     - 20,714
+     - 83,728 die, 39,666 cells
+     - rcu_top_backend.rst
+   * - rcu_top
+     - sign-off 2 (back end 7 finished, recorded)
+     - 3ac3007
+     - GDS, full sign-off, SIGNOFF FAIL (routing, drc, lvs, slack, clocks, electrical)
+     - -763.7
+     - -239,100
+     - -211.4
+     - 2,934
+     - 20,439 router, 2,923 deck
+     - 83,728 die, 39,666 cells
+     - rcu_top_backend.rst, signoff.csv
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
 (CI run of 564739c, 14 min 50 s on a shared machine): bench, coverage and
-mutants pass at all three levels, with a throughput figure of 104.69.
+mutants pass at all three levels, with a throughput figure of 104.69. They ran
+again in a clean clone of commit 3ac3007 with an empty HOME (CI run of
+3ac3007, ``ci: 13 passed, 0 failed``, 10 min 26 s): coverage 100/100 at every
+level, mutants 93.3/95.0 (bank), 100/85.0 (sampling) and 100/90.0 (top),
+throughput 104.69.

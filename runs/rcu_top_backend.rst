@@ -357,3 +357,83 @@ The RTL now drives those bits as constants (commit b5694e8); the top's
 function run on that change passes bench (104.69), coverage (100/100) and
 mutants (100/90).
 
+
+Back end 7: scan by side, the repeater pass after the tree
+----------------------------------------------------------
+
+Read by net, the overflow of back end 6's global route over the column came
+from few nets, each crossing its full width: scan chain links (the serpentine
+over strips of 10.8 um ran across the die, so every strip in the bank rows
+crossed the column), repair buffers that the tree stage's repair put at both
+edges of the column, and clock gate clones with their scan enable. Two changes
+followed (commit 3ac3007): the chains now run through the cells west of the
+column from south to north and then east of it from north to south, crossing
+once in the north perimeter channel, and the repeater pass for nets across the
+column runs again after the tree stage's repair (``flow/cross_rcu_top.tcl``).
+
+Back end 7 takes top place 23 (``runs/rcu_top_place_8.rst``; netlist of commit
+b5694e8) through the same stages and route settings as back end 6. The tree
+stage::
+
+   place: 110 nets across the sampling column get a pair of repeaters in a perimeter channel
+   setup_ss_ps -442.89   hold_ff_ps 9.43   (before repair -1033.78 / -82.14)
+   instances 43755
+
+The worst paths are those of place 23: ``result_ready`` to the result queue's
+clock gates and the queue's head multiplexer, across the column. Global
+routing (15 congestion iterations, adjustment 0.10)::
+
+   M6   386267   93301  24.15%   8 / 0 / 2672
+   Total                         13 / 11 / 2934
+   route: setup SS -799.14 ps, hold FF -227.22 ps on the congested route
+
+Against back end 6: 2,934 overflow against 4,431, 1,601 congested gcells
+against 2,986; horizontal edges over the column in the bank rows 754 against
+1,923 and over the west banks 613 against 759. What is left over the column is
+spread over about fifty nets (a clock net of the register tree, the tag bus,
+scan outputs, far sides of repeater pairs). Two passes of the detailed
+router::
+
+   [INFO DRT-0199]   Number of violations = 48615.
+   [INFO DRT-0199]   Number of violations = 20714.
+
+By type: 8,107 end-of-line keep-out, 6,200 shorts, 2,568 metal spacing, 1,727
+end-of-line spacing, 1,301 cut spacing, 217 cut shorts, 594 left for a
+recheck.
+
+The finish stage (no repair round, as for back end 6) and the full ``signoff``
+run with ``--record`` (top sign-off 2, partitions of bank sign-off 6 and
+sampling sign-off 6, 47 minutes at ten jobs)::
+
+   finish: on extracted parasitics setup at SS -763.68 ps, hold at FF -211.24 ps
+   cells 39666   cell_area_um2 6868.0   utilization_pct 88.5
+   SIGNOFF FAIL rcu_top (not signed off): 23 passed; failed: routing, drc, lvs,
+     slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   setup -0.764 ns at SS (u_input.held_data[0] to u_input.origin_x[8]), 2,019 of
+     21,098 endpoints; hold -0.211 ns at SS (u_sample/smp_ray[4] to
+     u_step.sample_ray[17]), 1,490 endpoints
+   router_violations 20439   drc_violations 2923   lvs shorts 506
+   slew up to 1.7 ns on 1,687 pins at SS; one load of 96.4 fF against 92.16
+   clock slew 72.7 ps at TT (60 allowed) on 110 register clock pins; port skew
+     106.6 ps at SS (52 allowed)
+   ir_drop_pct 0.606   power_mw 123.1   wire_length_um 580,822
+
+``rtl`` now passes (7 of 7), and so does ``levels``; ``record`` is not
+applicable once the run writes its row. The worst setup path was read: a
+placement buffer drives 92 fF over a detoured route into an inverter of
+fanout 20 (0.90 ns), since the route stage skips the repair on global-route
+parasitics while the route overflows. The clock slew misses sit on the ray
+table's entries, behind clock nets that the router also detoured; they were
+not read further.
+
+Flat timing on these parasitics (``make flat-timing``, with bank sign-off 6
+and sampling sign-off 6) fails in every corner and mode::
+
+   flat-timing: RESULT SS func setup -763.7 ps hold -227.0 ps
+   flat-timing: RESULT SS shift setup 570.6 ps hold -150.4 ps
+   flat-timing: RESULT FF func setup -271.5 ps hold -215.2 ps
+   flat-timing: RESULT FF shift setup 757.1 ps hold -149.6 ps
+   flat-timing: RESULT SS func annotation: 105 drivers without parasitics, 0 partly without
+
+The own scan flush passes on the top's 52 chains in their new order, and the
+target check finds 0 of 24,276 M7 shapes near a reserved track (93 patches).
