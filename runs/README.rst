@@ -578,4 +578,12 @@ mutants pass at all three levels, with a throughput figure of 104.69. They ran
 again in a clean clone of commit 3ac3007 with an empty HOME (CI run of
 3ac3007, ``ci: 13 passed, 0 failed``, 10 min 26 s): coverage 100/100 at every
 level, mutants 93.3/95.0 (bank), 100/85.0 (sampling) and 100/90.0 (top),
-throughput 104.69.
+throughput 104.69; and in a clean clone of commit 7adabe2 (``ci: 13 passed,
+0 failed``, 9 min 5 s).
+
+The partitions' databases of bank sign-off 6 and sampling sign-off 6 were
+built up to the route stage with the scripts of commit 2886d54 and finished
+with the finish stage of commit f0a7cd9. Commit 3ac3007 changed the shared
+scan and clock tree scripts in branches that only the top takes, but the
+partitions' stage hashes include those files, so ``make`` builds the
+partitions again from their scan stage.
