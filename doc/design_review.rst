@@ -143,3 +143,22 @@ that test or run does not exist yet, the row says so and gives the reason.
        two beats when ``x0 mod 64`` is 62, 63 or 0, and the arbiter reserves
        them at pick time.
      - Bench run ``straddle`` with hits at ``x0 mod 64`` of 62, 63 and 0.
+   * - R15
+     - low
+     - The result queue now registers misses and reports pops from a
+       register (a later change, for the paths across the sampling column).
+       With 18 rays admitted and ``result_ready`` low, a pop frees the last
+       entry but ``ray_ready`` stays low one cycle longer than the rule of
+       the time said. Cases worked through without a fault: a miss and a hit
+       in one cycle and in consecutive cycles, misses every cycle, the ring
+       full, a configuration applying while the last miss sits in the new
+       register, ``rst_n`` in each of those cycles.
+     - The interface rule now counts an entry as taken until the cycle after
+       its transfer; the miss of a miss and hit pair enters the queue one
+       cycle after the hit.
+     - Full bench (16 of 16 items, throughput 104.65 against 104.69, 35,332
+       cycles against 35,316); a random run of the ray input and the queue
+       together, 120 runs of 20,000 cycles, that checks ring bounds, each
+       tag once and the admission rule, and that fails with admission
+       widened to ``RAYS + 2``. The random run was a scratch test and is not
+       kept in the repository.

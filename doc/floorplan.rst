@@ -92,7 +92,13 @@ Top channels
 The ray input, ray table, address unit, arbiter, request unit and step unit
 sit in the west channels, where the ray bus arrives along the west middle
 channel. The result queue sits in the east middle channel, between the
-sampling column's hit pins and the result pins. The fill FIFO and the brick
+sampling column's hit pins and the result pins. It registers the step unit's
+misses as they arrive and reports each pop to the ray input from a register,
+so only those two register-to-register paths cross the column. Before that
+change global placement split the queue across the column (its ring input
+multiplexers followed the misses west), and ``result_ready`` had to reach the
+ray input's admission count on the far side of the die in half a cycle
+(-442.9 ps after the tree in top back end 7). The fill FIFO and the brick
 loader sit in the south perimeter channel east of the column, beside the fill
 pins, and the three pipeline registers that carry the write data to the banks
 (in the arbiter, the address unit and the request unit) sit east with them, so

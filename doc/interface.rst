@@ -128,7 +128,9 @@ the data unchanged, until the transfer.
 
 The ray input accepts rays while the ray table has a free entry, no
 configuration is waiting, and the result queue has a free entry for every ray
-in flight. ``ray_ready`` does not depend on the packet offered, so a
+in flight. A result's entry counts as taken until the cycle after its
+transfer, so ``ray_ready`` rises two cycles after the transfer that frees the
+last entry. ``ray_ready`` does not depend on the packet offered, so a
 configuration or a packet of kind 2 or 3 also waits while the table or the
 queue is full. Results may leave in any order and carry their ray's tag. The
 source should keep the tags of rays in flight distinct; the block does not
@@ -147,8 +149,8 @@ Where requests meet
        sample reads a slot or word that is being rewritten gets old or new
        data per voxel, and the order is free
    * - configuration against rays in flight
-     - the configuration waits until every accepted ray has its result in the
-       result queue, so no ray sees two configurations
+     - the configuration waits until every accepted ray has handed its result
+       to the result queue, so no ray sees two configurations
    * - configuration against the fill fence
      - the configuration waits until the fence register equals its tile
        number; a fence passed before the configuration arrived counts
@@ -156,8 +158,8 @@ Where requests meet
      - only the most recent one counts; a configuration naming an older tile
        waits until a fence with its number arrives again
    * - miss and hit in one cycle
-     - both enter the result queue in that cycle; their order on the result
-       stream is free
+     - the hit enters the result queue in that cycle and the miss in the
+       next; their order on the result stream is free
    * - result order
      - free between rays; each ray gives exactly one result
    * - fill write and a ray pick in one cycle

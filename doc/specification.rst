@@ -255,7 +255,7 @@ Ray processing
 --------------
 
 A configuration packet waits at the ray input until no ray is in flight (every
-accepted ray has its result in the result queue) and the most recent fence
+accepted ray has handed its result to the result queue) and the most recent fence
 passed by the brick loader carried the configuration's tile number. It then
 applies to every later ray. The fence register is 0 after ``rst_n``.
 

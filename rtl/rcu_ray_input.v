@@ -3,7 +3,9 @@
 // table in the next cycle, kinds 2 and 3 are dropped, and a configuration
 // stays until no ray is in flight and the fence register carries its tile.
 // ray_ready is registered, so it is computed from the occupancy that the
-// current cycle's transfers leave behind.
+// current cycle's transfers leave behind. result_pop comes from a register
+// in the result queue a cycle after the result left, so for that cycle the
+// occupancy is one too high and ray_ready errs low.
 module rcu_ray_input #(
     parameter RAYS = 18
 ) (

@@ -1,7 +1,10 @@
 // Result queue: a ring of RAYS entries in front of the result register.
-// A miss and a hit can arrive in the same cycle and take two consecutive
-// entries. The ray input admits a ray only while rays in flight and queued
-// results stay within RAYS, so the ring never overflows.
+// A registered miss and a hit can arrive in the same cycle and take two
+// consecutive entries. The ray input admits a ray only while rays in flight
+// and queued results stay within RAYS, so the ring never overflows.
+// Misses come from the step unit on the far side of the sampling column, so
+// they are registered here before the ring, and a pop is reported to the ray
+// input from a register one cycle later.
 module rcu_result_queue #(
     parameter RAYS = 18
 ) (
@@ -26,7 +29,7 @@ module rcu_result_queue #(
     output reg         result_valid,
     input              result_ready,
     output     [127:0] result_data,
-    output             result_pop
+    output reg         result_pop
 );
 
     // entry: {nz, ny, nx, t, count, normal valid, hit, tag}
@@ -35,7 +38,35 @@ module rcu_result_queue #(
     // a miss entry takes the normal bits of the hit port as they are, and the
     // result register clears them again with the normal valid flag
     wire [47:0] normal = {hit_nz, hit_ny, hit_nx};
-    wire [37:0] miss_word = {miss_t, miss_count, 1'b0, 1'b0, miss_tag};
+
+    // miss register
+    reg         miss_held;
+    reg [7:0]   miss_held_tag;
+    reg [7:0]   miss_held_count;
+    reg [19:0]  miss_held_t;
+    wire        miss_clk;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            miss_held <= 1'b0;
+        else
+            miss_held <= miss_valid;
+    end
+
+    rcu_clock_gate u_miss_gate (
+        .clk       (clk),
+        .enable    (miss_valid),
+        .scan_en   (scan_en),
+        .gated_clk (miss_clk)
+    );
+
+    always @(posedge miss_clk) begin
+        miss_held_tag <= miss_tag;
+        miss_held_count <= miss_count;
+        miss_held_t <= miss_t;
+    end
+
+    wire [37:0] miss_word = {miss_held_t, miss_held_count, 1'b0, 1'b0, miss_held_tag};
     wire [37:0] hit_word = {hit_t, hit_count, hit_nvalid, 1'b1, hit_tag};
 
     reg [RAYS-1:0]  write_point;
@@ -47,11 +78,9 @@ module rcu_result_queue #(
     wire [RAYS-1:0] write_after = {write_point[RAYS-3:0], write_point[RAYS-1:RAYS-2]};
     wire [RAYS-1:0] read_next = {read_point[RAYS-2:0], read_point[RAYS-1]};
 
-    wire both = miss_valid & hit_valid;
-    wire any = miss_valid | hit_valid;
+    wire both = miss_held & hit_valid;
+    wire any = miss_held | hit_valid;
     wire take = (filled != 5'd0) & (~result_valid | result_ready);
-
-    assign result_pop = result_valid & result_ready;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -59,6 +88,7 @@ module rcu_result_queue #(
             read_point <= {{(RAYS-1){1'b0}}, 1'b1};
             filled <= 5'd0;
             result_valid <= 1'b0;
+            result_pop <= 1'b0;
         end else begin
             if (both)
                 write_point <= write_after;
@@ -71,11 +101,12 @@ module rcu_result_queue #(
                 result_valid <= 1'b1;
             else if (result_ready)
                 result_valid <= 1'b0;
+            result_pop <= result_valid & result_ready;
         end
     end
 
     // ring, the second entry of a cycle always takes the hit
-    wire [37:0]           first_word = miss_valid ? miss_word : hit_word;
+    wire [37:0]           first_word = miss_held ? miss_word : hit_word;
     wire [WIDTH*RAYS-1:0] ring_data;
     wire [WIDTH-1:0]      head;
 
