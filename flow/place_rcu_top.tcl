@@ -234,6 +234,80 @@ foreach inst $east_cells {
 }
 set keep_out [odb::dbBlockage_create $block $sample_east $south_top [expr {$bank1_west + 40000}] $north_bottom]
 
+# Result queue region
+# The queue registers its misses on arrival, so everything inside it is fed by its
+# own registers, the hit pins on the column's east edge or result_ready. Left free,
+# global placement still took the ring's distance bits and the miss register west
+# (275 of the queue's registers in top place 26). So the queue's registers, and
+# every cell whose inputs all come from the queue or from pins east of the column,
+# are moved into the east middle channel beyond the keep-out after global
+# placement wherever it left them west. Global placement here takes no regions
+# (an inclusive region on these cells in top place 27 changed nothing).
+set queue_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[string match u_queue.* [$inst getName]]} {
+    dict set queue_cells $inst 1
+  }
+}
+set named_count [dict size $queue_cells]
+set net_driver [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver east
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [[$bterm getBBox] xMin] < $center_x} {
+      set driver west
+    }
+  }
+  foreach source [$net getITerms] {
+    if {[$source isOutputSignal]} {
+      set inst [$source getInst]
+      if {![[$inst getMaster] isBlock]} {
+        set driver $inst
+      } elseif {[lindex [$source getAvgXY] 1] < $center_x} {
+        set driver west
+      }
+    }
+  }
+  dict set net_driver $net $driver
+}
+for {set round 0} {$round < 8} {incr round} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $queue_cells $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set inputs 0
+    set inside 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || ![dict exists $net_driver $net]} {
+        continue
+      }
+      incr inputs
+      set driver [dict get $net_driver $net]
+      if {$driver eq "west" || ($driver ne "east" && ![dict exists $queue_cells $driver])} {
+        set inside 0
+        break
+      }
+    }
+    if {$inputs > 0 && $inside} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] == 0} {
+    break
+  }
+  foreach inst $found {
+    dict set queue_cells $inst 1
+  }
+}
+# Timing-driven global placement removes and adds buffers, so the cells are kept by name
+set queue_names [lmap inst [dict keys $queue_cells] {$inst getName}]
+puts "place: [dict size $queue_cells] cells of the result queue ($named_count with its name), after $round rounds"
+
 # After global placement the keep-out goes. Cells that global placement took
 # across the column stay where it put them: moving every cell back to its side
 # (top place 21) raised the nets across the column from 617 to 1,146 and the
@@ -241,8 +315,81 @@ set keep_out [odb::dbBlockage_create $block $sample_east $south_top [expr {$bank
 # still gave 911 crossings, so the labels of the unnamed cells do not follow
 # their connections well enough to override the placer.
 proc release_keep_out {} {
-  global keep_out
+  global keep_out queue_names channels bank1_west sample_east
   odb::dbBlockage_destroy $keep_out
+  set strays {}
+  foreach name $queue_names {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [lindex [$inst getLocation] 0] < $sample_east} {
+      lappend strays $inst
+    }
+  }
+  lassign [dict get $channels east_middle] x1 y1 x2 y2
+  set x1 [expr {$bank1_west + 40000}]
+  set columns [expr {max(1, int(ceil(sqrt([llength $strays] * double($x2 - $x1) / ($y2 - $y1)))))}]
+  set rows [expr {max(1, int(ceil(double([llength $strays]) / $columns)))}]
+  set index 0
+  foreach inst $strays {
+    $inst setLocation [expr {round($x1 + ($index % $columns + 0.5) * ($x2 - $x1) / $columns)}] \
+      [expr {round($y1 + ($index / $columns + 0.5) * ($y2 - $y1) / $rows)}]
+    incr index
+  }
+  puts "place: [llength $strays] cells of the result queue moved east of the column after global placement"
+
+  # Buffers that timing-driven global placement put on the queue's nets while they
+  # ran west stay behind (a miss path crossed the column three times in top place
+  # 28, and a buffer chain still did after a pass that moved single buffers in top
+  # place 29). So every buffer tree that a queue cell drives, and whose sinks are
+  # all queue cells or east of the column, is taken out, and repair builds it again.
+  set queue_set [dict create]
+  foreach name $queue_names {
+    dict set queue_set $name 1
+  }
+  set removed {}
+  foreach name $queue_names {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set buffers {}
+      set inside 1
+      set nets [list [$iterm getNet]]
+      while {[llength $nets] && $inside} {
+        set nets [lassign $nets net]
+        foreach sink [$net getITerms] {
+          set cell [$sink getInst]
+          if {$cell eq $inst || [$sink isOutputSignal]} {
+            continue
+          }
+          if {[string match BUF* [[$cell getMaster] getName]] && ![dict exists $queue_set [$cell getName]]} {
+            lappend buffers $cell
+            lappend nets [[$cell findITerm Y] getNet]
+          } elseif {[[$cell getMaster] isBlock]} {
+            if {[lindex [$sink getAvgXY] 1] < $sample_east} {
+              set inside 0
+            }
+          } elseif {![dict exists $queue_set [$cell getName]]} {
+            set inside 0
+          }
+        }
+        if {[llength [$net getBTerms]]} {
+          set inside 0
+        }
+      }
+      if {$inside} {
+        lappend removed {*}$buffers
+      }
+    }
+  }
+  set removed [lsort -unique [lmap buffer $removed {$buffer getName}]]
+  if {[llength $removed]} {
+    remove_buffers [get_cells $removed]
+  }
+  puts "place: [llength $removed] buffers on the queue's own nets taken out"
 }
 
 # Keep-outs in the perimeter channels above and below the column

@@ -1,0 +1,130 @@
+rcu_top placement, runs 26 to 30: the result queue east of the column
+=======================================================================
+
+Commit e2ff4af registers the step unit's misses inside the result queue and
+reports pops to the ray input from a register, so nothing but those two groups
+of register-to-register paths has to leave the queue for the west. These runs
+place that netlist. ``place:`` lines are the place stage's own, and the last
+figure of each run is the repeater pass's count of nets across the sampling
+column.
+
+Place 26: the new netlist, as before
+------------------------------------
+
+The place script of top place 23, unchanged::
+
+   place: 767 nets across the sampling column get a pair of repeaters in a perimeter channel
+   wns_ps -365.7   tns_ps -21352.7   instances 35206
+
+Global placement still left 275 of the queue's 1,734 registers west: the
+distance field of every ring entry (word bits 18 to 37, 240 registers) and the
+miss register. The ring's input multiplexers for those bits went with them.
+
+Place 27: an inclusive region
+-----------------------------
+
+The queue's registers, and every cell whose inputs all come from the queue or
+from pins east of the column (4,703 cells after 8 rounds), went into an
+inclusive region over the east middle channel. Global placement initialised
+only its top-level region (``GPL-0032 ---- Initialize Region: Top-level``) and
+gave the same 767 nets as place 26, so it does not take regions made this way.
+Stopped there. A first version of the cell search took 10 minutes before the
+stop, since it looked up the driver of a net once per sink; it now looks each
+net up once.
+
+Place 28: the queue moved east after global placement
+-----------------------------------------------------
+
+The same 4,703 cells, kept by name, are put on a grid in the east middle
+channel wherever global placement left them west::
+
+   place: 890 cells of the result queue moved east of the column after global placement
+   place: 882 nets across the sampling column get a pair of repeaters in a perimeter channel
+   wns_ps -1020.6   tns_ps -276452.6   instances 35825
+
+Timing-driven global placement had buffered the queue's nets while they ran
+west, and those buffers stayed there: the worst path, from the miss register
+to a ring entry, crossed the column three times. A first run kept the cells by
+their handles and crashed (``Signal 11``) after global placement, which
+removes and adds buffers.
+
+Place 29: single buffers after them
+-----------------------------------
+
+A buffer west of the column whose driver and sinks were all east went to the
+middle of them::
+
+   place: 51 buffers moved east after them
+   place: 790 nets across the sampling column get a pair of repeaters in a perimeter channel
+   wns_ps -929.4   tns_ps -40013.3   instances 35409
+
+Chains of two or more buffers did not move, since each had a neighbour west:
+the read pointer to the result register still crossed twice.
+
+Place 30: the queue's buffer trees taken out
+--------------------------------------------
+
+Every buffer tree that a queue cell drives, and whose sinks are all queue cells
+or east of the column, is removed after the move, and the place stage's repair
+builds it again::
+
+   place: 176 buffers on the queue's own nets taken out
+   place: 567 nets across the sampling column get a pair of repeaters in a perimeter channel
+   place: 21 nets across the sampling column get a pair of repeaters in a perimeter channel
+   wns_ps -285.0   tns_ps -9607.1   instances 34823
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Nets across the column
+     - WNS (ps)
+     - TNS (ps)
+     - Queue registers west
+   * - place 23
+     - b5694e8
+     - 602
+     - -542.9
+     - -9,974.1
+     - 229 in the west middle channel
+   * - place 26
+     - e2ff4af
+     - 767
+     - -365.7
+     - -21,352.7
+     - 275
+   * - place 30
+     - e2ff4af
+     - 567
+     - -285.0
+     - -9,607.1
+     - 0
+
+The channels of place 30 (``place_channels.txt``)::
+
+   channel      area_um2  util  registers
+   west_middle      861   48%  u_input 123, u_table 971, u_step 97, u_arbiter 32, u_address 21, u_request 14
+   east_middle      997   56%  u_queue 1726
+
+The worst path is now inside the ray loop, from the table's ready flags to the
+arbiter's issue registers (-285.0 ps). Back end 8 runs on place 30.
+
+Global routing probes on back end 7's tree database
+----------------------------------------------------
+
+Two ideas for the route stage were tried on the tree database of back end 7
+while these placements ran, and neither was kept.
+
+The global router's ``-use_cugr`` option finished in 29 seconds, but with
+43,023 of total wire overflow and 19,759 nets with overflow, against 2,934
+overflowing edges for the stock router. Dropped.
+
+A slew and load repair on global route parasitics (the route stage skips
+repair on the top): inside the incremental global route it made no progress
+in 25 minutes, since every change reroutes its net through the congestion.
+Read from a SPEF of the global route, with changed nets estimated from
+placement, it found 118 slew violations, added 105 buffers and resized 15
+cells in seconds, but after the incremental route setup went from -553.7 ps to
+-735.3 ps and 472 slew violations of up to 2.18 ns were left, since the
+rerouted nets took longer detours. Dropped; the route stage is unchanged.
