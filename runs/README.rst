@@ -571,6 +571,61 @@ layout pictures are the ``.png`` files beside it.
      - 20,439 router, 2,923 deck
      - 83,728 die, 39,666 cells
      - rcu_top_backend.rst, signoff.csv
+   * - rcu_top
+     - place 26
+     - e2ff4af
+     - placement; 767 nets across the column, 275 queue registers west
+     - -365.7
+     - -21,352.7
+     -
+     -
+     -
+     - 83,728 die, 35,206 instances
+     - rcu_top_place_9.rst
+   * - rcu_top
+     - place 27 (queue in an inclusive region)
+     - e2ff4af
+     - global placement ignored the region, 767 nets across the column; stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - rcu_top_place_9.rst
+   * - rcu_top
+     - place 28 (queue moved east after global placement)
+     - e2ff4af
+     - placement; 882 nets across the column
+     - -1,020.6
+     - -276,452.6
+     -
+     -
+     -
+     - 83,728 die, 35,825 instances
+     - rcu_top_place_9.rst
+   * - rcu_top
+     - place 29 (and single buffers)
+     - e2ff4af
+     - placement; 790 nets across the column
+     - -929.4
+     - -40,013.3
+     -
+     -
+     -
+     - 83,728 die, 35,409 instances
+     - rcu_top_place_9.rst
+   * - rcu_top
+     - place 30 (and the queue's buffer trees rebuilt)
+     - bb1ff81
+     - placement; 567 nets across the column
+     - -285.0
+     - -9,607.1
+     -
+     -
+     -
+     - 83,728 die, 34,823 instances
+     - rcu_top_place_9.rst
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
 (CI run of 564739c, 14 min 50 s on a shared machine): bench, coverage and
