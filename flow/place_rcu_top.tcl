@@ -337,59 +337,14 @@ proc release_keep_out {} {
   puts "place: [llength $strays] cells of the result queue moved east of the column after global placement"
 
   # Buffers that timing-driven global placement put on the queue's nets while they
-  # ran west stay behind (a miss path crossed the column three times in top place
-  # 28, and a buffer chain still did after a pass that moved single buffers in top
-  # place 29). So every buffer tree that a queue cell drives, and whose sinks are
-  # all queue cells or east of the column, is taken out, and repair builds it again.
-  set queue_set [dict create]
-  foreach name $queue_names {
-    dict set queue_set $name 1
-  }
-  set removed {}
-  foreach name $queue_names {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set buffers {}
-      set inside 1
-      set nets [list [$iterm getNet]]
-      while {[llength $nets] && $inside} {
-        set nets [lassign $nets net]
-        foreach sink [$net getITerms] {
-          set cell [$sink getInst]
-          if {$cell eq $inst || [$sink isOutputSignal]} {
-            continue
-          }
-          if {[string match BUF* [[$cell getMaster] getName]] && ![dict exists $queue_set [$cell getName]]} {
-            lappend buffers $cell
-            lappend nets [[$cell findITerm Y] getNet]
-          } elseif {[[$cell getMaster] isBlock]} {
-            if {[lindex [$sink getAvgXY] 1] < $sample_east} {
-              set inside 0
-            }
-          } elseif {![dict exists $queue_set [$cell getName]]} {
-            set inside 0
-          }
-        }
-        if {[llength [$net getBTerms]]} {
-          set inside 0
-        }
-      }
-      if {$inside} {
-        lappend removed {*}$buffers
-      }
-    }
-  }
-  set removed [lsort -unique [lmap buffer $removed {$buffer getName}]]
-  if {[llength $removed]} {
-    remove_buffers [get_cells $removed]
-  }
-  puts "place: [llength $removed] buffers on the queue's own nets taken out"
+  # ran west stay behind: a miss path crossed the column three times in top place
+  # 28, and a chain of them still twice after a pass that moved single buffers (top
+  # place 29). So every buffer goes, and the place stage's repair buffers the nets
+  # again from where the cells now are. Top place 30 did this (it had meant to take
+  # only the queue's 176, but remove_buffers read none of the names it was given and
+  # removed all 24,535), with 567 nets across the column against 790, and -285.0 ps
+  # against -929.4 ps.
+  remove_buffers
 }
 
 # Keep-outs in the perimeter channels above and below the column

@@ -199,7 +199,15 @@ foreach entry $chains {
     $si connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  set out_net [[$block findBTerm "scan_out\[$bit\]"] getNet]
+  set out_port [$block findBTerm "scan_out\[$bit\]"]
+  set out_net [$out_port getNet]
+  # Once placement has removed the buffers that synthesis put behind each constant
+  # port, the top's chain outputs share one tie net (24 ports on one net in top
+  # place 30), so such a port gets a net of its own.
+  if {[llength [$out_net getBTerms]] > 1} {
+    set out_net [odb::dbNet_create $block scan_out_${bit}_chain]
+    $out_port connect $out_net
+  }
   foreach iterm [$out_net getITerms] {
     set tie [$iterm getInst]
     $iterm disconnect

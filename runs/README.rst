@@ -616,8 +616,8 @@ layout pictures are the ``.png`` files beside it.
      - 83,728 die, 35,409 instances
      - rcu_top_place_9.rst
    * - rcu_top
-     - place 30 (and the queue's buffer trees rebuilt)
-     - bb1ff81
+     - place 30 and 31 (and every buffer rebuilt)
+     - bb1ff81, place 31 on this commit
      - placement; 567 nets across the column
      - -285.0
      - -9,607.1

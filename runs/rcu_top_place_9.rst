@@ -61,17 +61,28 @@ middle of them::
 Chains of two or more buffers did not move, since each had a neighbour west:
 the read pointer to the result register still crossed twice.
 
-Place 30: the queue's buffer trees taken out
---------------------------------------------
+Place 30: every buffer taken out
+--------------------------------
 
-Every buffer tree that a queue cell drives, and whose sinks are all queue cells
-or east of the column, is removed after the move, and the place stage's repair
-builds it again::
+The run was meant to remove only the buffer trees that queue cells drive and
+whose sinks are all queue cells or east of the column (176 buffers), but
+``remove_buffers`` read none of the names it was given (``STA-0349 ... not
+found``) and removed every buffer in the design, and the place stage's repair
+then buffered all nets again from the cells' new places::
 
-   place: 176 buffers on the queue's own nets taken out
+   [INFO RSZ-0026] Removed 24535 buffers.
    place: 567 nets across the sampling column get a pair of repeaters in a perimeter channel
    place: 21 nets across the sampling column get a pair of repeaters in a perimeter channel
    wns_ps -285.0   tns_ps -9607.1   instances 34823
+
+That is the best placement so far, so the place stage now removes every buffer
+on purpose (``remove_buffers`` without names). Place 31 is that script and gives
+the same figures. Removing the buffers also took away those that synthesis had
+put behind each constant port, so the 24 chain outputs of the top came to
+share one tie net. The scan stage of the first back end 8 then tied all 24
+ports to one chain's end (-828.7 ps from a fill FIFO register to
+``scan_out[35]`` after the tree), and that run was stopped; the scan stage now
+gives such a port a net of its own.
 
 .. list-table::
    :header-rows: 1
@@ -94,21 +105,21 @@ builds it again::
      - -365.7
      - -21,352.7
      - 275
-   * - place 30
+   * - place 30 and 31
      - e2ff4af
      - 567
      - -285.0
      - -9,607.1
      - 0
 
-The channels of place 30 (``place_channels.txt``)::
+The channels of places 30 and 31 (``place_channels.txt``)::
 
    channel      area_um2  util  registers
    west_middle      861   48%  u_input 123, u_table 971, u_step 97, u_arbiter 32, u_address 21, u_request 14
    east_middle      997   56%  u_queue 1726
 
 The worst path is now inside the ray loop, from the table's ready flags to the
-arbiter's issue registers (-285.0 ps). Back end 8 runs on place 30.
+arbiter's issue registers (-285.0 ps). Back end 8 runs on place 31.
 
 Global routing probes on back end 7's tree database
 ----------------------------------------------------
