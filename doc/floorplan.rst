@@ -124,11 +124,13 @@ west cells filled 68% of the free area of the west channels; without it they
 fill 65%. The result queue needs one more step. Global placement left the
 distance bits of its ring west (275 registers in top place 26), so after it
 the queue's registers, and every cell whose inputs come only from the queue or
-from pins east of the column, move to the east middle channel. Every buffer
-is then taken out and the nets are buffered again from the cells' new
-places, since those that timing-driven placement had put on the queue's nets
-stay behind otherwise. In top place 31 that left 567 nets across the column
-against 767, and -285.0 ps against -365.7 ps. The stretches of the north and south perimeter channels right
+from pins east of the column, move to the middle half of the east column
+channel, beside the hit pins (the east middle channel is full with the rest
+of the queue). Every buffer is then taken out and the nets are buffered again
+from the cells' new places, since those that timing-driven placement had put
+on the queue's nets stay behind otherwise. In top place 32 that left 567 nets
+across the column against 767, -284.0 ps against -365.7 ps, and 800 congested
+gcells in a global route of the placed database against 1,754. The stretches of the north and south perimeter channels right
 above and below the column carry every net between west and east on the
 horizontal layers, so they hold no cells at any stage (soft blockages, which
 keep the rows' tap cells).

@@ -315,7 +315,7 @@ puts "place: [dict size $queue_cells] cells of the result queue ($named_count wi
 # still gave 911 crossings, so the labels of the unnamed cells do not follow
 # their connections well enough to override the placer.
 proc release_keep_out {} {
-  global keep_out queue_names channels bank1_west sample_east
+  global keep_out queue_names channels sample_east
   odb::dbBlockage_destroy $keep_out
   set strays {}
   foreach name $queue_names {
@@ -324,8 +324,14 @@ proc release_keep_out {} {
       lappend strays $inst
     }
   }
-  lassign [dict get $channels east_middle] x1 y1 x2 y2
-  set x1 [expr {$bank1_west + 40000}]
+  # The east middle channel is full with the rest of the queue (56% in top place 31,
+  # and 10,151 congested gcells in the global route of the tree database on it),
+  # so the strays take the middle half of the east column channel, which the
+  # keep-out has left empty, beside the hit pins.
+  lassign [dict get $channels east_column] x1 y1 x2 y2
+  set quarter [expr {($y2 - $y1) / 4}]
+  set y1 [expr {$y1 + $quarter}]
+  set y2 [expr {$y2 - $quarter}]
   set columns [expr {max(1, int(ceil(sqrt([llength $strays] * double($x2 - $x1) / ($y2 - $y1)))))}]
   set rows [expr {max(1, int(ceil(double([llength $strays]) / $columns)))}]
   set index 0

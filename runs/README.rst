@@ -617,7 +617,7 @@ layout pictures are the ``.png`` files beside it.
      - rcu_top_place_9.rst
    * - rcu_top
      - place 30 and 31 (and every buffer rebuilt)
-     - bb1ff81, place 31 on this commit
+     - bb1ff81 (place 30), 15f74df (place 31)
      - placement; 567 nets across the column
      - -285.0
      - -9,607.1
@@ -625,6 +625,28 @@ layout pictures are the ``.png`` files beside it.
      -
      -
      - 83,728 die, 34,823 instances
+     - rcu_top_place_9.rst
+   * - rcu_top
+     - back end 8a (place 31)
+     - 15f74df
+     - clock tree -336.0 / -5.05; global route 10,151 congested gcells, 22,001 overflow; stopped
+     -
+     -
+     -
+     - 22,001
+     -
+     -
+     - rcu_top_place_9.rst
+   * - rcu_top
+     - place 32 (strays in the east column channel)
+     - this row's commit
+     - placement; 567 nets across the column; probe global route 800 congested gcells, 1,980 overflow
+     - -284.0
+     - -9,588.9
+     -
+     - 1,980
+     -
+     - 83,728 die, 34,878 instances
      - rcu_top_place_9.rst
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``

@@ -119,7 +119,41 @@ The channels of places 30 and 31 (``place_channels.txt``)::
    east_middle      997   56%  u_queue 1726
 
 The worst path is now inside the ray loop, from the table's ready flags to the
-arbiter's issue registers (-285.0 ps). Back end 8 runs on place 31.
+arbiter's issue registers (-285.0 ps).
+
+Back end 8 on place 31, stopped at global routing
+-------------------------------------------------
+
+The tree stage on place 31 gave -336.0 ps setup at SS and -5.05 ps hold at FF
+(44,714 instances), but global routing of its database left 10,151 congested
+gcells and 22,001 overflow, 19,791 of it on M6::
+
+   10061 Horizontal eastbank/bankrow cap0
+    1185 Horizontal eastbank/middle cap>0
+
+The queue filled the east middle channel (56%), its head multiplexer and
+ring nets ran out of horizontal tracks there, and the router spilled over the
+east banks. The run was stopped before detailed routing.
+
+Place 32: the strays in the east column channel
+-----------------------------------------------
+
+The 890 cells that global placement had left west now go to the middle half
+of the east column channel, which the keep-out leaves empty, beside the hit
+pins::
+
+   place: 567 nets across the sampling column get a pair of repeaters in a perimeter channel
+   wns_ps -284.0   tns_ps -9588.9   instances 34878
+   east_middle      815   46%  u_queue 1448
+   east_column      196    8%  u_step 1, u_request 3, u_queue 284
+
+Global routing probes on the placed databases (route stage settings, 15
+congestion iterations, no tree)::
+
+   place 26   1754 congested gcells   total overflow 3180   west column channel vertical 203
+   place 32    800 congested gcells   total overflow 1980   west column channel vertical 6
+
+Back end 8 runs on place 32.
 
 Global routing probes on back end 7's tree database
 ----------------------------------------------------
