@@ -639,7 +639,7 @@ layout pictures are the ``.png`` files beside it.
      - rcu_top_place_9.rst
    * - rcu_top
      - place 32 (strays in the east column channel)
-     - this row's commit
+     - 0286021
      - placement; 567 nets across the column; probe global route 800 congested gcells, 1,980 overflow
      - -284.0
      - -9,588.9
