@@ -43,9 +43,15 @@ set die_top [[[ord::get_db_block] getDieArea] yMax]
 # the east (687 overflow edges in the global route probe of top place 13).
 # Pairs are numbered on from the highest number already in the database, so that
 # the clock tree stage can run the pass again.
+# Repair may have removed a pair's repeaters and left its nets, so nets count too.
 set cross_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {^cross_repeater_(\d+)_near$} [$inst getName] -> number]} {
+    set cross_count [expr {max($cross_count, $number + 1)}]
+  }
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^cross_net_(\d+)_} [$net getName] -> number]} {
     set cross_count [expr {max($cross_count, $number + 1)}]
   }
 }
