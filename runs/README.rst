@@ -648,6 +648,17 @@ layout pictures are the ``.png`` files beside it.
      -
      - 83,728 die, 34,878 instances
      - rcu_top_place_9.rst
+   * - rcu_top
+     - back end 8 (place 32, two router passes)
+     - 9420c2a
+     - clock tree -324.7 / +7.45; global route 4,077 overflow, 2,372 gcells; detailed route 22,825 violations; finish, GDS
+     - -1,526.7 (extracted)
+     -
+     - -539.2 (extracted)
+     - 4,077
+     - 22,825
+     - 83,728 die, 40,569 cells
+     - rcu_top_backend.rst
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
 (CI run of 564739c, 14 min 50 s on a shared machine): bench, coverage and

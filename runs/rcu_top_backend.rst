@@ -437,3 +437,66 @@ and sampling sign-off 6) fails in every corner and mode::
 
 The own scan flush passes on the top's 52 chains in their new order, and the
 target check finds 0 of 24,276 M7 shapes near a reserved track (93 patches).
+
+Back end 8: the frozen RTL on place 32
+--------------------------------------
+
+Back end 8 takes top place 32 (``runs/rcu_top_place_9.rst``; netlist of commit
+e2ff4af, with the result queue east of the column) through the same stages and
+route settings as back end 7. A first tree stage on place 32 stopped in the
+repeater pass after the repair (ODB-0440): the repair had removed the
+highest-numbered pair's repeaters and left its nets, and the pass tried to
+make a net of that name again. The pass now numbers past every existing pair
+net (commit 9420c2a). The tree stage::
+
+   place: 103 nets across the sampling column get a pair of repeaters in a perimeter channel
+   setup_ss_ps -324.74   hold_ff_ps 7.45   hold_ss_ps 8.28   (before repair -973.39 / -69.44)
+   instances 44658
+
+The worst setup path is now inside the ray loop, from the table's ready flags
+to the arbiter's issue registers; ``result_ready`` is no longer among the
+worst. Global routing (15 congestion iterations, adjustment 0.10)::
+
+   M6   386267   80706  20.89%   8 / 1 / 3028
+   Total                         14 / 16 / 4077
+   route: setup SS -1533.37 ps, hold FF -567.39 ps on the congested route
+
+That is 4,077 overflow and 2,372 congested gcells against 2,934 and 1,601 in
+back end 7, although the global route of the placed database (no tree) had
+given 1,980 against 3,180 for the placement of the old netlist. By region::
+
+   812 Horizontal column/bankrow cap0
+   698 Horizontal eastbank/bankrow cap0
+   402 Horizontal westbank/bankrow cap0
+   339 Vertical eastchan/bankrow cap>0
+   170 Vertical westchan/bankrow cap>0
+
+The east column channel now runs short of vertical tracks as the west one did:
+the queue's strays and their clock gates sit there, beside the write data
+that runs up to the east banks (``u_request.wr_data`` nets are named at 1,343
+overflowing edges), and the router escapes over the east banks. The west
+column channel has 170 overflowing vertical edges against 94 in back end 7.
+
+Two passes of the detailed router::
+
+   [INFO DRT-0199]   Number of violations = 49011.
+   [INFO DRT-0199]   Number of violations = 22825.
+
+By type: 9,119 end-of-line keep-out, 7,210 shorts, 2,275 metal spacing, 1,389
+end-of-line spacing, 1,215 cut spacing, 889 cut shorts, 728 left for a
+recheck (back end 7: 20,714 in all, 6,200 shorts). The finish stage, with no
+repair round as before::
+
+   finish: on extracted parasitics setup at SS -1526.67 ps, hold at FF -539.23 ps
+   finish: 0 M7 signal points on tracks 3k+2
+   cells 40569   cell_area_um2 7078.9   utilization_pct 88.8
+
+Both are worse than back end 7 (-763.68 ps and -211.24 ps). The hold misses
+were read on the global route: ``u_sample/smp_ray[2]`` to
+``u_step.sample_ray[12]`` at FF has the launch clock at 113.9 ps and the
+capture clock at 956.5 ps, against about 400 ps for that register after the
+tree stage (+7.45 ps hold there). The top's clock nets, routed on default
+rules in the same pass as the signal nets, take the same detours, and each
+detour on a clock net is a skew at its registers. Routing the clock nets
+first, on their non-default rules, is the change this calls for; it was not
+made in this round.
