@@ -202,10 +202,16 @@ foreach entry $chains {
   set out_port [$block findBTerm "scan_out\[$bit\]"]
   set out_net [$out_port getNet]
   # Once placement has removed the buffers that synthesis put behind each constant
-  # port, the top's chain outputs share one tie net (24 ports on one net in top
-  # place 30), so such a port gets a net of its own.
+  # port, the top's chain outputs share one tie net with other constant ports (24
+  # chain outputs on one net in top place 30), so such a port gets a net of its
+  # own. The shared net may carry this port's name, and a netlist written later
+  # would then tie the port to the constant as well (chain 28 flushed X in top
+  # back end 8), so it is renamed first.
   if {[llength [$out_net getBTerms]] > 1} {
-    set out_net [odb::dbNet_create $block scan_out_${bit}_chain]
+    if {[$out_net getName] eq [$out_port getName]} {
+      $out_net rename constant_outputs_$bit
+    }
+    set out_net [odb::dbNet_create $block [$out_port getName]]
     $out_port connect $out_net
   }
   foreach iterm [$out_net getITerms] {
