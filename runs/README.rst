@@ -659,6 +659,17 @@ layout pictures are the ``.png`` files beside it.
      - 22,825
      - 83,728 die, 40,569 cells
      - rcu_top_backend.rst
+   * - rcu_top
+     - sign-off 3 (back end 8 finished, recorded)
+     - 5ae5728 (run), 9420c2a (database)
+     - GDS, full sign-off, SIGNOFF FAIL (equiv, rtl, structure, routing, ir, drc, lvs, slack, clocks, electrical, levels)
+     - -1,526.7
+     - -478,000
+     - -539.2
+     - 4,077
+     - 22,515 router, 2,404 deck
+     - 83,728 die, 40,569 cells
+     - rcu_top_backend.rst, signoff.csv
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
 (CI run of 564739c, 14 min 50 s on a shared machine): bench, coverage and

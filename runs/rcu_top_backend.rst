@@ -500,3 +500,32 @@ rules in the same pass as the signal nets, take the same detours, and each
 detour on a clock net is a skew at its registers. Routing the clock nets
 first, on their non-default rules, is the change this calls for; it was not
 made in this round.
+
+Top sign-off 3
+--------------
+
+The full ``signoff`` run with ``--record`` on back end 8 (partitions of bank
+sign-off 6 and sampling sign-off 6, 46 minutes at twelve jobs)::
+
+   SIGNOFF FAIL rcu_top (not signed off): 18 passed; failed: equiv, rtl, structure,
+     routing, ir, drc, lvs, slack, clocks, electrical, levels
+   setup -1.527 ns at SS (u_table.ready[6] to u_arbiter.issue_pos_y[9]), 2,904 of
+     21,017 endpoints; hold -0.539 ns at FF (u_sample/smp_ray[3] to
+     u_step.sample_ray[14]), 2,920 endpoints
+   router_violations 22515   drc_violations 2404   lvs shorts 463
+   port skew 417.8 ps at SS (52 allowed), 243 of 287 port registers; clock slew
+     71.2 ps at TT (60 allowed) on 46 pins
+   slew over 0.32 ns on 1,727 pins at SS, worst 2.6 ns on result_data_100_port_buffer/Y
+   ir_drop_pct 1.589 (1.3 allowed), at wire25941 in the west column channel
+   power_mw 123.55   wire_length_um 569,618   placed_cells 40569
+
+Against top sign-off 2 this run adds five failures. Three (equiv, rtl and
+structure: 42 constant result bits differ) come from the scan stage, which
+had given ``scan_out[28]`` a net of its own but left the old constant net
+with that name, so the netlist written from the database ties the 42 result
+bits to the scan output; commit 5c0a43e renames the net first. ``levels``
+failed because the partitions' sign-off reports predate commit e2ff4af, whose
+RTL their bench also runs; both partitions were signed off again after it.
+``ir`` failed at one repair buffer in the west column channel and was not
+read further. The port skew and the hold misses follow the detoured clock
+nets.
