@@ -494,6 +494,28 @@ layout pictures are the ``.png`` files beside it.
      - 0
      - 7,805 die, 4,524 cells
      - rcu_sample_backend.rst, signoff.csv
+   * - rcu_bank
+     - sign-off 7 (same database, RTL of e2ff4af in the bench)
+     - a2cd854
+     - sign-off, SIGNOFF PASS
+     - +4.8
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 14,740 die, 1,113 cells
+     - signoff.csv
+   * - rcu_sample
+     - sign-off 7 (same database, RTL of e2ff4af in the bench)
+     - a2cd854
+     - sign-off, SIGNOFF PASS
+     - +11.8
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 7,805 die, 4,524 cells
+     - signoff.csv
    * - rcu_top
      - place 21 (all cells to their sides)
      - b5694e8
@@ -678,7 +700,10 @@ again in a clean clone of commit 3ac3007 with an empty HOME (CI run of
 3ac3007, ``ci: 13 passed, 0 failed``, 10 min 26 s): coverage 100/100 at every
 level, mutants 93.3/95.0 (bank), 100/85.0 (sampling) and 100/90.0 (top),
 throughput 104.69; and in a clean clone of commit 7adabe2 (``ci: 13 passed,
-0 failed``, 9 min 5 s).
+0 failed``, 9 min 5 s). On the RTL of commit e2ff4af they ran in clean clones
+of commits b75e19a (9 min 42 s), 9420c2a (10 min 41 s) and a2cd854 (12 min
+11 s), each ``ci: 13 passed, 0 failed``, with coverage and mutants as before
+and a throughput figure of 104.65.
 
 The partitions' databases of bank sign-off 6 and sampling sign-off 6 were
 built up to the route stage with the scripts of commit 2886d54 and finished

@@ -1,6 +1,6 @@
 name,figure,value
-rcu_bank,bench_cycles,35316
-rcu_bank,bench_throughput_pct,104.69
+rcu_bank,bench_cycles,35332
+rcu_bank,bench_throughput_pct,104.65
 rcu_bank,cell_area_um2,1113.26
 rcu_bank,core_area_um2,13882
 rcu_bank,die_area_um2,14740.3
@@ -8,13 +8,13 @@ rcu_bank,excepted_endpoints,0
 rcu_bank,exceptions,2
 rcu_bank,hold_slack_ns,0.00612
 rcu_bank,period_ns,1.04
-rcu_bank,power_mw,24.2606
+rcu_bank,power_mw,24.2567
 rcu_bank,setup_slack_ns,0.004789
 rcu_bank,synth_cells,6434
 rcu_bank,timed_endpoints,4254
 rcu_bank,wire_length_um,74394.6
-rcu_sample,bench_cycles,35316
-rcu_sample,bench_throughput_pct,104.69
+rcu_sample,bench_cycles,35332
+rcu_sample,bench_throughput_pct,104.65
 rcu_sample,cell_area_um2,4523.5
 rcu_sample,core_area_um2,7202.75
 rcu_sample,die_area_um2,7805.45
@@ -22,7 +22,7 @@ rcu_sample,excepted_endpoints,0
 rcu_sample,exceptions,2
 rcu_sample,hold_slack_ns,0.004793
 rcu_sample,period_ns,1.04
-rcu_sample,power_mw,11.1181
+rcu_sample,power_mw,11.1152
 rcu_sample,setup_slack_ns,0.011835
 rcu_sample,synth_cells,26723
 rcu_sample,timed_endpoints,19010
