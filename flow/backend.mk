@@ -21,10 +21,6 @@ back_inputs_rcu_bank :=
 back_inputs_rcu_sample :=
 back_inputs_rcu_top := $(foreach block,$(BACK_PARTITIONS),$(BUILD)/$(block)/final_views.stamp)
 
-# The top's own routing settings, for the route and finish stages
-route_inputs_rcu_top := flow/route_rcu_top.tcl
-# The top's repeater pass for nets across the sampling column, run again after the tree
-cts_inputs_rcu_top := flow/cross_rcu_top.tcl
 
 .SECONDEXPANSION:
 $(addprefix scan-,$(BACK_LEVELS)): scan-%: $$(call upstream,place-%)
@@ -34,17 +30,17 @@ $(addprefix scan-,$(BACK_LEVELS)): scan-%: $$(call upstream,place-%)
 
 $(addprefix cts-,$(BACK_LEVELS)): cts-%: $$(call upstream,scan-%)
 	$(call phys_env,$*) flow/stage.sh $* cts $(BACK_COMMON) flow/config_$*.tcl flow/cts.tcl \
-	  constraints/$*.func.sdc $(BUILD)/$*/scan.stamp $(back_inputs_$*) $(cts_inputs_$*)
+	  constraints/$*.func.sdc $(BUILD)/$*/scan.stamp $(back_inputs_$*)
 	@cat $(BUILD)/$*/reports/cts_summary.txt
 
 $(addprefix route-,$(BACK_LEVELS)): route-%: $$(call upstream,cts-%)
 	$(call phys_env,$*) flow/stage.sh $* route $(BACK_COMMON) flow/config_$*.tcl flow/route.tcl \
-	  constraints/$*.func.sdc $(BUILD)/$*/cts.stamp $(back_inputs_$*) $(route_inputs_$*)
+	  constraints/$*.func.sdc $(BUILD)/$*/cts.stamp $(back_inputs_$*)
 	@cat $(BUILD)/$*/reports/route_summary.txt
 
 $(addprefix finish-,$(BACK_LEVELS)): finish-%: $$(call upstream,route-%)
 	$(call phys_env,$*) flow/stage.sh $* finish $(BACK_COMMON) flow/config_$*.tcl flow/finish.tcl \
-	  constraints/$*.func.sdc $(BUILD)/$*/route.stamp $(back_inputs_$*) $(route_inputs_$*) \
+	  constraints/$*.func.sdc $(BUILD)/$*/route.stamp $(back_inputs_$*) \
 	  $(if $(filter rcu_top,$*),$(foreach block,$(BACK_PARTITIONS),$(BUILD)/$(block)/finish.stamp))
 	@cat $(BUILD)/$*/reports/final_summary.txt
 	@if [ ! runs/$*_route.png -nt $(BUILD)/$*/finish.stamp ]; then \

@@ -103,19 +103,21 @@ proc set_layers_and_rc {} {
 # layer, so with M7 on top it would not cross a partition on M7, although the
 # partitions have nothing there. A level that sets route_spare_layer routes globally up
 # to that layer at no capacity, and the detailed router stops at the top layer.
+# Clock nets take M4 to M6 only at every level: their non-default rule's wider
+# spacing does not fit between two of the chip's M7 tracks.
 proc set_route_layers {} {
   global route_top_layer route_spare_layer
   if {[info exists route_spare_layer]} {
-    set_routing_layers -signal M2-$route_spare_layer -clock M4-$route_spare_layer
+    set_routing_layers -signal M2-$route_spare_layer -clock M4-M6
     set_global_routing_layer_adjustment $route_spare_layer 1.0
   } else {
-    set_routing_layers -signal M2-$route_top_layer -clock M4-$route_top_layer
+    set_routing_layers -signal M2-$route_top_layer -clock M4-M6
   }
 }
 
 proc route_detail {report} {
   global route_top_layer
-  set_routing_layers -signal M2-$route_top_layer -clock M4-$route_top_layer
+  set_routing_layers -signal M2-$route_top_layer -clock M4-M6
   detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
   set_route_layers
 }
@@ -162,4 +164,13 @@ proc corner_slack {sta_corner path_delay} {
     }
   }
   return $worst
+}
+
+# Settings of another level, read in an interpreter of its own
+proc level_settings {level names} {
+  set settings [interp create]
+  $settings eval [list source $::flow_dir/config_$level.tcl]
+  set values [lmap name $names {$settings eval [list set $name]}]
+  interp delete $settings
+  return $values
 }

@@ -2,7 +2,6 @@
 
 # Floorplan
 set target_util 0.52
-set top_aspect 1.6
 set core_margin_x 1.08
 set core_margin_y 2.16
 set macro_halo 2.0

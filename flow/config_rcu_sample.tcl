@@ -5,7 +5,6 @@ set target_util 0.58
 set core_margin_x 1.08
 set core_margin_y 2.16
 set macro_halo 2.0
-set top_channel 12.0
 
 # Placement
 set place_density 0.7

@@ -1,12 +1,23 @@
 # rcu_top settings
 
 # Floorplan
+set top_aspect 1.6
 set top_channel 12.0
+set bank_spacing 0.024
+# The bank rows stand on the die's north and south edges, so the core is the die
+set core_margin_y 0.0
 set macro_halo 0.0
-set core_margin_y 0.54
+
+# Placed cell area of the top's own units in top place 32 (um2), west of the
+# sampling partition (ray input, ray table, arbiter, address, request and step
+# units) and east of it (fill FIFO, brick loader, write data registers and result
+# queue). The regions are sized from these.
+set west_cell_area 3446
+set east_cell_area 2285
+set region_density_max 0.6
 
 # Placement
-set place_density 0.6
+set place_density 0.5
 set legalize_displacement {200 100}
 
 # Pins and supply
@@ -26,8 +37,9 @@ set gate_group_span 20000
 
 # Repair
 # Setup repair works on the worst endpoint only: over all 567 failing endpoints after
-# the tree it had not finished its first pass in 25 minutes.
+# the tree it had not finished its first pass in 25 minutes (top back end 8a).
 set repair_tns_percent 0
 
-# Global routing ends with its overflow, so that the congestion report can be read
+# Global routing ends with its overflow, so that the congestion report can be read;
+# the route stage then stops before the detailed router
 set route_allow_congestion 1

@@ -375,14 +375,6 @@ set tns_percent [expr {[info exists repair_tns_percent] ? $repair_tns_percent : 
 repair_timing -setup -repair_tns $tns_percent -setup_margin 5
 repair_timing -hold -hold_margin 12 -max_buffer_percent 30
 legalize
-# The repair buffers long wires on the straight line, over the sampling column at
-# the top (repair buffers at both edges of the column in the global route of top
-# back end 6), so the top's crossing nets are taken round the perimeter once more.
-if {$level eq "rcu_top"} {
-  source $flow_dir/cross_rcu_top.tcl
-  cross_repeaters
-  legalize
-}
 optimize_mirroring
 check_placement -verbose
 

@@ -71,10 +71,8 @@ set eco_cells 0
 # shortened) is repaired here: slew and capacitance with a margin, then setup, then
 # hold. Only new and resized cells may move; every net whose connections changed,
 # or that touches a cell that moved, loses its wires and is routed again.
-# A level routed with overflow (route_skip_repair) gets no round here, since its
-# violations would send the router through all its iterations again.
 set setup_target [expr {[info exists finish_setup_margin_ps] ? $finish_setup_margin_ps : 10}]
-if {($routed_hold < 0 || $routed_setup < $setup_target) && ![info exists route_skip_repair]} {
+if {$routed_hold < 0 || $routed_setup < $setup_target} {
   proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
   }

@@ -12,23 +12,21 @@ KLAYOUT ?= klayout
 phys_netlist = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/synth.v)
 phys_env = NETLIST=$(call phys_netlist,$(1)) SDC=constraints/$(1).func.sdc
 
-# The bank's outline is sized for the top's aspect with the sampling column's area, the sampling
-# column is as tall as both bank rows, and the top is built from the partitions' views
-floorplan_inputs_rcu_bank := $(call phys_netlist,rcu_sample) flow/config_rcu_sample.tcl flow/config_rcu_top.tcl \
-  flow/bank_pins.tcl
-floorplan_inputs_rcu_sample := $(BUILD)/rcu_bank/outline.txt flow/bank_pins.tcl
+# The sampling partition is as wide as a bank row and faces the banks' response pins,
+# and the top is built from the partitions' views
+floorplan_inputs_rcu_bank :=
+floorplan_inputs_rcu_sample := $(BUILD)/rcu_bank/outline.txt $(BUILD)/rcu_bank/response_pins.txt flow/config_rcu_top.tcl
 floorplan_inputs_rcu_top := $(foreach block,$(PHYS_PARTITIONS),$(BUILD)/$(block)/views.stamp $(BUILD)/$(block)/outline.txt)
 
-# The top's units are seeded in their channels before placement
-place_inputs_rcu_top := flow/place_rcu_top.tcl flow/cross_rcu_top.tcl
+# The top's channels are kept free of logic in placement
+place_inputs_rcu_top := flow/place_rcu_top.tcl
 
-floorplan-rcu_bank: $(call phys_netlist,rcu_sample)
 floorplan-rcu_sample: floorplan-rcu_bank
 floorplan-rcu_top: views-rcu_bank views-rcu_sample
 
 .SECONDEXPANSION:
 $(addprefix floorplan-,$(PHYS_LEVELS)): floorplan-%: $$(call phys_netlist,$$*)
-	$(call phys_env,$*) SAMPLE_NETLIST=$(call phys_netlist,rcu_sample) flow/stage.sh $* floorplan \
+	$(call phys_env,$*) flow/stage.sh $* floorplan \
 	  $(PHYS_COMMON) flow/config_$*.tcl flow/floorplan.tcl flow/floorplan_$*.tcl flow/pins_$*.tcl $(floorplan_inputs_$*)
 
 $(addprefix pdn-,$(PHYS_LEVELS)): pdn-%: floorplan-%
@@ -56,26 +54,27 @@ $(addprefix check-floorplan-,$(PHYS_LEVELS)): check-floorplan-%: place-%
 
 check-floorplan: $(addprefix check-floorplan-,$(PHYS_LEVELS))
 
-# The check must fail on a bank with one voxel macro flipped and one scan enable
-# inverted, and on a top 3% too wide
+# The check must fail on a bank with one voxel macro flipped, one scan enable
+# inverted and two response pins swapped, and on a top 3% too wide
 # The bank half runs in CI; the top half needs the placed top
 check-floorplan-selftest: check-floorplan-selftest-bank check-floorplan-selftest-top
 
 check-floorplan-selftest-bank: place-rcu_bank
 	@mkdir -p $(BUILD)/scratch_phys
-	openroad -no_init -no_splash -exit scripts/check_floorplan_flip.tcl \
-	  > $(BUILD)/scratch_phys/selftest_flip.log 2>&1
+	DB=$(BUILD)/rcu_bank/place.odb BAD_DB=$(BUILD)/scratch_phys/rcu_bank_flipped.odb \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan_flip.tcl > $(BUILD)/scratch_phys/selftest_flip.log 2>&1
 	@if LEVEL=rcu_bank DB=$(BUILD)/scratch_phys/rcu_bank_flipped.odb \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/scratch_phys/selftest.log 2>&1; then \
 	  echo "check-floorplan-selftest: the check passed a flipped macro"; exit 1; fi
 	@grep "^check-floorplan: FAIL rcu_bank macro .*R0" $(BUILD)/scratch_phys/selftest.log
 	@grep "^check-floorplan: FAIL rcu_bank scan: 1 scan or gate cells with SE off scan_en" $(BUILD)/scratch_phys/selftest.log
-	@echo "check-floorplan-selftest-bank: the check fails on a flipped macro and an inverted scan enable, as it must"
+	@grep "^check-floorplan: FAIL rcu_bank pins: response pin rsp_ok out of order" $(BUILD)/scratch_phys/selftest.log
+	@echo "check-floorplan-selftest-bank: the check fails on a flipped macro, an inverted scan enable and swapped response pins, as it must"
 
 check-floorplan-selftest-top: place-rcu_top
 	@mkdir -p $(BUILD)/scratch_phys
-	openroad -no_init -no_splash -exit scripts/check_floorplan_stretch.tcl \
-	  > $(BUILD)/scratch_phys/selftest_stretch.log 2>&1
+	DB=$(BUILD)/rcu_top/place.odb BAD_DB=$(BUILD)/scratch_phys/rcu_top_stretched.odb \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan_stretch.tcl > $(BUILD)/scratch_phys/selftest_stretch.log 2>&1
 	@if LEVEL=rcu_top DB=$(BUILD)/scratch_phys/rcu_top_stretched.odb \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/scratch_phys/selftest_top.log 2>&1; then \
 	  echo "check-floorplan-selftest: the check passed a top 3% too wide"; exit 1; fi

@@ -1,73 +1,42 @@
 # rcu_sample pins
-# Each bank's responses enter level with that bank's response pins, in the same
-# order, so they cross the channel straight. The bank copies are placed R0 and MY
-# in the north row and MX and R180 in the south row, and the column is as tall as
-# both rows and the channel between them, so a bank pin at height y in the bank's
-# own frame faces the column at (column height - bank height + y) in the north row
-# and at (bank height - y) in the south row. The tag bus and the samples serve the
-# ray loop and use the west middle channel, the hits go to the result queue in the
-# east middle channel.
+# Each bank's responses enter opposite that bank's own response pins, in the
+# north edge for the north row and the south edge for the south row. The bar's
+# west end lines up with the rows' west ends, and a bank pin that stands d um from
+# its copy's east edge faces the bar at (bank width - d) for the west copies (R0
+# and MX) and at (bank width + spacing + d) for the east copies (MY and R180).
+# The tag bus and the samples serve the step unit in the top's west region, and
+# the hits go to the result queue in its east region.
 
-source $flow_dir/bank_pins.tcl
+set block [ord::get_db_block]
+set outline [open build/rcu_bank/outline.txt]
+set bank_width [lindex [regexp -inline {die_width ([0-9.]+)} [read $outline]] 1]
+close $outline
+lassign [level_settings rcu_top {bank_spacing}] bank_spacing
+set die_height [expr {[[$block getDieArea] dy] / 1e3}]
+
+set offsets [open build/rcu_bank/response_pins.txt]
+set response_offsets [split [string trim [read $offsets]] "\n"]
+close $offsets
+set banks [list \
+  bank0 0 west \
+  bank1 0 east \
+  bank2 1 west \
+  bank3 1 east]
+foreach {bank south side} $banks {
+  foreach line $response_offsets {
+    lassign $line name offset
+    set x [expr {$side eq "west" ? $bank_width - $offset : $bank_width + $bank_spacing + $offset}]
+    set y [expr {$south ? 0 : $die_height}]
+    place_pin -pin_name ${bank}_$name -layer M5 -location [list $x $y] -pin_size {0.024 0.192} \
+      -force_to_die_boundary
+  }
+}
 
 # The place stage runs this again after a first placement
 clear_io_pin_constraints
-set block [ord::get_db_block]
-set die_height [expr {[[$block getDieArea] dy] / 1e3}]
-set outline [open build/rcu_bank/outline.txt]
-set bank_height [lindex [regexp -inline {die_height ([0-9.]+)} [read $outline]] 1]
-close $outline
-set middle [format "%.3f-%.3f" [expr {$bank_height + 0.5}] [expr {$die_height - $bank_height - 0.5}]]
-set response_low [expr {$bank_height - $bank_response_span - 1.0}]
-set response_high [expr {$bank_height - 1.0}]
-set north [format "%.3f-%.3f" [expr {$die_height - $bank_height + $response_low}] [expr {$die_height - $bank_height + $response_high}]]
-set south [format "%.3f-%.3f" [expr {$bank_height - $response_high}] [expr {$bank_height - $response_low}]]
-
-# Response groups in the order of the bank's own pins, counted from the bank's
-# south end. The IO placer fills a group upward on both edges, and the south
-# row's copies are mirrored in y.
-proc response_pins {bank reverse} {
-  global bank_response_order
-  set names {}
-  foreach pattern $bank_response_order {
-    set group {}
-    foreach port [get_ports ${bank}_$pattern] {
-      lappend group [get_full_name $port]
-    }
-    lappend names {*}[lsort -dictionary $group]
-  }
-  expr {$reverse ? [lreverse $names] : $names}
-}
-set responses [list \
-  bank0 left:$north 0 \
-  bank2 left:$south 1 \
-  bank1 right:$north 0 \
-  bank3 right:$south 1]
-
-# The database keeps the ordered groups, and the IO placer takes them from there
-# when the place stage runs this again, so they are declared only once. Their
-# pins are marked FIRM to tell the two runs apart.
-set first_bpin [lindex [[$block findBTerm bank0_rsp_valid] getBPins] 0]
-set ordered [expr {$first_bpin ne "" && [$first_bpin getPlacementStatus] eq "FIRM"}]
-set response_pins {}
-foreach {bank region reverse} $responses {
-  set names [response_pins $bank $reverse]
-  lappend response_pins {*}$names
-  set_io_pin_constraint -pin_names $names -region $region
-  if {!$ordered} {
-    set_io_pin_constraint -group -order -pin_names $names
-  }
-}
-foreach name $response_pins {
-  foreach bpin [[$block findBTerm $name] getBPins] {
-    $bpin setPlacementStatus PLACED
-  }
-}
-
 set groups [list \
-  {tag_* smp_*} left:$middle \
-  hit_* right:$middle \
-  {clk rst_n scan_*} top:*]
+  {tag_* smp_* clk rst_n scan_*} left:* \
+  hit_* right:*]
 foreach {patterns region} $groups {
   set names {}
   foreach pattern $patterns {
@@ -78,9 +47,4 @@ foreach {patterns region} $groups {
   set_io_pin_constraint -pin_names $names -region $region
 }
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 1 \
-  -min_distance 1 -min_distance_in_tracks -exclude bottom:*
-foreach name $response_pins {
-  foreach bpin [[$block findBTerm $name] getBPins] {
-    $bpin setPlacementStatus FIRM
-  }
-}
+  -min_distance 1 -min_distance_in_tracks -exclude top:* -exclude bottom:*

@@ -1,24 +1,21 @@
 # rcu_top pins
-# Rays and results use the middle channels on the west and east edges, and the
-# fill stream the south edge east of the sampling column.
+# Rays enter on the west edge and results leave on the east edge. The fill
+# stream enters on the south edge under the east region, where the fill path
+# sits. Clock, reset and scan use the north edge over the west region, since
+# the bank rows reach both the north and the south edge.
 
 set block [ord::get_db_block]
-set south_top [expr {[[[$block findInst u_bank2] getBBox] yMax] / 1e3}]
-set north_bottom [expr {[[[$block findInst u_bank0] getBBox] yMin] / 1e3}]
-set middle [format "%.3f-%.3f" [expr {$south_top + 0.5}] [expr {$north_bottom - 0.5}]]
-
-# The fill logic sits in the south-east channel, east of the sampling column with
-# the result queue, since the west channels are full with the ray loop. Its write
-# data crosses the column once, to the west banks.
-set fill_west [expr {[[[$block findInst u_sample] getBBox] xMax] / 1e3 + 2.0}]
+set row_west [expr {[[[$block findInst u_bank0] getBBox] xMin] / 1e3}]
+set row_east [expr {[[[$block findInst u_bank1] getBBox] xMax] / 1e3}]
 set die_east [expr {[[$block getDieArea] xMax] / 1e3}]
-set south_east [format "%.3f-%.3f" $fill_west $die_east]
+set west_region [format "%.3f-%.3f" 1.0 [expr {$row_west - 1.0}]]
+set east_region [format "%.3f-%.3f" [expr {$row_east + 1.0}] [expr {$die_east - 1.0}]]
 
 set groups [list \
-  {ray_*} left:$middle \
-  {result_*} right:$middle \
-  {fill_* clk_fill rst_fill_n} bottom:$south_east \
-  {clk rst_n scan_*} top:*]
+  {ray_*} left:* \
+  {result_*} right:* \
+  {fill_* clk_fill rst_fill_n} bottom:$east_region \
+  {clk rst_n scan_*} top:$west_region]
 foreach {patterns region} $groups {
   set names {}
   foreach pattern $patterns {

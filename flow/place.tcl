@@ -11,39 +11,26 @@ file mkdir $reports
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
 # Global placement
-# A first pass without pins lets the pins follow the cells that use them. The
-# top's pins stay where the floorplan put them, and its units start from seeds.
+# A first pass without pins lets a partition's pins follow the cells that use them.
+# The top's pins stay where the floorplan put them.
 if {$level ne "rcu_top"} {
   global_placement -skip_io -density $place_density
   source $flow_dir/pins_$level.tcl
-  global_placement -timing_driven -density $place_density
 } else {
   source $flow_dir/place_$level.tcl
-  global_placement -skip_initial_place -timing_driven -density $place_density
-  release_keep_out
 }
+global_placement -timing_driven -density $place_density
 if {[info exists ::env(PLACE_GLOBAL_ONLY)]} {
   return
 }
 
 # Timing repair
-if {$level eq "rcu_top"} {
-  cross_repeaters
-}
 estimate_parasitics -placement
 repair_design
 legalize
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 legalize
-if {$level eq "rcu_top"} {
-  cross_repeaters
-  estimate_parasitics -placement
-  repair_design
-  legalize
-  cross_repeaters
-  legalize
-}
 optimize_mirroring
 check_placement -verbose
 
@@ -52,7 +39,7 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
   > $reports/place_paths.rpt
 if {$level eq "rcu_top"} {
-  report_channels $reports/place_channels.txt
+  report_areas $reports/place_areas.txt
 }
 set wns [sta::format_time [sta::worst_slack_cmd max] 1]
 set tns [sta::format_time [sta::total_negative_slack_cmd max] 1]

@@ -2,9 +2,6 @@
 
 source $::env(FLOW_DIR)/common.tcl
 set_thread_count 8
-if {[file exists $flow_dir/route_$level.tcl]} {
-  source $flow_dir/route_$level.tcl
-}
 suppress_message STA 1111
 suppress_message STA 1140
 suppress_message STA 1212
@@ -43,23 +40,9 @@ if {$level eq "rcu_top"} {
   $grid addGridPatternY {*}$rows
 }
 
-# Clock nets' non-default rules at the top
-# With overflow left after its iterations, global routing starts over once for each
-# clock net whose rule it relaxes (GRT-0273 on top back end 4, after 110 minutes), so
-# the top's clock nets are routed on default rules from the start.
-if {$level eq "rcu_top"} {
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-    }
-  }
-}
-
 # Global route
-# The top's west column channel carries the write data and request buses of both west
-# banks beside the ray loop's logic. At 0.25 global routing detoured the overflow over
-# the sampling column (11,155 after ten iterations on top place 10), at 0.10 it left
-# 3,001, of which 1,102 on clock nets that the tree stage replaces.
+# The top's channels hold repeaters only, so they keep more of their tracks than the
+# rows of a partition, where the cells' pins take their share.
 set_global_routing_layer_adjustment M2-$route_top_layer [expr {$level eq "rcu_top" ? 0.10 : 0.25}]
 # A level sets route_allow_congestion (or a run sets ROUTE_ALLOW_CONGESTION) to have
 # global routing end with its overflow, which is then reported below.
@@ -81,49 +64,36 @@ set overflow_cells 0
 if {[file exists $reports/congestion.rpt]} {
   set overflow_cells [llength [regexp -all -inline {violation type} [exec cat $reports/congestion.rpt]]]
 }
-# A level that must reach the end anyway, for a sign-off report while it does not
-# route yet, sets route_allow_overflow; the detailed router's violations then stand
-# in its report.
 if {$overflow_cells > 0} {
   write_db $build_dir/groute_failed.odb
   estimate_parasitics -global_routing
   puts "route: setup SS [corner_slack ss max] ps, hold FF [corner_slack ff min] ps on the congested route"
-  if {![info exists route_allow_overflow]} {
-    error "route: global routing left $overflow_cells congested gcells, see $reports/congestion.rpt"
-  }
-  puts "route: WARNING going on to detailed routing with $overflow_cells congested gcells"
+  error "route: global routing left $overflow_cells congested gcells, see $reports/congestion.rpt"
 }
 
 # Repair on global route parasitics
 # The routed clock spreads wider than the tree stage's estimate, so hold gets a second
-# round once the incremental route has settled. A level that goes on with overflow
-# skips it (route_skip_repair): the detours leave no parasitics worth repairing on,
-# and on the top the repair had not finished its first pass in 15 minutes.
+# round once the incremental route has settled.
 estimate_parasitics -global_routing
 set groute_setup [corner_slack ss max]
 set groute_hold [corner_slack ff min]
-if {[info exists route_skip_repair]} {
-  set repaired_setup $groute_setup
-  set repaired_hold $groute_hold
-} else {
+global_route -start_incremental
+repair_design
+set tns_percent [expr {[info exists repair_tns_percent] ? $repair_tns_percent : 100}]
+repair_timing -setup -repair_tns $tns_percent -setup_margin 5
+repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+legalize
+global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
+estimate_parasitics -global_routing
+if {[corner_slack ff min] < 0} {
   global_route -start_incremental
-  repair_design
-  set tns_percent [expr {[info exists repair_tns_percent] ? $repair_tns_percent : 100}]
-  repair_timing -setup -repair_tns $tns_percent -setup_margin 5
   repair_timing -hold -hold_margin 8 -max_buffer_percent 30
   legalize
   global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
   estimate_parasitics -global_routing
-  if {[corner_slack ff min] < 0} {
-    global_route -start_incremental
-    repair_timing -hold -hold_margin 8 -max_buffer_percent 30
-    legalize
-    global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
-    estimate_parasitics -global_routing
-  }
-  set repaired_setup [corner_slack ss max]
-  set repaired_hold [corner_slack ff min]
 }
+set repaired_setup [corner_slack ss max]
+set repaired_hold [corner_slack ff min]
 report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew cap fanout} -digits 1 \
   > $reports/groute_setup.rpt
 report_checks -path_delay min -scenes ff -group_path_count 10 -fields {slew cap fanout} -digits 1 \
@@ -134,25 +104,18 @@ write_db $build_dir/groute.odb
 
 # Detailed routing starts only with timing nearly met: the router takes most of the
 # stage's time and gains about 20 ps of setup at most. A run that must reach the end
-# anyway, for views or a sign-off report, names lower floors in its settings
-# (route_setup_floor_ps, route_hold_floor_ps) or in ROUTE_SETUP_FLOOR_PS.
-set setup_floor [expr {[info exists route_setup_floor_ps] ? $route_setup_floor_ps : -40}]
+# anyway, for views or a sign-off report, names a lower floor in ROUTE_SETUP_FLOOR_PS.
+set setup_floor -40
 if {[info exists ::env(ROUTE_SETUP_FLOOR_PS)]} {
   set setup_floor $::env(ROUTE_SETUP_FLOOR_PS)
 }
-set hold_floor [expr {[info exists route_hold_floor_ps] ? $route_hold_floor_ps : -5}]
+set hold_floor -5
 if {$repaired_setup < $setup_floor || $repaired_hold < $hold_floor} {
   error "route: timing too far off for detailed routing (setup SS $repaired_setup ps, hold FF $repaired_hold ps)"
 }
 
 # Detailed route
-if {[info exists route_detail_iterations]} {
-  set_routing_layers -signal M2-$route_top_layer -clock M4-$route_top_layer
-  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_detail_iterations -verbose 1
-  set_route_layers
-} else {
-  route_detail $reports/route_drc.rpt
-}
+route_detail $reports/route_drc.rpt
 set markers 0
 if {[file exists $reports/route_drc.rpt]} {
   set markers [llength [regexp -all -inline {violation type} [exec cat $reports/route_drc.rpt]]]

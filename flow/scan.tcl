@@ -126,17 +126,15 @@ foreach inst [$block getInsts] {
 puts "scan: [dict size $second_stages] synchronizers kept in order"
 
 # Serpentine order over strips of the core, then equal cuts
-# At the top the strips stop at the sampling column, which has no horizontal layer
-# for the top: taken across the die, each strip in the bank rows crossed it (the
-# u_queue chain nets over the column in the global route of top back end 6). So
-# the chains first run through the cells west of the column from south to north,
-# and then through those east of it from north to south, crossing once, in the
-# north perimeter channel.
+# At the top a strip taken across the die would run from the west region to the
+# east region and back in every row. So the chains first run through the cells west
+# of the die's middle from south to north, and then through those east of it from
+# north to south, and cross once, in the north channel.
 set strip [expr {int(10.8 * [$block getDbUnitsPerMicron])}]
-set column_x ""
+set middle_x ""
 if {$level eq "rcu_top"} {
-  set column [[$block findInst u_sample] getBBox]
-  set column_x [expr {([$column xMin] + [$column xMax]) / 2}]
+  set bar [[$block findInst u_sample] getBBox]
+  set middle_x [expr {([$bar xMin] + [$bar xMax]) / 2}]
 }
 set chains {}
 dict for {port members} $flops {
@@ -153,7 +151,7 @@ dict for {port members} $flops {
     set row [expr {$y / $strip}]
     set key [expr {$row % 2 ? -$x : $x}]
     set side 0
-    if {$column_x ne "" && $x >= $column_x} {
+    if {$middle_x ne "" && $x >= $middle_x} {
       set side 1
       set row [expr {-$row}]
     }

@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 1.6
 macro_mw.fakeram_256x64 = 0.9
+
+# Outline at RTL freeze: the core that 52% starting utilization gives (13,882 um2), plus 2%
+[[goal]]
+figure = "core_area_um2"
+max = 14160

@@ -20,3 +20,8 @@ ir_drop_pct = 0.7
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at RTL freeze: the core that 58% starting utilization gives (7,203 um2), plus 2%
+[[goal]]
+figure = "core_area_um2"
+max = 7350
