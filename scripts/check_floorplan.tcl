@@ -17,20 +17,52 @@ proc check {condition message} {
   }
 }
 
+proc finish {} {
+  global level failures checked
+  if {[llength $failures] > 0} {
+    foreach failure $failures {
+      puts "check-floorplan: FAIL $level $failure"
+    }
+    puts "check-floorplan: $level [llength $failures] failed of $checked checks"
+    exit 1
+  }
+  puts "check-floorplan: $level PASS, $checked checks"
+  exit 0
+}
+
+# An input the check cannot do without ends the run as a failure
+proc stop {message} {
+  fail $message
+  finish
+}
+
+proc read_file {path} {
+  if {![file readable $path]} {
+    stop "no file $path"
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
 # Plan targets
 set plan [dict create \
   rcu_bank   {util 0.52 top_layer M6 supply_layer M6} \
   rcu_sample {util 0.58 top_layer M6 supply_layer M6} \
-  rcu_top    {util 0 top_layer M7 supply_layer M7 aspect 1.6}]
+  rcu_top    {util 0 top_layer M7 supply_layer M7 aspect 1.6 spacing 0.024 region_density 0.6}]
 set util_tolerance 0.03
 set aspect_tolerance 0.01
 set placed_util_max 0.80
 set channel_max 12.0
+set chain_length_max 400
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
+set response_order {rsp_valid rsp_ok rsp_sx* grd_valid grd_ok grd_x* grd_y* grd_z*}
+set response_count 74
+set request_patterns {req_* wr_* clk rst_n scan_*}
 
 if {![dict exists $plan $level]} {
-  puts "check-floorplan: FAIL unknown level $level"
-  exit 1
+  stop "unknown level $level"
 }
 set target [dict get $plan $level]
 
@@ -39,19 +71,30 @@ source flow/config_$level.tcl
 check {$route_top_layer eq [dict get $target top_layer]} "settings: routing ends on $route_top_layer, plan [dict get $target top_layer]"
 check {$supply_pin_layer eq [dict get $target supply_layer]} "settings: supply pins on $supply_pin_layer, plan [dict get $target supply_layer]"
 check {$pin_hor_layers eq {M4 M6} && $pin_ver_layers eq {M5}} "settings: pin layers $pin_hor_layers / $pin_ver_layers, plan M4 M6 / M5"
-if {$level ne "rcu_bank"} {
-  check {$top_channel <= $channel_max} "settings: channel $top_channel um over $channel_max"
-}
 if {$level ne "rcu_top"} {
   check {abs($target_util - [dict get $target util]) < 1e-6} "settings: utilization target $target_util, plan [dict get $target util]"
 }
 if {$level eq "rcu_bank"} {
   check {$macro_halo > 0} "settings: no macro keep-out"
 }
+if {$level eq "rcu_top"} {
+  check {$top_channel <= $channel_max} "settings: channel $top_channel um over $channel_max"
+  check {abs($bank_spacing - [dict get $target spacing]) < 1e-6} "settings: bank spacing $bank_spacing um, plan [dict get $target spacing]"
+  check {abs($top_aspect - [dict get $target aspect]) < 1e-6} "settings: aspect $top_aspect, plan [dict get $target aspect]"
+  check {$region_density_max <= [dict get $target region_density] + 1e-6} \
+    "settings: region density limit $region_density_max, plan [dict get $target region_density]"
+}
+
+# The sampling partition takes its width and its response pins from the bank
+if {$level eq "rcu_sample"} {
+  set top_settings [interp create]
+  $top_settings eval {source flow/config_rcu_top.tcl}
+  set bank_spacing [$top_settings eval {set bank_spacing}]
+  interp delete $top_settings
+}
 
 if {![file exists $::env(DB)]} {
-  puts "check-floorplan: FAIL no database $::env(DB)"
-  exit 1
+  stop "no database $::env(DB)"
 }
 read_db $::env(DB)
 set db [ord::get_db]
@@ -63,6 +106,10 @@ set core [$block getCoreArea]
 proc um {value} {
   global dbu
   expr {double($value) / $dbu}
+}
+proc to_dbu {value} {
+  global dbu
+  expr {round($value * $dbu)}
 }
 
 # Utilization
@@ -88,7 +135,9 @@ if {$level ne "rcu_top"} {
   check {$placed_util <= $placed_util_max} [format "utilization: placed %.1f%% over %.0f%%" [expr {100 * $placed_util}] [expr {100 * $placed_util_max}]]
 }
 
-# Macros: inside the core, on the grid, apart from each other, keep-outs clear of cells
+# Macros: fixed, on the grid, apart from each other, keep-outs clear of cells
+# The top's partitions reach the die's north and south edges, past its rows, so
+# there they need only stay inside the die.
 set grid [$tech getManufacturingGrid]
 set macros {}
 set cells {}
@@ -100,11 +149,14 @@ foreach inst [$block getInsts] {
   }
 }
 set keep_out [expr {$level eq "rcu_top" ? 0 : round($macro_halo * $dbu)}]
+set bounds [expr {$level eq "rcu_top" ? $die : $core}]
+set bounds_name [expr {$level eq "rcu_top" ? "die" : "core"}]
 foreach macro $macros {
   set name [$macro getName]
   set box [$macro getBBox]
   check {[$macro isPlaced] && [$macro getPlacementStatus] in {FIRM LOCKED COVER}} "macro $name: not fixed in place"
-  check {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]} "macro $name: outside the core"
+  check {[$box xMin] >= [$bounds xMin] && [$box yMin] >= [$bounds yMin] && [$box xMax] <= [$bounds xMax] && [$box yMax] <= [$bounds yMax]} \
+    "macro $name: outside the $bounds_name"
   lassign [$macro getOrigin] origin_x origin_y
   check {$origin_x % $grid == 0 && $origin_y % $grid == 0} "macro $name: origin off the manufacturing grid"
   foreach other $macros {
@@ -115,55 +167,67 @@ foreach macro $macros {
     }
   }
 }
+set intruders 0
 foreach cell $cells {
   set cell_box [$cell getBBox]
   foreach macro $macros {
     set box [$macro getBBox]
     if {[$cell_box xMax] > [$box xMin] - $keep_out && [$cell_box xMin] < [$box xMax] + $keep_out &&
         [$cell_box yMax] > [$box yMin] - $keep_out && [$cell_box yMin] < [$box yMax] + $keep_out} {
-      fail "keep-out: [$cell getName] inside the keep-out of [$macro getName]"
+      incr intruders
+      if {$intruders <= 5} {
+        fail "keep-out: [$cell getName] inside the keep-out of [$macro getName]"
+      }
     }
   }
 }
 incr checked
+if {$intruders > 5} {
+  fail "keep-out: [expr {$intruders - 5}] more cells inside keep-outs"
+}
 
-# Signal pins of a macro on its tracks
+# Signal pins of a macro on the level's tracks
+# M4 and M6 pins are checked against the block's own track grids. A partition's
+# M5 pins must also meet the top's M5 tracks, which start 0.012 um from the die's
+# west edge at a pitch of 0.048 um.
+set m5_offset [to_dbu 0.012]
+set m5_pitch [to_dbu 0.048]
 proc track_offset {layer_name} {
   set block [ord::get_db_block]
   set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
   set origins [$grid getGridY]
   list [lindex $origins 0] [expr {[lindex $origins 1] - [lindex $origins 0]}]
 }
+foreach layer_name {M4 M6} {
+  set tracks($layer_name) [track_offset $layer_name]
+}
 foreach macro $macros {
   set off_track 0
   foreach iterm [$macro getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+    if {[$iterm getSigType] in {POWER GROUND}} {
       continue
     }
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach shape [$mpin getGeometry] {
-        set layer [[$shape getTechLayer] getName]
-        if {$layer ni {M4 M6}} {
-          continue
-        }
-        lassign [track_offset $layer] start pitch
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer shape
+      set layer_name [$layer getName]
+      if {$layer_name in {M4 M6}} {
+        lassign $tracks($layer_name) start pitch
         set center [expr {([$shape yMin] + [$shape yMax]) / 2}]
-        set orient [$macro getOrient]
-        set height [[$macro getMaster] getHeight]
-        if {$orient in {MX R180}} {
-          set center [expr {$height - $center}]
+        if {($center - $start) % $pitch != 0} {
+          incr off_track
         }
-        set y [expr {[lindex [$macro getLocation] 1] + $center}]
-        if {($y - $start) % $pitch != 0} {
+      } elseif {$layer_name eq "M5" && $level eq "rcu_top"} {
+        set center [expr {([$shape xMin] + [$shape xMax]) / 2 - [$die xMin]}]
+        if {($center - $m5_offset) % $m5_pitch != 0} {
           incr off_track
         }
       }
     }
   }
-  check {$off_track == 0} "macro [$macro getName]: $off_track signal pin shapes off the M4 and M6 tracks"
+  check {$off_track == 0} "macro [$macro getName]: $off_track signal pin shapes off the level's tracks"
 }
 
-# Macro order and orientations
+# Macro row of the bank
 proc find_macro {pattern} {
   global macros
   foreach macro $macros {
@@ -174,6 +238,7 @@ proc find_macro {pattern} {
   return ""
 }
 if {$level eq "rcu_bank"} {
+  check {[llength $macros] == 5} "macro row: [llength $macros] macros, plan 5"
   set row {*even_low* MY *even_high* R0 *index* MY *odd_low* MY *odd_high* R0}
   set previous ""
   foreach {pattern orientation} $row {
@@ -183,7 +248,7 @@ if {$level eq "rcu_bank"} {
       continue
     }
     check {[$macro getOrient] eq $orientation} "macro [$macro getName]: $orientation expected, found [$macro getOrient]"
-    check {[[$macro getBBox] yMin] == [[[find_macro *even_low*] getBBox] yMin]} "macro [$macro getName]: not in one row with the others"
+    check {[[$macro getBBox] yMin] == [$core yMin]} "macro [$macro getName]: not on the core's south edge"
     if {$previous ne ""} {
       check {[[$macro getBBox] xMin] > [[$previous getBBox] xMax]} "macro [$macro getName]: not east of [$previous getName]"
     }
@@ -193,28 +258,40 @@ if {$level eq "rcu_bank"} {
   if {$first ne ""} {
     check {[[$first getBBox] xMin] - [$core xMin] <= $dbu} "macro [$first getName]: not on the core's west edge"
   }
+  if {$previous ne ""} {
+    puts [format "check-floorplan: %s logic east of the macro row %.3f um" $level \
+      [um [expr {[$core xMax] - [[$previous getBBox] xMax] - $keep_out}]]]
+  }
 }
+
+# Partitions of the top
 if {$level eq "rcu_top"} {
-  set quadrants {u_bank0 R0 west north u_bank1 MY east north u_bank2 MX west south u_bank3 R180 east south}
-  set sample [$block findInst u_sample]
-  foreach {name orientation side half} $quadrants {
+  set layout {u_bank0 R0 u_bank1 MY u_bank2 MX u_bank3 R180 u_sample R0}
+  foreach {name orientation} $layout {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-      fail "partition $name: missing"
-      continue
+      stop "partition $name: missing"
     }
-    set box [$inst getBBox]
+    set part_box($name) [$inst getBBox]
     check {[$inst getOrient] eq $orientation} "partition $name: $orientation expected, found [$inst getOrient]"
-    set west [expr {[$box xMax] <= [[$sample getBBox] xMin]}]
-    set north [expr {[$box yMin] >= ([$die yMin] + [$die yMax]) / 2}]
-    check {$west == ($side eq "west") && $north == ($half eq "north")} "partition $name: not in the $half-$side corner"
   }
-  check {[$sample getOrient] eq "R0"} "partition u_sample: R0 expected"
-  set sample_box [$sample getBBox]
-  foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
-    set box [[$block findInst $name] getBBox]
-    check {[$sample_box yMin] <= [$box yMin] + $dbu || [$sample_box yMax] >= [$box yMax] - $dbu} "partition u_sample: not as tall as the bank rows"
+  set row_west [$part_box(u_bank0) xMin]
+  set row_east [$part_box(u_bank1) xMax]
+  set spacing [to_dbu $bank_spacing]
+
+  # Rows and bar
+  check {[$part_box(u_bank0) yMax] == [$die yMax] && [$part_box(u_bank1) yMax] == [$die yMax]} "partition u_bank0 and u_bank1: not flush with the die's north edge"
+  check {[$part_box(u_bank2) yMin] == [$die yMin] && [$part_box(u_bank3) yMin] == [$die yMin]} "partition u_bank2 and u_bank3: not flush with the die's south edge"
+  check {[$part_box(u_bank2) xMin] == $row_west && [$part_box(u_bank3) xMax] == $row_east} "partitions: the bank rows' ends are not aligned"
+  foreach {west east} {u_bank0 u_bank1 u_bank2 u_bank3} {
+    set gap [expr {[$part_box($east) xMin] - [$part_box($west) xMax]}]
+    check {$gap == $spacing} [format "partition %s: %.3f um east of %s, plan %.3f" $east [um $gap] $west $bank_spacing]
   }
+  check {[$part_box(u_sample) xMin] == $row_west && [$part_box(u_sample) xMax] == $row_east} \
+    [format "partition u_sample: spans %.3f-%.3f um, the rows %.3f-%.3f" [um [$part_box(u_sample) xMin]] [um [$part_box(u_sample) xMax]] \
+      [um $row_west] [um $row_east]]
+  check {[$part_box(u_sample) yMin] >= max([$part_box(u_bank2) yMax], [$part_box(u_bank3) yMax]) &&
+    [$part_box(u_sample) yMax] <= min([$part_box(u_bank0) yMin], [$part_box(u_bank1) yMin])} "partition u_sample: not between the bank rows"
 
   # Outline
   set aspect [expr {double([$die dx]) / [$die dy]}]
@@ -222,72 +299,113 @@ if {$level eq "rcu_top"} {
   check {abs($aspect / [dict get $target aspect] - 1) <= $aspect_tolerance} \
     [format "outline: aspect %.3f:1, plan %.1f:1 within %.0f%%" $aspect [dict get $target aspect] [expr {100 * $aspect_tolerance}]]
 
-  # Channels between partitions and along the die's edges
-  set bank0 [[$block findInst u_bank0] getBBox]
-  set bank1 [[$block findInst u_bank1] getBBox]
-  set bank2 [[$block findInst u_bank2] getBBox]
-  set bank3 [[$block findInst u_bank3] getBBox]
-  set channels [list \
-    "west of u_sample" [expr {[$sample_box xMin] - max([$bank0 xMax], [$bank2 xMax])}] \
-    "east of u_sample" [expr {min([$bank1 xMin], [$bank3 xMin]) - [$sample_box xMax]}] \
-    "west middle" [expr {[$bank0 yMin] - [$bank2 yMax]}] \
-    "east middle" [expr {[$bank1 yMin] - [$bank3 yMax]}] \
-    "north" [expr {[$die yMax] - max([$bank0 yMax], [$bank1 yMax], [$sample_box yMax])}] \
-    "south" [expr {min([$bank2 yMin], [$bank3 yMin], [$sample_box yMin]) - [$die yMin]}] \
-    "west edge" [expr {min([$bank0 xMin], [$bank2 xMin]) - [$die xMin]}] \
-    "east edge" [expr {[$die xMax] - max([$bank1 xMax], [$bank3 xMax])}]]
-  foreach {name width} $channels {
-    puts [format "check-floorplan: channel %s %.3f um" $name [um $width]]
-    check {$width >= 0 && [um $width] <= $channel_max + 1e-6} [format "channel %s: %.3f um, at most %.1f" $name [um $width] $channel_max]
+  # Channels and gaps
+  # Only the west and east regions, which hold the top's own logic, may be wider.
+  set gaps [list \
+    "north channel" [expr {min([$part_box(u_bank0) yMin], [$part_box(u_bank1) yMin]) - [$part_box(u_sample) yMax]}] \
+    "south channel" [expr {[$part_box(u_sample) yMin] - max([$part_box(u_bank2) yMax], [$part_box(u_bank3) yMax])}] \
+    "north row" [expr {[$part_box(u_bank1) xMin] - [$part_box(u_bank0) xMax]}] \
+    "south row" [expr {[$part_box(u_bank3) xMin] - [$part_box(u_bank2) xMax]}] \
+    "north edge" [expr {[$die yMax] - min([$part_box(u_bank0) yMax], [$part_box(u_bank1) yMax])}] \
+    "south edge" [expr {max([$part_box(u_bank2) yMin], [$part_box(u_bank3) yMin]) - [$die yMin]}]]
+  foreach {name width} $gaps {
+    puts [format "check-floorplan: gap %s %.3f um" $name [um $width]]
+    check {$width >= 0 && [um $width] <= $channel_max + 1e-6} [format "gap %s: %.3f um, at most %.1f" $name [um $width] $channel_max]
+  }
+
+  # Region density and channel contents
+  set areas [list \
+    "west region" [list [$die xMin] [$die yMin] $row_west [$die yMax]] \
+    "east region" [list $row_east [$die yMin] [$die xMax] [$die yMax]] \
+    "north channel" [list $row_west [$part_box(u_sample) yMax] $row_east [$part_box(u_bank0) yMin]] \
+    "south channel" [list $row_west [$part_box(u_bank2) yMax] $row_east [$part_box(u_sample) yMin]]]
+  foreach {name area} $areas {
+    set cell_area($name) 0.0
+    set repeater_area($name) 0.0
+    set tap_area($name) 0.0
+    set others($name) 0
+    set row_area($name) 0.0
+  }
+  foreach cell $cells {
+    set cell_box [$cell getBBox]
+    set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
+    set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
+    foreach {name area} $areas {
+      lassign $area x1 y1 x2 y2
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        set size [expr {[um [$cell_box getDX]] * [um [$cell_box getDY]]}]
+        set cell_area($name) [expr {$cell_area($name) + $size}]
+        set master_name [[$cell getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master_name]} {
+          set repeater_area($name) [expr {$repeater_area($name) + $size}]
+        } elseif {[string match TAPCELL* $master_name]} {
+          set tap_area($name) [expr {$tap_area($name) + $size}]
+        } else {
+          incr others($name)
+        }
+        break
+      }
+    }
+  }
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    foreach {name area} $areas {
+      lassign $area x1 y1 x2 y2
+      set width [expr {min([$row_box xMax], $x2) - max([$row_box xMin], $x1)}]
+      set height [expr {min([$row_box yMax], $y2) - max([$row_box yMin], $y1)}]
+      if {$width > 0 && $height > 0} {
+        set row_area($name) [expr {$row_area($name) + [um $width] * [um $height]}]
+      }
+    }
+  }
+  foreach name {"west region" "east region"} {
+    if {$row_area($name) <= 0} {
+      fail "$name: no rows"
+      continue
+    }
+    set density [expr {$cell_area($name) / $row_area($name)}]
+    puts [format "check-floorplan: %s %.0f um2 of cells on %.0f um2 of rows, density %.1f%%" \
+      $name $cell_area($name) $row_area($name) [expr {100 * $density}]]
+    check {$density <= $region_density_max + 1e-9} \
+      [format "%s: density %.1f%% over %.0f%%" $name [expr {100 * $density}] [expr {100 * $region_density_max}]]
+  }
+  foreach name {"north channel" "south channel"} {
+    puts [format "check-floorplan: %s %.1f um2 of cells, %.1f um2 repeaters, %.1f um2 tap cells, %d other cells in %.1f um2" \
+      $name $cell_area($name) $repeater_area($name) $tap_area($name) $others($name) \
+      [expr {$cell_area($name) - $repeater_area($name) - $tap_area($name)}]]
   }
 }
 
-# Pin sides and layers
+# Pin edges and layers
 proc pin_rule {name} {
   global level
   switch $level {
     rcu_bank {
-      if {[string match rsp_* $name] || [string match grd_* $name]} {
-        return {right north}
-      }
-      return {right south}
+      set rules {* bottom M5 {}}
     }
     rcu_sample {
-      foreach {pattern side band} {bank0_* left north bank2_* left south bank1_* right north bank3_* right south
-        tag_* left middle smp_* left middle hit_* right middle clk top any rst_n top any scan_* top any} {
-        if {[string match $pattern $name]} {
-          return [list $side $band]
-        }
-      }
+      set rules {bank0_* top M5 {} bank1_* top M5 {} bank2_* bottom M5 {} bank3_* bottom M5 {}
+        tag_* left {M4 M6} {} smp_* left {M4 M6} {} clk left {M4 M6} {} rst_n left {M4 M6} {}
+        scan_* left {M4 M6} {} hit_* right {M4 M6} {}}
     }
     rcu_top {
-      foreach {pattern side band} {ray_* left middle result_* right middle fill_* bottom any clk_fill bottom any
-        rst_fill_n bottom any clk top any rst_n top any scan_* top any} {
-        if {[string match $pattern $name]} {
-          return [list $side $band]
-        }
-      }
+      set rules {ray_* left {M4 M6} {} result_* right {M4 M6} {}
+        fill_* bottom M5 east clk_fill bottom M5 east rst_fill_n bottom M5 east
+        clk top M5 west rst_n top M5 west scan_* top M5 west}
+    }
+  }
+  foreach {pattern side layers region} $rules {
+    if {[string match $pattern $name]} {
+      return [list $side $layers $region]
     }
   }
   return {}
 }
-set bank_height 0
-# The bank's responses leave within 10 um of its north end and everything else
-# enters within 20 um of its south end, next to the top's middle channel
-if {$level eq "rcu_bank"} {
-  set bands [list north [list [expr {[$die yMax] - 10 * $dbu}] [$die yMax]] south [list 0 [expr {20 * $dbu}]]]
-}
-if {$level eq "rcu_sample"} {
-  set outline [open build/rcu_bank/outline.txt]
-  set bank_height [expr {round([lindex [regexp -inline {die_height ([0-9.]+)} [read $outline]] 1] * $dbu)}]
-  close $outline
-  set bands [list north [list [expr {[$die yMax] - $bank_height}] [$die yMax]] south [list 0 $bank_height] \
-    middle [list $bank_height [expr {[$die yMax] - $bank_height}]] any [list 0 [$die yMax]]]
-}
 if {$level eq "rcu_top"} {
-  set bands [list middle [list [$bank2 yMax] [$bank0 yMin]] any [list 0 [$die yMax]]]
+  set spans [list west [list [$die xMin] $row_west] east [list $row_east [$die xMax]]]
 }
 set pin_count 0
+set pin_boxes [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
@@ -299,12 +417,13 @@ foreach bterm [$block getBTerms] {
         continue
       }
       incr pin_count
+      dict lappend pin_boxes $name [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       set rule [pin_rule $name]
       if {$rule eq ""} {
         fail "pin $name: no side in the plan"
         continue
       }
-      lassign $rule side band
+      lassign $rule side layers region
       switch $side {
         left   {set on_edge [expr {[$shape xMin] == [$die xMin]}]}
         right  {set on_edge [expr {[$shape xMax] == [$die xMax]}]}
@@ -312,16 +431,221 @@ foreach bterm [$block getBTerms] {
         bottom {set on_edge [expr {[$shape yMin] == [$die yMin]}]}
       }
       check {$on_edge} "pin $name: not on the $side edge"
-      set layers [expr {$side in {left right} ? {M4 M6} : {M5}}]
       check {$layer in $layers} "pin $name: on $layer, plan $layers for the $side edge"
-      if {$band ne "" && $band ne "any" && $side in {left right}} {
-        lassign [dict get $bands $band] low high
-        check {[$shape yMin] >= $low && [$shape yMax] <= $high} "pin $name: outside the $band band of the $side edge"
+      if {$region ne ""} {
+        lassign [dict get $spans $region] low high
+        check {[$shape xMin] >= $low && [$shape xMax] <= $high} "pin $name: outside the $region region's part of the $side edge"
+      }
+      if {$level ne "rcu_top" && $layer eq "M5"} {
+        set center [expr {([$shape xMin] + [$shape xMax]) / 2 - [$die xMin]}]
+        check {($center - $m5_offset) % $m5_pitch == 0} [format "pin %s: x %.3f um off the top's M5 tracks" $name [um $center]]
       }
     }
   }
 }
 check {$pin_count > 0} "pins: none placed"
+
+# Twice a pin's x centre, in database units, so that a half unit stays exact
+proc pin_center2 {name} {
+  global pin_boxes
+  lassign [lindex [dict get $pin_boxes $name] 0] layer x1 y1 x2 y2
+  expr {$x1 + $x2}
+}
+
+proc response_names {names} {
+  global response_order
+  set ordered {}
+  foreach pattern $response_order {
+    set group {}
+    foreach name $names {
+      if {[string match $pattern $name] && $name ni $ordered} {
+        lappend group $name
+      }
+    }
+    lappend ordered {*}[lsort -dictionary $group]
+  }
+  return $ordered
+}
+
+# The response pins' offsets from the bank's east die edge, as the bank's pin
+# script wrote them, in the pins' order
+proc read_response_offsets {} {
+  set offsets {}
+  foreach line [split [string trim [read_file build/rcu_bank/response_pins.txt]] "\n"] {
+    if {![regexp {^(\S+) ([0-9]+\.[0-9]+)$} [string trim $line] -> name offset]} {
+      stop "response offsets: unreadable line '$line' in build/rcu_bank/response_pins.txt"
+    }
+    lappend offsets $name $offset
+  }
+  return $offsets
+}
+
+# Bank pin group
+# East to west: the requests, the write port, clock, reset and scan, then the
+# responses in their fixed order.
+set group_start_max 2.0
+set group_gap_max 1.0
+if {$level eq "rcu_bank"} {
+  set pins {}
+  dict for {name boxes} $pin_boxes {
+    lappend pins [list $name [pin_center2 $name]]
+  }
+  set pins [lsort -integer -decreasing -index 1 $pins]
+  set names [lmap pin $pins {lindex $pin 0}]
+  set responses [response_names $names]
+  check {[llength $responses] == $response_count} "pins: [llength $responses] response pins, plan $response_count"
+  set request_count [expr {[llength $names] - [llength $responses]}]
+  foreach name [lrange $names 0 $request_count-1] {
+    set known 0
+    foreach pattern $request_patterns {
+      if {[string match $pattern $name]} {
+        set known 1
+      }
+    }
+    check {$known} "pins: $name among the requests, which it does not belong to"
+  }
+  set out_of_order 0
+  for {set place 0} {$place < [llength $responses]} {incr place} {
+    set name [lindex $names [expr {$request_count + $place}]]
+    set planned [lsearch -exact $responses $name]
+    if {$planned != $place} {
+      incr out_of_order
+      if {$out_of_order <= 5 && $planned < 0} {
+        fail "pins: $name among the responses, [expr {$place + 1}] from their east end"
+      } elseif {$out_of_order <= 5} {
+        fail "pins: response pin $name out of order, [expr {$place + 1}] of the responses from the east, plan [expr {$planned + 1}]"
+      }
+    }
+  }
+  incr checked
+  if {$out_of_order > 5} {
+    fail "pins: [expr {$out_of_order - 5}] more response pins out of order"
+  }
+
+  # One group from the east end
+  set start [expr {[$die xMax] - [lindex $pins 0 1] / 2.0}]
+  set widest 0
+  foreach east [lrange $pins 0 end-1] west [lrange $pins 1 end] {
+    set widest [expr {max($widest, ([lindex $east 1] - [lindex $west 1]) / 2.0)}]
+  }
+  set span [expr {[$die xMax] - [lindex $pins end 1] / 2.0}]
+  set first_response [expr {[$die xMax] - [lindex $pins $request_count 1] / 2.0}]
+  puts [format "check-floorplan: %s pin group %.3f-%.3f um from the east edge, responses from %.3f, widest step %.3f um" \
+    $level [um $start] [um $span] [um $first_response] [um $widest]]
+  check {[um $start] <= $group_start_max} [format "pins: group starts %.3f um from the east edge, at most %.1f" [um $start] $group_start_max]
+  check {[um $widest] <= $group_gap_max} [format "pins: group broken by a %.3f um step, at most %.1f" [um $widest] $group_gap_max]
+
+  # Offsets written for the sampling partition
+  set mismatched 0
+  set written {}
+  foreach {name offset} [read_response_offsets] {
+    lappend written $name
+    if {![dict exists $pin_boxes $name] || 2 * [$die xMax] - [pin_center2 $name] != 2 * [to_dbu $offset]} {
+      incr mismatched
+      if {$mismatched <= 5} {
+        fail "response offsets: $name at $offset um in build/rcu_bank/response_pins.txt, not where the database has it"
+      }
+    }
+  }
+  check {$written eq $responses} "response offsets: build/rcu_bank/response_pins.txt lists other pins or another order than the database"
+  check {$mismatched == 0} "response offsets: $mismatched pins differ from the database"
+}
+
+# Sampling bar against the bank
+if {$level eq "rcu_sample"} {
+  set outline [read_file build/rcu_bank/outline.txt]
+  if {![regexp {die_width ([0-9.]+)} $outline -> bank_width]} {
+    stop "bank outline: no die_width in build/rcu_bank/outline.txt"
+  }
+  set row_width [expr {2 * [to_dbu $bank_width] + [to_dbu $bank_spacing]}]
+  check {[$die dx] == $row_width} [format "outline: %.3f um wide, a bank row %.3f" [um [$die dx]] [um $row_width]]
+
+  set offsets [read_response_offsets]
+  set missing 0
+  set misplaced 0
+  foreach {bank side} {bank0 west bank1 east bank2 west bank3 east} {
+    foreach {name offset} $offsets {
+      set pin ${bank}_$name
+      if {![dict exists $pin_boxes $pin]} {
+        incr missing
+        continue
+      }
+      set x [expr {$side eq "west" ? [to_dbu $bank_width] - [to_dbu $offset] : [to_dbu $bank_width] + [to_dbu $bank_spacing] + [to_dbu $offset]}]
+      if {[pin_center2 $pin] != 2 * ([$die xMin] + $x)} {
+        incr misplaced
+        if {$misplaced <= 5} {
+          fail [format "pin %s: x %.3f um, opposite its bank pin %.3f" $pin [expr {[pin_center2 $pin] / 2.0 / $dbu}] [um $x]]
+        }
+      }
+    }
+  }
+  set bank_pins [llength [lsearch -all [dict keys $pin_boxes] bank?_*]]
+  check {$missing == 0} "pins: $missing response pins of the banks missing"
+  check {$misplaced == 0} "pins: $misplaced response pins not opposite their bank pins"
+  check {$bank_pins == 2 * [llength $offsets]} "pins: $bank_pins bank pins, [expr {[llength $offsets] / 2}] responses for each of 4 banks"
+  puts "check-floorplan: $level response pins opposite the banks [expr {$bank_pins - $missing - $misplaced}]"
+}
+
+# Response pins facing the bar at the top
+if {$level eq "rcu_top"} {
+  proc m5_boxes {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      return {}
+    }
+    set boxes {}
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer shape
+      if {[$layer getName] eq "M5"} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    return $boxes
+  }
+  set sample [$block findInst u_sample]
+  set faced 0
+  set unfaced 0
+  foreach {bank row} {u_bank0 north u_bank1 north u_bank2 south u_bank3 south} {
+    set inst [$block findInst $bank]
+    set names [response_names [lmap mterm [[$inst getMaster] getMTerms] {$mterm getName}]]
+    check {[llength $names] == $response_count} "partition $bank: [llength $names] response pins, plan $response_count"
+    foreach name $names {
+      set bar_pin [string range $bank 2 end]_$name
+      set bank_boxes [m5_boxes $inst $name]
+      set bar_boxes [m5_boxes $sample $bar_pin]
+      if {[llength $bank_boxes] != 1 || [llength $bar_boxes] != 1} {
+        incr unfaced
+        if {$unfaced <= 5} {
+          fail "facing: $bank/$name or u_sample/$bar_pin has no single M5 shape"
+        }
+        continue
+      }
+      lassign [lindex $bank_boxes 0] bx1 by1 bx2 by2
+      lassign [lindex $bar_boxes 0] sx1 sy1 sx2 sy2
+      if {$row eq "north"} {
+        set edges [expr {$by1 == [$part_box($bank) yMin] && $sy2 == [$part_box(u_sample) yMax]}]
+      } else {
+        set edges [expr {$by2 == [$part_box($bank) yMax] && $sy1 == [$part_box(u_sample) yMin]}]
+      }
+      if {$bx1 + $bx2 != $sx1 + $sx2 || !$edges} {
+        incr unfaced
+        if {$unfaced <= 5 && !$edges} {
+          fail "facing: $bank/$name or u_sample/$bar_pin not on the edges that face each other"
+        } elseif {$unfaced <= 5} {
+          fail [format "facing: %s/%s at x %.3f um, u_sample/%s at %.3f" $bank $name \
+            [expr {($bx1 + $bx2) / 2.0 / $dbu}] $bar_pin [expr {($sx1 + $sx2) / 2.0 / $dbu}]]
+        }
+        continue
+      }
+      incr faced
+    }
+  }
+  incr checked
+  if {$unfaced > 5} {
+    fail "facing: [expr {$unfaced - 5}] more response pins not facing the bar"
+  }
+  puts "check-floorplan: $level response pins facing the bar $faced"
+}
 
 # Routing layers: nothing of ours above the level's top layer
 # Signal wires are read back through the DEF writer's layer names, since a
@@ -415,6 +739,9 @@ puts "check-floorplan: $level M7 shapes [llength $m7_shapes]"
 
 # Scan: every flop a scan flop, every SE and clock gate test pin on scan_en
 # Repair may buffer scan_en, so the nets behind its buffers count as scan_en too
+if {[$block findBTerm scan_en] eq "NULL"} {
+  stop "scan: no scan_en port"
+}
 set scan_enable [list [[$block findBTerm scan_en] getNet]]
 for {set index 0} {$index < [llength $scan_enable]} {incr index} {
   foreach iterm [[lindex $scan_enable $index] getITerms] {
@@ -427,6 +754,7 @@ for {set index 0} {$index < [llength $scan_enable]} {incr index} {
 set plain 0
 set loose 0
 set flops 0
+set scan_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -434,6 +762,9 @@ foreach inst [$block getInsts] {
     incr flops
     if {[[$inst findITerm SE] getNet] ni $scan_enable} {
       incr loose
+    }
+    if {[string match SDF* $name]} {
+      lappend scan_flops $inst
     }
   } elseif {[$master isSequential] && ![$master isBlock]} {
     incr plain
@@ -447,12 +778,85 @@ check {$loose == 0} "scan: $loose scan or gate cells with SE off scan_en"
 check {$level eq "rcu_top" || $flops > 0} "scan: no scan flops"
 puts "check-floorplan: $level scan flops and gates $flops"
 
-if {[llength $failures] > 0} {
-  foreach failure $failures {
-    puts "check-floorplan: FAIL $level $failure"
+# Chains: flops of each clock domain over the domain's chain ports
+# The scan stage's chain ports are read by running its chain port table alone,
+# in a safe interpreter.
+set scan_text [read_file flow/scan.tcl]
+set start [string first "switch \$level" $scan_text]
+set table ""
+if {$start >= 0} {
+  foreach line [split [string range $scan_text $start end] "\n"] {
+    append table $line "\n"
+    if {[info complete $table]} {
+      break
+    }
   }
-  puts "check-floorplan: $level [llength $failures] failed of $checked checks"
-  exit 1
 }
-puts "check-floorplan: $level PASS, $checked checks"
-exit 0
+set reader [interp create -safe]
+if {$start < 0 || [catch {$reader eval [list set level $level]; $reader eval $table; $reader eval {set chain_ports}} chain_ports]} {
+  set chain_ports ""
+}
+interp delete $reader
+set readable [expr {$chain_ports ne "" && [llength $chain_ports] % 2 == 0}]
+if {$readable} {
+  dict for {port bits} $chain_ports {
+    if {[llength $bits] == 0 || [llength [lsearch -all -not -regexp $bits {^[0-9]+$}]] > 0} {
+      set readable 0
+    }
+  }
+}
+if {!$readable} {
+  stop "chains: no chain ports for $level in flow/scan.tcl"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc clock_port {net} {
+  global clock_of_net
+  if {$net eq "NULL"} {
+    return ""
+  }
+  if {[info exists clock_of_net($net)]} {
+    return $clock_of_net($net)
+  }
+  set port ""
+  set bterms [$net getBTerms]
+  if {[llength $bterms]} {
+    set port [[lindex $bterms 0] getName]
+  } else {
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set port [clock_port [[$inst findITerm CLK] getNet]]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set port [clock_port [[$inst findITerm A] getNet]]
+      }
+    }
+  }
+  set clock_of_net($net) $port
+  return $port
+}
+set domains [dict create]
+foreach inst $scan_flops {
+  dict incr domains [clock_port [[$inst findITerm CLK] getNet]]
+}
+dict for {port count} $domains {
+  if {![dict exists $chain_ports $port]} {
+    fail "chains: $count scan flops clocked from '$port', which has no chain ports"
+    continue
+  }
+  set chains [llength [dict get $chain_ports $port]]
+  set length [expr {int(ceil(double($count) / $chains))}]
+  puts "check-floorplan: $level chains on $port $chains, $count scan flops, $length a chain"
+  check {$length <= $chain_length_max} "chains: $port has $count scan flops on $chains chains, $length a chain over $chain_length_max"
+}
+
+finish

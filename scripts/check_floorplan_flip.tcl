@@ -1,6 +1,6 @@
-# A bad input for the floorplan check: the bank database with one voxel macro flipped
-# and one scan flop enabled through an inverter on scan_en
-read_db build/rcu_bank/place.odb
+# A bad input for the floorplan check: the bank database with one voxel macro flipped,
+# one scan flop enabled through an inverter on scan_en and two response pins swapped
+read_db $::env(DB)
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[string match *even_low* [$inst getName]] && [[$inst getMaster] isBlock]} {
@@ -27,4 +27,21 @@ foreach inst [$block getInsts] {
     break
   }
 }
-write_db build/scratch_phys/rcu_bank_flipped.odb
+
+# Response pins
+# A pin's shape cannot be moved in place, so each pin is made again on the other's box.
+set swapped {rsp_ok grd_ok}
+foreach name $swapped {
+  set bterm [$block findBTerm $name]
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set shape($name) [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBPin_destroy $bpin
+}
+foreach name $swapped other [lreverse $swapped] {
+  set bpin [odb::dbBPin_create [$block findBTerm $name]]
+  odb::dbBox_create $bpin {*}$shape($other)
+  $bpin setPlacementStatus FIRM
+  puts "moved $name to x [expr {([lindex $shape($other) 1] + [lindex $shape($other) 3]) / 2000.0}] um"
+}
+write_db $::env(BAD_DB)
