@@ -86,10 +86,13 @@ that test or run does not exist yet, the row says so and gives the reason.
      - high
      - A 72 um spine that holds the sampling partition only in its north half
        leaves a 72 x 114 um top region, against the 12 um channel limit.
-     - The sampling partition is a full-height column between the bank
-       columns, and the top's logic lives only in channels of at most 12 um.
-     - The floorplan check in CI, which measures every channel between
-       partitions.
+     - The sampling partition was made a full-height column between the bank
+       columns, with the top's logic only in channels of at most 12 um. This
+       fix has been replaced (R16 to R18), because the top did not route on
+       it: top sign-off 3, on top back end 8, gave 4,077 global-route
+       overflow, 22,515 router violations, -1,526.7 ps setup and -539.2 ps
+       hold.
+     - The floorplan check, which measures every channel between partitions.
    * - R9
      - high
      - A 0.096 um M7 strap centred between two tracks is not a legal width,
@@ -162,3 +165,46 @@ that test or run does not exist yet, the row says so and gives the reason.
        tag once and the admission rule, and that fails with admission
        widened to ``RAYS + 2``. The random run was a scratch test and is not
        kept in the repository.
+   * - R16
+     - high
+     - Each channel beside the sampling bar, about 11.8 um, is its bank
+       row's only way from west to east. With the requests, the write data,
+       the misses and the scan all leaving from the west region, the north
+       channel needs about 345 nets (570 with a write bus for each bank)
+       against 429 tracks on M4 and M6, before vias and the power grid.
+     - The fill path and the result queue sit in the east region, so the
+       write data runs west from there and the requests run east from the
+       west region, and the two meet only over the banks' pin groups. The
+       misses take the south channel. The floorplan document gives a track
+       budget for each stretch, and a row's request and write buses are
+       merged if a stretch is above about 60%.
+     - The track budget (Floorplan and clocking, Track budget): at most 46%
+       of the tracks on M2, M4 and M6, over the pin groups of the south row,
+       so the buses stay apart. The global-route probe of top place 34, with
+       no overflow and read by channel stretch with
+       ``scripts/channel_usage.tcl`` (at most 366 nets across the south
+       channel, over ``u_bank3``'s pins).
+   * - R17
+     - high
+     - An outline of 1.6:1 around two bank rows about 317 um wide leaves at
+       least 32 um at the die's ends. With the top's logic in regions there,
+       the floorplan has gaps over 12 um between a block and the die edge.
+     - The 12 um limit is read as a limit on channels: every gap between two
+       hardened blocks, and every other gap between a hardened block and the
+       die edge. The top's logic sits in regions sized for it. The floorplan
+       document and the README say so, with the failed runs of the first
+       floorplan as the reason.
+     - The top's floorplan check (every gap other than the regions at most
+       12 um, each region's cells at most 60% of its rows), which the target
+       check runs, and the README's targets table, which lists the regions
+       with their widths. CI runs the floorplan check on the bank only.
+   * - R18
+     - medium
+     - A bar 25 um tall has a core of about 314.8 x 20.7 um, so its 4,150 um2
+       of cells start at 64% against 58%.
+     - The bar's height follows from its cell area at 58% (27.0 um in
+       sampling place 2).
+     - The sampling partition's placement run (57.6% at the start and 58.9%
+       placed in sampling place 2), the target check's utilization figure
+       and the locked core-area goal of the sampling partition's limits (at
+       most 7,350 um2, 2% over the core that 58% gives).

@@ -1,17 +1,21 @@
 Floorplan and clocking
 ======================
 
-The die is tiled by the partitions. The four bank partitions take the corners,
-the sampling partition is a full-height column between the bank columns, and
-the top's own logic lives only in channels of at most 12 um between them. The
-figures on this page come from the placement runs recorded in ``runs/`` (bank
-run 1, sampling run 1 and top run 1); they move a little with every netlist.
+The die holds two rows of bank partitions with the sampling partition between
+them. The south row stands on the die's south edge and the north row under its
+north edge, two copies to a row, and the sampling partition is a bar as wide as
+a row. The top's own logic sits in two regions at the ends of the rows: the ray
+loop in the west region beside the ray pins, and the fill path and the result
+queue in the east region beside the fill and result pins. A channel of about
+11.7 um runs between the bar and each row and carries that row's requests,
+write data and scan. Unless another run is named, the figures on this page come
+from bank place 2, sampling place 2 and top place 34.
 
 Partition sizes
 ---------------
 
 Each size follows from the synthesized cell area, counted with the scan twins
-of the flops, and the macros, at the starting utilization of the plan.
+of the flops, and the macros, at the plan's starting utilization.
 
 .. list-table::
    :header-rows: 1
@@ -23,129 +27,317 @@ of the flops, and the macros, at the starting utilization of the plan.
      - Core (um)
      - Die (um)
    * - ``rcu_bank``
-     - 6,320 (4 x 1,404 + 702)
-     - about 890
+     - 6,320.2 (4 x 1,404.5 + 702.2)
+     - 887.5
      - 52%
-     - 150.3 x 92.3
-     - 152.5 x 96.7
+     - 157.680 x 88.020
+     - 159.840 x 92.340
    * - ``rcu_sample``
      - none
-     - about 4,150
+     - 4,147.3
      - 58%
-     - 35.9 x 200.9
-     - 38.0 x 205.3
+     - 317.544 x 22.680
+     - 319.704 x 27.000
    * - ``rcu_top``
      - five partitions
-     - about 4,600 in channels
-     - channels of 11.7 um
-     - 366.6 x 227.3
-     - 366.6 x 228.4
+     - 5,284.4
+     - regions at most 60%
+     - 376.272 x 235.170
+     - 376.272 x 235.170
 
-The bank is sized by its macros. Its height is chosen so that the top comes
-out at 1.6:1: the top is two bank widths plus the sampling column and two
-channels wide, and two bank heights plus three channels high, so with the
-bank's area fixed one equation gives the bank height (96.7 um) and the top is
-366.6 x 228.4 um (1.605:1). The sampling column is as tall as both bank rows
-and the channel between them (205.3 um), and its width follows from its area
-at 58%. The plan's first estimate was a 390 x 244 um die; the real sizes are
-smaller, because the bank partition has about a third of the planned cells.
+The bank is as low as its macros allow. The voxel macros stand the full
+height of the core, 84 um with a 2 um keep-out above and below, so the core is
+88.020 um high (326 rows of 0.27 um). At 52% the cells and macros need 13,861
+um2, which over that height is 157.48 um, rounded up to 157.680 um on the
+macro grid of 0.432 um. The die adds 1.08 um at each side and 2.16 um at
+the top and bottom. Starting utilization is 51.9%, and 53.0% once placed (WNS
++0.4 ps at placement). A low bank leaves the top's regions the most width for
+a given aspect ratio.
+
+The bar is as wide as a bank row, two banks and the 0.024 um between them, so
+its die is 319.704 um wide and its core 317.544 um. At 58%, 4,147.3 um2 of
+cells over that width need a core 22.52 um high, 22.680 um in whole rows, and
+the die is 27.000 um high. Starting utilization is 57.6%, and 58.9% once placed
+(WNS +1.4 ps).
+
+The top is built from those outlines. The south row stands at y = 0, and the
+bar above it leaves a channel aimed at 11.7 um, 0.3 um under the limit, since
+the rounding below can add up to 0.27 um. The bar's M4 and M6 pins are on
+tracks that repeat every 0.192 um, so the bar starts on a multiple of 0.192 um,
+at 104.064 um. The die's height is the sum up to the north row's top edge,
+104.064 + 27.000 + 11.7 + 92.340 = 235.104 um, rounded up to whole rows at
+235.170 um. The channels are then 11.724 um (south) and 11.766 um (north). The
+width follows from the aspect ratio, 1.6 x 235.170 = 376.272 um. The rows take
+319.704 um of it, and the other 56.568 um is split between the regions in
+proportion to the cell area that top place 32 placed in each (3,446 and 2,285
+um2). The west region is 33.984 um wide and the east region 22.584 um, and each
+is at 43% of its rows against a limit of 60%.
+
+The plan's first estimate was a 390 x 244 um die. The outline is smaller
+because the bank partition has about a third of the planned cells.
 
 Bank partition
 --------------
 
-The four ``fakeram_256x128`` stand in a row along the west (outer) edge in
-two facing pairs, ``MY`` then ``R0``, so the pins of each x-parity bank face
-one shared channel that also holds that bank's read mux. The
-``fakeram_256x64`` stands between the pairs. Every macro has a 2 um keep-out.
-The channels between facing macros have 14 um of rows, which is the shortest
-row that still gets a tap. The logic fills the east strip, where all signal
-pins sit on M4 and M6. In the top the copies are placed ``R0`` (north-west,
-``u_bank0``), ``MY`` (north-east, ``u_bank1``), ``MX`` (south-west,
-``u_bank2``) and ``R180`` (south-east, ``u_bank3``), so every copy's port edge
-faces the sampling column and every copy's south end (in the bank's own frame)
-faces a middle channel.
+The four ``fakeram_256x128`` stand in a row along the west edge in two facing
+pairs, ``MY`` then ``R0``, so the pins of each x-parity bank face one shared
+channel that also holds that bank's read mux. The ``fakeram_256x64`` stands
+between the pairs. Every macro has a 2 um keep-out. The channels between
+facing macros have 14 um of rows, which is the shortest row that still gets a
+tap. The logic fills the strip east of the macros, about 14.6 um wide.
 
-The pins are grouped by where their nets go in the top. Requests, write data,
-clock, reset and scan take the first 16 um of the east edge from the south
-end, where the request unit's nets arrive along the middle channel. The 74
-response pins take a 6 um span near the north end, in a fixed order, and the
-sampling column places its pins for that copy level with them in the same
-order, so the responses cross the column channel as straight wires. In the
-first top placements the pins were spread over the whole edge, and the column
-channel then had to carry about 600 nets past every height (request and write
-buses running up to their pins, responses jogging to the column's pins), about
-as many as it has vertical tracks (top back end 5).
+Every signal pin is on the south edge, on every M5 track (0.048 um), in one
+group of 288 pins that starts 1.5 um from the east end and runs 15.8 um west,
+so the whole group stands under the logic east of the macros. With a pin on
+every second track the group ran 29.7 um, the responses reached under the last
+macro, and a response register missed its output budget by 65.5 ps in the
+global route of the bank's first back end on this floorplan. The floorplan
+stage writes each response pin's distance from the east edge to a file, and
+the sampling partition places its own pins from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - From the east end (um)
+   * - requests
+     - 63
+     - 1.5 to 4.5
+   * - write port
+     - 140
+     - 4.5 to 11.2
+   * - clock, reset and scan
+     - 11
+     - 11.3 to 11.7
+   * - responses, in a fixed order
+     - 74
+     - 12.3 to 15.8
+
+In the top the copies are placed ``R0`` (north-west, ``u_bank0``), ``MY``
+(north-east, ``u_bank1``), ``MX`` (south-west, ``u_bank2``) and ``R180``
+(south-east, ``u_bank3``). Every copy's south edge then faces the bar, and its
+pin group sits by the middle of its row, where the two copies meet. The copies
+of a row stand 0.024 um apart. The bank is a whole number of M5 pitches wide
+(0.048 um), so a west copy that starts on a multiple of 0.048 um and an east
+copy that starts 0.024 um after one both have their M5 pins on the top's M5
+tracks.
 
 Sampling partition
 ------------------
 
-The responses of ``u_bank0`` and ``u_bank2`` enter on the west edge and those
-of ``u_bank1`` and ``u_bank3`` on the east edge, each level with its bank's
-response pins. Each half combines its y pair, and the z interpolation sits in
-the middle. The tag bus and the samples use the west end of the top's middle
-channel, where the request and step units sit, and the hits the east end, where
-the result queue sits.
+The bar's response pins stand opposite the banks' own, on M5. The north edge
+takes those of ``u_bank0`` and ``u_bank1``, and the south edge those of
+``u_bank2`` and ``u_bank3``. The bar's west end lines up with the rows', so a
+bank pin d um from its copy's east edge faces the bar at 159.840 - d um for
+the west copies and at 159.864 + d um for the east copies, and each response
+crosses its channel as a straight M5 wire. The tag bus, the samples, clock,
+reset and scan use the bar's west end, on M4 and M6, toward the step unit in
+the west region. The hits use its east end, toward the result queue.
 
-Top channels
-------------
+Top regions and channels
+------------------------
 
-The ray input, ray table, address unit, arbiter, request unit and step unit
-sit in the west channels, where the ray bus arrives along the west middle
-channel. The result queue sits in the east middle channel, between the
-sampling column's hit pins and the result pins. It registers the step unit's
-misses as they arrive and reports each pop to the ray input from a register,
-so only those two register-to-register paths cross the column. Before that
-change global placement split the queue across the column (its ring input
-multiplexers followed the misses west), and ``result_ready`` had to reach the
-ray input's admission count on the far side of the die in half a cycle
-(-442.9 ps after the tree in top back end 7). The fill FIFO and the brick
-loader sit in the south perimeter channel east of the column, beside the fill
-pins, and the three pipeline registers that carry the write data to the banks
-(in the arbiter, the address unit and the request unit) sit east with them, so
-the write data crosses the column once, to the west banks. Requests to the
-east banks cross the sampling column through the north or south perimeter
-channel, since M7 runs north to south and nothing of the top can cross a
-partition horizontally.
+The west region holds the ray input, ray table, arbiter, address unit, request
+unit and step unit, beside the ray pins on the west edge. The east region holds
+the fill FIFO, the brick loader, the write data registers and the result queue,
+beside the result pins on the east edge and the fill pins on the south edge
+under it. Clock, reset and scan enter on the north edge over the west region.
+The result queue registers the step unit's misses as they arrive and reports
+each pop to the ray input from a register.
 
-Placement estimates a net straight over the sampling column, but the top has
-no horizontal layer there, so a net across it must go round through a
-perimeter channel and along the column channel on the far side. Placed
-freely, every unit straddled the column (752 nets across it in top place 14),
-and the detours overflowed the column channels. The place stage therefore
-gives every cell a side. Registers take the side of their unit, as above, and
-every other cell the side of most of its neighbours. Every cell then starts
-global placement on its side (a west cell that the initial placement put east
-from its mirror image across the column), and a keep-out over the east column
-channel and the west end of the east middle channel holds back the west's
-overflow while global placement runs. Held on their sides by blockages, the
-cells did not settle: global placement stalled at 32 to 45% overflow in every
-attempt (top places 15 to 19). The fill path went east because, with it, the
-west cells filled 68% of the free area of the west channels; without it they
-fill 65%. The result queue needs one more step. Global placement left the
-distance bits of its ring west (275 registers in top place 26), so after it
-the queue's registers, and every cell whose inputs come only from the queue or
-from pins east of the column, move to the middle half of the east column
-channel, beside the hit pins (the east middle channel is full with the rest
-of the queue). Every buffer is then taken out and the nets are buffered again
-from the cells' new places, since those that timing-driven placement had put
-on the queue's nets stay behind otherwise. In top place 32 that left 567 nets
-across the column against 767, -284.0 ps against -365.7 ps, and 800 congested
-gcells in a global route of the placed database against 1,754. The stretches of the north and south perimeter channels right
-above and below the column carry every net between west and east on the
-horizontal layers, so they hold no cells at any stage (soft blockages, which
-keep the rows' tap cells).
+The requirements limit the top's channels to 12 um. We read the limit as one on
+channels, that is on every gap between two hardened blocks and on every other
+gap between a hardened block and the die edge. The west and east regions are
+not channels. They hold the top's logic and are sized for it, and the floorplan
+check measures every gap but theirs. They exist because the top's logic came
+out at twice its planned size: 28,557 cells at synthesis against 14,000
+planned (CI run of 564739c), 4,650 um2 in the synthesis that top place 34 uses
+and 5,731 um2 once placed (top place 32). The east logic alone, 2,285 um2,
+would fill a 12 um channel along the east edge (about 12 x 233 um) to about
+82%, against 60%. An outline of 1.6:1 around rows 319.7 um wide also leaves
+56.6 um of width at the die's ends, whatever is put there. The first
+floorplan kept the logic in channels and did not route (see below).
 
-Every net that still has sinks on both sides of the column gets a pair of
-repeaters in the perimeter channel nearest its driver, one at each edge of
-the column, and the pair drives the far side. Each piece of such a net then
-has its pins on one side, so the global router cannot take it over the
-column. The wire between the two repeaters is marked don't-touch, so that
-repair can neither buffer it nor remove the pair. Repair and legalization
-make new nets across the column, so the pass runs again after timing repair.
-Clock nets get no repeaters, since the clock tree stage builds them. The global router also treats a partition as blocking every layer up
-to its top routing layer, M7 included, although the abstracts block only M1
-to M6, so the top is routed globally up to M8 at no capacity there, and the
+The rows stand flush with the north and south die edges and the two copies of
+a row abut, so the only channels are the two beside the bar. The top has no
+horizontal routing layer over a partition, since M7 runs north to south and M8
+belongs to the chip, so each channel is its row's only way from west to east.
+The north channel carries the requests of ``u_bank0`` and ``u_bank1`` with
+their scan, scan enable, reset and clock east from the west region, and the
+write port to both banks west from the east region. The south channel carries
+the same for ``u_bank2`` and ``u_bank3``, and the step unit's 37 miss bits
+(valid, tag, count and t) east to the result queue. Responses cross the
+channels straight to the bar. Placement keeps its cells out of the channels
+with soft blockages, so that repair can still put repeaters there.
+
+In top place 34 (WNS +2.6 ps at placement) the west region holds 3,430 um2 of
+cells, 43% of its area, and the east region 1,815 um2, 34%. The write port's
+registers in the arbiter, the address unit and the request unit went east with
+the fill path. The channels hold 29 um2 (north) and 109 um2 (south) of cells,
+and the south channel's include 131 registers, most of them of the arbiter's,
+address unit's and request unit's issue stages.
+
+The global router treats a partition as blocking every layer up to its top
+routing layer, M7 included, although the abstracts block only M1 to M6. The
+top is therefore routed globally up to M8 at no capacity there, and the
 detailed router stops at M7.
+
+Track budget
+~~~~~~~~~~~~
+
+A net along a channel runs on M2, M4 or M6, the horizontal layers under M7,
+and must pass every strap of the power grid on its way. The tracks of each
+layer between the bar and the row, and those the grid takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch (um)
+     - Tracks, north and south
+     - Taken by the grid
+     - Left
+   * - M2
+     - 7 tracks a row of 0.27
+     - 304, 303
+     - 43, 43
+     - 261, 260
+   * - M4
+     - 0.048
+     - 244, 243
+     - 81, 81
+     - 163, 162
+   * - M6
+     - 0.064
+     - 182, 182
+     - 27, 35
+     - 155, 147
+
+The M2 rails take one track a row. At each M5 strap (a VDD and VSS pair every
+5.4 um) the grid drops a via stack to every M2 rail of the strap's net, and the
+stack's 0.024 um M4 pad takes the two M4 tracks nearest the rail. A wire along
+the channel meets such a strap every 5.4 um, so those tracks are lost for its
+whole length. The M6 straps are 0.288 um wide, a pair every 5.4 um, and with
+the 0.072 um spacing of wide metal each pair takes about 13 tracks. The channel's rows hold only tap cells,
+repeaters and a few registers (under 3% of their area in top place 34), so M2
+carries nets along the channel as M4 and M6 do, on the tracks that its rails
+leave: about 577 tracks in the north channel and 569 in the south. A clock net
+keeps its non-default rule, whose double spacing takes a further track on each
+side, and the table deducts two tracks for it.
+
+Each net of a bank pin is counted over its stretch from its region to its
+farthest pin in that channel. Synthesis shares most of a row's request bus
+between the row's two banks (71 nets for their 126 request pins, one of them
+a constant), and the write port between all four (141 nets for a row's 280
+pins, the write enable being each bank's own). The channel is cut into five
+stretches at the two pin groups, and the table gives the widest cross-section
+of each. It is printed by ``scripts/channel_budget.tcl`` (``openroad -exit
+scripts/channel_budget.tcl`` from the repository's root, with ``DB`` naming
+another database than the top's power grid stage) from the power grid
+database of top place 34.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stretch
+     - x (um)
+     - Nets
+     - Requests, write port, scan and control, misses
+     - Tracks left on M2, M4 and M6
+     - Share
+   * - north, west region to ``u_bank0``'s pins
+     - 34.0 to 182.1
+     - 90
+     - 71, 0, 19, 0
+     - 577
+     - 16%
+   * - north, over ``u_bank0``'s pins
+     - 182.1 to 192.3
+     - 222
+     - 71, 140, 11, 0
+     - 577
+     - 38%
+   * - north, between the two pin groups
+     - 192.3 to 195.4
+     - 214
+     - 63, 140, 11, 0
+     - 577
+     - 37%
+   * - north, over ``u_bank1``'s pins
+     - 195.4 to 205.6
+     - 213
+     - 62, 140, 11, 0
+     - 577
+     - 37%
+   * - north, ``u_bank1``'s pins to the east region
+     - 205.6 to 353.7
+     - 141
+     - 0, 141, 0, 0
+     - 579
+     - 24%
+   * - south, west region to ``u_bank2``'s pins
+     - 34.0 to 182.1
+     - 127
+     - 71, 0, 19, 37
+     - 567
+     - 22%
+   * - south, over ``u_bank2``'s pins
+     - 182.1 to 192.3
+     - 259
+     - 71, 140, 11, 37
+     - 568
+     - 46%
+   * - south, between the two pin groups
+     - 192.3 to 195.4
+     - 250
+     - 62, 140, 11, 37
+     - 567
+     - 44%
+   * - south, over ``u_bank3``'s pins
+     - 195.4 to 205.6
+     - 249
+     - 61, 140, 11, 37
+     - 568
+     - 44%
+   * - south, ``u_bank3``'s pins to the east region
+     - 205.6 to 353.7
+     - 178
+     - 0, 141, 0, 37
+     - 570
+     - 31%
+
+The rule of the plan is that a stretch may use about 60% of the tracks left
+after the power grid and the repeaters' vias, and that above it a row's request
+and write buses are merged into one. Over and between the pin groups both
+buses of a row run side by side, because the requests go on to the east copy
+and the write port on to the west copy, and the south channel also carries the
+misses. That is the busiest place, at 46% of the tracks, so the buses stay
+apart. On M4 and M6 alone the same stretches would be at 67% to 84%.
+
+The global route is read the same way, by stretch, with
+``scripts/channel_usage.tcl``, which counts the global-route guides on M2, M4
+and M6 across each stretch. In the probe of top place 34 the router left no
+overflow and put at most 272 nets across the north channel and 366 across the
+south one, both over the pin groups (M2 158, M4 159 and M6 49 over
+``u_bank3``'s pins). The extra nets against the table are the channel's own
+cells and the local wiring of the registers that repair moved there. M4 is
+then nearly full where it meets the pins of ``u_bank3``, so that stretch is
+the one to read first in a congested run.
+
+The first floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The first floorplan put the sampling partition in a full-height column between
+two columns of banks and kept the top's logic in channels of at most 12 um. It
+did not route at the top. Top sign-off 3, on top back end 8 (place 32), gave
+4,077 global-route overflow, 22,515 router violations, -1,526.7 ps setup and
+-539.2 ps hold. The logic, at twice its planned size, filled the channels, and
+the column stood across the west-to-east data flow. Every net between the two
+sides had to go round it through the channels above and below it, since the
+top has no horizontal layer over a partition. The records titled rcu_top
+placement (runs 1 to 32) and rcu_top back end (Back end 8 and Top sign-off 3)
+have the history.
 
 Budgets
 -------
@@ -154,11 +346,13 @@ Every partition port is registered on the partition side. The partition
 constraints put 70% of the period (728 ps) outside the partition on every
 port, so a register-to-port or port-to-register path inside the partition has
 312 ps. A hop from one partition's output register to another's input
-register then leaves the top about 416 ps for the channel wire and its
-buffers, which covers the longest hop of about 300 um. The top's own ports
-follow the requirements: 40% outside on the ray stream, 50% on the result
-stream and 560 ps on the fill stream, each counted from the mean clock
-arrival at the registers.
+register then leaves the top about 416 ps for the wire and its buffers, far
+more than the straight hop from a bank to the bar needs. A path between one
+of the top's registers and a partition's port has the whole 728 ps outside
+the partition, for up to about 200 um of wire from a region to the far copy
+of a row. The top's own ports follow the requirements: 40% outside
+on the ray stream, 50% on the result stream and 560 ps on the fill stream,
+each counted from the mean clock arrival at the registers.
 
 Clocking
 --------
@@ -171,7 +365,7 @@ partitions' insertion delay as their timing views give it. Clock gates are
 ``ICGx1`` cells behind ``rcu_clock_gate`` with ``SE`` on ``scan_en``. The ray
 table's entries, the FIFO's entries and the voxel write data are gated.
 
-At the top a gate's registers are spread along a channel, so the clock tree
+At the top a gate's registers are spread through a region, so the clock tree
 stage clones every top-level gate for each group of at most 16 of its
 registers within 20 um (half perimeter), before the tree is built, and sizes
 each clone for its group (``ICGx1`` up to five registers, ``ICGx2`` up to
@@ -181,26 +375,34 @@ and each drives its group directly, without a tree.
 The tree builder takes a clock gate for a macro, clusters macro sinks in
 fours over hundreds of um, and balances them on a tree of their own against
 the registers. With the clones as macro sinks that tree came out 1.1 to 1.5 ns
-deep. So while the tree is built, each gate's clock pin is stood in for by a
-flop at the gate's place, which the builder clusters with the registers, and
-the gate takes the flop's place on the tree afterwards. A gated register is
-then clocked one gate delay after its leaf buffer, so the ungated registers of
-each leaf get a buffer of their own between them and the leaf. The top's
-buffers stand 90 um apart, since at 30 um the register tree was ten levels
-and 730 ps deep.
+deep (top back end 2). So while the tree is built, each gate's clock pin is
+stood in for by a flop at the gate's place, which the builder clusters with
+the registers, and the gate takes the flop's place on the tree afterwards. A
+gated register is then clocked one gate delay after its leaf buffer, so the
+ungated registers of each leaf get a buffer of their own between them and the
+leaf. The top's buffers stand 90 um apart, since at 30 um the register tree
+was ten levels and 730 ps deep (top back end 3).
 
 The builder's balance of this tree is coarse: by region the registers' mean
-latency ran from 414 to 586 ps. After the tree, each leaf whose registers are
-early on the mean gets a chain of ``BUFx2`` ahead of it, up to the 90th
-percentile of the leaves. The partitions' clock pins stay on the builder's
-macro tree, which places them ahead of the top's registers by about the
-insertion delay that their timing views give.
+latency ran from 414 to 586 ps (top back end 3). After the tree, each leaf
+whose registers are early on the mean gets a chain of ``BUFx2`` ahead of it,
+up to the 90th percentile of the leaves. The partitions' clock pins stay on
+the builder's macro tree, which places them ahead of the top's registers by
+about the insertion delay that their timing views give.
+
+Clock nets keep the tree's non-default rules and are routed on M4 to M6 at
+every level, since the doubled spacing does not fit between two of the chip's
+M7 tracks. In top back end 8 the top's clock nets were routed on default rules
+together with the signal nets, took the same detours, and caused the hold
+misses of top sign-off 3.
 
 Power grid
 ----------
 
 The partitions have M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and
-their supply pins on the M6 straps. The top adds M7 straps, which are
-minimum-width wires on M7 tracks ``3k`` and ``3k + 1`` counted from the die's
-west edge, so track ``3k + 2`` stays free for the chip's own buses. The IR
-budget is 1.3% for the top's grid and 0.7% for each partition.
+their supply pins on the M6 straps. The top has the same grid in its own rows
+and adds M7 straps, which are minimum-width wires on M7 tracks ``3k`` and
+``3k + 1`` counted from the die's west edge, so track ``3k + 2`` stays free
+for the chip's own buses. In the channels the grid takes about a third of the
+M4 tracks and 15 to 20% of the M6 tracks (see Track budget). The IR budget is
+1.3% for the top's grid and 0.7% for each partition.
