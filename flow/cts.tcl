@@ -95,6 +95,9 @@ if {[info exists gate_group_size]} {
 
   # The builder takes a clock gate for a macro, and clusters macros in fours over
   # hundreds of um, so the gates' tree came out 1.1 to 1.5 ns deep (top back end 2).
+  # The floorplan along the data flow still needs this: built without the clones and
+  # proxies on top place 34, the tree left hold misses that repair could not buffer
+  # (RSZ-0060, maximum buffer count), where the stage as written ended at +8.6 ps.
   # While the tree is built, each gate's clock pin is stood in for by a flop at its
   # place, which the builder clusters with the registers. Each clone then drives its
   # group of registers without a tree, sized for the group.

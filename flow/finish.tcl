@@ -2,9 +2,6 @@
 
 source $::env(FLOW_DIR)/common.tcl
 set_thread_count 8
-if {[file exists $flow_dir/route_$level.tcl]} {
-  source $flow_dir/route_$level.tcl
-}
 suppress_message STA 1111
 suppress_message STA 1140
 suppress_message STA 1212

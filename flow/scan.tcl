@@ -237,6 +237,75 @@ foreach entry [lsort -integer -index 1 $chains] {
 close $chain_report
 puts [exec cat $reports/scan_chains.txt]
 
+# Scan ports over the chains' ends
+# A chain's ports go to the north edge over the region that holds the register or
+# partition pin that each port meets. With every scan port over the west region, a
+# chain that ended in the east region ran its last register across the die to its
+# port and missed the output budget by 303.3 ps after the tree (top back end 9).
+# The ports keep clear of the tracks of the other pins on that edge.
+if {$level eq "rcu_top"} {
+  set die [$block getDieArea]
+  set row_west [[[$block findInst u_bank0] getBBox] xMin]
+  set row_east [[[$block findInst u_bank1] getBBox] xMax]
+  set row_middle [expr {($row_west + $row_east) / 2}]
+  set m5 [[$db getTech] findLayer M5]
+  set ends [dict create west {} east {}]
+  set taken {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^scan_(in|out)\[[0-9]+\]$} $name]} {
+      set box [$bterm getBBox]
+      if {[$box yMax] == [$die yMax]} {
+        lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+      continue
+    }
+    set xs {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      lappend xs [lindex [$iterm getAvgXY] 1]
+    }
+    if {[llength $xs] == 0} {
+      error "scan: $name meets no cell"
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    dict lappend ends [expr {$x < $row_middle ? "west" : "east"}] [list $name $x]
+  }
+  set spans [list west [list [$die xMin] $row_west] east [list $row_east [$die xMax]]]
+  foreach {side range} $spans {
+    lassign $range low high
+    set ports [lsort -real -index 1 [dict get $ends $side]]
+    set count [llength $ports]
+    set track [expr {[$m5 getPitch]}]
+    set first [expr {$low + 1000}]
+    set last [expr {$high - 1000}]
+    set slots [expr {($last - $first) / $track}]
+    set used {}
+    set index 0
+    foreach entry $ports {
+      set slot [expr {int(($index + 0.5) * $slots / $count)}]
+      while {1} {
+        set x [expr {$first + $slot * $track}]
+        set x [expr {(($x - 12) / $track) * $track + 12}]
+        set clear [expr {$x ni $used}]
+        foreach other $taken {
+          if {abs($other - $x) < 2 * $track} {
+            set clear 0
+          }
+        }
+        if {$clear} {
+          break
+        }
+        incr slot
+      }
+      lappend used $x
+      place_pin -pin_name [lindex $entry 0] -layer M5 -location [list [expr {$x / 1e3}] [expr {[$die yMax] / 1e3}]] \
+        -pin_size {0.024 0.192} -force_to_die_boundary
+      incr index
+    }
+    puts "scan: $count scan ports over the $side region"
+  }
+}
+
 # Port buffers
 # Every port that switches meets a buffer alone. Clock ports keep their tree root.
 set clock_ports {clk clk_fill}

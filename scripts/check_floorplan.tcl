@@ -391,7 +391,7 @@ proc pin_rule {name} {
     rcu_top {
       set rules {ray_* left {M4 M6} {} result_* right {M4 M6} {}
         fill_* bottom M5 east clk_fill bottom M5 east rst_fill_n bottom M5 east
-        clk top M5 west rst_n top M5 west scan_* top M5 west}
+        clk top M5 west rst_n top M5 west scan_en top M5 west scan_* top M5 either}
     }
   }
   foreach {pattern side layers region} $rules {
@@ -432,7 +432,16 @@ foreach bterm [$block getBTerms] {
       }
       check {$on_edge} "pin $name: not on the $side edge"
       check {$layer in $layers} "pin $name: on $layer, plan $layers for the $side edge"
-      if {$region ne ""} {
+      if {$region eq "either"} {
+        set inside 0
+        foreach {span range} $spans {
+          lassign $range low high
+          if {[$shape xMin] >= $low && [$shape xMax] <= $high} {
+            set inside 1
+          }
+        }
+        check {$inside} "pin $name: outside both regions' parts of the $side edge"
+      } elseif {$region ne ""} {
         lassign [dict get $spans $region] low high
         check {[$shape xMin] >= $low && [$shape xMax] <= $high} "pin $name: outside the $region region's part of the $side edge"
       }
