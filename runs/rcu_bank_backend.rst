@@ -240,3 +240,41 @@ the pending row gone (bank sign-off 6, ``--record``)::
    SIGNOFF PASS rcu_bank: 27 passed; not applicable: frozen, antenna, rebuilt,
      levels, goals, faults, record
    setup_slack_ns 0.004789   hold_slack_ns 0.00612   ir_drop_pct 0.569   drc_violations 0
+
+Back end 9 and sign-off 8: the floorplan along the data flow
+------------------------------------------------------------
+
+The bank is now as low as its macros allow (die 159.840 x 92.340 um, core
+13,879 um2 at 52%), and every signal pin sits on its south edge in one group
+from the east end, facing the sampling bar in all four copies. A first run
+placed the pins on every second M5 track (29.7 um of edge), and its global
+route missed the output budget of a response register by 65.5 ps: the
+responses had reached under the last macro, and the register's output ran
+back along the 2.16 um margin under it::
+
+   Startpoint: grd_y[8] ...   Endpoint: grd_y[8] (output port clocked by clk)
+   2   18.3  295.8  201.6  489.7 ^ grd_y[8]/QN (SDFHx1_ASAP7_75t_R)
+   -65.5   slack (VIOLATED)
+   route: timing too far off for detailed routing (setup SS -65.50 ps, hold FF 6.17 ps)
+
+With a pin on every M5 track the group takes 15.8 um and stands under the
+logic east of the macros, and the run went through::
+
+   route: after global route setup SS -49.87 ps, hold FF -2.66 ps; after repair setup SS -9.51 ps, hold FF 5.71 ps
+   groute_overflow_gcells 0   drc_markers 0
+   finish: on extracted parasitics setup at SS -13.06 ps, hold at FF 2.74 ps; 8 cells changed or added, 1 of them hold buffers
+
+Bank sign-off 8 on that database (``--record``)::
+
+   SIGNOFF PASS rcu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup_slack_func_SS_ns 0.013712   hold_slack_func_FF_ns 0.005079
+   router_violations 0   drc_violations 0   ir_drop_pct 0.397   wire_length_um 76566
+
+A run without ``--record`` just before it failed only on ``record`` (cell
+area and wire length differ from bank sign-off 7, as a new floorplan must).
+The worst setup paths at sign-off are the gradient's x term
+(``s7_x_sum`` to ``s8_x_term``) and the request inputs, whose input budget
+carries up to four hold buffers each (``req_fx[4]``: four buffers, +13.8 ps in
+an OpenROAD run on the finish stage's extraction). The finish stage's own
+figure (-13.06 ps) is 26.8 ps below sign-off's here, and the cause of the
+difference was not read.

@@ -163,3 +163,29 @@ which also took the setup miss on it from -8.1 ps to a pass. Both pending rows
 of the sampling partition were removed before this run; an earlier start of it
 with the rows still in had failed only on them ("nothing fails under the
 pending row").
+
+Back end 9 and sign-off 8: the bar between the bank rows
+--------------------------------------------------------
+
+The sampling partition is now a bar as wide as a bank row (die 319.704 x
+27.000 um, core 7,202 um2 at 58%). Its response pins stand exactly opposite
+each bank copy's, on the north edge for the north row and the south edge for
+the south row, and the tag bus, the samples, clock, reset and scan use its
+west end and the hits its east end. Sampling place 2 had +1.4 ps at
+placement and 58.9% placed utilization. The back end went through::
+
+   route: after global route setup SS -43.85 ps, hold FF 5.31 ps; after repair setup SS -14.57 ps, hold FF 8.49 ps
+   groute_overflow_gcells 0   drc_markers 0
+   finish: DRT-1231 on u_normal.half_unit\[45\]/SE, net net4607 routed again
+   finish: on extracted parasitics setup at SS 9.98 ps, hold at FF 4.54 ps; 1 cells changed or added, 0 of them hold buffers
+
+Sampling sign-off 8 (``--record``)::
+
+   SIGNOFF PASS rcu_sample: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   setup_slack_func_SS_ns 0.011768   hold_slack_func_FF_ns 0.004592
+   router_violations 0   drc_violations 0   ir_drop_pct 0.295   wire_length_um 137654
+
+A run without ``--record`` before it failed only on ``record``, whose figures
+(die area, wire length) changed with the outline. The first back end of the
+bar (on the banks' first pin pitch) was stopped after its placement, since
+the banks' pins moved and the bar's response pins follow them.

@@ -1,32 +1,32 @@
 name,figure,value
 rcu_bank,bench_cycles,35332
 rcu_bank,bench_throughput_pct,104.65
-rcu_bank,cell_area_um2,1113.26
-rcu_bank,core_area_um2,13882
-rcu_bank,die_area_um2,14740.3
+rcu_bank,cell_area_um2,1083.72
+rcu_bank,core_area_um2,13879
+rcu_bank,die_area_um2,14759.6
 rcu_bank,excepted_endpoints,0
 rcu_bank,exceptions,2
-rcu_bank,hold_slack_ns,0.00612
+rcu_bank,hold_slack_ns,0.005079
 rcu_bank,period_ns,1.04
-rcu_bank,power_mw,24.2567
-rcu_bank,setup_slack_ns,0.004789
+rcu_bank,power_mw,24.214
+rcu_bank,setup_slack_ns,0.013712
 rcu_bank,synth_cells,6434
 rcu_bank,timed_endpoints,4254
-rcu_bank,wire_length_um,74394.6
+rcu_bank,wire_length_um,76566.2
 rcu_sample,bench_cycles,35332
 rcu_sample,bench_throughput_pct,104.65
-rcu_sample,cell_area_um2,4523.5
-rcu_sample,core_area_um2,7202.75
-rcu_sample,die_area_um2,7805.45
+rcu_sample,cell_area_um2,4546.99
+rcu_sample,core_area_um2,7201.35
+rcu_sample,die_area_um2,8632.01
 rcu_sample,excepted_endpoints,0
 rcu_sample,exceptions,2
-rcu_sample,hold_slack_ns,0.004793
+rcu_sample,hold_slack_ns,0.004592
 rcu_sample,period_ns,1.04
-rcu_sample,power_mw,11.1152
-rcu_sample,setup_slack_ns,0.011835
+rcu_sample,power_mw,11.438
+rcu_sample,setup_slack_ns,0.011768
 rcu_sample,synth_cells,26723
 rcu_sample,timed_endpoints,19010
-rcu_sample,wire_length_um,142784
+rcu_sample,wire_length_um,137654
 rcu_top,bench_cycles,35332
 rcu_top,bench_throughput_pct,104.65
 rcu_top,cell_area_um2,7078.88
