@@ -21,6 +21,7 @@ help:
 	@echo "make early         signoff --early on every level's netlist"
 	@echo "make ci            the checks that CI runs"
 	@echo "make signoff       every level to GDS, the sign-off command and the own checks (hours)"
+	@echo "make handoff       hand-off views of every level into $(BUILD)/handoff/LEVEL (handoff-LEVEL for one)"
 
 # Synthesis
 # A level is resynthesized only when the hash of its inputs changes. The hash file is
@@ -131,4 +132,5 @@ signoff:
 
 -include flow/physical.mk
 -include flow/backend.mk
+-include flow/handoff.mk
 include flow/checks.mk

@@ -93,3 +93,74 @@ level's grid and 0.7% for each partition, since their drops add. The SRAM
 macros are counted at 1.6 mW per ``fakeram_256x128`` and 0.9 mW per
 ``fakeram_256x64``. The SRAM views are typical-only abstracts, so every
 figure that rests on them is an estimate.
+
+Hand-off files
+--------------
+
+The hand-off files of each level are built from its final database into
+``build/handoff/<level>/``. They are rebuilt only when an input changes, such as
+the database or the constraints, and with ``BACK_UPSTREAM=0`` the database is
+taken as it stands. ``make handoff`` builds all three levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Built by
+   * - ``<level>.gds``
+     - layout, a copy of the final GDS
+     - ``make handoff-<level>``
+   * - ``<level>.lef``
+     - abstract with the pins and a blockage over every layer in use
+     - ``make handoff-<level>``
+   * - ``<level>_ss.lib``, ``<level>_tt.lib``, ``<level>_ff.lib``
+     - timing model at each corner
+     - ``make handoff-<level>``
+   * - ``<level>.v``
+     - netlist without supplies, taps and fill
+     - ``make handoff-<level>``
+   * - ``<level>_pg.v``
+     - netlist with ``VDD`` and ``VSS``, every cell included
+     - ``make handoff-<level>``
+   * - ``<level>_nominal.spef``
+     - extracted parasitics, for every corner
+     - ``make handoff-<level>``
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - constraints of the functional and the scan shift mode
+     - ``make handoff-<level>``
+
+Each timing model is written in an OpenROAD session of its own, because with
+several corners loaded the fast model gets the slow delays. The models are
+timed with the functional constraints, without the driving cell on the clock
+port and with ``scan_en`` left free, so they keep the chain arcs of shift mode.
+The kit's extraction rules contain a single RC model, so one SPEF serves SS, TT
+and FF. Sign-off extracts the same way.
+
+The SDC files are the committed constraints with one line added near the top,
+``set ::clock_tree_built 1``. The netlist has its clock tree, so the clocks are
+propagated and the port budgets count from the mean clock arrival at the
+block's registers, as in sign-off. The files source the sign-off tool's
+clock-arrival helper and read only in OpenROAD or OpenSTA. The helper measures
+the tree while the SDC is read, which is why the SPEF must be read first. The
+build reads each mode's SDC with the SPEF on ``<level>.v`` at every corner and
+fails on any warning or error, such as a port name that matches nothing.
+
+For example, the bank's functional mode at TT is timed in OpenROAD, after the
+kit's LEF and TT Liberty files are read, with::
+
+   read_verilog build/handoff/rcu_bank/rcu_bank.v
+   link_design rcu_bank
+   read_spef build/handoff/rcu_bank/rcu_bank_nominal.spef
+   read_sdc build/handoff/rcu_bank/rcu_bank.func.sdc
+   report_worst_slack -max
+
+The top's netlist instantiates ``rcu_bank`` and ``rcu_sample`` as cells, so
+the top is timed with the partitions' abstracts and timing models of the same
+corner.
+
+Note that in the kit's SEQ Liberty the falling arc from ``CLK`` to ``GCLK`` of
+the ICG cells has a ``when`` condition on ``ENA`` and ``SE``. With ``scan_en``
+held high in shift mode, OpenSTA then times no path from or to a flop behind a
+clock gate. Sign-off reads the SEQ files with that condition removed, and
+shift-mode timing of the hand-off files must do the same.
