@@ -22,6 +22,7 @@ help:
 	@echo "make ci            the checks that CI runs"
 	@echo "make signoff       every level to GDS, the sign-off command and the own checks (hours)"
 	@echo "make handoff       hand-off views of every level into $(BUILD)/handoff/LEVEL (handoff-LEVEL for one)"
+	@echo "make eco-LEVEL     ECO rounds of the 1,000 ps revision into $(BUILD)/eco/LEVEL (eco-signoff-LEVEL, eco-check-LEVEL)"
 
 # Synthesis
 # A level is resynthesized only when the hash of its inputs changes. The hash file is
@@ -133,4 +134,5 @@ signoff:
 -include flow/physical.mk
 -include flow/backend.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 include flow/checks.mk
