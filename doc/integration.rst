@@ -17,18 +17,27 @@ Pins and layers
    * - Edge
      - Ports
      - Layers
-   * - west, middle channel
+   * - west
      - ``ray_valid``, ``ray_ready``, ``ray_data``
      - M4, M6
-   * - east, middle channel
+   * - east
      - ``result_valid``, ``result_ready``, ``result_data``
      - M4, M6
-   * - south
+   * - south, under the east region
      - ``fill_*``, ``clk_fill``, ``rst_fill_n``
      - M5
-   * - north
-     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - north, over the west region
+     - ``clk``, ``rst_n``, ``scan_en``, and the scan ports of the chains
+       that end in the west region
      - M5
+   * - north, over the east region
+     - the scan ports of the chains that end in the east region
+     - M5
+
+The bank rows reach the north and south edges of the die, so no pin sits over
+them. Each scan port is placed over the region that holds the register or
+partition pin it meets (``build/rcu_top/reports/scan_chains.txt`` lists the
+chains).
 
 The block routes on M1 to M7. The chip's top level owns every third M7 track:
 counting M7 tracks (pitch 64 nm) from the die's west edge, track ``3k + 2``

@@ -13,6 +13,21 @@ rcu_bank,setup_slack_ns,0.013712
 rcu_bank,synth_cells,6434
 rcu_bank,timed_endpoints,4254
 rcu_bank,wire_length_um,76566.2
+rcu_bank_1000,bench_cycles,35332
+rcu_bank_1000,bench_throughput_pct,104.65
+rcu_bank_1000,cell_area_um2,1083.72
+rcu_bank_1000,core_area_um2,13879
+rcu_bank_1000,die_area_um2,14759.6
+rcu_bank_1000,eco_cells,0
+rcu_bank_1000,excepted_endpoints,0
+rcu_bank_1000,exceptions,2
+rcu_bank_1000,hold_slack_ns,0.005079
+rcu_bank_1000,period_ns,1
+rcu_bank_1000,power_mw,24.8593
+rcu_bank_1000,setup_slack_ns,0.0057
+rcu_bank_1000,synth_cells,6434
+rcu_bank_1000,timed_endpoints,4254
+rcu_bank_1000,wire_length_um,76566.2
 rcu_sample,bench_cycles,35332
 rcu_sample,bench_throughput_pct,104.65
 rcu_sample,cell_area_um2,4546.99
