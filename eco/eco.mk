@@ -3,9 +3,10 @@
 # signed-off 1,040 ps final.odb for round 1) and writes build/eco/LEVEL/roundN; the
 # last round is copied to build/eco/LEVEL/final, which signoff/LEVEL_1000.toml reads.
 
-ECO_LEVELS := rcu_bank
-ECO_PARTITIONS := rcu_bank
+ECO_LEVELS := rcu_bank rcu_sample
+ECO_PARTITIONS := rcu_bank rcu_sample
 eco_rounds_rcu_bank := 1
+eco_rounds_rcu_sample := 1
 ECO_THREADS ?= 4
 ECO_SIGNOFF_JOBS ?= 6
 ECO_DIR := $(BUILD)/eco

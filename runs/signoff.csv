@@ -42,6 +42,21 @@ rcu_sample,setup_slack_ns,0.011768
 rcu_sample,synth_cells,26723
 rcu_sample,timed_endpoints,19010
 rcu_sample,wire_length_um,137654
+rcu_sample_1000,bench_cycles,35332
+rcu_sample_1000,bench_throughput_pct,104.65
+rcu_sample_1000,cell_area_um2,4546.99
+rcu_sample_1000,core_area_um2,7201.35
+rcu_sample_1000,die_area_um2,8632.01
+rcu_sample_1000,eco_cells,0
+rcu_sample_1000,excepted_endpoints,0
+rcu_sample_1000,exceptions,2
+rcu_sample_1000,hold_slack_ns,0.004592
+rcu_sample_1000,period_ns,1
+rcu_sample_1000,power_mw,11.899
+rcu_sample_1000,setup_slack_ns,0.005212
+rcu_sample_1000,synth_cells,26723
+rcu_sample_1000,timed_endpoints,19010
+rcu_sample_1000,wire_length_um,137654
 rcu_top,bench_cycles,35332
 rcu_top,bench_throughput_pct,104.65
 rcu_top,cell_area_um2,7078.88
