@@ -692,6 +692,127 @@ layout pictures are the ``.png`` files beside it.
      - 22,515 router, 2,404 deck
      - 83,728 die, 40,569 cells
      - rcu_top_backend.rst, signoff.csv
+   * - rcu_bank
+     - back end 9 (pins every second M5 track)
+     - 7d33f8b
+     - global route, stopped: setup below the route stage's floor
+     - -65.5
+     -
+     - +6.2
+     - 0
+     -
+     - 14,760 die
+     - rcu_bank_backend.rst
+   * - rcu_top
+     - place 33 (floorplan along the data flow)
+     - 7d33f8b
+     - placement; probe global route with no overflow (-39.8 ps)
+     - +2.0
+     - 0
+     -
+     - 0
+     -
+     - 88,488 die, 33,471 instances
+     - rcu_top_place_10.rst
+   * - rcu_bank
+     - place 2 and back end 9 (pins on every M5 track)
+     - 7d33f8b
+     - GDS; finish on OpenROAD's extraction -13.1 ps
+     - +0.4 (place)
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 14,760 die, 1,084 cells
+     - rcu_bank_backend.rst
+   * - rcu_bank
+     - sign-off 8 (recorded)
+     - 7d33f8b (run 2ca5b77)
+     - full sign-off, SIGNOFF PASS
+     - +13.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 14,760 die, 1,084 cells
+     - rcu_bank_backend.rst, signoff.csv
+   * - rcu_sample
+     - place 2 and back end 9 (the bar)
+     - 7d33f8b
+     - GDS; finish on OpenROAD's extraction +10.0 ps
+     - +1.4 (place)
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 8,632 die, 4,547 cells
+     - rcu_sample_backend.rst
+   * - rcu_sample
+     - sign-off 8 (recorded)
+     - 7d33f8b (run 2ca5b77)
+     - full sign-off, SIGNOFF PASS
+     - +11.8
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 8,632 die, 4,547 cells
+     - rcu_sample_backend.rst, signoff.csv
+   * - rcu_top
+     - place 34 (partitions' final pins)
+     - 7d33f8b
+     - placement; probe global route with no overflow (-68.8 ps)
+     - +2.6
+     - 0
+     -
+     - 0
+     -
+     - 88,488 die, 33,629 instances
+     - rcu_top_place_10.rst
+   * - rcu_top
+     - back end 9, first tree (scan ports over the west region)
+     - 7d33f8b
+     - clock tree (variant without gate clones stopped at RSZ-0060)
+     - -314.1
+     -
+     - +8.7
+     -
+     -
+     - 88,488 die, 41,702 instances
+     - rcu_top_backend.rst
+   * - rcu_top
+     - back end 9 (scan ports over each chain's region)
+     - 93e70d8
+     - clock tree
+     - -18.1
+     -
+     - +8.6
+     -
+     -
+     - 88,488 die, 41,777 instances
+     - rcu_top_backend.rst
+   * - rcu_bank
+     - 1,000 ps: ECO round 1 and sign-off (recorded)
+     - 329c1a3
+     - ECO round (64 threshold swaps, none added or moved), full sign-off, SIGNOFF PASS
+     - +5.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 14,760 die, 8,745 cells
+     - rcu_bank_eco.rst, signoff.csv
+   * - rcu_sample
+     - 1,000 ps: ECO round 1 and sign-off (recorded)
+     - 4badb2a
+     - ECO round (273 threshold swaps, none added or moved), full sign-off, SIGNOFF PASS
+     - +5.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 8,632 die, 30,970 cells
+     - rcu_sample_eco.rst, signoff.csv
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
 (CI run of 564739c, 14 min 50 s on a shared machine): bench, coverage and

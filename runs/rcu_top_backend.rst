@@ -529,3 +529,47 @@ RTL their bench also runs; both partitions were signed off again after it.
 ``ir`` failed at one repair buffer in the west column channel and was not
 read further. The port skew and the hold misses follow the detoured clock
 nets.
+
+Back end 9: the floorplan along the data flow
+---------------------------------------------
+
+Back end 9 takes top place 34 (``runs/rcu_top_place_10.rst``) with the
+partitions of bank sign-off 8 and sampling sign-off 8.
+
+The first tree stage kept every scan port on the north edge over the west
+region. The chains that end in the east region then drove their ports across
+the die, and the worst setup paths after the tree were all of that kind::
+
+   Startpoint: u_fill.u_loader.wr_data_q[99] | Endpoint: scan_out[48] (output port clocked by clk) | -303.3
+   1   94.2   43.2   53.8  810.8 v scan_out_buffer_48/Y (BUFx12_ASAP7_75t_SL)
+            1839.0  609.4 1420.3 v scan_out[48] (out)
+   setup_ss_ps -314.11   hold_ff_ps 8.74
+
+The scan stage now puts each scan port over the region that holds the
+register or partition pin it meets (commit 93e70d8)::
+
+   scan: 83 scan ports over the west region
+   scan: 21 scan ports over the east region
+
+and the tree stage on it ended at::
+
+   cts: 94 clock gates, 1774 clones
+   cts: leaf balancing round 2, clk leaves 227, mean latency 591 to 689 ps, target 616 ps
+   setup_ss_ps -18.09   setup_ff_ps 183.65   hold_ss_ps 17.20   hold_ff_ps 8.56
+
+The worst paths left are inside the step unit (``u_step.length_step`` to
+``u_step.move_delta_*``, -18.1 ps). A variant of the first tree without the
+gate clones and their proxies (a copy of the settings without
+``gate_group_size``) stopped in hold repair at the maximum buffer count
+(``RSZ-0060``), so the clones stay.
+
+Global routing left no overflow in any layer (M4 15.6%, M6 4.0%, M7 1.8% of
+their resources), and read by channel stretch with
+``scripts/channel_usage.tcl`` it put at most 429 nets across the south channel
+over ``u_bank3``'s pins (M2 211, M4 167, M6 51) and 307 across the north one::
+
+   route: after global route setup SS -138.40 ps, hold FF -94.87 ps; after repair setup SS -33.21 ps, hold FF 8.10 ps
+
+The clock nets now take M4 to M6 with their non-default rules. The detailed
+router's passes went from 17,091 violations after the first to 3,126 after
+the second, mostly M2 and M3 spacing and end-of-line keep-outs.
