@@ -3,10 +3,16 @@ Integration notes
 
 This page is for the team that places Dollarbird-RCU in the processor. The
 block is one hard macro, ``rcu_top``, with four copies of the hardened bank
-partition and one sampling partition inside. It is delivered as GDS, an
-abstract LEF, Liberty views at SS, TT and FF, the final Verilog netlist, SPEF
-for each corner and the SDC of both modes. ``make`` rebuilds all of them from
-the repository.
+partition and one sampling partition inside. It comes in two revisions, with
+the core clock at 1,040 ps and at 1,000 ps. The second is made from the first
+by ECO rounds that keep the pins, outline, supply grid and clock tree. It is
+delivered as GDS, an abstract LEF, Liberty views at SS, TT and FF, the final
+Verilog netlist, SPEF for each corner and the SDC of both modes. ``make``
+rebuilds all of them from the repository.
+
+Note that the top level is not signed off yet at either period (see Sign-off
+status below). The partitions are, so every timing and IR figure on this page
+is a partition's, and the top's figures follow once its sign-off runs.
 
 Pins and layers
 ---------------
@@ -39,26 +45,112 @@ them. Each scan port is placed over the region that holds the register or
 partition pin it meets (``build/rcu_top/reports/scan_chains.txt`` lists the
 chains).
 
-The block routes on M1 to M7. The chip's top level owns every third M7 track:
-counting M7 tracks (pitch 64 nm) from the die's west edge, track ``3k + 2``
-carries no shape of the block, signal, supply or fill, and nothing of the
-block forces a wider spacing onto it. The supply pins ``VDD`` and ``VSS`` are
-the block's M7 straps, minimum-width wires on tracks ``3k`` and ``3k + 1``.
-The chip connects them from M8.
+Port budgets
+------------
+
+Each budget is the part of the period that the other side of a port may use,
+counted from the mean clock arrival at the block's registers. For an input it
+covers the neighbour's clock-to-output delay, wire and buffers up to the pin,
+and for an output the wire, buffers and setup time from the pin to the
+neighbour's register. The SDC measures the mean arrival while it is read and
+takes the register nearest to it as the reference pin of every port delay. The
+chip's clock must therefore reach the neighbouring registers at about the
+block's mean insertion delay, which the Liberty view gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max
+     - Output delay, max
+     - Load on outputs
+   * - ``ray_valid``, ``ray_data``, ``ray_ready``
+     - ``clk``
+     - 40% (416 ps, 400 ps at 1,000 ps)
+     - 40%
+     - 4 fF
+   * - ``result_ready``, ``result_valid``, ``result_data``
+     - ``clk``
+     - 50% (520 ps, 500 ps at 1,000 ps)
+     - 50%
+     - 8 fF
+   * - ``fill_valid``, ``fill_first``, ``fill_data``, ``fill_ready``
+     - ``clk_fill``
+     - 560 ps
+     - 560 ps
+     - 4 fF
+   * - ``scan_en``, ``scan_in[48:0]``, ``scan_out[48:0]``
+     - ``clk``
+     - 40%
+     - 50%
+     - 4 fF
+   * - ``scan_in[51:49]``, ``scan_out[51:49]``
+     - ``clk_fill``
+     - 40% (500 ps)
+     - 50% (625 ps)
+     - 4 fF
+
+Every input is taken as driven by a ``BUFx4_ASAP7_75t_R``. The minimum delay is
+0 on every port, so the block assumes that an input changes no earlier than
+the clock edge at its registers, and the hold time of a neighbour's register
+must be met by the chip's own wire after an output. In shift mode every port
+has 40% of the 10 ns period on either side. The reset pins have no budget
+against a clock (see below).
 
 Clocks and resets
 -----------------
 
-``clk`` is the core clock at 1,040 ps and ``clk_fill`` the fill clock at
-1,250 ps. They are asynchronous to each other, and every crossing inside the
-block is synchronized. ``rst_n`` and ``rst_fill_n`` are asynchronous and active
-low, and each must be held low for at least 8 cycles of both clocks. The
-interface page describes what each reset does to traffic in flight.
+.. list-table::
+   :header-rows: 1
 
-The port budgets assume the neighbours use 40% of the core period on the ray
-stream, 50% on the result stream and 560 ps on the fill stream, counted from
-the mean clock arrival at the block's registers. The block's own insertion
-delay is in its Liberty view.
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 1,040 ps, or 1,000 ps in the second revision
+     - 31.2 ps, or 30 ps
+     - 8 ps
+   * - ``clk_fill``
+     - 1,250 ps in both revisions
+     - 37.5 ps
+     - 8 ps
+
+Cell and net delays are derated by 5% each way for on-chip variation. The two
+clocks are asynchronous, and every crossing inside the block is synchronized,
+so the chip needs no phase or frequency relation between them. The
+constraints bound each crossing at 1,000 ps and check no hold across it.
+
+``rst_n`` and ``rst_fill_n`` are asynchronous and active low. Inside, each
+goes to a two-flop synchronizer in both clock domains, and the wire from the
+pin to those flops is bounded at 1,000 ps with no hold check, so the chip may
+assert and release a reset at any time. The interface document (Dollarbird-RCU
+interface, section Resets) describes what each reset does to traffic in
+flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Held low for at least
+     - After release
+   * - ``rst_n``
+     - rays in flight, results, configuration, fence register, fill FIFO,
+       loader and the indirection copies (the pool keeps its contents)
+     - 8 cycles of ``clk`` and 8 of ``clk_fill``
+     - ``ray_ready`` and ``fill_ready`` stay low while the indirection
+       copies are cleared, at most 300 ``clk`` cycles (plus two ``clk_fill``
+       cycles for ``fill_ready``)
+   * - ``rst_fill_n``
+     - fill FIFO and loader
+     - 8 cycles of ``clk`` and 8 of ``clk_fill``
+     - ``fill_ready`` is high again from the third rising ``clk_fill`` edge,
+       unless an indirection clear is running
+
+The minimum length is 10 ns in both revisions, set by the eight ``clk_fill``
+cycles. Asserting both resets together acts as ``rst_n``.
 
 Scan
 ----
@@ -90,18 +182,127 @@ The 52 chains are:
      - the top's own
      - ``clk_fill``
 
-The chains use ``SDFH`` flops, whose scan output is inverted, so a chain
-inverts the pattern once for each flop. The chain list with lengths and end
-points is written to ``build/<level>/reports/scan_chains.txt``.
+A chain of bits 0 to 27 enters its partition at the partition's ``scan_in`` of
+the same index and leaves from its ``scan_out``. The chains use ``SDFH``
+flops, whose scan output is inverted, so a chain inverts the pattern once for
+each flop. Each chain holds at most about 400 flops. In top back end 9 the
+top's own chains hold 364 or 365 flops (``clk``) and 351 or 352
+(``clk_fill``). The chain list with lengths and end points is written to
+``build/<level>/reports/scan_chains.txt``, and a shift must run for the
+longest chain of the three levels' lists.
 
-Power
------
+To shift, hold ``scan_en`` high, run both clocks at 10 ns or slower and give
+each chain its pattern on ``scan_in``, one bit a rising edge of the chain's
+clock. The top's scan ports stand on the north edge over the region that holds
+each chain's end, the west or the east one (see Pins and layers), so a chain
+port is never driven across the die. The own scan flush (Own checks, section
+Scan flush) shifts patterns through every chain of a netlist this way. It
+covers shift only. Capture has no check of its own.
 
-Static IR drop is budgeted at 2% per rail for the block, with 1.3% for the top
-level's grid and 0.7% for each partition, since their drops add. The SRAM
-macros are counted at 1.6 mW per ``fakeram_256x128`` and 0.9 mW per
-``fakeram_256x64``. The SRAM views are typical-only abstracts, so every
-figure that rests on them is an estimate.
+Supply pins and M7 tracks
+-------------------------
+
+The block routes on M1 to M7 and leaves M8 and above to the chip. The supply
+pins ``VDD`` and ``VSS`` are the top's M7 straps, which run the full height of
+the die. M7 tracks have a pitch of 0.064 um and are counted from the die's west
+edge, track ``k`` centred 0.016 + 0.064 k um from it. Each strap is a single
+minimum-width wire (0.032 um) on one track. A ``VDD`` and a ``VSS`` strap
+stand on the neighbouring tracks ``3k`` and ``3k + 1``, and the pair repeats
+every 48 tracks (3.072 um), starting on tracks 18 and 19. The chip connects
+to them from M8. Inside, the partitions' supply pins are their own M6 straps,
+which the top joins from M7.
+
+Every track ``3k + 2`` belongs to the chip, which leaves it one M7 track in
+three across the whole block, 0.192 um apart and the first 0.144 um from the
+west edge. The block puts no shape on those tracks, whether signal, supply or
+fill. Its own M7 signal wires use tracks ``3k`` and ``3k + 1`` only, because
+the route stage keeps only those in the M7 track grid, and the finish stage
+stops on any M7 signal wire found on a track ``3k + 2``. The straps are
+minimum width and the clock nets stay on M4 to M6, so nothing of the block
+forces a wider spacing onto the chip's tracks.
+
+IR drop
+-------
+
+Static IR drop is budgeted at 2% per rail for the block. The top level's grid
+takes 1.3% and each partition 0.7%, since a partition's drop adds to the
+top's at its supply pins. The SRAM macros are counted at 1.6 mW per
+``fakeram_256x128`` and 0.9 mW per ``fakeram_256x64``. The SRAM views are
+typical-only abstracts, so every figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - 1,040 ps
+     - 1,000 ps
+   * - ``rcu_bank``
+     - 0.7%
+     - 0.397% (bank sign-off 8)
+     - 0.41% (bank 1,000 ps sign-off 2)
+   * - ``rcu_sample``
+     - 0.7%
+     - 0.295% (sampling sign-off 8)
+     - 0.31% (sampling 1,000 ps sign-off 1)
+   * - ``rcu_top``
+     - 1.3%
+     - not measured on this floorplan
+     - not measured
+
+Revisions
+---------
+
+The first revision runs ``clk`` at 1,040 ps and is built by the flow from
+synthesis to GDS. The second runs it at 1,000 ps and is made by ECO rounds on
+the routed 1,040 ps databases, each level starting from its own signed-off
+1,040 ps layout. A round may add or move at most 3% of a level's cells over
+all its rounds. Everything else stays as it is, and the 1,000 ps sign-off
+compares each level with its 1,040 ps database: ports, pins and their order,
+outline, logic and clock tree must be equal. A separate check compares the
+supply grid and the macros. For the chip the two revisions therefore have the
+same pins, outline, supply grid and clock tree. They differ in the timing
+views, and in the netlist and GDS by the swapped cells.
+
+So far each partition has had one round, of threshold swaps only. Cells on
+the failing paths were swapped one flavour faster (RVT to LVT, LVT to SLVT),
+and no cell was added or moved and no wire changed in either partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 1,040 ps
+     - 1,000 ps
+   * - ``rcu_bank``
+     - +13.7 ps setup at SS, +5.1 ps hold at FF (bank sign-off 8)
+     - +5.7 ps, +5.1 ps, 64 cells swapped (bank 1,000 ps sign-off 2)
+   * - ``rcu_sample``
+     - +11.8 ps, +4.6 ps (sampling sign-off 8)
+     - +5.2 ps, +4.6 ps, 273 cells swapped (sampling 1,000 ps sign-off 1)
+   * - ``rcu_top``
+     - not signed off
+     - no round yet, not signed off
+
+In the top's 1,000 ps constraints only the core period, its setup uncertainty
+and the budgets that follow the period change. ``clk_fill``, the fill ports'
+560 ps and the whole shift mode stay as in the first revision.
+
+Sign-off status
+---------------
+
+The block is not signed off at either period. Both partitions pass a full
+sign-off run at 1,040 ps and at 1,000 ps (bank sign-off 8, sampling sign-off
+8, bank 1,000 ps sign-off 2 and sampling 1,000 ps sign-off 1). The top has no
+sign-off run on the current floorplan. Its 1,040 ps layout is still in
+detailed routing (top back end 9), and its 1,000 ps round can only start from
+that layout once it is signed off. The last sign-off run of the top was on an
+earlier floorplan and failed.
+
+Until the top passes, none of the following is verified: the top's setup and
+hold at its registers and ports, its clock skew at the ports, its IR drop,
+DRC and LVS of the whole block, the M7 reservation on the routed top, the scan
+flush and the reset run on the top's netlist, and the top's hand-off files.
 
 Hand-off files
 --------------
@@ -173,3 +374,24 @@ the ICG cells has a ``when`` condition on ``ENA`` and ``SE``. With ``scan_en``
 held high in shift mode, OpenSTA then times no path from or to a flop behind a
 clock gate. Sign-off reads the SEQ files with that condition removed, and
 shift-mode timing of the hand-off files must do the same.
+
+The 1,000 ps revision has views of the partitions only so far, for the top's
+ECO round. They are written from each partition's last round, in the flow's
+views stage with the partition's 1,000 ps functional constraints, and there is
+no 1,000 ps netlist, SPEF or SDC hand-off and none of the top yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Built by
+   * - ``build/eco/<partition>/final.gds``
+     - 1,000 ps layout, with its database and DEF
+     - ``make eco-<partition>``
+   * - ``build/eco/views/<partition>.lef``
+     - abstract of the 1,000 ps layout
+     - ``make eco-views-<partition>``
+   * - ``build/eco/views/<partition>_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model at each corner
+     - ``make eco-views-<partition>``
