@@ -162,10 +162,18 @@ database.
      - bank 52%, sampling partition 58%
      - floorplan check
    * - channel width at the top
-     - at most 12 um
+     - at most 12 um for every gap between two hardened blocks and every
+       other gap between a block and the die edge, the two regions aside
      - floorplan check
-   * - pin sides and layers
-     - as in the plan
+   * - density of the top's regions
+     - cells at most 60% of the region's rows
+     - floorplan check
+   * - pin sides, groups and layers
+     - as in the plan: the bank's group on its south edge in its order, the
+       sampling partition's response pins exactly opposite each bank copy's
+     - floorplan check
+   * - flops per scan chain
+     - at most about 400 in each clock domain
      - floorplan check
    * - macro and partition orientation
      - as in the plan
@@ -193,8 +201,8 @@ fault.
 
 The floorplan check has a selftest of its own, ``check-floorplan-selftest``,
 which runs in CI for the bank: the bank's placed database with one voxel
-macro flipped and one scan flop's ``SE`` fed through an inverter from
-``scan_en`` must fail on both. Its top half needs the placed top, with the
+macro flipped, one scan flop's ``SE`` fed through an inverter from
+``scan_en`` and two response pins swapped must fail on all three. Its top half needs the placed top, with the
 outline stretched 3%.
 
 A partition must have no M7 shape at all. At the top, the check looks at
