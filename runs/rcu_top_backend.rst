@@ -573,3 +573,19 @@ over ``u_bank3``'s pins (M2 211, M4 167, M6 51) and 307 across the north one::
 The clock nets now take M4 to M6 with their non-default rules. The detailed
 router's passes went from 17,091 violations after the first to 3,126 after
 the second, mostly M2 and M3 spacing and end-of-line keep-outs.
+
+The router did not converge. After its fifth pass it stayed between 32 and
+127 violations for another 35 passes, most of them on M4 to M6 (M5 spacing
+and shorts, V4 cut spacing, M4 end-of-line keep-outs), and its optimization
+passes took 13 to 15 minutes each from the 26th on::
+
+   17091. 3126. 2716. 271. 106. 99. 80. 79. 79. 51. 51. 34. 34. 32. 32. 32. 32.
+   96. 56. 56. 55. 55. 36. 36. 36. 113. 75. 71. 71. 49. 127. 70. 55. 55. 55. 55.
+   38. 38. 117.
+
+The route stage writes its violation report only at the end, so where the
+last violations lie was not read in this run. The layers point at the pin
+groups, where the banks' pins stand on every M5 track, but that is not
+shown. A probe of six router passes on the same global route, with a report
+every two passes, was started to place them. Back end 9 has no finished
+database and no sign-off run.
