@@ -587,5 +587,7 @@ The route stage writes its violation report only at the end, so where the
 last violations lie was not read in this run. The layers point at the pin
 groups, where the banks' pins stand on every M5 track, but that is not
 shown. A probe of six router passes on the same global route, with a report
-every two passes, was started to place them. Back end 9 has no finished
-database and no sign-off run.
+every two passes, was started to place them and stopped during its first
+pass, to leave the machine to the route itself, which by then was in its
+58th pass with 106 violations and passes of over 20 minutes. Back end 9 has
+no finished database and no sign-off run.
