@@ -208,3 +208,20 @@ that test or run does not exist yet, the row says so and gives the reason.
        placed in sampling place 2), the target check's utilization figure
        and the locked core-area goal of the sampling partition's limits (at
        most 7,350 um2, 2% over the core that 58% gives).
+   * - R19
+     - high
+     - The top's M5 straps (a pair every 5.4 um) cross the channels beside
+       the bar and end on the partitions' edges, where the pins take every
+       M5 track, and the pin placer and the scan stage put ports on the
+       straps' ends at the die's edges. Such a pin and strap can't both be
+       legal, whatever the router does: after six passes every one of the
+       router's 80 violations on top back end 9 stood at a pin, 46 of them
+       naming a supply net.
+     - The top's placement stage takes the M5 straps off the pin stretches
+       and within 1 um of the west and east edges, the pin placer leaves the
+       straps' bands out, the scan stage keeps scan ports two tracks clear of
+       them, and placement stops if a port lies within 0.1 um of a strap of
+       its layer.
+     - The router probe of back end 9 (runs: Top back end, router probe),
+       the placement guard, seen to stop on 12 ports of back end 9's grid,
+       and top back end 10's detailed route. Open until that route is read.

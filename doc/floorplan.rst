@@ -406,3 +406,20 @@ and adds M7 straps, which are minimum-width wires on M7 tracks ``3k`` and
 for the chip's own buses. In the channels the grid takes about a third of the
 M4 tracks and 15 to 20% of the M6 tracks (see Track budget). The IR budget is
 1.3% for the top's grid and 0.7% for each partition.
+
+Over the pin stretches the top has no M5 straps. Where a channel meets the
+bank rows and the bar, from 0.5 um west of the first bank pin to 0.5 um east
+of the last (177.532 to 210.140 um in both channels), every M5 track carries a
+partition pin, and each response crosses the channel straight on M5. A strap
+there would end on the partitions' edges on the tracks of the pins under it.
+In top back end 9 the router's violations at the pin groups stood at the
+straps' x (178.6, 184.0, 189.4 and 200.2 um, in its second pass), and its last
+few dozen violations did not clear in 50 more passes. So the top's placement
+stage takes those straps and their vias off (12 straps in each channel, with
+the VSS strap that ran through the gap between the copies of a row). The M2
+rails there are fed from the straps on either side (at 173.0 to 173.4 um and
+210.8 to 211.2 um, read from the power grid database), and only repair's
+repeaters may stand on them, since the channel's soft blockage keeps global
+placement out. A hard blockage over the stretch is not used: the rows' taps
+stand inside it, and placement's checks stop on them (``DPL-0033``)
+(``flow/place_rcu_top.tcl``).

@@ -26,6 +26,181 @@ foreach name {north_channel south_channel} {
   [odb::dbBlockage_create $block {*}[dict get $areas $name]] setSoft
 }
 
+# Pin stretches
+# Where the channels meet the bank rows and the bar, the partitions' signal pins
+# stand on every M5 track, and each response crosses the channel straight on M5.
+# The core grid's M5 straps (5.4 um pitch) crossed the channels there too, ending at
+# the partitions' edges on the tracks of the pins under them: in top back end 9 the
+# router's violations at the pin groups stood at the straps' x (178.6, 184.0, 189.4,
+# 200.2 um in its second pass), and the last ones would not clear. So the M5 straps
+# over each stretch of pins, with their vias, are taken off here, before any cell is
+# placed. The rails there are fed from the straps on either side. The channel's soft
+# blockage keeps global placement out, so only repair's repeaters may stand there; a
+# hard blockage is not used, since the row's taps stand inside it (DPL-0033).
+set tech [[ord::get_db] getTech]
+set m5 [$tech findLayer M5]
+set stretch_margin 500
+set stretch_merge 5000
+set straps_removed 0
+set vias_removed 0
+foreach name {south_channel north_channel} {
+  lassign [dict get $areas $name] cx1 cy1 cx2 cy2
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      if {[$box yMax] >= $cy1 && [$box yMin] <= $cy2 && [$box xMax] > $cx1 && [$box xMin] < $cx2} {
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set stretches {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span x1 x2
+    if {[llength $stretches] && $x1 - [lindex $stretches end 1] <= $stretch_merge} {
+      lset stretches end 1 [expr {max([lindex $stretches end 1], $x2)}]
+    } else {
+      lappend stretches [list $x1 $x2]
+    }
+  }
+  foreach stretch $stretches {
+    lassign $stretch x1 x2
+    set x1 [expr {$x1 - $stretch_margin}]
+    set x2 [expr {$x2 + $stretch_margin}]
+    set straps {}
+    set vias {}
+    foreach net_name {VDD VSS} {
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+          if {![$wire isVia] && [$wire getTechLayer] eq $m5 && [$wire xMax] > $x1 && [$wire xMin] < $x2 &&
+              [$wire yMax] > $cy1 && [$wire yMin] < $cy2} {
+            lappend straps $wire
+          }
+        }
+      }
+    }
+    foreach net_name {VDD VSS} {
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+          if {![$wire isVia]} {
+            continue
+          }
+          set via [$wire getBlockVia]
+          set via [expr {$via eq "NULL" ? [$wire getTechVia] : $via}]
+          if {[[$via getBottomLayer] getName] eq "M1"} {
+            continue
+          }
+          set vx [expr {([$wire xMin] + [$wire xMax]) / 2}]
+          set vy [expr {([$wire yMin] + [$wire yMax]) / 2}]
+          foreach strap $straps {
+            if {$vx >= [$strap xMin] && $vx <= [$strap xMax] && $vy >= [$strap yMin] && $vy <= [$strap yMax]} {
+              lappend vias $wire
+              break
+            }
+          }
+        }
+      }
+    }
+    foreach wire [concat $vias $straps] {
+      odb::dbSBox_destroy $wire
+    }
+    incr straps_removed [llength $straps]
+    incr vias_removed [llength $vias]
+    puts [format "place: %s pin stretch %.3f to %.3f um, %d M5 straps and %d vias taken off" \
+      $name [expr {$x1 / 1e3}] [expr {$x2 / 1e3}] [llength $straps] [llength $vias]]
+  }
+}
+if {$straps_removed == 0} {
+  error "place: no M5 strap found over the partitions' pin stretches"
+}
+
+# West and east edges
+# The rays enter and the results leave on M4 at the west and east edges. The first
+# M5 pair stood 0.24 um inside the west edge, and its via stacks put an M4 pad on
+# every rail there, across the rays' wires: in top back end 9 the router's last
+# violations on the west edge stood between the rays' pins and that pair. A pair
+# within 1 um of either edge is taken off with its vias; the rails there are fed
+# from the next pair, 5.4 um in.
+set die_box [$block getDieArea]
+set edge_straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $m5 &&
+          ([$wire xMin] < [$die_box xMin] + 1000 || [$wire xMax] > [$die_box xMax] - 1000)} {
+        lappend edge_straps $wire
+      }
+    }
+  }
+}
+set edge_vias {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        continue
+      }
+      set via [$wire getBlockVia]
+      set via [expr {$via eq "NULL" ? [$wire getTechVia] : $via}]
+      if {[[$via getBottomLayer] getName] eq "M1"} {
+        continue
+      }
+      set vx [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      set vy [expr {([$wire yMin] + [$wire yMax]) / 2}]
+      foreach strap $edge_straps {
+        if {$vx >= [$strap xMin] && $vx <= [$strap xMax] && $vy >= [$strap yMin] && $vy <= [$strap yMax]} {
+          lappend edge_vias $wire
+          break
+        }
+      }
+    }
+  }
+}
+foreach wire [concat $edge_vias $edge_straps] {
+  odb::dbSBox_destroy $wire
+}
+puts "place: [llength $edge_straps] M5 straps and [llength $edge_vias] vias taken off within 1 um of the west and east edges"
+
+# No port may stand within 0.1 um of a strap of its own layer (see the pins script)
+set supply_boxes {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] in {M4 M5 M6}} {
+        lappend supply_boxes [list [[$wire getTechLayer] getName] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+}
+set near_straps {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      foreach strap $supply_boxes {
+        lassign $strap strap_layer x1 y1 x2 y2
+        if {$strap_layer eq $layer && [$box xMax] + 100 > $x1 && [$box xMin] - 100 < $x2 &&
+            [$box yMax] + 100 > $y1 && [$box yMin] - 100 < $y2} {
+          lappend near_straps [$bterm getName]
+          break
+        }
+      }
+    }
+  }
+}
+if {[llength $near_straps]} {
+  error "place: [llength $near_straps] ports within 0.1 um of a supply strap: [lrange $near_straps 0 9]"
+}
+
 # Cell area and registers of each unit in each area, after placement
 proc report_areas {file_name} {
   global areas

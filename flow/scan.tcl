@@ -242,7 +242,9 @@ puts [exec cat $reports/scan_chains.txt]
 # partition pin that each port meets. With every scan port over the west region, a
 # chain that ended in the east region ran its last register across the die to its
 # port and missed the output budget by 303.3 ps after the tree (top back end 9).
-# The ports keep clear of the tracks of the other pins on that edge.
+# The ports keep clear of the tracks of the other pins on that edge, and of the M5
+# supply straps that reach it by two tracks (in top back end 9 ports placed beside
+# a strap's end left violations that the router could not clear).
 if {$level eq "rcu_top"} {
   set die [$block getDieArea]
   set row_west [[[$block findInst u_bank0] getBBox] xMin]
@@ -251,6 +253,16 @@ if {$level eq "rcu_top"} {
   set m5 [[$db getTech] findLayer M5]
   set ends [dict create west {} east {}]
   set taken {}
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [$wire getTechLayer] eq $m5 && [$wire yMax] >= [$die yMax] - 1000} {
+          lappend straps [list [$wire xMin] [$wire xMax]]
+        }
+      }
+    }
+  }
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {![regexp {^scan_(in|out)\[[0-9]+\]$} $name]} {
@@ -289,6 +301,11 @@ if {$level eq "rcu_top"} {
         set clear [expr {$x ni $used}]
         foreach other $taken {
           if {abs($other - $x) < 2 * $track} {
+            set clear 0
+          }
+        }
+        foreach strap $straps {
+          if {$x > [lindex $strap 0] - 2 * $track && $x < [lindex $strap 1] + 2 * $track} {
             set clear 0
           }
         }

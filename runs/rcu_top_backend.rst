@@ -591,3 +591,77 @@ every two passes, was started to place them and stopped during its first
 pass, to leave the machine to the route itself, which by then was in its
 58th pass with 106 violations and passes of over 20 minutes. Back end 9 has
 no finished database and no sign-off run.
+
+Back end 9, router probe: where the last violations lie
+-------------------------------------------------------
+
+A probe ran the detailed router on back end 9's global-route database
+(``build/rcu_top/groute.odb``) for seven passes (0 to 6) at 12 threads, with a
+violation report after every pass, and was read by location. It gave the
+same counts as the route stage at 8 threads (17,091, 3,126, 2,716, 271, 106,
+99, 80). By place, from the reports of passes 1 to 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Pin stretches (177 to 211 um, beside the bar)
+     - West edge (x < 1.5 um)
+     - North edge (y > 234 um)
+     - South edge (y < 1 um)
+     - Elsewhere
+     - Naming VDD or VSS
+   * - 1
+     - 3,126
+     - 232
+     - 123
+     - 24
+     - 21
+     - 2,726
+     - 903
+   * - 3
+     - 271
+     - 77
+     - 78
+     - 12
+     - 15
+     - 89
+     - 114
+   * - 6
+     - 80
+     - 40
+     - 13
+     - 12
+     - 15
+     - 0
+     - 46
+
+After the sixth pass every violation stood at a pin of the top or of a
+partition, and more than half named a supply net:
+
+- Pin stretches: at x 178 to 179, 184, 189 to 190, 200 and 205 um, which are
+  the x of the top's M5 straps (a VSS and VDD pair every 5.4 um, e.g. 178.44
+  to 178.56 and 178.632 to 178.752 um). In the channels the straps end on the
+  banks' and the bar's edges, on the tracks of the partitions' pins, which
+  take every M5 track there; a response that meets a strap cannot cross
+  straight. Examples: ``Short M5 grd_z[38] VDD`` at (178.751, 103.813),
+  ``Lef58CutSpacingTable V4 grd_z[39] VDD`` at (178.675, 103.962).
+- North edge: scan ports placed on or beside M5 straps' ends
+  (``Metal Spacing M5 scan_in[3] VSS`` at x 16.512, ``scan_out[33] VDD`` at
+  5.784 um).
+- South edge: fill ports on or beside the straps at 356.64 to 356.95 um
+  (``fill_data[37]``, ``fill_data[111]``, ``rst_fill_n``).
+- West edge: the rays' pins, placed by the pin placer on every M4 track in
+  one 3 um group (y 112.9 to 115.9 um), beside the first M5 pair at 0.24 to
+  0.552 um with a via stack to every rail (``ray_data[39]``, ``ray_ready``,
+  ``ray_data[29]`` against ``VDD``).
+
+None of these can be cleared by the router, since both shapes are fixed.
+Placement 35 therefore takes the M5 straps off the pin stretches and within
+1 um of the west and east edges, the pin placer leaves the straps' bands out
+on every edge and takes every second track, and the scan stage keeps scan
+ports two tracks clear of the M5 straps; the placement stage stops if a port
+is within 0.1 um of a strap of its layer (on back end 9's grid and pins it
+stops on 12 ports: ``fill_data[106]``, ``fill_data[111]``, ``fill_data[37]``,
+``rst_fill_n``, ``scan_in[12]`` and others).
