@@ -116,10 +116,13 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Full sign-off, outside CI: every level from synthesis to GDS, the sign-off command at
-# each level (partitions first, since the top reads their views), then the own checks.
+# each level (partitions first, since the top reads their views), the 1,000 ps revision's
+# ECO rounds, sign-off and grid checks at each level, then the own checks.
 # Every step runs even after another failed, and the last line counts them.
-SIGNOFF_STEPS := signoff-rcu_bank signoff-rcu_sample signoff-rcu_top check-floorplan \
-  check-floorplan-selftest own-checks own-checks-selftest
+SIGNOFF_STEPS := signoff-rcu_bank signoff-rcu_sample signoff-rcu_top \
+  eco-signoff-rcu_bank eco-signoff-rcu_sample eco-signoff-rcu_top \
+  eco-check-rcu_bank eco-check-rcu_sample eco-check-rcu_top eco-check-selftest \
+  check-floorplan check-floorplan-selftest own-checks own-checks-selftest
 
 .PHONY: signoff
 signoff:

@@ -54,7 +54,10 @@ $(addprefix eco-,$(ECO_LEVELS)): eco-%: $(ECO_DIR)/%/final.odb
 # gathered in $(ECO_DIR)/views. The views stage drops set_driving_cell by reading the
 # SDC's lines, so it gets the 1,000 ps SDC with the 1,040 ps file written out in place
 # of the line that sources it.
-$(addprefix eco-views-,$(ECO_PARTITIONS)): eco-views-%: eco-%
+$(addprefix eco-views-,$(ECO_PARTITIONS)): eco-views-%: $(ECO_DIR)/views/%.lef
+
+$(addprefix $(ECO_DIR)/views/,$(addsuffix .lef,$(ECO_PARTITIONS))): $(ECO_DIR)/views/%.lef: \
+    $(ECO_DIR)/%/final.odb eco/views.tcl constraints/%_1000.func.sdc constraints/%.func.sdc
 	@mkdir -p $(ECO_DIR)/views
 	@sed -e '/^source constraints\/$*.func.sdc$$/{r constraints/$*.func.sdc' -e 'd}' \
 	  constraints/$*_1000.func.sdc > $(ECO_DIR)/$*/$*_1000.views.sdc
@@ -67,6 +70,11 @@ $(addprefix eco-views-,$(ECO_PARTITIONS)): eco-views-%: eco-%
 	    || { tail -n 20 $(ECO_DIR)/$*/views_$$corner.log; exit 1; }; \
 	done
 	cp $(ECO_DIR)/$*/final_views/$*_{ss,tt,ff}.lib $(ECO_DIR)/$*/final_views/$*.lef $(ECO_DIR)/views/
+
+# The top's rounds and sign-off read the partitions' 1,000 ps views
+eco_top_views := $(addprefix $(ECO_DIR)/views/,$(addsuffix .lef,$(ECO_PARTITIONS)))
+$(foreach round,$(firstword $(eco_rounds_rcu_top)),$(eval $(ECO_DIR)/rcu_top/round$(round).odb: $(eco_top_views)))
+eco-signoff-rcu_top: $(eco_top_views)
 
 # Full sign-off of the 1,000 ps revision; it takes a while, so start it in the background
 $(addprefix eco-signoff-,$(ECO_LEVELS)): eco-signoff-%: eco-%

@@ -665,3 +665,54 @@ ports two tracks clear of the M5 straps; the placement stage stops if a port
 is within 0.1 um of a strap of its layer (on back end 9's grid and pins it
 stops on 12 ports: ``fill_data[106]``, ``fill_data[111]``, ``fill_data[37]``,
 ``rst_fill_n``, ``scan_in[12]`` and others).
+
+Back end 10: place 35, straps off the pin stretches
+----------------------------------------------------
+
+Top place 35 (commit 59930d6) is place 34 with the changes that the router
+probe called for: the pin placer leaves out the supply straps' bands and
+takes every second track, the placement stage takes the M5 straps off the pin
+stretches and the west edge, and the scan stage keeps its ports two tracks
+clear of the straps::
+
+   place: south_channel pin stretch 177.532 to 210.140 um, 12 M5 straps and 863 vias taken off
+   place: north_channel pin stretch 177.532 to 210.140 um, 12 M5 straps and 851 vias taken off
+   place: 2 M5 straps and 2701 vias taken off within 1 um of the west and east edges
+   wns_ps 1.0   tns_ps 0.0   instances 33480
+   west_region 3413 um2 43%, east_region 1821 um2 34%
+
+The floorplan check passes on it (1,549 checks). The scan stage placed 83
+ports over the west region and 21 over the east one, with 308 port buffers.
+
+The tree stage ended at -21.85 ps setup at SS and -37.93 ps hold at FF
+(1,783 gate clones of 94 gates; leaves' mean latency 614 to 771 ps against a
+target of 639 ps, 41,093 instances). The worst hold paths were the rays'
+input ports into the ray input's registers (``ray_data[126]`` to
+``u_input.held_kind[0]``, capture clock 384.2 ps against 327.7 ps of mean
+arrival at FF).
+
+Global routing left no overflow (M2 29.3%, M4 15.1%, M5 14.1%, M6 3.6%, M7
+1.6% of their resources). Repair on its parasitics::
+
+   route: after global route setup SS -92.52 ps, hold FF -84.48 ps; after repair setup SS -47.29 ps, hold FF 4.78 ps
+   route: timing too far off for detailed routing (setup SS -47.29 ps, hold FF 4.78 ps)
+
+The stage stopped at its setup floor of -40 ps. The worst path is an input
+port into the ray input: ``ray_data[127]`` to ``u_input.ray_ready``, whose
+external delay counts from the clock's mean arrival (715.7 ps at SS) while
+the capturing register's clock comes at 600.1 ps, with three hold buffers
+that the input's other register (``held_kind[1]``, late at FF) needed. The
+step unit's ``length_step`` to ``move_delta_*`` follows at -39.8 ps, and the
+queue's ``result_ready`` inputs at -29.9 ps.
+
+The stage's detailed route then ran on its saved global-route database
+(``groute.odb``) with the floor at -50 ps, by the route stage's own
+detailed-route steps in a session of their own (``route_detail``; the
+stage's stamp was written for its unchanged inputs). The router converged in
+eight passes, in 58 minutes at 8 threads::
+
+   17180. 2936. 1943. 59. 16. 12. 12. 0.
+   drc_markers 0   instances 43098
+
+Back end 9 on the same floorplan with the straps in place had stood at 271,
+106, 99 and 80 after the same passes, and was still at 106 in its 58th.
