@@ -134,8 +134,11 @@ if {$routed_hold < 0 || $routed_setup < $setup_target} {
   # A hold buffer legalized against a routed flop took away its SE pin's last
   # access point (DRT-1231 on the bank), so new and resized cells keep a site
   # clear each side.
+  # On the top one site was not enough: a hold buffer left a flop's SE pin without an
+  # access point in top back end 10 (DRT-1231), so the top keeps two.
+  set padding [expr {$level eq "rcu_top" ? 2 : 1}]
   if {[llength $added]} {
-    set_placement_padding -instances $added -left 1 -right 1
+    set_placement_padding -instances $added -left $padding -right $padding
   }
   legalize
   foreach inst $held {
@@ -195,7 +198,13 @@ if {$routed_hold < 0 || $routed_setup < $setup_target} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
       error "finish: DRT-1231 on [lindex $found end-1]/[lindex $found end], whose net has no wires to take away"
     }
+    # The net gets a global route again, as the round's own nets did. In top back end 10
+    # the router, run again on such a net without one, stayed at 1,990 violations from
+    # its fourth pass to its fourteenth, where the stage was stopped (the report of
+    # where they lay is written only at the end, so the cause was not read).
+    global_route -start_incremental
     odb::dbWire_destroy [[$iterm getNet] getWire]
+    global_route -end_incremental
     puts "finish: DRT-1231 on [lindex $found end-1]/[lindex $found end], net [[$iterm getNet] getName] routed again"
   }
 }

@@ -716,3 +716,22 @@ eight passes, in 58 minutes at 8 threads::
 
 Back end 9 on the same floorplan with the straps in place had stood at 271,
 106, 99 and 80 after the same passes, and was still at 106 in its 58th.
+
+The finish stage's first run on back end 10's route found, on extracted
+parasitics, 31 setup endpoints (worst -30.9 ps at a clock gate clone's
+enable in the ray table) and 30 hold endpoints (worst -3.1 ps), and its ECO
+round resized 59 cells (21 up, 38 threshold swaps), swapped pins on 10 and
+added 29 hold buffers::
+
+   finish: 133 new or resized cells, 34 cells swapped in place
+   finish: ECO round changed or added 167 cells and routes 271 nets again
+   [ERROR DRT-1231] Pin u_table.entry\[7\].u_entry.dir_x\[10\]/SE does not have access point
+   finish: DRT-1231 on u_table.entry\[7\].u_entry.dir_x\[10\]/SE, net net6793 routed again
+
+After the retry the router went 4,743, 2,170, 2,126, 1,997 and then stayed
+at 1,990 violations for ten passes (shorts on M2 to M7 and end-of-line
+keep-outs). The stage writes its violation report only at the end, so where
+they lay was not read; it was stopped there. The retry had taken the SE
+net's wires away without giving it a global route, and the new cells kept
+one site clear on each side. The finish stage now gives such a net a global
+route again, and on the top the new cells keep two sites clear.
