@@ -198,13 +198,19 @@ if {$routed_hold < 0 || $routed_setup < $setup_target} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
       error "finish: DRT-1231 on [lindex $found end-1]/[lindex $found end], whose net has no wires to take away"
     }
-    # The net gets a global route again, as the round's own nets did. In top back end 10
-    # the router, run again on such a net without one, stayed at 1,990 violations from
-    # its fourth pass to its fourteenth, where the stage was stopped (the report of
-    # where they lay is written only at the end, so the cause was not read).
-    global_route -start_incremental
+    # On the top the net gets a global route again, as the round's own nets did. In top
+    # back end 10 the router, run again on such a net without one, stayed at 1,990
+    # violations from its fourth pass to its fourteenth, where the stage was stopped (the
+    # report of where they lay is written only at the end, so the cause was not read).
+    # The sampling partition takes this retry without it (on u_normal.half_unit[45]/SE)
+    # and its router converges (sampling sign-off 8), so it keeps its database.
+    if {$level eq "rcu_top"} {
+      global_route -start_incremental
+    }
     odb::dbWire_destroy [[$iterm getNet] getWire]
-    global_route -end_incremental
+    if {$level eq "rcu_top"} {
+      global_route -end_incremental
+    }
     puts "finish: DRT-1231 on [lindex $found end-1]/[lindex $found end], net [[$iterm getNet] getName] routed again"
   }
 }
