@@ -423,3 +423,14 @@ repeaters may stand on them, since the channel's soft blockage keeps global
 placement out. A hard blockage over the stretch is not used: the rows' taps
 stand inside it, and placement's checks stop on them (``DPL-0033``)
 (``flow/place_rcu_top.tcl``).
+
+The same probe found the top's own ports standing on or beside the straps'
+ends at the die's edges (scan ports on the north edge, fill ports on the
+south edge), and the rays' pins in one 3 um group on every M4 track at the
+west edge, across the via stacks of an M5 pair 0.24 um inside it. So the pin
+placer leaves the straps' bands out on every edge (0.1 um each side of the M5
+pairs on the north and south edges and of the M6 pairs on the west and east
+edges) and takes every second track, the scan stage keeps its ports two
+tracks clear of the M5 straps, the M5 pair within 1 um of the west edge is
+taken off with its vias, and the placement stage stops if a port lies within
+0.1 um of a strap of its layer.

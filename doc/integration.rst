@@ -43,7 +43,13 @@ Pins and layers
 The bank rows reach the north and south edges of the die, so no pin sits over
 them. Each scan port is placed over the region that holds the register or
 partition pin it meets (``build/rcu_top/reports/scan_chains.txt`` lists the
-chains).
+chains). The ports take every second track of their layer, and none stands
+within 0.1 um of the block's own supply straps at the edge: on the north and
+south edges the bands 0.14 to 0.652 um from every multiple of 5.4 um
+(counted from the die's west edge) are free of ports, and on the west and
+east edges the bands 0.269 to 1.141 um from every multiple of 5.4 um
+(counted from the die's south edge). The exact positions are in the hand-off
+LEF and DEF.
 
 Port budgets
 ------------
