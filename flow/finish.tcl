@@ -68,8 +68,18 @@ set eco_cells 0
 # shortened) is repaired here: slew and capacitance with a margin, then setup, then
 # hold. Only new and resized cells may move; every net whose connections changed,
 # or that touches a cell that moved, loses its wires and is routed again.
+#
+# The top leaves the round out. On top back end 10 (0 router violations after the route
+# stage) the round changed 167 cells and 271 nets twice, and both times the router then
+# stopped improving: at 1,990 violations for ten passes, and, with the freed net's
+# global route, at 2,182 to 2,197 for eleven, when the stage was stopped. Its
+# misses stay for the sign-off run to report, and for an ECO stage of their own.
 set setup_target [expr {[info exists finish_setup_margin_ps] ? $finish_setup_margin_ps : 10}]
-if {$routed_hold < 0 || $routed_setup < $setup_target} {
+set eco_round [expr {$level ne "rcu_top" && ($routed_hold < 0 || $routed_setup < $setup_target)}]
+if {$level eq "rcu_top"} {
+  puts "finish: the top leaves the ECO round out (setup at SS $routed_setup ps, hold at FF $routed_hold ps)"
+}
+if {$eco_round} {
   proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
   }

@@ -735,3 +735,13 @@ they lay was not read; it was stopped there. The retry had taken the SE
 net's wires away without giving it a global route, and the new cells kept
 one site clear on each side. The finish stage now gives such a net a global
 route again, and on the top the new cells keep two sites clear.
+
+The second finish run (commit 0b25139) took the same round and met the same
+``DRT-1231``. The retry's global route made the router start over on the
+whole design (19,523 violations after its first pass), and it went 4,939,
+4,241, 2,281, 2,205 and then stayed between 2,182 and 2,197 for nine passes
+(shorts on M2 to M7, end-of-line keep-outs), when the stage was stopped. The
+cause was not read: the stage writes its report only at the end. The route
+stage's own database has no violation, so the top's finish stage now leaves
+the ECO round out (commit after 0b25139), and its timing misses are left for
+the sign-off run to report.
