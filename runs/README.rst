@@ -791,6 +791,50 @@ layout pictures are the ``.png`` files beside it.
      -
      - 88,488 die, 41,777 instances
      - rcu_top_backend.rst
+   * - rcu_top
+     - back end 9, route and router probe
+     - 93e70d8
+     - global route without overflow; detailed route stopped in its 58th pass (106 violations); probe: all last 80 at pins beside M5 straps
+     - -33.2
+     -
+     - +8.1
+     - 0
+     - 106
+     - 88,488 die
+     - rcu_top_backend.rst
+   * - rcu_top
+     - place 35 and back end 10 (straps off the pin stretches)
+     - 59930d6
+     - placement +1.0 ps; tree -21.9 / -37.9; route stage: 0 overflow, detailed route 0 violations in eight passes
+     - -47.3
+     -
+     - +4.8
+     - 0
+     - 0
+     - 88,488 die, 43,098 instances
+     - rcu_top_backend.rst
+   * - rcu_top
+     - back end 10, finish with its ECO round (two runs)
+     - 0172538, 0b25139
+     - stopped: router stuck at 1,990 and 2,182 violations after the round
+     - -30.9
+     -
+     - -3.1
+     -
+     - 1,990
+     - 88,488 die
+     - rcu_top_backend.rst
+   * - rcu_top
+     - back end 10 finish without the round, top sign-off 4 (recorded)
+     - ba63d81
+     - full sign-off: fails slack, clocks, electrical, routing (7 shorts), grid, ir, lvs
+     - -30.9
+     -
+     - -3.1
+     - 0
+     - 7 shorts
+     - 88,488 die, 38,715 cells
+     - rcu_top_backend.rst, signoff.csv
    * - rcu_bank
      - 1,000 ps: ECO round 1 and sign-off (recorded)
      - 329c1a3
