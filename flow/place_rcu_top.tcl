@@ -88,18 +88,25 @@ foreach name {south_channel north_channel} {
     foreach net_name {VDD VSS} {
       foreach swire [[$block findNet $net_name] getSWires] {
         foreach wire [$swire getWires] {
+          # The via stacks' fill patches and the short pieces of other layers that lie
+          # within a strap go with it (top sign-off 4 found 694 M3 patches left behind,
+          # cut off from VDD, and M6 pieces of the strap in the gap between the banks)
           if {![$wire isVia]} {
-            continue
-          }
-          set via [$wire getBlockVia]
-          set via [expr {$via eq "NULL" ? [$wire getTechVia] : $via}]
-          if {[[$via getBottomLayer] getName] eq "M1"} {
-            continue
+            if {[$wire getWireShapeType] eq "FOLLOWPIN" || [[$wire getTechLayer] getName] in {M5 M7}} {
+              continue
+            }
+          } else {
+            set via [$wire getBlockVia]
+            set via [expr {$via eq "NULL" ? [$wire getTechVia] : $via}]
+            if {[[$via getBottomLayer] getName] in {M1 M6}} {
+              continue
+            }
           }
           set vx [expr {([$wire xMin] + [$wire xMax]) / 2}]
           set vy [expr {([$wire yMin] + [$wire yMax]) / 2}]
           foreach strap $straps {
-            if {$vx >= [$strap xMin] && $vx <= [$strap xMax] && $vy >= [$strap yMin] && $vy <= [$strap yMax]} {
+            if {$vx >= [$strap xMin] && $vx <= [$strap xMax] && $vy >= [$strap yMin] && $vy <= [$strap yMax] &&
+                ([$wire isVia] || ([$wire xMin] >= [$strap xMin] && [$wire xMax] <= [$strap xMax]))} {
               lappend vias $wire
               break
             }
@@ -143,18 +150,25 @@ set edge_vias {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
+      # The via stacks' fill patches and the short pieces of other layers that lie
+      # within a strap go with it (top sign-off 4 found 694 M3 patches left behind,
+      # cut off from VDD, and M6 pieces of the strap in the gap between the banks)
       if {![$wire isVia]} {
-        continue
-      }
-      set via [$wire getBlockVia]
-      set via [expr {$via eq "NULL" ? [$wire getTechVia] : $via}]
-      if {[[$via getBottomLayer] getName] eq "M1"} {
-        continue
+        if {[$wire getWireShapeType] eq "FOLLOWPIN" || [[$wire getTechLayer] getName] in {M5 M7}} {
+          continue
+        }
+      } else {
+        set via [$wire getBlockVia]
+        set via [expr {$via eq "NULL" ? [$wire getTechVia] : $via}]
+        if {[[$via getBottomLayer] getName] in {M1 M6}} {
+          continue
+        }
       }
       set vx [expr {([$wire xMin] + [$wire xMax]) / 2}]
       set vy [expr {([$wire yMin] + [$wire yMax]) / 2}]
       foreach strap $edge_straps {
-        if {$vx >= [$strap xMin] && $vx <= [$strap xMax] && $vy >= [$strap yMin] && $vy <= [$strap yMax]} {
+        if {$vx >= [$strap xMin] && $vx <= [$strap xMax] && $vy >= [$strap yMin] && $vy <= [$strap yMax] &&
+            ([$wire isVia] || ([$wire xMin] >= [$strap xMin] && [$wire xMax] <= [$strap xMax]))} {
           lappend edge_vias $wire
           break
         }
@@ -200,6 +214,16 @@ foreach bterm [$block getBTerms] {
 if {[llength $near_straps]} {
   error "place: [llength $near_straps] ports within 0.1 um of a supply strap: [lrange $near_straps 0 9]"
 }
+
+# The grid stays in one piece: every strap, patch, tap and end cap reaches the supply
+# (on top sign-off 4's grid this stops on VSS, from the bottom row, and on VDD, from
+# the fill patches left behind)
+foreach net_name {VDD VSS} {
+  if {[catch {check_power_grid -net $net_name} message]} {
+    error "place: $net_name is not in one piece ($message)"
+  }
+}
+puts "place: VDD and VSS each in one piece"
 
 # Cell area and registers of each unit in each area, after placement
 proc report_areas {file_name} {
