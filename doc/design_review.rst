@@ -224,4 +224,9 @@ that test or run does not exist yet, the row says so and gives the reason.
        its layer.
      - The router probe of back end 9 (runs: Top back end, router probe),
        the placement guard, seen to stop on 12 ports of back end 9's grid,
-       and top back end 10's detailed route. Open until that route is read.
+       and top back end 10's detailed route: 0 violations after eight passes
+       (back end 9: 106 after 58). Top sign-off 4 then found the grid left
+       in pieces (fill patches of the removed straps, and the south edge's
+       rail without a via), fixed in commit 940e1fd and the ones after it,
+       with placement stopping unless VDD and VSS are each in one piece;
+       no back end has run on that fix yet.

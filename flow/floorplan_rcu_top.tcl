@@ -50,24 +50,6 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list 0 $core_margin_y $die_width [expr {$die_height - $core_margin_y}]]
 make_level_tracks
 
-# No row on the south edge
-# The bottom row's VSS rail would lie on the die's south edge, and the power grid has
-# no via to it there: in top sign-off 4 the cells of that row in both regions had
-# their VSS cut off (1,171 pins, an open in lvs, and no IR figure). So the top's rows
-# start one row up. The north edge's rail is a connected VDD rail.
-set core_bottom [[[ord::get_db_block] getCoreArea] yMin]
-set removed_rows 0
-foreach row [[ord::get_db_block] getRows] {
-  if {[[$row getBBox] yMin] == $core_bottom} {
-    odb::dbRow_destroy $row
-    incr removed_rows
-  }
-}
-if {$removed_rows == 0} {
-  error "floorplan: no row found on the south edge"
-}
-puts "floorplan: $removed_rows rows on the south edge left out"
-
 set east_x [expr {$west_width + $bank_width + $bank_spacing}]
 set placements [list \
   u_bank0 $west_width $north_y R0 \

@@ -215,6 +215,42 @@ if {[llength $near_straps]} {
   error "place: [llength $near_straps] ports within 0.1 um of a supply strap: [lrange $near_straps 0 9]"
 }
 
+# The south edge's row
+# The regions' bottom row has its VSS rail on the die's south edge, where the power
+# grid has no via to it: in top sign-off 4 that row's cells in both regions had their
+# VSS cut off (1,171 pins, an open in lvs, and no IR figure). So that row loses its
+# taps, end caps and edge rail, and a hard blockage keeps cells off it. (Leaving the
+# row out at the floorplan, whole or outside the banks, failed placement's padding
+# check on the south banks, DPL-0033.)
+set core_bottom [[$block getCoreArea] yMin]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set edge_cells 0
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]] && [[$inst getBBox] yMin] == $core_bottom} {
+    odb::dbInst_destroy $inst
+    incr edge_cells
+  }
+}
+set edge_shapes {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire yMax] <= $core_bottom + $row_height / 4 &&
+          ([$wire isVia] || [$wire getWireShapeType] eq "FOLLOWPIN")} {
+        lappend edge_shapes $wire
+      }
+    }
+  }
+}
+foreach wire $edge_shapes {
+  odb::dbSBox_destroy $wire
+}
+lassign [dict get $areas west_region] - - west_x2 -
+lassign [dict get $areas east_region] east_x1 - east_x2 -
+odb::dbBlockage_create $block 0 $core_bottom $west_x2 [expr {$core_bottom + $row_height}]
+odb::dbBlockage_create $block $east_x1 $core_bottom $east_x2 [expr {$core_bottom + $row_height}]
+puts "place: south edge's row left empty: $edge_cells taps and end caps and [llength $edge_shapes] rail shapes taken off"
+
 # The grid stays in one piece: every strap, patch, tap and end cap reaches the supply
 # (on top sign-off 4's grid this stops on VSS, from the bottom row, and on VDD, from
 # the fill patches left behind)

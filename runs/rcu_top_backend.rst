@@ -745,3 +745,77 @@ cause was not read: the stage writes its report only at the end. The route
 stage's own database has no violation, so the top's finish stage now leaves
 the ECO round out (commit after 0b25139), and its timing misses are left for
 the sign-off run to report.
+
+Top sign-off 4: back end 10 finished without its ECO round
+------------------------------------------------------------
+
+The finish stage of commit ba63d81 left the round out on the route stage's
+database::
+
+   finish: the top leaves the ECO round out (setup at SS -30.90 ps, hold at FF -3.09 ps)
+   cells 38715   utilization_pct 84.0   antenna_violations 0
+
+``make BACK_UPSTREAM=0 signoff-rcu_top SIGNOFF_FLAGS=--record`` (10 jobs) then
+gave, item by item (``build/signoff_rcu_top_full.log``)::
+
+   PASS  size, design, bench (16 of 16), coverage, mutants, gatesim (24 of 24), crossings,
+         parasitics, placement, corners, constrained, exceptions, sdc, power, macros
+   FAIL  structure, equiv, rtl   nothing fails under the pending rows: remove them
+   OPEN  slack        setup/func/SS: -0.030896 ns, u_input.held_kind[0]/QN to
+                      u_table.entry[11].u_entry.u_prev_gate.u_icg_clone_4/ENA; 20 of 20538 endpoints miss
+                      hold/func/FF: -0.003089 ns, u_queue.ring[1].word[83]/QN to u_queue.ring[6].word[13]/SI; 10 miss
+                      hold/func/SS: -0.000774 ns, scan_in[32] to u_input.held_data[98]/SI; 1 misses
+   OPEN  clocks       port_skew/func/SS/clk: 0.12835 ns (at most 0.052), u_input.in_flight[3]/CLK at 0.7133,
+                      mean 0.5849; 12 of 286 port registers over (81.4 ps at TT, 53.4 ps at FF)
+                      slew/func/TT: 64.731 ps (at most 60), 56 of 8706 pins over
+   OPEN  electrical   slew/func/SS: 328 pins over; worst _45975_/A 1.031 ns (at most 0.32)
+   OPEN  routing      7 shorts: VSS to the obstruction of u_bank1 on M6 at 194.700 146.313 um,
+                      VSS to the obstruction of u_bank2 on M2 at 114.329 92.335 um, ... and 2 more
+   FAIL  grid         connected/VDD: 694 pins and shapes are cut off (M3 at 0.447 to 0.537 um, ...)
+                      connected/VSS: 1171 pins and shapes are cut off (PHY_EDGE_ROW_0_1_Left_1212/VSS, ...)
+   OPEN  ir           VDD and VSS are not in one piece; see the check grid
+   OPEN  lvs          1 short (VDD to the inside of u_bank0 to the inside of u_bank1);
+                      1 open (VSS, PHY_EDGE_ROW_0_1_Left_1212/VSS at 0.054 0.000 um)
+   FAIL  drc, levels  nothing fails under the pending rows: remove them (the deck ran on 183 of
+                      912 windows; 63,910 markers in 14 rules that stock blocks break too are not judged)
+   PASS  goals
+   SIGNOFF FAIL rcu_top (not signed off): 17 passed; failed: equiv, rtl, structure, grid, drc, levels;
+   open: routing, ir, lvs, slack, clocks, electrical
+
+The rows of equiv, rtl, structure, drc and levels are gone from
+``signoff/pending``, and grid has a row of its own. The figures are in
+``runs/signoff.csv`` (setup -30.9 ps, hold -3.1 ps, 120.8 mW, 404,950 um of
+wire, 88,487.9 um2 die).
+
+Read in the databases afterwards:
+
+- The VDD shapes cut off are the M3 fill patches that the grid generator put
+  in the via stacks of the M5 straps; the placement stage took the straps and
+  their vias off but not these ``DRCFILL`` wires (e.g. VDD M3 at 0.447 to
+  0.537 um, 0.253 to 0.287 um). The strap that ran in the 0.024 um gap
+  between the copies of a row also left M6 pieces (VSS at x 194.640 to
+  194.760 um every 5.4 um), over the banks; one of them is the routing
+  short at (194.700, 146.313).
+- The VSS pins cut off are the cells of the bottom row in both regions: that
+  row's VSS rail lies on the die's south edge and the power grid database
+  has no via to it (there is none in ``pdn.odb`` either, so back end 9's
+  grid had the same fault).
+- OpenROAD's ``check_power_grid`` finds both on the placed database (VSS:
+  ``PHY_EDGE_ROW_0_1_Left_1212/VSS`` and the other cells of row 0; VDD: the
+  M3 patches).
+
+Commits 940e1fd and after take the fill patches and the pieces of other
+layers inside a removed strap off with it (keeping the M6 to M7 vias, 38 of
+which per channel lay inside a strap's box and went with it in back end 10),
+and have the placement stage stop unless VDD and VSS are each in one piece.
+For the bottom row, leaving it out at the floorplan (whole, or kept only
+under the south banks) made placement's padding check fail on ``u_bank2``
+and ``u_bank3`` (``DPL-0033``) in scratch runs, and a first grid fix that
+removed only the row stopped the new check on the M6 pieces. The placement
+stage now empties the regions' bottom row instead: its taps, end caps and
+edge rail go, and a hard blockage keeps cells off it. A floorplan, grid and placement run
+of commit after 940e1fd in a scratch folder placed at +3.8 ps (33,540
+instances), with ``place: south edge's row left empty: 5 taps and end caps and
+4 rail shapes taken off`` and ``place: VDD and VSS each in one piece``;
+``check_power_grid`` finds both nets in one piece on the placed database, and
+the floorplan check passes (1,549 checks). No back end has run on it.
