@@ -814,7 +814,7 @@ and ``u_bank3`` (``DPL-0033``) in scratch runs, and a first grid fix that
 removed only the row stopped the new check on the M6 pieces. The placement
 stage now empties the regions' bottom row instead: its taps, end caps and
 edge rail go, and a hard blockage keeps cells off it. A floorplan, grid and placement run
-of commit after 940e1fd in a scratch folder placed at +3.8 ps (33,540
+of commit b7140b2 in a scratch folder placed at +3.8 ps (33,540
 instances), with ``place: south edge's row left empty: 5 taps and end caps and
 4 rail shapes taken off`` and ``place: VDD and VSS each in one piece``;
 ``check_power_grid`` finds both nets in one piece on the placed database, and
