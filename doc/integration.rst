@@ -12,7 +12,7 @@ rebuilds all of them from the repository.
 
 Note that the top level is not signed off yet at either period (see Sign-off
 status below). The partitions are, so every timing and IR figure on this page
-is a partition's, and the top's figures follow once its sign-off runs.
+is a partition's, and the top's figures follow once it passes.
 
 Pins and layers
 ---------------
@@ -299,16 +299,22 @@ Sign-off status
 
 The block is not signed off at either period. Both partitions pass a full
 sign-off run at 1,040 ps and at 1,000 ps (bank sign-off 8, sampling sign-off
-8, bank 1,000 ps sign-off 2 and sampling 1,000 ps sign-off 1). The top has no
-sign-off run on the current floorplan. Its 1,040 ps layout is still in
-detailed routing (top back end 9), and its 1,000 ps round can only start from
-that layout once it is signed off. The last sign-off run of the top was on an
-earlier floorplan and failed.
+8, bank 1,000 ps sign-off 2 and sampling 1,000 ps sign-off 1). The top's
+first sign-off run on the current floorplan (top sign-off 4, on top back end
+10) fails: setup -30.9 ps at SS on 20 endpoints and hold -3.1 ps at FF on 10
+scan paths, port-register clock skew 128.4 ps against 52 ps, clock slew
+64.7 ps against 60 ps at TT, signal slew over 0.32 ns on 328 pins, 7 shorts of
+supply shapes with the partitions' obstructions, a supply grid that is not in
+one piece (so no IR figure), and one open and one short in LVS. Its DRC on
+183 of 912 windows, function, equivalence, structure, constraints and power
+pass. The top's 1,000 ps round can only start from its signed-off 1,040 ps
+layout.
 
-Until the top passes, none of the following is verified: the top's setup and
-hold at its registers and ports, its clock skew at the ports, its IR drop,
-DRC and LVS of the whole block, the M7 reservation on the routed top, the scan
-flush and the reset run on the top's netlist, and the top's hand-off files.
+Measured on top sign-off 4's databases: the scan flush passes on the top's 52
+chains, the reset run passes on every netlist, and no M7 shape of the top
+comes near a reserved track. Flat timing across the levels fails in func mode
+(-41.9 ps setup at SS into ``scan_out[27]`` from the sampling partition, -3.1
+ps hold at FF). The top's hand-off files were not built from it.
 
 Hand-off files
 --------------
