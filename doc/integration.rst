@@ -314,7 +314,11 @@ Measured on top sign-off 4's databases: the scan flush passes on the top's 52
 chains, the reset run passes on every netlist, and no M7 shape of the top
 comes near a reserved track. Flat timing across the levels fails in func mode
 (-41.9 ps setup at SS into ``scan_out[27]`` from the sampling partition, -3.1
-ps hold at FF). The top's hand-off files were not built from it.
+ps hold at FF). The top's hand-off files were built from it with ``make
+BACK_UPSTREAM=0 handoff-rcu_top``; each SDC reads back cleanly on the netlist
+and SPEF, with func slacks of -30.9 ps setup and -0.8 ps hold at SS, 121.4 ps
+and 3.7 ps at TT, and 170.3 ps and -3.1 ps at FF, as in the sign-off run. They
+are views of a layout that is not signed off.
 
 Hand-off files
 --------------
