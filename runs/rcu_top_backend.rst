@@ -819,3 +819,12 @@ instances), with ``place: south edge's row left empty: 5 taps and end caps and
 4 rail shapes taken off`` and ``place: VDD and VSS each in one piece``;
 ``check_power_grid`` finds both nets in one piece on the placed database, and
 the floorplan check passes (1,549 checks). No back end has run on it.
+
+The top's hand-off views were built from sign-off 4's database
+(``make BACK_UPSTREAM=0 handoff-rcu_top``, commit 3bcfff5), one session per
+corner, each reading its SDC back on the written netlist and SPEF::
+
+   handoff-check: rcu_top func at SS reads cleanly, worst slack -30.9 ps setup, -0.8 ps hold
+   handoff-check: rcu_top func at TT reads cleanly, worst slack 121.4 ps setup, 3.7 ps hold
+   handoff-check: rcu_top func at FF reads cleanly, worst slack 170.3 ps setup, -3.1 ps hold
+   handoff-check: rcu_top shift at SS reads cleanly, worst slack 620.0 ps setup, 20.8 ps hold
