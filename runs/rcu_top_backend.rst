@@ -828,3 +828,16 @@ corner, each reading its SDC back on the written netlist and SPEF::
    handoff-check: rcu_top func at TT reads cleanly, worst slack 121.4 ps setup, 3.7 ps hold
    handoff-check: rcu_top func at FF reads cleanly, worst slack 170.3 ps setup, -3.1 ps hold
    handoff-check: rcu_top shift at SS reads cleanly, worst slack 620.0 ps setup, 20.8 ps hold
+
+Where the port-register skew comes from, read on sign-off 4's database with
+sign-off's SS parasitics (``report_checks -format full_clock_expanded``): the
+clock of ``u_input.in_flight[3]`` passes nine delay buffers of the tree
+stage's leaf balancing (``clkbuf_delay_200`` to ``205`` ahead of a
+``max_length`` buffer, then ``clkbuf_delay_154`` to ``156`` ahead of its leaf,
+about 21 to 29 ps each) before ``clkbuf_register_26``, and arrives at 706.7
+ps; ``u_input.ray_ready``, in the same unit, passes none and arrives at 530.2
+ps. The balancing adds delay to early leaves toward its target (639 ps), in
+two rounds at two levels, and the ray input's port registers end on both
+sides of the registers' mean arrival (584.9 ps at SS in sign-off). The next
+tree stage has to hold the port registers to the mean arrival, which is what
+both the port budget and the skew limit count from.
