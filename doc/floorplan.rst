@@ -383,12 +383,34 @@ ungated registers of each leaf get a buffer of their own between them and the
 leaf. The top's buffers stand 90 um apart, since at 30 um the register tree
 was ten levels and 730 ps deep (top back end 3).
 
-The builder's balance of this tree is coarse: by region the registers' mean
-latency ran from 414 to 586 ps (top back end 3). After the tree, each leaf
-whose registers are early on the mean gets a chain of ``BUFx2`` ahead of it,
-up to the 90th percentile of the leaves. The partitions' clock pins stay on
-the builder's macro tree, which places them ahead of the top's registers by
-about the insertion delay that their timing views give.
+The partitions block M1 to M6 and the clock's non-default rule keeps clock
+wires on M4 to M6, so a clock wire can go from one area of the top to another
+only through a region or a channel. A tree built over the whole die ignores
+that: in top back end 11 the builder's root landed in the south channel and
+its feed came through the north channel, global routing took that wire round
+the sampling partition (61 fF, 322 ps on one stage), and the registers' mean
+latency came out at 955 ps on the global route against the 651 ps that the
+tree stage had balanced on placement estimates (setup -231.5 ps at the banks'
+scan inputs after the route stage's repair). So the top's ``clk`` has a trunk
+(``flow/clock_trunk.tcl``): its sinks are split by area (west region, north
+channel, south channel, east region), each area gets a tap buffer and a tree
+of its own that stays inside the area, and the taps are fed from a hub in the
+west region by chains of ``BUFx12`` every 60 um laid along paths that a
+router can follow (down the west region, along a channel, then into the east
+region). Each partition's clock pin gets a buffer of its own beside it, fed
+from the chain of its area. ``clk_fill`` stays in the east region and has its
+own tree.
+
+After the trees are built, each tap whose registers are early on the latest
+tap's mean gets a chain of ``BUFx2`` ahead of it; a partition's tap counts the
+arrival at its pin plus the insertion delay that its timing view gives. Then
+each leaf whose registers are early on the mean gets a chain of ``BUFx2``
+ahead of it, up to the 90th percentile of the leaves. Both steps balance at
+SS on placement estimates. The delay buffers scale with the corner and the
+trunk's wires do not, so at FF the west region's registers (behind ten delay
+buffers) come out about 40 ps ahead of the east region's (top back end 12 on
+its global route: 397 against 437 ps mean at FF, 757 against 767 ps at SS),
+which hold repair takes up.
 
 Clock nets keep the tree's non-default rules and are routed on M4 to M6 at
 every level, since the doubled spacing does not fit between two of the chip's

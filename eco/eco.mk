@@ -21,7 +21,7 @@ ECO_DIR := $(BUILD)/eco
 # in its own folder (whose reports show the paths the round was planned from). That
 # run fails slack until the last round, so only its parasitics are required to pass.
 define eco_round
-$(ECO_DIR)/$(1)/round$(2).odb: $(3).odb eco/$(1)_$(2).tcl eco/eco.tcl constraints/$(1)_1000.func.sdc \
+$(ECO_DIR)/$(1)/round$(2).odb: $(3).odb eco/$(1)_$(2).tcl eco/eco.tcl flow/vt_swap.tcl constraints/$(1)_1000.func.sdc \
     signoff/$(1)_1000.toml signoff/$(1)_1000.limits.toml
 	@mkdir -p $(ECO_DIR)/$(1)
 	@status=0; signoff run signoff/$(1)_1000.toml --only timing -j $(ECO_THREADS) -D layout=$(3) \

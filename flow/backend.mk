@@ -30,7 +30,8 @@ $(addprefix scan-,$(BACK_LEVELS)): scan-%: $$(call upstream,place-%)
 
 $(addprefix cts-,$(BACK_LEVELS)): cts-%: $$(call upstream,scan-%)
 	$(call phys_env,$*) flow/stage.sh $* cts $(BACK_COMMON) flow/config_$*.tcl flow/cts.tcl \
-	  constraints/$*.func.sdc $(BUILD)/$*/scan.stamp $(back_inputs_$*)
+	  constraints/$*.func.sdc $(BUILD)/$*/scan.stamp $(back_inputs_$*) \
+	  $(if $(filter rcu_top,$*),flow/clock_trunk.tcl)
 	@cat $(BUILD)/$*/reports/cts_summary.txt
 
 $(addprefix route-,$(BACK_LEVELS)): route-%: $$(call upstream,cts-%)
@@ -41,6 +42,7 @@ $(addprefix route-,$(BACK_LEVELS)): route-%: $$(call upstream,cts-%)
 $(addprefix finish-,$(BACK_LEVELS)): finish-%: $$(call upstream,route-%)
 	$(call phys_env,$*) flow/stage.sh $* finish $(BACK_COMMON) flow/config_$*.tcl flow/finish.tcl \
 	  constraints/$*.func.sdc $(BUILD)/$*/route.stamp $(back_inputs_$*) \
+	  $(if $(filter rcu_top,$*),flow/vt_swap.tcl) \
 	  $(if $(filter rcu_top,$*),$(foreach block,$(BACK_PARTITIONS),$(BUILD)/$(block)/finish.stamp))
 	@cat $(BUILD)/$*/reports/final_summary.txt
 	@if [ ! runs/$*_route.png -nt $(BUILD)/$*/finish.stamp ]; then \

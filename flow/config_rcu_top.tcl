@@ -31,6 +31,16 @@ set route_top_layer M7
 set route_spare_layer M8
 
 # Clock tree
+# clk reaches each area (west region, the channels, east region) through a trunk of
+# buffers this far apart (um) and a tree per area; clk_fill stays in the east region
+# and gets a tree of its own (flow/clock_trunk.tcl)
+set clock_trunk_step 60
+set clock_trunk_bar u_sample
+set clock_trunk_other_ports {clk_fill}
+# One tie cell held 70 loads across the die (result_data's constant bits among them),
+# and in top sign-off 4 its net's slew was 1.03 ns at SS on 24 of them; the tree stage
+# gives every load a tie cell of its own this far away (um)
+set tie_separation 1
 # Registers behind one clock gate, at most, in a group within this half perimeter (dbu)
 set gate_group_size 16
 set gate_group_span 20000
@@ -39,6 +49,11 @@ set gate_group_span 20000
 # Setup repair works on the worst endpoint only: over all 567 failing endpoints after
 # the tree it had not finished its first pass in 25 minutes (top back end 8a).
 set repair_tns_percent 0
+
+# Hold margin of the route stage's repair (ps): the top's finish stage keeps its
+# routes, and on top back end 10 hold at FF went from +4.8 ps after the route stage's
+# repair (margin 8 ps) to -3.1 ps on extracted parasitics (ten scan paths)
+set route_hold_margin 15
 
 # Global routing ends with its overflow, so that the congestion report can be read;
 # the route stage then stops before the detailed router

@@ -143,11 +143,24 @@ if {$level eq "rcu_bank"} {
 # Buffers every 30 um made the top's register tree ten levels and 730 ps deep
 # (top back end 3), so there they stand further apart.
 set buffer_distance [expr {$level eq "rcu_top" ? 90 : 30}]
+# A level that sets clock_trunk_step gets a trunk along its channels and one tree per
+# area (flow/clock_trunk.tcl); the others get one tree from each clock port.
+set tree_nets {}
+if {[info exists clock_trunk_step]} {
+  source $::env(FLOW_DIR)/clock_trunk.tcl
+  set tree_nets [trunk_build clk $clock_trunk_bar \
+    [expr {round($clock_trunk_step * [$block getDbUnitsPerMicron])}]]
+  foreach port $clock_trunk_other_ports {
+    lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+  }
+  legalize
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -sink_clustering_enable -sink_clustering_size [lindex $cluster 0] \
   -sink_clustering_max_diameter [lindex $cluster 1] \
-  -distance_between_buffers $buffer_distance -dont_use_dummy_load
+  -distance_between_buffers $buffer_distance -dont_use_dummy_load \
+  {*}[expr {[llength $tree_nets] ? [list -clk_nets $tree_nets] : {}}]
 foreach master $memories {
   $master setType BLOCK
 }
@@ -276,6 +289,11 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 
+# Taps of the trunk first, then leaves
+if {[info exists clock_trunk_step]} {
+  trunk_balance clk 25e-12
+}
+
 # Leaf balancing
 # The builder balances on its own estimate, and with the gates on the tree the top's
 # registers still came out 360 to 620 ps late by region (top back end 3), which took
@@ -369,6 +387,16 @@ report_clock_skew -hold >> $reports/cts_skew.rpt
 
 set before_setup [corner_slack ss max]
 set before_hold [corner_slack ff min]
+
+# Constant nets
+# A level that names tie_separation gives every load of a tie cell a tie cell of its
+# own beside it (flow/config_rcu_top.tcl says why).
+if {[info exists tie_separation]} {
+  foreach tie_pin {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+    repair_tie_fanout -separation $tie_separation $tie_pin
+  }
+  estimate_parasitics -placement
+}
 
 # Repair
 repair_design

@@ -227,6 +227,23 @@ if {$eco_round} {
 puts "finish: on extracted parasitics setup at SS $routed_setup ps, hold at FF $routed_hold ps;\
   $eco_cells cells changed or added, $hold_buffers of them hold buffers"
 
+# Threshold swaps in place of the round
+# A level that leaves the round out has its setup misses mended by threshold swaps
+# alone (flow/vt_swap.tcl): a swapped cell keeps its outline, pins and wires, so the
+# routing stands. Each failing path's slowest stage that still has a faster flavour
+# goes one flavour faster, within the SLVT cap, and a swap that takes hold at FF
+# below the floor is undone.
+set swapped_setup $routed_setup
+set swapped_hold $routed_hold
+if {!$eco_round && $routed_setup < $setup_target} {
+  source $::env(FLOW_DIR)/vt_swap.tcl
+  set slvt_cap_pct 25.0
+  eco_faster_paths $setup_target 3
+  set swapped_setup [corner_slack ss max]
+  set swapped_hold [corner_slack ff min]
+  puts "finish: after threshold swaps setup at SS $swapped_setup ps, hold at FF $swapped_hold ps"
+}
+
 # Antennas
 # The ASAP7 technology LEF has no antenna rules, so we expect none here.
 check_antennas -report_file $reports/antenna.rpt
@@ -333,6 +350,8 @@ puts $summary [format "utilization_pct %.1f" [expr {100.0 * $placed_area / $core
 puts $summary "antenna_violations $antenna_nets"
 puts $summary "routed_setup_ss_ps $routed_setup"
 puts $summary "routed_hold_ff_ps $routed_hold"
+puts $summary "swapped_setup_ss_ps $swapped_setup"
+puts $summary "swapped_hold_ff_ps $swapped_hold"
 puts $summary "eco_cells $eco_cells"
 puts $summary "hold_buffers $hold_buffers"
 close $summary

@@ -81,13 +81,15 @@ global_route -start_incremental
 repair_design
 set tns_percent [expr {[info exists repair_tns_percent] ? $repair_tns_percent : 100}]
 repair_timing -setup -repair_tns $tns_percent -setup_margin 5
-repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+# A level may name its own hold margin (route_hold_margin, ps)
+set hold_margin [expr {[info exists route_hold_margin] ? $route_hold_margin : 8}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 legalize
 global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
 estimate_parasitics -global_routing
 if {[corner_slack ff min] < 0} {
   global_route -start_incremental
-  repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
   legalize
   global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
   estimate_parasitics -global_routing

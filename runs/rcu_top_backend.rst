@@ -841,3 +841,70 @@ two rounds at two levels, and the ray input's port registers end on both
 sides of the registers' mean arrival (584.9 ps at SS in sign-off). The next
 tree stage has to hold the port registers to the mean arrival, which is what
 both the port budget and the skew limit count from.
+
+Back end 11: the grid fixes of b7140b2, stopped at the route stage's floor
+----------------------------------------------------------------------------
+
+Floorplan, grid, placement, scan and tree stages of commit b7140b2 (the chain
+run at the end of the previous session), then the route stage with its floor
+lowered to -60 ps::
+
+   cts: leaf balancing round 2, clk leaves 237, mean latency 626 to 721 ps, target 651 ps
+   setup_ss_ps -9.27   hold_ff_ps 8.79   (tree stage, placement estimates)
+   route: after global route setup SS -261.72 ps, hold FF -89.95 ps; after repair setup SS -231.54 ps, hold FF 5.41 ps
+   Error: route.tcl, 115 route: timing too far off for detailed routing
+
+The worst paths ran from ``scan_in`` ports into the banks' scan inputs, with
+the launch clock counted from a reference register at 1,025 ps. Read on the
+saved global route (``estimate_parasitics -global_routing``): the registers'
+mean clock arrival was 954.7 ps at SS (384.6 ps without wires, about 651 ps
+on the tree stage's placement estimates). The register tree's root buffer
+``clkbuf_regs_0_clk`` had landed in the south channel at (187.9, 103.7) um,
+its feed ``wire6901`` (a ``BUFx4f`` that ``repair_clock_nets`` put in the
+north channel at (149.3, 131.2) um) drove 61.4 fF through 47 M4 and 16 M5
+guides round the sampling partition, and the next stage took 322 ps. The
+partitions block M1 to M6 and the clock's rule keeps it on M4 to M6, so any
+tree wire between the channels goes round the bar; placement estimates do
+not see that. Back end 10 was built by the same stage and routed at -47.3
+ps; its tree was not read in this way.
+
+The same run showed 70 loads on one ``TIELOx1`` (``result_data``'s constant
+bits and others, from the east region to the west edge): the net behind
+sign-off 4's 1.03 ns slews.
+
+Tree stage on a trunk along the channels
+----------------------------------------
+
+The tree stage now splits ``clk``'s sinks by area and feeds each area's tap
+from a hub in the west region by ``BUFx12`` chains laid along the channels
+(``flow/clock_trunk.tcl``, see the floorplan document, Clocking), and gives
+each load of a tie cell a tie cell of its own (``repair_tie_fanout``). Runs
+from back end 11's scan database, placement estimates at SS:
+
+- Areas with a tree each, partitions' pins on the area trees: taps 478 to
+  744 ps before balancing; ``u_sample``'s pin ended 60 ps ahead of the
+  registers against its 344 ps of insertion delay, and ``scan_out[17]``
+  missed by 190.3 ps after repair. Dropped.
+- The same with each partition's pin on a buffer of its own, balanced with
+  its view's insertion delay (bank 240 ps, sampling 344 ps): taps 720 to 744
+  ps after two rounds (46 delay buffers), leaves 731 to 790 ps, setup -12.5
+  ps and hold -37.6 ps at FF after the stage's repair (127 hold buffers;
+  RSZ-0064). This one went on as back end 12.
+- The channels without a tree, each chain buffer feeding the channel's
+  registers nearest to it: leaves 726 to 771 ps, setup -33.6 ps, hold +9.5
+  ps (3,173 hold buffers). Kept aside; not routed.
+
+Back end 12 on its global route, read with the tap of each register
+(``estimate_parasitics -global_routing``)::
+
+   all ss       n 7652 mean 760.5 min 651.0 max 827.7
+   all ff       n 7652 mean 411.0 min 341.1 max 462.0
+   clktap_west  ss mean 756.5   ff mean 397.5
+   clktap_east  ss mean 766.8   ff mean 437.0
+   clktap_north ss mean 784.8   ff mean 433.3
+   clktap_south ss mean 788.5   ff mean 433.5
+
+The mean on the global route now matches the tree stage's estimate (757 ps).
+The route stage's repair (hold margin 15 ps on the top, against 8 before)::
+
+   route: after global route setup SS -126.15 ps, hold FF -42.37 ps; after repair setup SS -34.95 ps, hold FF 12.64 ps
