@@ -230,3 +230,32 @@ that test or run does not exist yet, the row says so and gives the reason.
        rail without a via), fixed in commit 940e1fd and the ones after it,
        with placement stopping unless VDD and VSS are each in one piece;
        no back end has run on that fix yet.
+   * - R20
+     - high
+     - The top's tree builder spreads one tree over the whole die, but the
+       partitions block M1 to M6 and the clock's rule keeps it on M4 to M6,
+       so a tree wire between the two channels goes round the sampling
+       partition. In top back end 11 the root landed in the south channel
+       with its feed in the north one: 61 fF and 322 ps on one stage on the
+       global route, a mean clock arrival of 955 ps against the 651 ps
+       balanced on placement estimates, and -231.5 ps of setup after repair.
+     - The top's ``clk`` reaches each area (west region, each channel, east
+       region) through a trunk of ``BUFx12`` every 60 um laid along the
+       regions and channels, and each area has a tree of its own. Each
+       partition's clock pin has a buffer of its own, balanced with the
+       insertion delay of its timing view.
+     - Top back end 12: mean arrival 760.5 ps at SS on its global route
+       against the tree stage's 757 ps (runs: Top back end, Tree stage on a
+       trunk along the channels), and the clocks items of the top's next
+       full sign-off.
+   * - R21
+     - medium
+     - The bank rows' inner edges lie on row boundaries, so the top's M1 and
+       M2 rail on each ran the whole width of the die half inside the banks:
+       the M2 shorts of VSS and VDD with the four banks and the lvs short of
+       VDD into ``u_bank0`` and ``u_bank1`` in top sign-off 4.
+     - The top's placement stage takes that rail and the vias on it off over
+       the banks' span, rebuilds its region pieces from the rail two rows
+       into the banks' span, and keeps the channel row beside it empty.
+     - Placement's own grid check (VDD and VSS each in one piece) on top back
+       end 13, and the routing and lvs items of its full sign-off.

@@ -456,3 +456,16 @@ edges) and takes every second track, the scan stage keeps its ports two
 tracks clear of the M5 straps, the M5 pair within 1 um of the west edge is
 taken off with its vias, and the placement stage stops if a port lies within
 0.1 um of a strap of its layer.
+
+The bank rows' inner edges (92.340 um and 142.830 um) lie on row boundaries,
+and the rail on each ran the whole width of the die, half of it inside the
+banks: these were top sign-off 4's M2 shorts of VSS with ``u_bank2`` and
+``u_bank3`` and of VDD with ``u_bank0`` and ``u_bank1``, and its lvs short of
+VDD into the north banks. The placement stage takes that rail, and the vias
+that land on it, off over the banks' span, rebuilds its pieces in the two
+regions from the rail of the same net two rows into the banks' span (which
+the grid already made in region pieces), and keeps the channel row beside
+the bank empty, without taps or end caps, under a hard blockage. Likewise
+the regions' bottom row, whose VSS rail lies on the die's south edge with no
+via to a strap, is kept empty. Placement stops unless VDD and VSS are each
+in one piece.

@@ -69,15 +69,33 @@ set eco_cells 0
 # hold. Only new and resized cells may move; every net whose connections changed,
 # or that touches a cell that moved, loses its wires and is routed again.
 #
-# The top leaves the round out. On top back end 10 (0 router violations after the route
-# stage) the round changed 167 cells and 271 nets twice, and both times the router then
-# stopped improving: at 1,990 violations for ten passes, and, with the freed net's
-# global route, at 2,182 to 2,197 for eleven, when the stage was stopped. Its
-# misses stay for the sign-off run to report, and for an ECO stage of their own.
+# The top's round repairs hold alone, after threshold swaps for setup (below). On top
+# back end 10 (0 router violations after the route stage) the full round changed 167
+# cells and 271 nets twice, and both times the router then stopped improving: at
+# 1,990 violations for ten passes, and, with the freed net's global route, at 2,182
+# to 2,197 for eleven, when the stage was stopped.
 set setup_target [expr {[info exists finish_setup_margin_ps] ? $finish_setup_margin_ps : 10}]
-set eco_round [expr {$level ne "rcu_top" && ($routed_hold < 0 || $routed_setup < $setup_target)}]
-if {$level eq "rcu_top"} {
-  puts "finish: the top leaves the ECO round out (setup at SS $routed_setup ps, hold at FF $routed_hold ps)"
+set hold_only [expr {$level eq "rcu_top"}]
+set swapped_setup $routed_setup
+set swapped_hold $routed_hold
+if {$hold_only} {
+  # Threshold swaps for setup
+  # The top's setup misses are mended by threshold swaps alone (flow/vt_swap.tcl): a
+  # swapped cell keeps its outline, pins and wires, so the routing stands. Each
+  # failing path's slowest stage that still has a faster flavour goes one flavour
+  # faster, within the SLVT cap, and a swap that takes hold below the floor is undone.
+  # Hold misses at SS or FF then get the round, with hold buffers alone.
+  if {$routed_setup < $setup_target} {
+    source $::env(FLOW_DIR)/vt_swap.tcl
+    set slvt_cap_pct 25.0
+    eco_faster_paths $setup_target 3
+    set swapped_setup [corner_slack ss max]
+    set swapped_hold [corner_slack ff min]
+    puts "finish: after threshold swaps setup at SS $swapped_setup ps, hold at FF $swapped_hold ps"
+  }
+  set eco_round [expr {min([corner_slack ss min], [corner_slack ff min]) < 0}]
+} else {
+  set eco_round [expr {$routed_hold < 0 || $routed_setup < $setup_target}]
 }
 if {$eco_round} {
   proc net_pins {net} {
@@ -104,8 +122,10 @@ if {$eco_round} {
   foreach sta_corner {ss ff} {
     read_spef -corner $sta_corner $spef
   }
-  repair_design -slew_margin 10 -cap_margin 10
-  if {[corner_slack ss max] < $setup_target} {
+  if {!$hold_only} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+  if {!$hold_only && [corner_slack ss max] < $setup_target} {
     # Removing, adding or cloning a buffer rebuilds the net's tree from its global
     # route (RSZ-0074 on the bank), so the round sizes cells, swaps threshold
     # voltages and swaps pins.
@@ -226,23 +246,6 @@ if {$eco_round} {
 }
 puts "finish: on extracted parasitics setup at SS $routed_setup ps, hold at FF $routed_hold ps;\
   $eco_cells cells changed or added, $hold_buffers of them hold buffers"
-
-# Threshold swaps in place of the round
-# A level that leaves the round out has its setup misses mended by threshold swaps
-# alone (flow/vt_swap.tcl): a swapped cell keeps its outline, pins and wires, so the
-# routing stands. Each failing path's slowest stage that still has a faster flavour
-# goes one flavour faster, within the SLVT cap, and a swap that takes hold at FF
-# below the floor is undone.
-set swapped_setup $routed_setup
-set swapped_hold $routed_hold
-if {!$eco_round && $routed_setup < $setup_target} {
-  source $::env(FLOW_DIR)/vt_swap.tcl
-  set slvt_cap_pct 25.0
-  eco_faster_paths $setup_target 3
-  set swapped_setup [corner_slack ss max]
-  set swapped_hold [corner_slack ff min]
-  puts "finish: after threshold swaps setup at SS $swapped_setup ps, hold at FF $swapped_hold ps"
-}
 
 # Antennas
 # The ASAP7 technology LEF has no antenna rules, so we expect none here.

@@ -251,6 +251,73 @@ odb::dbBlockage_create $block 0 $core_bottom $west_x2 [expr {$core_bottom + $row
 odb::dbBlockage_create $block $east_x1 $core_bottom $east_x2 [expr {$core_bottom + $row_height}]
 puts "place: south edge's row left empty: $edge_cells taps and end caps and [llength $edge_shapes] rail shapes taken off"
 
+# Rails on the banks' inner edges
+# The bank rows' inner edges (south_top and north_bottom) lie on row boundaries, so
+# the rail there ran the whole width of the die along them, half of it inside the
+# banks: in top sign-off 4 these were the M2 shorts of VSS with u_bank2 and u_bank3
+# and of VDD with u_bank0 and u_bank1, and the lvs short of VDD into u_bank0 and
+# u_bank1. Over the banks' span that rail, with the vias that land on it, is taken
+# off; outside it, in the regions, it is rebuilt from the rail of the same net two
+# rows into the banks' span, which the grid made in region pieces. The channel row
+# that had the rail on its bank side loses its taps and end caps there and is kept
+# empty by a hard blockage.
+set rail_cells 0
+set rail_shapes 0
+foreach {edge_y into} [list $south_top -1 $north_bottom 1] {
+  if {($edge_y - [[$block getCoreArea] yMin]) % $row_height != 0} {
+    continue
+  }
+  set template_y [expr {$edge_y + 2 * $into * $row_height}]
+  set taken {}
+  set copies {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [$wire getWireShapeType] ni {FOLLOWPIN DRCFILL}} {
+          continue
+        }
+        if {[$wire yMin] < $edge_y && [$wire yMax] > $edge_y && [$wire xMax] > $row_west &&
+            [$wire xMin] < $row_east} {
+          lappend taken $wire
+        } elseif {[$wire getWireShapeType] eq "FOLLOWPIN" && [$wire yMin] < $template_y &&
+            [$wire yMax] > $template_y} {
+          lappend copies [list $swire $wire]
+        }
+      }
+    }
+  }
+  if {![llength $copies]} {
+    error "place: no rail two rows from the banks' edge at [expr {$edge_y / 1000.0}] um to rebuild it from"
+  }
+  foreach wire $taken {
+    odb::dbSBox_destroy $wire
+    incr rail_shapes
+  }
+  set dy [expr {$edge_y - $template_y}]
+  foreach entry $copies {
+    lassign $entry swire wire
+    if {[$wire isVia]} {
+      lassign [$wire getViaXY] x y
+      odb::dbSBox_create $swire [$wire getBlockVia] $x [expr {$y + $dy}] FOLLOWPIN
+    } else {
+      odb::dbSBox_create $swire [$wire getTechLayer] [$wire xMin] [expr {[$wire yMin] + $dy}] \
+        [$wire xMax] [expr {[$wire yMax] + $dy}] FOLLOWPIN
+    }
+  }
+  set row_y1 [expr {$into < 0 ? $edge_y : $edge_y - $row_height}]
+  set row_y2 [expr {$row_y1 + $row_height}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[string match TAPCELL* [[$inst getMaster] getName]] && [$box yMin] >= $row_y1 &&
+        [$box yMax] <= $row_y2 && [$box xMin] >= $row_west && [$box xMax] <= $row_east} {
+      odb::dbInst_destroy $inst
+      incr rail_cells
+    }
+  }
+  odb::dbBlockage_create $block $row_west $row_y1 $row_east $row_y2
+}
+puts "place: rails on the banks' inner edges: $rail_shapes shapes taken off, $rail_cells taps and end caps"
+
 # The grid stays in one piece: every strap, patch, tap and end cap reaches the supply
 # (on top sign-off 4's grid this stops on VSS, from the bottom row, and on VDD, from
 # the fill patches left behind)

@@ -857,6 +857,28 @@ layout pictures are the ``.png`` files beside it.
      - 0
      - 8,632 die, 30,970 cells
      - rcu_sample_eco.rst, signoff.csv
+   * - rcu_top
+     - back end 11 (grid fixes of b7140b2)
+     - b7140b2
+     - stopped at the route stage's floor: the tree's feed went round the sampling partition on the global route (mean clock arrival 955 ps against 651 ps balanced)
+     - -231.5
+     -
+     - +5.4
+     - 0
+     -
+     - 88,488 die
+     - rcu_top_backend.rst
+   * - rcu_top
+     - back end 12 (clock trunk along the channels)
+     - 67ba82d
+     - tree -12.5 / -37.6; route stage: 0 overflow, mean clock arrival 760.5 ps on the global route (757 ps balanced)
+     - -35.0
+     -
+     - +12.6
+     - 0
+     -
+     - 88,488 die
+     - rcu_top_backend.rst
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
 (CI run of 564739c, 14 min 50 s on a shared machine): bench, coverage and
