@@ -871,13 +871,35 @@ layout pictures are the ``.png`` files beside it.
    * - rcu_top
      - back end 12 (clock trunk along the channels)
      - 67ba82d
-     - tree -12.5 / -37.6; route stage: 0 overflow, mean clock arrival 760.5 ps on the global route (757 ps balanced)
+     - tree -12.5 / -37.6; route stage: 0 overflow, mean clock arrival 760.5 ps on the global route (757 ps balanced), detailed route 0 violations in eight passes
      - -35.0
      -
      - +12.6
      - 0
      -
      - 88,488 die
+     - rcu_top_backend.rst
+   * - rcu_top
+     - back end 12 finish (63 threshold swaps), top sign-off 5 (recorded)
+     - 67ba82d
+     - full sign-off: fails grid (pending row left over), open slack (hold), clocks (clock slew), electrical, routing (7 shorts), lvs, ir
+     - +10.2
+     -
+     - -26.0 (SS)
+     - 0
+     - 7 shorts
+     - 88,488 die, 38,109 cells
+     - rcu_top_backend.rst, signoff.csv
+   * - rcu_top
+     - back end 13 (rails off the banks' inner edges)
+     - d366be1
+     - placement +2.9 ps; tree -11.9 / +9.6; route stage: 0 overflow, detailed route 0 violations in seven passes
+     - -31.0
+     -
+     - +8.9
+     - 0
+     - 0
+     - 88,488 die, 42,455 instances
      - rcu_top_backend.rst
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
