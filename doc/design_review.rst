@@ -246,8 +246,9 @@ that test or run does not exist yet, the row says so and gives the reason.
        insertion delay of its timing view.
      - Top back end 12: mean arrival 760.5 ps at SS on its global route
        against the tree stage's 757 ps (runs: Top back end, Tree stage on a
-       trunk along the channels), and the clocks items of the top's next
-       full sign-off.
+       trunk along the channels), and top sign-off 5: the port-register
+       skew passes at every corner (128.4 ps at SS in sign-off 4); clock
+       slew at TT (64.4 ps on 68 pins) stays open.
    * - R21
      - medium
      - The bank rows' inner edges lie on row boundaries, so the top's M1 and
