@@ -259,4 +259,8 @@ that test or run does not exist yet, the row says so and gives the reason.
        the banks' span, rebuilds its region pieces from the rail two rows
        into the banks' span, and keeps the channel row beside it empty.
      - Placement's own grid check (VDD and VSS each in one piece) on top back
-       end 13, and the routing and lvs items of its full sign-off.
+       end 13, and top sign-off 6: the edge rails' shorts are gone and IR
+       drop passes (0.90% on VDD, 1.02% on VSS, against 20.5% and 31.4% in
+       top sign-off 5); six M6 shorts over the gap between the copies of a
+       bank row, and the lvs short that one of them makes, remain from
+       another cause.

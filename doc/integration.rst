@@ -299,26 +299,28 @@ Sign-off status
 
 The block is not signed off at either period. Both partitions pass a full
 sign-off run at 1,040 ps and at 1,000 ps (bank sign-off 8, sampling sign-off
-8, bank 1,000 ps sign-off 2 and sampling 1,000 ps sign-off 1). The top's
-first sign-off run on the current floorplan (top sign-off 4, on top back end
-10) fails: setup -30.9 ps at SS on 20 endpoints and hold -3.1 ps at FF on 10
-scan paths, port-register clock skew 128.4 ps against 52 ps, clock slew
-64.7 ps against 60 ps at TT, signal slew over 0.32 ns on 328 pins, 7 shorts of
-supply shapes with the partitions' obstructions, a supply grid that is not in
-one piece (so no IR figure), and one open and one short in LVS. Its DRC on
-183 of 912 windows, function, equivalence, structure, constraints and power
-pass. The top's 1,000 ps round can only start from its signed-off 1,040 ps
-layout.
+8, bank 1,000 ps sign-off 2 and sampling 1,000 ps sign-off 1). The top's latest
+sign-off run (top sign-off 6, on top back end 13) passes setup (+9.4 ps at
+SS) and hold (+3.3 ps at SS, +4.7 ps at FF) in both modes, the
+port-register skew, the IR drop (0.90% on VDD and 1.02% on VSS against the
+top's 1.3%), the supply grid, DRC on 183 of 912 windows, function,
+equivalence, structure, constraints and power. It stays open on: clock slew
+at TT (67.9 ps against 60 ps on 56 pins behind the ray table's clock gate
+clones), signal slew over 0.32 ns on 161 pins (inverters that drive the
+requests and write data along the channels), 6 shorts of M6 supply pieces
+over the 0.024 um gap between the copies of a bank row, and the LVS short
+that one of them makes between ``u_bank0`` and ``u_bank1``. The top's 1,000
+ps round can only start from its signed-off 1,040 ps layout.
 
-Measured on top sign-off 4's databases: the scan flush passes on the top's 52
-chains, the reset run passes on every netlist, and no M7 shape of the top
-comes near a reserved track. Flat timing across the levels fails in func mode
-(-41.9 ps setup at SS into ``scan_out[27]`` from the sampling partition, -3.1
-ps hold at FF). The top's hand-off files were built from it with ``make
-BACK_UPSTREAM=0 handoff-rcu_top``; each SDC reads back cleanly on the netlist
-and SPEF, with func slacks of -30.9 ps setup and -0.8 ps hold at SS, 121.4 ps
-and 3.7 ps at TT, and 170.3 ps and -3.1 ps at FF, as in the sign-off run. They
-are views of a layout that is not signed off.
+Measured on top back end 13's databases: the target check passes, and no M7
+shape of the top comes near a reserved track; the scan flush fails on one of
+the top's 52 chains (chain 46, 206 of 859 bits; cause not read). Flat timing
+and the reset run were last run on top sign-off 4's databases (flat timing
+failed in func mode, -41.9 ps setup at SS and -3.1 ps hold at FF; the reset
+run passed). The top's hand-off files in the build folder were last built
+from top sign-off 4's database and were not built again from back end 13;
+``make BACK_UPSTREAM=0 handoff-rcu_top`` rebuilds them from the current one.
+They would be views of a layout that is not signed off.
 
 Hand-off files
 --------------

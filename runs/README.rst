@@ -901,6 +901,17 @@ layout pictures are the ``.png`` files beside it.
      - 0
      - 88,488 die, 42,455 instances
      - rcu_top_backend.rst
+   * - rcu_top
+     - back end 13 finish (67 swaps, 4 hold buffers), top sign-off 6 (recorded)
+     - d366be1
+     - full sign-off: slack and IR pass (their pending rows were left over); open clocks (clock slew at TT), electrical (161 pins), routing (6 M6 shorts), lvs (1 short)
+     - +9.4
+     -
+     - +3.3 (SS)
+     - 0
+     - 6 shorts
+     - 88,488 die, 38,107 cells
+     - rcu_top_backend.rst, signoff.csv
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
 (CI run of 564739c, 14 min 50 s on a shared machine): bench, coverage and
