@@ -923,7 +923,9 @@ throughput 104.69; and in a clean clone of commit 7adabe2 (``ci: 13 passed,
 0 failed``, 9 min 5 s). On the RTL of commit e2ff4af they ran in clean clones
 of commits b75e19a (9 min 42 s), 9420c2a (10 min 41 s) and a2cd854 (12 min
 11 s), each ``ci: 13 passed, 0 failed``, with coverage and mutants as before
-and a throughput figure of 104.65.
+and a throughput figure of 104.65. In clean clones with an empty HOME, CI
+gave ``ci: 13 passed, 0 failed`` on commits 81fd120 (about 17 minutes) and
+0336a9d (about 16 minutes).
 
 The partitions' databases of bank sign-off 6 and sampling sign-off 6 were
 built up to the route stage with the scripts of commit 2886d54 and finished
