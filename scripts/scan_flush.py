@@ -77,9 +77,10 @@ def kit_models(out_dir):
     """Run-time copy of the kit's cell models for all three Vt flavours.
 
     The kit ships RVT models only. The L and SL cells behave the same, so each
-    module is copied under their names. Flop outputs get 20 ps of delay, because
-    a zero-delay clock tree of buffers would otherwise let a flop see its
-    neighbour's new value at the same edge.
+    module is copied under their names. Flop outputs, the SDFH and SDFL scan
+    flops among them, get 20 ps of delay, because a zero-delay clock tree of
+    buffers would otherwise let a flop see its neighbour's new value at the
+    same edge.
     """
     kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                        "platforms/asap7/verilog/stdcell")
@@ -98,7 +99,7 @@ def kit_models(out_dir):
             primitives.setdefault(match.group(1), match.group(0))
         for match in re.finditer(r"^module (\w+)_ASAP7_75t_R\b.*?^endmodule", text, re.S | re.M):
             body = match.group(0)
-            if re.match(r"S?DFF", match.group(1)):
+            if re.match(r"DFF|SDF", match.group(1)):
                 body, count = re.subn(r"^(\s*)buf \((QN?),", r"\1buf #0.02 (\2,", body, flags=re.M)
                 if count != 1:
                     raise CheckError(f"no single output buffer in the model of {match.group(1)}")
