@@ -21,7 +21,7 @@ help:
 	@echo "make early         signoff --early on every level's netlist"
 	@echo "make ci            the checks that CI runs"
 	@echo "make signoff       every level to GDS, the sign-off command and the own checks (hours)"
-	@echo "make handoff       hand-off views of every level into $(BUILD)/handoff/LEVEL (handoff-LEVEL for one)"
+	@echo "make handoff       hand-off views of both revisions of every level into $(BUILD)/handoff/LEVEL and $(BUILD)/handoff_1000/LEVEL"
 	@echo "make eco-LEVEL     ECO rounds of the 1,000 ps revision into $(BUILD)/eco/LEVEL (eco-signoff-LEVEL, eco-check-LEVEL)"
 
 # Synthesis

@@ -393,23 +393,12 @@ held high in shift mode, OpenSTA then times no path from or to a flop behind a
 clock gate. Sign-off reads the SEQ files with that condition removed, and
 shift-mode timing of the hand-off files must do the same.
 
-The 1,000 ps revision has views of the partitions only so far, for the top's
-ECO round. They are written from each partition's last round, in the flow's
-views stage with the partition's 1,000 ps functional constraints, and there is
-no 1,000 ps netlist, SPEF or SDC hand-off and none of the top yet.
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Contents
-     - Built by
-   * - ``build/eco/<partition>/final.gds``
-     - 1,000 ps layout, with its database and DEF
-     - ``make eco-<partition>``
-   * - ``build/eco/views/<partition>.lef``
-     - abstract of the 1,000 ps layout
-     - ``make eco-views-<partition>``
-   * - ``build/eco/views/<partition>_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing model at each corner
-     - ``make eco-views-<partition>``
+The 1,000 ps revision's files are built the same way from each level's last
+ECO round (``build/eco/<level>/final.odb``) into ``build/handoff_1000/<level>/``
+by ``make handoff-1000-<level>``, with the same names. Its functional SDC is the
+1,000 ps file with the 1,040 ps file that it sources written out in place, so it
+stands alone. The top's timing models and checks read the partitions' 1,000 ps
+models, which ``make eco-views-<partition>`` writes into ``build/eco/views/``
+for the top's ECO round. ``make handoff`` builds both revisions of every level.
+The two revisions share each level's stage stamp, so building one makes the
+other build again.

@@ -3,7 +3,9 @@
 source $::env(FLOW_DIR)/common.tcl
 suppress_message STA 1212
 read_db $::env(HANDOFF_DB)
-read_kit_libs {} {} final_views
+# The 1,000 ps revision's top reads the partitions' 1,000 ps views
+set views [expr {[info exists ::env(HANDOFF_VIEWS)] ? $::env(HANDOFF_VIEWS) : "final_views"}]
+read_kit_libs {} {} $views
 set out $::env(HANDOFF_OUT)
 set mode_sdc [dict create func $::env(HANDOFF_FUNC_SDC) shift $::env(HANDOFF_SHIFT_SDC)]
 set corner_name [string tolower $corner]
@@ -77,7 +79,7 @@ puts $file {
 source $::env(FLOW_DIR)/common.tcl
 suppress_message STA 1212
 read_kit_lefs
-read_kit_libs {} {} final_views
+read_kit_libs {} {} [expr {[info exists ::env(HANDOFF_VIEWS)] ? $::env(HANDOFF_VIEWS) : "final_views"}]
 read_verilog $::env(HANDOFF_OUT)/$level.v
 link_design $level
 utl::teeStringBegin
