@@ -78,9 +78,13 @@ stage and every inverter on the chain.
 
 The cell models are a run-time copy of the kit's RVT models, duplicated under
 the LVT and SLVT names because the kit ships RVT models only. The copy delays
-every flop output by 20 ps, because with zero-delay clock buffers a flop
-could otherwise take its neighbour's new value at the same edge. The
-memories are the models in ``tb/models``.
+every flop output by 20 ps, the scan flops' (``SDFH``, ``SDFL``) included,
+because with zero-delay clock buffers a flop could otherwise take its
+neighbour's new value at the same edge. Until commit 8ba4965 the scan flops
+were left out, and on top back end 13 chain 46 failed for that reason alone:
+``u_request.part[3].read_zup`` is clocked through six more trunk buffers than
+the flop before it, and took that flop's new value (206 of 859 bits wrong).
+The memories are the models in ``tb/models``.
 
 Not covered: capture, any clock other than the two at 10 ns, and timing. The
 shift timing is signed off in the shift mode.
