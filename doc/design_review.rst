@@ -264,3 +264,18 @@ that test or run does not exist yet, the row says so and gives the reason.
        top sign-off 5); six M6 shorts over the gap between the copies of a
        bank row, and the lvs short that one of them makes, remain from
        another cause.
+   * - R22
+     - medium
+     - The top's grid generator stops the core grid's M6 straps at the
+       partitions but lets each end reach about 1 um into them, to the next
+       M7 strap, and keeps a 2 um piece with its M6-M7 vias where two banks
+       of a row meet 0.024 um apart: the six M6 shorts with the banks'
+       obstructions and the lvs short of VDD into ``u_bank0`` and
+       ``u_bank1`` in top sign-off 6.
+     - The top's placement stage cuts every supply shape of its own grid on
+       M2 to M6 back to the partitions' edges, drops what is left under 1 um,
+       and takes off every via on a part taken off, except an M6-M7 via on
+       the partition's own M6 supply pin.
+     - Placement's own grid check on top back end 14 (52 shapes cut back, 35
+       pieces and 514 vias taken off, VDD and VSS each in one piece), and
+       top sign-off 7 (routing and lvs items).

@@ -55,6 +55,12 @@ set repair_tns_percent 0
 # repair (margin 8 ps) to -3.1 ps on extracted parasitics (ten scan paths)
 set route_hold_margin 15
 
+# Slew margin of the route stage's repair (percent): on top sign-off 6 the
+# channel nets to the banks (INVx2 and INVx3 driving 40 to 63 fF of wire) read up
+# to 0.414 ns at SS after extraction, where the repair on global-route estimates
+# had left them under the 0.32 ns limit
+set route_slew_margin 30
+
 # Global routing ends with its overflow, so that the congestion report can be read;
 # the route stage then stops before the detailed router
 set route_allow_congestion 1

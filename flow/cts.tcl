@@ -108,7 +108,9 @@ if {[info exists gate_group_size]} {
       continue
     }
     set sink_count [llength [[[$gate findITerm GCLK] getNet] getITerms]]
-    set size [expr {$sink_count <= 5 ? 1 : ($sink_count <= 11 ? 2 : 3)}]
+    # ICGx1 with four registers 20 um apart gave 68 ps of clock slew at TT (limit 60)
+    # on top sign-off 6, on 5.1 fF of routed wire; ICGx2 is the smallest size used
+    set size [expr {$sink_count <= 11 ? 2 : 3}]
     $gate swapMaster [$db findMaster ICGx${size}_ASAP7_75t_R]
     set proxy [odb::dbInst_create $block $proxy_master "cts_proxy_[llength $gate_proxies]"]
     $proxy setLocation {*}[$gate getLocation]

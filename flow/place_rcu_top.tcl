@@ -318,6 +318,174 @@ foreach {edge_y into} [list $south_top -1 $north_bottom 1] {
 }
 puts "place: rails on the banks' inner edges: $rail_shapes shapes taken off, $rail_cells taps and end caps"
 
+# Grid shapes over the partitions
+# pdngen stops the core grid's M6 straps at the partitions but lets each end reach
+# about 1 um into them, to the M7 strap beyond the edge, and keeps a 2 um piece
+# with its M6-M7 vias where two banks of a row meet (0.024 um apart): in top
+# sign-off 6 these were the 6 M6 shorts with u_bank0, u_bank1 and u_bank2 and the
+# lvs short of VDD into u_bank0 and u_bank1. Every supply shape of the top's own
+# grid on M2 to M6 is cut back to the partitions' edges here; what is left of a
+# shape shorter than 1 um, like the piece in the gap, goes, and so does every via
+# whose centre stood on a part taken off, except an M6-M7 via that lands on the
+# partition's own M6 supply pin of the same net.
+set part_boxes {}
+set part_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend part_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX MY R180}} {
+    error "place: partition [$inst getName] in orientation $orient"
+  }
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net_name [[$iterm getNet] getName]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[[$geometry getTechLayer] getName] ne "M6"} {
+          continue
+        }
+        lassign [list [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]] gx1 gy1 gx2 gy2
+        if {$orient in {MY R180}} {
+          lassign [list [expr {$width - $gx2}] [expr {$width - $gx1}]] gx1 gx2
+        }
+        if {$orient in {MX R180}} {
+          lassign [list [expr {$height - $gy2}] [expr {$height - $gy1}]] gy1 gy2
+        }
+        lappend part_pins [list $net_name [expr {[$box xMin] + $gx1}] [expr {[$box yMin] + $gy1}] \
+          [expr {[$box xMin] + $gx2}] [expr {[$box yMin] + $gy2}]]
+      }
+    }
+  }
+}
+proc overlaps {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  expr {$ax2 > $bx1 && $ax1 < $bx2 && $ay2 > $by1 && $ay1 < $by2}
+}
+set trim_min 1000
+set trimmed 0
+set trim_removed 0
+set trim_vias 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set cut {}
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getWireShapeType] eq "FOLLOWPIN" ||
+          [[$wire getTechLayer] getName] ni {M2 M3 M4 M5 M6}} {
+        continue
+      }
+      set rect [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      set inside {}
+      foreach part $part_boxes {
+        if {[overlaps $rect $part]} {
+          lappend inside $part
+        }
+      }
+      if {![llength $inside]} {
+        continue
+      }
+      # Cut along the shape's long side
+      lassign $rect x1 y1 x2 y2
+      set horizontal [expr {$x2 - $x1 >= $y2 - $y1}]
+      set segments [list [expr {$horizontal ? [list $x1 $x2] : [list $y1 $y2]}]]
+      foreach part $inside {
+        lassign $part px1 py1 px2 py2
+        lassign [expr {$horizontal ? [list $px1 $px2] : [list $py1 $py2]}] p1 p2
+        set next {}
+        foreach segment $segments {
+          lassign $segment s1 s2
+          if {$s2 <= $p1 || $s1 >= $p2} {
+            lappend next $segment
+            continue
+          }
+          if {$s1 < $p1} {
+            lappend next [list $s1 $p1]
+          }
+          if {$s2 > $p2} {
+            lappend next [list $p2 $s2]
+          }
+        }
+        set segments $next
+      }
+      set layer [$wire getTechLayer]
+      set type [$wire getWireShapeType]
+      lappend cut $rect
+      odb::dbSBox_destroy $wire
+      incr trimmed
+      foreach segment $segments {
+        lassign $segment s1 s2
+        if {$s2 - $s1 < $trim_min} {
+          incr trim_removed
+          continue
+        }
+        if {$horizontal} {
+          odb::dbSBox_create $swire $layer $s1 $y1 $s2 $y2 $type
+        } else {
+          odb::dbSBox_create $swire $layer $x1 $s1 $x2 $s2 $type
+        }
+        # The kept part is not "cut"
+        lappend kept [expr {$horizontal ? [list $s1 $y1 $s2 $y2] : [list $x1 $s1 $x2 $s2]}]
+      }
+    }
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        continue
+      }
+      lassign [$wire getViaXY] vx vy
+      set point [list $vx $vy [expr {$vx + 1}] [expr {$vy + 1}]]
+      set on_cut 0
+      foreach rect $cut {
+        if {[overlaps $point $rect]} {
+          set on_cut 1
+          break
+        }
+      }
+      if {!$on_cut} {
+        continue
+      }
+      set on_kept 0
+      foreach rect [expr {[info exists kept] ? $kept : {}}] {
+        if {[overlaps $point $rect]} {
+          set on_kept 1
+          break
+        }
+      }
+      if {$on_kept} {
+        continue
+      }
+      set via [$wire getBlockVia]
+      set via [expr {$via eq "NULL" ? [$wire getTechVia] : $via}]
+      if {[[$via getBottomLayer] getName] eq "M6"} {
+        set on_pin 0
+        foreach pin $part_pins {
+          if {[lindex $pin 0] eq $net_name && [overlaps $point [lrange $pin 1 end]]} {
+            set on_pin 1
+            break
+          }
+        }
+        if {$on_pin} {
+          continue
+        }
+      }
+      odb::dbSBox_destroy $wire
+      incr trim_vias
+    }
+    unset -nocomplain kept
+  }
+}
+if {$trimmed == 0} {
+  error "place: no grid shape of the top reaches into a partition (the grid's M6 ends were expected there)"
+}
+puts "place: grid shapes over the partitions: $trimmed cut back to the partitions' edges, $trim_removed pieces under 1 um and $trim_vias vias taken off"
+
 # The grid stays in one piece: every strap, patch, tap and end cap reaches the supply
 # (on top sign-off 4's grid this stops on VSS, from the bottom row, and on VDD, from
 # the fill patches left behind)

@@ -78,7 +78,8 @@ estimate_parasitics -global_routing
 set groute_setup [corner_slack ss max]
 set groute_hold [corner_slack ff min]
 global_route -start_incremental
-repair_design
+# A level may repair slew with a margin (route_slew_margin, percent)
+repair_design -slew_margin [expr {[info exists route_slew_margin] ? $route_slew_margin : 0}]
 set tns_percent [expr {[info exists repair_tns_percent] ? $repair_tns_percent : 100}]
 repair_timing -setup -repair_tns $tns_percent -setup_margin 5
 # A level may name its own hold margin (route_hold_margin, ps)
