@@ -7,8 +7,7 @@ ECO_LEVELS := rcu_bank rcu_sample rcu_top
 ECO_PARTITIONS := rcu_bank rcu_sample
 eco_rounds_rcu_bank := 1
 eco_rounds_rcu_sample := 1
-# Until the top has a round, eco-rcu_top only copies its 1,040 ps layout
-eco_rounds_rcu_top :=
+eco_rounds_rcu_top := 1
 ECO_THREADS ?= 4
 ECO_SIGNOFF_JOBS ?= 6
 ECO_DIR := $(BUILD)/eco

@@ -93,7 +93,12 @@ if {$hold_only} {
     set swapped_hold [corner_slack ff min]
     puts "finish: after threshold swaps setup at SS $swapped_setup ps, hold at FF $swapped_hold ps"
   }
-  set eco_round [expr {min([corner_slack ss min], [corner_slack ff min]) < 0}]
+  # A path that swaps cannot mend gets its cells sized up in the round. In back end
+  # 14 the result queue's gate enables missed by 18.3 ps with every cell on them
+  # SLVT but the gate itself, whose setup time (87.4 ps at SS) follows the 149 ps
+  # slew of a BUFx3 driving 19 enables.
+  set size_round [expr {$swapped_setup < 0}]
+  set eco_round [expr {$size_round || min([corner_slack ss min], [corner_slack ff min]) < 0}]
 } else {
   set eco_round [expr {$routed_hold < 0 || $routed_setup < $setup_target}]
 }
@@ -131,6 +136,11 @@ if {$eco_round} {
     # voltages and swaps pins.
     repair_timing -setup -setup_margin $setup_target -repair_tns 100 \
       -skip_buffering -skip_buffer_removal -skip_gate_cloning
+  }
+  if {$hold_only && $size_round} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+      -skip_buffering -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -skip_size_down
+    puts "finish: after sizing setup at SS [corner_slack ss max] ps"
   }
   repair_timing -hold -hold_margin 4 -max_buffer_percent 5
   # A cell swapped for another threshold voltage keeps its outline and pins, so it
@@ -267,6 +277,90 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
+# Supply vias over the partitions
+# The grid generator left M6-M7 vias of the top's VSS over u_bank1 and u_bank3 at
+# x 194.704 um that land on no M6 of the top or of the bank (top sign-off 7, two
+# shorts with the banks' obstructions). Over a partition the top keeps only M6-M7
+# vias on the partition's own supply pins of the same net.
+if {$level eq "rcu_top"} {
+  set part_boxes {}
+  set part_pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend part_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set orient [$inst getOrient]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[[$geometry getTechLayer] getName] ne "M6"} {
+            continue
+          }
+          lassign [list [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]] gx1 gy1 gx2 gy2
+          if {$orient in {MY R180}} {
+            lassign [list [expr {$width - $gx2}] [expr {$width - $gx1}]] gx1 gx2
+          }
+          if {$orient in {MX R180}} {
+            lassign [list [expr {$height - $gy2}] [expr {$height - $gy1}]] gy1 gy2
+          }
+          lappend part_pins [list [[$iterm getNet] getName] [expr {[$box xMin] + $gx1}] \
+            [expr {[$box yMin] + $gy1}] [expr {[$box xMin] + $gx2}] [expr {[$box yMin] + $gy2}]]
+        }
+      }
+    }
+  }
+  set stray_vias 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia]} {
+          continue
+        }
+        lassign [$wire getViaXY] vx vy
+        set inside 0
+        foreach part $part_boxes {
+          lassign $part x1 y1 x2 y2
+          if {$vx > $x1 && $vx < $x2 && $vy > $y1 && $vy < $y2} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          continue
+        }
+        set via [$wire getBlockVia]
+        set via [expr {$via eq "NULL" ? [$wire getTechVia] : $via}]
+        set on_pin 0
+        if {[[$via getBottomLayer] getName] eq "M6"} {
+          foreach pin $part_pins {
+            lassign $pin pin_net x1 y1 x2 y2
+            if {$pin_net eq $net_name && $vx >= $x1 && $vx <= $x2 && $vy >= $y1 && $vy <= $y2} {
+              set on_pin 1
+              break
+            }
+          }
+        }
+        if {!$on_pin} {
+          odb::dbSBox_destroy $wire
+          incr stray_vias
+        }
+      }
+    }
+  }
+  puts "finish: $stray_vias supply vias over the partitions on no pin of theirs taken off"
+  foreach net_name {VDD VSS} {
+    if {[catch {check_power_grid -net $net_name} message]} {
+      error "finish: $net_name is not in one piece ($message)"
+    }
+  }
+}
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

@@ -113,6 +113,20 @@ proc path_stages {record} {
   return $stages
 }
 
+# A clock gate stands at the end of its enable's path, but a faster one also clocks
+# its registers earlier: the top's result gate, swapped to SLVT in back end 14's
+# finish stage, took ten result queue registers 55.6 ps ahead of the ports' mean
+# clock arrival at SS (top sign-off 7, limit 52 ps). No cell that drives a clock moves.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  string match ICG* [[$inst getMaster] getName]
+}
+
 proc worst_hold_at {sta_inst} {
   set worst ""
   set pins [$sta_inst pin_iterator]
@@ -152,7 +166,8 @@ proc eco_faster_paths {target_ps hold_floor_ps} {
         lassign $stage sta_inst delay
         set inst [sta::sta_to_db_inst $sta_inst]
         set faster [faster_master [$inst getMaster]]
-        if {$faster eq "NULL" || [dict exists $barred [$inst getName]] || [$inst isDoNotTouch]} {
+        if {$faster eq "NULL" || [dict exists $barred [$inst getName]] || [$inst isDoNotTouch] ||
+            [drives_clock $inst]} {
           continue
         }
         if {[flavour_of [$faster getName]] eq "SL" && 100.0 * ($slvt + 1) / $cells > $slvt_cap_pct} {

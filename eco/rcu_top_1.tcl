@@ -1,0 +1,28 @@
+# rcu_top ECO round 1 at 1,000 ps
+
+# The top's misses at 1,000 ps sit in the ray loop's issue stages: the ray table's
+# ready flags into the arbiter's pick, and the step unit's length and move
+# arithmetic. Their wires are short and their cells mostly RVT, so the round swaps
+# the slowest stage of each failing path one threshold flavour faster until every
+# endpoint has 5 ps, undoing a swap that takes FF hold under 5 ps (or under the
+# start's own hold). A swap keeps outline, pins and wires, so nothing is routed again.
+source eco/eco.tcl
+eco_begin
+eco_faster_paths 5 5
+
+# Sizing for what swaps cannot reach
+# The result queue's fill count takes result_ready from its port through two hold
+# buffers and is clocked about 127 ps ahead of the ports' mean arrival, so with its
+# cells all SLVT it still missed by 4.7 ps on back end 14. Such paths get their cells
+# sized up, which moves them, and their nets are routed again.
+if {[corner_slack ss max] < 0} {
+  eco_open_route
+  repair_timing -setup -setup_margin 2 -repair_tns 0 -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -skip_size_down
+}
+
+# After some hundred swaps the timer's running total of negative slack drifts,
+# so arrivals are found again before the round reports.
+sta::arrivals_invalid
+sta::delays_invalid
+eco_end
