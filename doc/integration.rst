@@ -299,28 +299,15 @@ Sign-off status
 
 The block is not signed off at either period. Both partitions pass a full
 sign-off run at 1,040 ps and at 1,000 ps (bank sign-off 8, sampling sign-off
-8, bank 1,000 ps sign-off 2 and sampling 1,000 ps sign-off 1). The top's latest
-sign-off run (top sign-off 6, on top back end 13) passes setup (+9.4 ps at
-SS) and hold (+3.3 ps at SS, +4.7 ps at FF) in both modes, the
-port-register skew, the IR drop (0.90% on VDD and 1.02% on VSS against the
-top's 1.3%), the supply grid, DRC on 183 of 912 windows, function,
-equivalence, structure, constraints and power. It stays open on: clock slew
-at TT (67.9 ps against 60 ps on 56 pins behind the ray table's clock gate
-clones), signal slew over 0.32 ns on 161 pins (inverters that drive the
-requests and write data along the channels), 6 shorts of M6 supply pieces
-over the 0.024 um gap between the copies of a bank row, and the LVS short
-that one of them makes between ``u_bank0`` and ``u_bank1``. The top's 1,000
-ps round can only start from its signed-off 1,040 ps layout.
-
-Measured on top back end 13's databases: the target check passes, and no M7
-shape of the top comes near a reserved track; the scan flush fails on one of
-the top's 52 chains (chain 46, 206 of 859 bits; cause not read). Flat timing
-and the reset run were last run on top sign-off 4's databases (flat timing
-failed in func mode, -41.9 ps setup at SS and -3.1 ps hold at FF; the reset
-run passed). The top's hand-off files in the build folder were last built
-from top sign-off 4's database and were not built again from back end 13;
-``make BACK_UPSTREAM=0 handoff-rcu_top`` rebuilds them from the current one.
-They would be views of a layout that is not signed off.
+8, bank 1,000 ps sign-off 2 and sampling 1,000 ps sign-off 1). The top's
+latest layout (back end 14, finished with commit ceec702) passed every item
+of top sign-off 8 that had finished when this was written, DRC aside, which
+was still running: setup and hold at every corner in both modes (+5.9 ps
+setup and +4.8 ps hold at SS), slew and capacitance, clock slew and the
+port-register skew, routing and LVS with no short or open, and IR drop
+(0.89% on VDD and 1.02% on VSS against the top's 1.3%). The top's 1,000 ps
+round had not finished. On that layout the scan flush passes on all 52 of
+the top's chains, the reset run passes and the target check passes.
 
 Hand-off files
 --------------

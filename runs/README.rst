@@ -912,6 +912,39 @@ layout pictures are the ``.png`` files beside it.
      - 6 shorts
      - 88,488 die, 38,107 cells
      - rcu_top_backend.rst, signoff.csv
+   * - rcu_top
+     - back end 14 (grid cut back at the partitions, slew margin 30%, ICGx2 clones)
+     - 5b8770f
+     - placement +2.9 ps; tree -22.9 / +8.7; route stage: 0 overflow, detailed route 0 violations in 25 passes
+     - -21.6
+     -
+     - +10.5
+     - 0
+     - 0
+     - 88,488 die, 42,703 instances
+     - rcu_top_backend.rst
+   * - rcu_top
+     - back end 14 finish (69 swaps), top sign-off 7 (stopped after 27 min)
+     - 5b8770f
+     - slack, electrical, clock slew, IR, lvs pass; port-register skew 55.6 ps against 52 at SS; 2 VSS via shorts over the banks
+     - +10.0 (flow)
+     -
+     - +3.2 (flow)
+     - 0
+     - 2 shorts
+     - 88,488 die, 38,351 cells
+     - rcu_top_backend.rst
+   * - rcu_top
+     - back end 14 finish 3 (60 swaps, 4 cells sized up, 4 hold buffers, 66 vias off)
+     - ceec702
+     - finish: after swaps -18.3 ps, after sizing +6.3 ps (flow); ECO route 96, 68, 68, 6, 6, 0
+     - +6.3 (flow)
+     -
+     - +3.2 (flow)
+     - 0
+     - 0
+     - 88,488 die, 38,355 cells
+     - rcu_top_backend.rst
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
 (CI run of 564739c, 14 min 50 s on a shared machine): bench, coverage and
@@ -924,8 +957,8 @@ throughput 104.69; and in a clean clone of commit 7adabe2 (``ci: 13 passed,
 of commits b75e19a (9 min 42 s), 9420c2a (10 min 41 s) and a2cd854 (12 min
 11 s), each ``ci: 13 passed, 0 failed``, with coverage and mutants as before
 and a throughput figure of 104.65. In clean clones with an empty HOME, CI
-gave ``ci: 13 passed, 0 failed`` on commits 81fd120 (about 17 minutes) and
-0336a9d (about 16 minutes).
+gave ``ci: 13 passed, 0 failed`` on commits 81fd120 (about 17 minutes),
+0336a9d (about 16 minutes) and ceec702 (16 min 46 s).
 
 The partitions' databases of bank sign-off 6 and sampling sign-off 6 were
 built up to the route stage with the scripts of commit 2886d54 and finished
