@@ -277,5 +277,7 @@ that test or run does not exist yet, the row says so and gives the reason.
        and takes off every via on a part taken off, except an M6-M7 via on
        the partition's own M6 supply pin.
      - Placement's own grid check on top back end 14 (52 shapes cut back, 35
-       pieces and 514 vias taken off, VDD and VSS each in one piece), and
-       top sign-off 7 (routing and lvs items).
+       pieces and 514 vias taken off, VDD and VSS each in one piece). Top
+       sign-off 7 still found 2 shorts, VSS M6-M7 vias over ``u_bank1`` and
+       ``u_bank3`` that land on no M6; the top's finish stage takes off every
+       such via (66), and top sign-off 8 finds no short in routing or LVS.

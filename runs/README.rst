@@ -945,6 +945,17 @@ layout pictures are the ``.png`` files beside it.
      - 0
      - 88,488 die, 38,355 cells
      - rcu_top_backend.rst
+   * - rcu_top
+     - top sign-off 8 (recorded), flat timing and own checks
+     - ceec702
+     - SIGNOFF PASS at 1,040 ps; flat timing 0 of 4 runs failed; scan flush, reset run and target check pass
+     - +5.9
+     -
+     - +4.8 (SS)
+     - 0
+     - 0
+     - 88,488 die, 38,355 cells
+     - rcu_top_backend.rst, signoff.csv
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
 (CI run of 564739c, 14 min 50 s on a shared machine): bench, coverage and
