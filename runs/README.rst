@@ -956,6 +956,17 @@ layout pictures are the ``.png`` files beside it.
      - 0
      - 88,488 die, 38,355 cells
      - rcu_top_backend.rst, signoff.csv
+   * - rcu_top
+     - 1,000 ps round 1 (115 swaps, 6 cells sized up), timing run
+     - b76cf1f
+     - ``--only timing`` at 1,000 ps: slack, electrical, clocks, sdc and the rest of the timing group pass (-32.9 ps before the round); full sign-off not run
+     - +5.1
+     -
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 88,488 die, 38,355 cells
+     - rcu_top_eco.rst
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
 (CI run of 564739c, 14 min 50 s on a shared machine): bench, coverage and
