@@ -253,7 +253,7 @@ typical-only abstracts, so every figure that rests on them is an estimate.
      - 0.31% (sampling 1,000 ps sign-off 1)
    * - ``rcu_top``
      - 1.3%
-     - not measured on this floorplan
+     - 0.89% on VDD, 1.02% on VSS (top sign-off 8)
      - not measured
 
 Revisions
@@ -268,11 +268,13 @@ compares each level with its 1,040 ps database: ports, pins and their order,
 outline, logic and clock tree must be equal. A separate check compares the
 supply grid and the macros. For the chip the two revisions therefore have the
 same pins, outline, supply grid and clock tree. They differ in the timing
-views, and in the netlist and GDS by the swapped cells.
+views, and in the netlist and GDS by the swapped and resized cells.
 
-So far each partition has had one round, of threshold swaps only. Cells on
-the failing paths were swapped one flavour faster (RVT to LVT, LVT to SLVT),
-and no cell was added or moved and no wire changed in either partition.
+Each level has had one round. Cells on the failing paths were swapped one
+flavour faster (RVT to LVT, LVT to SLVT). On the partitions that was all, and
+no cell was added or moved and no wire changed. On the top, what the swaps
+could not mend was sized up: 6 cells, one of which moved, and 12 nets were
+routed again.
 
 .. list-table::
    :header-rows: 1
@@ -287,8 +289,9 @@ and no cell was added or moved and no wire changed in either partition.
      - +11.8 ps, +4.6 ps (sampling sign-off 8)
      - +5.2 ps, +4.6 ps, 273 cells swapped (sampling 1,000 ps sign-off 1)
    * - ``rcu_top``
-     - not signed off
-     - no round yet, not signed off
+     - +5.9 ps, +6.3 ps (top sign-off 8)
+     - +5.1 ps, +4.2 ps, 115 cells swapped, 6 resized (timing group only,
+       full sign-off not run)
 
 In the top's 1,000 ps constraints only the core period, its setup uncertainty
 and the budgets that follow the period change. ``clk_fill``, the fill ports'
@@ -300,16 +303,17 @@ Sign-off status
 The 1,040 ps revision is signed off at every level: bank sign-off 8,
 sampling sign-off 8 and top sign-off 8 give SIGNOFF PASS. The 1,000 ps
 revision is not: both partitions pass (bank 1,000 ps sign-off 2 and
-sampling 1,000 ps sign-off 1), and the top's round had not finished its
-routing when this was written. Top sign-off 8, on back end 14 finished with
+sampling 1,000 ps sign-off 1), and the top's round passes the timing group
+of its sign-off (+5.1 ps setup, +4.2 ps hold), but its full sign-off has not
+been run. Top sign-off 8, on back end 14 finished with
 commit ceec702, passed setup and hold at every corner in both modes (+5.9 ps
 setup and +4.8 ps hold at SS), slew and capacitance, clock slew and the
 port-register skew, routing and LVS with no short or open, and IR drop
 (0.89% on VDD and 1.02% on VSS against the top's 1.3%), and DRC on 183
 of 912 windows. Flat timing across the three levels passes on its
 netlists and parasitics (+5.9 ps setup and +4.8 ps hold at SS). On that
-layout the scan flush passes on all 52 of
-the top's chains, the reset run passes and the target check passes.
+layout the scan flush passes on all 52 of the top's chains, the reset run
+passes and the target check passes.
 
 Hand-off files
 --------------
