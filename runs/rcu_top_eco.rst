@@ -90,4 +90,17 @@ top M7 shape near a reserved track).
 Not run: the full sign-off of the top's 1,000 ps revision
 (``make eco-signoff-rcu_top``, about 90 minutes), so the revision's
 ``[frozen]``, DRC, LVS, routing, IR and function items have not been judged,
-and its hand-off views (``make handoff-1000-rcu_top``) were not built.
+while its hand-off views were built (below).
+
+Hand-off views of the revision: ``make BACK_UPSTREAM=0 handoff-1000-rcu_top``
+writes them from the round's database into ``build/handoff_1000/rcu_top``,
+with the partitions' 1,000 ps timing models, and reads each SDC back on the
+netlist::
+
+   handoff-check: rcu_top func at SS reads cleanly, worst slack 5.1 ps setup, 5.1 ps hold
+   handoff-check: rcu_top func at TT reads cleanly, worst slack 104.9 ps setup, 8.4 ps hold
+   handoff-check: rcu_top func at FF reads cleanly, worst slack 166.7 ps setup, 4.2 ps hold
+   handoff-check: rcu_top shift at SS reads cleanly, worst slack 576.1 ps setup, 23.6 ps hold
+
+The func slacks equal the timing run's. These are views of a revision that
+has not had its full sign-off.
