@@ -116,23 +116,47 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Full sign-off, outside CI: every level from synthesis to GDS, the sign-off command at
-# each level (partitions first, since the top reads their views), the 1,000 ps revision's
-# ECO rounds, sign-off and grid checks at each level, then the own checks.
-# Every step runs even after another failed, and the last line counts them.
-SIGNOFF_STEPS := signoff-rcu_bank signoff-rcu_sample signoff-rcu_top \
+# each level, the 1,000 ps revision's ECO rounds with their sign-off and grid checks,
+# then the floorplan and own checks.
+# The level steps run in one make with -j, so each runs as soon as what it reads is
+# built: the partitions' sign-offs and ECO rounds while the top is built, and the top's
+# two sign-offs side by side. A step that fails stops only the steps that need its
+# result (-k). The floorplan and own checks read every level's result, so they run
+# after them in turn, each even after another failed. The last line counts the steps.
+# SIGNOFF_FLAGS=--record writes each sign-off's figures to runs/signoff.csv.
+SIGNOFF_LEVEL_STEPS := signoff-rcu_bank signoff-rcu_sample signoff-rcu_top \
   eco-signoff-rcu_bank eco-signoff-rcu_sample eco-signoff-rcu_top \
-  eco-check-rcu_bank eco-check-rcu_sample eco-check-rcu_top eco-check-selftest \
-  check-floorplan check-floorplan-selftest own-checks own-checks-selftest
+  eco-check-rcu_bank eco-check-rcu_sample eco-check-rcu_top eco-check-selftest
+SIGNOFF_CHECK_STEPS := check-floorplan check-floorplan-selftest own-checks own-checks-selftest
+SIGNOFF_STEPS := $(SIGNOFF_LEVEL_STEPS) $(SIGNOFF_CHECK_STEPS)
+# Make jobs side by side, and cores for each sign-off run among them
+SIGNOFF_PARALLEL ?= 4
+SIGNOFF_STEP_JOBS ?= 7
+SIGNOFF_DONE := $(BUILD)/signoff_steps
 
-.PHONY: signoff
+.PHONY: signoff $(addprefix signoff-step-,$(SIGNOFF_LEVEL_STEPS))
 signoff:
+	@rm -rf $(SIGNOFF_DONE); mkdir -p $(SIGNOFF_DONE)
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) \
+	  SIGNOFF_JOBS=$(SIGNOFF_STEP_JOBS) ECO_SIGNOFF_JOBS=$(SIGNOFF_STEP_JOBS) \
+	  $(addprefix signoff-step-,$(SIGNOFF_LEVEL_STEPS)) || true
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_LEVEL_STEPS); do \
+	  if [ -f $(SIGNOFF_DONE)/$$step.passed ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	for step in $(SIGNOFF_CHECK_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# A level step that passed leaves a mark for the count
+$(addprefix signoff-step-,$(SIGNOFF_LEVEL_STEPS)): signoff-step-%: %
+	@mkdir -p $(SIGNOFF_DONE)
+	@touch $(SIGNOFF_DONE)/$*.passed
+	@echo "signoff: $* passed"
 
 -include flow/physical.mk
 -include flow/backend.mk

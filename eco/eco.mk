@@ -35,6 +35,11 @@ $(ECO_DIR)/$(1)/round$(2).odb: $(3).odb eco/$(1)_$(2).tcl eco/eco.tcl flow/vt_sw
 	@grep "^eco:" $(ECO_DIR)/$(1)/round$(2).log
 endef
 
+# A level's routed 1,040 ps database comes from its back end, whose stages rerun only
+# when their inputs change; the empty recipe leaves the date alone when nothing reran.
+# So a round waits for the back end in a parallel make, and follows it when it reran.
+$(addprefix $(BUILD)/,$(addsuffix /final.odb,$(ECO_LEVELS))): $(BUILD)/%/final.odb: $$(call upstream,backend-%) ;
+
 $(foreach level,$(ECO_LEVELS),\
   $(eval eco_last := $(BUILD)/$(level)/final)\
   $(foreach round,$(eco_rounds_$(level)),\
@@ -77,7 +82,7 @@ eco-signoff-rcu_top: $(eco_top_views)
 
 # Full sign-off of the 1,000 ps revision; it takes a while, so start it in the background
 $(addprefix eco-signoff-,$(ECO_LEVELS)): eco-signoff-%: eco-%
-	@status=0; signoff run signoff/$*_1000.toml -j $(ECO_SIGNOFF_JOBS) --out $(BUILD)/signoff_$*_1000_full \
+	@status=0; signoff run signoff/$*_1000.toml -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_$*_1000_full \
 	  > $(BUILD)/signoff_$*_1000_full.log 2>&1 || status=$$?; \
 	tail -n 3 $(BUILD)/signoff_$*_1000_full.log; exit $$status
 
@@ -95,7 +100,7 @@ $(addprefix eco-check-,$(ECO_LEVELS)): eco-check-%: eco-%
 	@grep "^check-targets" $(ECO_DIR)/checks/targets_$*.log
 
 # The grid check must fail on a copy of the bank's 1,040 ps layout with one strap moved
-eco-check-selftest:
+eco-check-selftest: $(BUILD)/rcu_bank/final.odb
 	@mkdir -p $(ECO_DIR)/checks/selftest
 	GOOD_DB=$(BUILD)/rcu_bank/final.odb BAD_DB=$(ECO_DIR)/checks/selftest/rcu_bank_strap.odb \
 	  openroad -no_init -no_splash -exit scripts/check_eco_grid.selftest.tcl > $(ECO_DIR)/checks/selftest/plant.log 2>&1
