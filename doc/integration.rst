@@ -254,7 +254,7 @@ typical-only abstracts, so every figure that rests on them is an estimate.
    * - ``rcu_top``
      - 1.3%
      - 0.89% on VDD, 1.02% on VSS (top sign-off 8)
-     - not measured
+     - 0.94% on VDD, 1.06% on VSS (top 1,000 ps sign-off 2)
 
 Revisions
 ---------
@@ -290,8 +290,8 @@ routed again.
      - +5.2 ps, +4.6 ps, 273 cells swapped (sampling 1,000 ps sign-off 1)
    * - ``rcu_top``
      - +5.9 ps, +6.3 ps (top sign-off 8)
-     - +5.1 ps, +4.2 ps, 115 cells swapped, 6 resized (timing group only,
-       full sign-off not run)
+     - +5.1 ps, +4.2 ps, 115 cells swapped, 6 resized, 1 moved (top
+       1,000 ps sign-off 2)
 
 In the top's 1,000 ps constraints only the core period, its setup uncertainty
 and the budgets that follow the period change. ``clk_fill``, the fill ports'
@@ -301,11 +301,13 @@ Sign-off status
 ---------------
 
 The 1,040 ps revision is signed off at every level: bank sign-off 8,
-sampling sign-off 8 and top sign-off 8 give SIGNOFF PASS. The 1,000 ps
-revision is not: both partitions pass (bank 1,000 ps sign-off 2 and
-sampling 1,000 ps sign-off 1), and the top's round passes the timing group
-of its sign-off (+5.1 ps setup, +4.2 ps hold), but its full sign-off has not
-been run. Top sign-off 8, on back end 14 finished with
+sampling sign-off 8 and top sign-off 8 give SIGNOFF PASS. So is the 1,000 ps
+revision: bank 1,000 ps sign-off 3, sampling 1,000 ps sign-off 2 and top
+1,000 ps sign-off 2 give SIGNOFF PASS (top: +5.1 ps setup at SS, +4.2 ps
+hold at FF, IR drop 0.94% on VDD and 1.06% on VSS). These runs judged the
+databases that make built stage by stage; ``make signoff`` from a clean
+checkout has rebuilt the partitions byte for byte but has not yet reached
+its last line, so release 1.0 is not made. Top sign-off 8, on back end 14 finished with
 commit ceec702, passed setup and hold at every corner in both modes (+5.9 ps
 setup and +4.8 ps hold at SS), slew and capacitance, clock slew and the
 port-register skew, routing and LVS with no short or open, and IR drop

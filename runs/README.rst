@@ -967,6 +967,83 @@ layout pictures are the ``.png`` files beside it.
      - 0
      - 88,488 die, 38,355 cells
      - rcu_top_eco.rst
+   * - rcu_bank
+     - 1,000 ps sign-off 3 on the GDS of make's second run of the round
+     - ebd2d88
+     - full sign-off, SIGNOFF PASS; the release run gives SIGNOFF PASS
+     - +5.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 14,760 die, 8,745 cells
+     - rcu_bank_eco.rst
+   * - rcu_sample
+     - 1,000 ps sign-off 2 on the GDS of make's second run of the round
+     - ebd2d88
+     - full sign-off, SIGNOFF PASS; the release run gives SIGNOFF PASS
+     - +5.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 8,632 die, 30,970 cells
+     - rcu_sample_eco.rst
+   * - rcu_bank
+     - release run at 1,040 ps (bank sign-off 8's database)
+     - ebd2d88
+     - ``--release``, SIGNOFF PASS
+     - +13.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 14,760 die, 8,745 cells
+     - release.rst
+   * - rcu_sample
+     - release run at 1,040 ps (sampling sign-off 8's database)
+     - ebd2d88
+     - ``--release``, SIGNOFF PASS
+     - +11.8
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 8,632 die, 30,970 cells
+     - release.rst
+   * - rcu_top
+     - 1,000 ps sign-off 1
+     - ebd2d88
+     - full sign-off, SIGNOFF FAIL on levels only (the partitions' 1,000 ps GDS had been written again after their sign-offs); 29 passed
+     - +5.1
+     - 
+     - +4.2
+     - 0
+     - 0
+     - 88,488 die, 38,355 cells
+     - rcu_top_eco.rst
+   * - rcu_top
+     - 1,000 ps sign-off 2 (recorded)
+     - ebd2d88
+     - full sign-off, SIGNOFF PASS (30 passed)
+     - +5.1
+     - 
+     - +4.2
+     - 0
+     - 0
+     - 88,488 die, 38,355 cells
+     - rcu_top_eco.rst, signoff.csv
+   * - all
+     - clean run 1 of ``make signoff``
+     - ebd2d88
+     - partitions rebuilt byte for byte, both revisions of both signed off (4 x SIGNOFF PASS); the top's back end still running, no last line
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - make_signoff.rst
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
 (CI run of 564739c, 14 min 50 s on a shared machine): bench, coverage and

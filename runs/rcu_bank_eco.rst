@@ -173,8 +173,9 @@ M6 strap of VDD moved by a track (``make eco-check-selftest``)::
 Open
 ----
 
-- ``record`` fails until the revision's figures are in ``runs/signoff.csv``
-  (a run with ``--record``), which was not done here.
+- ``record`` failed in 1,000 ps sign-off 2 until the revision's figures were
+  in ``runs/signoff.csv``; they were recorded in a later run with the same
+  figures (commit 3df6f33).
 - Shift mode keeps the 1,040 ps revision's SDC (10 ns), so only the function
   mode's constraints are new.
 - The round times with OpenROAD on sign-off's parasitics of its start, and the
@@ -182,3 +183,17 @@ Open
   that resizes or adds cells will route again and should expect a larger gap.
 - The partition views of this layout (``make eco-views-rcu_bank``) were
   written for the top's round but not yet read by it.
+
+Sign-off again, and the release run
+-----------------------------------
+
+Make ran this round a second time before the top's round, since its
+inputs' dates had moved. The DEF it wrote is the same,
+but a GDS carries its dates in its header, so the top's ``levels`` check no
+longer found a run of this level on the new file (top 1,000 ps sign-off 1,
+``runs/rcu_top_eco.rst``). ``signoff run signoff/rcu_bank_1000.toml --record``
+on the current files, at commit ebd2d88 (bank 1,000 ps sign-off 3),
+gives SIGNOFF PASS, 29 passed, with +5.7 ps setup and +5.1 ps hold at SS and FF as before, and its
+figures equal the recorded rows. The release run, ``signoff run
+signoff/rcu_bank_1000.toml --release`` on the same files, gives SIGNOFF PASS,
+30 passed, ``record`` and ``lock`` among them.

@@ -226,3 +226,17 @@ Open
 - The worst setup is now a port path (+5.2 ps), and output setup at SS has
   +8.6 ps. Both rest on the top giving the partition 70% of the cycle.
 - The views have not yet been read by the top's round.
+
+Sign-off again, and the release run
+-----------------------------------
+
+Make ran this round a second time before the top's round, since its
+inputs' dates had moved. The DEF it wrote is the same,
+but a GDS carries its dates in its header, so the top's ``levels`` check no
+longer found a run of this level on the new file (top 1,000 ps sign-off 1,
+``runs/rcu_top_eco.rst``). ``signoff run signoff/rcu_sample_1000.toml --record``
+on the current files, at commit ebd2d88 (sampling 1,000 ps sign-off 2),
+gives SIGNOFF PASS, 28 passed, with +5.2 ps setup and +4.6 ps hold at SS and FF as before, and its
+figures equal the recorded rows. The release run, ``signoff run
+signoff/rcu_sample_1000.toml --release`` on the same files, gives SIGNOFF PASS,
+29 passed, ``record`` and ``lock`` among them.

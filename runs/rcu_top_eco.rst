@@ -87,10 +87,68 @@ clock slew), exceptions, constrained and sdc pass.
 database, and the target check passes on the round's database (SLVT 4.0%, no
 top M7 shape near a reserved track).
 
-Not run: the full sign-off of the top's 1,000 ps revision
-(``make eco-signoff-rcu_top``, about 90 minutes), so the revision's
-``[frozen]``, DRC, LVS, routing, IR and function items have not been judged,
-while its hand-off views were built (below).
+Full sign-off
+-------------
+
+Both runs were ``signoff run signoff/rcu_top_1000.toml --record`` on the
+round's database (the commands of ``make eco-signoff-rcu_top``, run by hand
+for the reason above), at commit ebd2d88.
+
+Top 1,000 ps sign-off 1 (8 cores, 1 h 42 min, while the clean run of
+``make signoff`` shared the machine) gave SIGNOFF FAIL on one check::
+
+   FAIL  levels       0 of 2 items passed, 0 s
+           fail rcu_bank: no run of its own has judged this GDS; see 'signoff help levels'
+           fail rcu_sample: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL rcu_top_1000 (not signed off): 29 passed; failed: levels; ...
+
+The partitions' 1,000 ps GDS files had been written again when make ran
+their rounds a second time (their inputs' dates had moved): the DEF is the
+same, but a GDS carries its dates in its header, so it was no longer the file
+that their own 1,000 ps sign-offs had judged. Without a judged run the top
+also counted no power for them (13.1 mW). Their sign-offs were run again on
+the current files (``rcu_bank_1000`` 29 passed and ``rcu_sample_1000`` 28
+passed, SIGNOFF PASS, the same figures as recorded), and then the top's.
+
+Top 1,000 ps sign-off 2 (7 cores, 81 minutes, recorded) gives **SIGNOFF
+PASS**::
+
+   PASS  frozen       6 of 6 items passed, 437 s
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 4884 s
+   PASS  levels       2 of 2 items passed, 0 s
+   figures: ... power_mw=124.41 period_ns=1 setup_slack_ns=0.005081 hold_slack_ns=0.00418 ... eco_cells=1
+   SIGNOFF PASS rcu_top_1000: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Top 1,000 ps sign-off 2
+   * - setup at SS, func
+     - +5.1 ps, ``u_step.scale_digits[13]`` to ``u_step.decide_product[11]``
+   * - hold at SS / TT / FF, func
+     - +5.1 / +8.4 / +4.2 ps; shift mode the same at SS and FF
+   * - port-register skew, clk, at SS / TT / FF
+     - 39.7 / 24.8 / 27.4 ps (at most 50)
+   * - clock slew at TT
+     - 54.5 ps (at most 60), 0 of 8,706 pins over
+   * - frozen
+     - ports, pins, pin order, outline, logic and clock tree unchanged; 121
+       cells resized (threshold swaps count here), 1 moved, 0 added, 37
+       nets routed again
+   * - IR drop
+     - 0.94% on VDD, 1.06% on VSS (at most 1.3%)
+   * - routing, LVS
+     - 0 shorts, 0 opens, 0 router violations
+   * - DRC
+     - clean on 183 of 912 windows; 65,230 markers in 15 rules that stock
+       blocks break too, not judged
+   * - power
+     - 124.4 mW, each bank copy with the 24.86 mW and the sampling partition
+       with the 11.9 mW of its own 1,000 ps run
 
 Hand-off views of the revision: ``make BACK_UPSTREAM=0 handoff-1000-rcu_top``
 writes them from the round's database into ``build/handoff_1000/rcu_top``,
@@ -102,5 +160,4 @@ netlist::
    handoff-check: rcu_top func at FF reads cleanly, worst slack 166.7 ps setup, 4.2 ps hold
    handoff-check: rcu_top shift at SS reads cleanly, worst slack 576.1 ps setup, 23.6 ps hold
 
-The func slacks equal the timing run's. These are views of a revision that
-has not had its full sign-off.
+The func slacks equal the timing run's and those of top 1,000 ps sign-off 2.
