@@ -1016,7 +1016,7 @@ layout pictures are the ``.png`` files beside it.
      - ebd2d88
      - full sign-off, SIGNOFF FAIL on levels only (the partitions' 1,000 ps GDS had been written again after their sign-offs); 29 passed
      - +5.1
-     - 
+     -
      - +4.2
      - 0
      - 0
@@ -1027,7 +1027,7 @@ layout pictures are the ``.png`` files beside it.
      - ebd2d88
      - full sign-off, SIGNOFF PASS (30 passed)
      - +5.1
-     - 
+     -
      - +4.2
      - 0
      - 0
@@ -1036,14 +1036,36 @@ layout pictures are the ``.png`` files beside it.
    * - all
      - clean run 1 of ``make signoff``
      - ebd2d88
-     - partitions rebuilt byte for byte, both revisions of both signed off (4 x SIGNOFF PASS); the top's back end still running, no last line
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - partitions rebuilt byte for byte, both revisions of both signed off (4 x SIGNOFF PASS); the top's route stage stopped by the out-of-memory killer (our release runs beside it), make exit 2; top back end started again from its route stage
+     -
+     -
+     -
+     -
+     -
+     -
      - make_signoff.rst
+   * - rcu_top
+     - release run at 1,040 ps (top sign-off 8's database)
+     - ebd2d88
+     - ``--release``, SIGNOFF PASS (30 passed)
+     - +5.9
+     -
+     - +4.8 (SS)
+     - 0
+     - 0
+     - 88,488 die, 38,355 cells
+     - release.rst
+   * - rcu_top
+     - release run at 1,000 ps (top 1,000 ps sign-off 2's database)
+     - ebd2d88
+     - ``--release``, SIGNOFF PASS (31 passed)
+     - +5.1
+     -
+     - +4.2
+     - 0
+     - 0
+     - 88,488 die, 38,355 cells
+     - release.rst
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
 (CI run of 564739c, 14 min 50 s on a shared machine): bench, coverage and

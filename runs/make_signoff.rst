@@ -52,15 +52,31 @@ Steps finished in this session
 The figures that these runs wrote to the clone's ``runs/signoff.csv`` equal
 the committed rows of the four partition runs.
 
-Not finished
-------------
+Stopped: out of memory in the top's route stage
+-----------------------------------------------
 
-The top's stages were still running when the session's work had to land:
-its route stage started at about 15:17 and gave the same router figures
-pass for pass as top back end 14 (16,164 violations before the first
-optimization pass). The top's finish stage, ``signoff-rcu_top``, its ECO
+The top's route stage started at about 15:17 and gave the same router
+figures as top back end 14 (16,164 violations after the first pass, 2,729
+after the first optimization pass). At 16:30, in its second optimization
+pass, the kernel's out-of-memory killer stopped it (``Out of memory: Killed
+process ... (openroad.bin) ... anon-rss:16053956kB``), and make ended with
+exit 2 after the partitions' steps above. The cause was our own load: the
+two release runs of the top (``runs/release.rst``) had been started beside
+it from the working tree, about 9 GB each with their DRC processes, on a
+machine of 47 GB. Nothing in ``make signoff`` itself ran the two top
+sign-offs beside the top's route: they run only after the top's finish
+stage.
+
+The top's back end was started again at 17:43 in the same clone (``make
+backend-rcu_top``), from its route stage, since the stages before it had
+kept their hashes. The top's finish stage, ``signoff-rcu_top``, its ECO
 round, ``eco-signoff-rcu_top``, ``eco-check-rcu_top`` and the floorplan and
-own checks had not run. So ``make signoff`` from a clean checkout has not
-yet given its last line, and release 1.0 is not made. Every back-end stage
-is kept by the hash of its inputs, so the next run of ``make signoff`` in the
-same clone goes on from the top's last finished stage.
+own checks had not run when this record was written. So ``make signoff``
+from a clean checkout has not yet given its last line, and release 1.0 is
+not made. Every back-end stage is kept by the hash of its inputs, so the
+next ``make signoff`` in the same clone goes on from the top's last
+finished stage; the partitions' sign-offs run again, since they are not
+kept.
+
+Next runs on this machine: leave at least 20 GB free for the top's route
+and finish stages, and run at most one other top sign-off beside them.
