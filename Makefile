@@ -137,7 +137,7 @@ SIGNOFF_DONE := $(BUILD)/signoff_steps
 .PHONY: signoff $(addprefix signoff-step-,$(SIGNOFF_LEVEL_STEPS))
 signoff:
 	@rm -rf $(SIGNOFF_DONE); mkdir -p $(SIGNOFF_DONE)
-	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) \
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) SIGNOFF_ORDER=1 \
 	  SIGNOFF_JOBS=$(SIGNOFF_STEP_JOBS) ECO_SIGNOFF_JOBS=$(SIGNOFF_STEP_JOBS) \
 	  $(addprefix signoff-step-,$(SIGNOFF_LEVEL_STEPS)) || true
 	@passed=0; failed=0; \
@@ -151,6 +151,15 @@ signoff:
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The top's levels check reads each partition's own run on the same GDS, so in the
+# parallel make the top's sign-off at each revision waits for the partitions' runs
+# (a partition run empties its folder while it runs). Top 1,000 ps sign-off 1 failed
+# levels on GDS files that make had written again after their partitions' runs.
+ifeq ($(SIGNOFF_ORDER),1)
+signoff-rcu_top: signoff-rcu_bank signoff-rcu_sample
+eco-signoff-rcu_top: eco-signoff-rcu_bank eco-signoff-rcu_sample
+endif
 
 # A level step that passed leaves a mark for the count
 $(addprefix signoff-step-,$(SIGNOFF_LEVEL_STEPS)): signoff-step-%: %
