@@ -69,9 +69,12 @@ stage.
 
 The top's back end was started again at 17:43 in the same clone (``make
 backend-rcu_top``), from its route stage, since the stages before it had
-kept their hashes. The top's finish stage, ``signoff-rcu_top``, its ECO
-round, ``eco-signoff-rcu_top``, ``eco-check-rcu_top`` and the floorplan and
-own checks had not run when this record was written. So ``make signoff``
+kept their hashes. The route stage finished at about 18:55 with the same
+router figures as top back end 14 in all 25 passes and the same route
+summary (``reports/route_summary.txt``), and the finish stage started. That
+stage had not finished when this record was written, and ``signoff-rcu_top``,
+the top's ECO round, ``eco-signoff-rcu_top``, ``eco-check-rcu_top`` and the
+floorplan and own checks had not run. So ``make signoff``
 from a clean checkout has not yet given its last line, and release 1.0 is
 not made. Every back-end stage is kept by the hash of its inputs, so the
 next ``make signoff`` in the same clone goes on from the top's last
