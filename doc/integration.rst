@@ -10,9 +10,9 @@ delivered as GDS, an abstract LEF, Liberty views at SS, TT and FF, the final
 Verilog netlist, SPEF for each corner and the SDC of both modes. ``make``
 rebuilds all of them from the repository.
 
-Note that the top level is not signed off yet at either period (see Sign-off
-status below). The partitions are, so every timing and IR figure on this page
-is a partition's, and the top's figures follow once it passes.
+Both revisions are signed off at every level: release 1.0 is commit 8fe0b41
+(see Sign-off status below). Each figure on this page names the sign-off
+run that gave it.
 
 Pins and layers
 ---------------
@@ -304,10 +304,16 @@ The 1,040 ps revision is signed off at every level: bank sign-off 8,
 sampling sign-off 8 and top sign-off 8 give SIGNOFF PASS. So is the 1,000 ps
 revision: bank 1,000 ps sign-off 3, sampling 1,000 ps sign-off 2 and top
 1,000 ps sign-off 2 give SIGNOFF PASS (top: +5.1 ps setup at SS, +4.2 ps
-hold at FF, IR drop 0.94% on VDD and 1.06% on VSS). These runs judged the
-databases that make built stage by stage; ``make signoff`` from a clean
-checkout has rebuilt the partitions byte for byte but has not yet reached
-its last line, so release 1.0 is not made. Top sign-off 8, on back end 14 finished with
+hold at FF, IR drop 0.94% on VDD and 1.06% on VSS). Release 1.0 is commit 8fe0b41:
+``make signoff`` from a clean checkout rebuilt both revisions of every level
+and gave SIGNOFF PASS in all six sign-offs with the own checks passing
+(``signoff: 14 passed, 0 failed``, clean run 2 of ``make signoff``), from
+DEF files byte-identical to those of the sign-offs named here, and
+``signoff run --release`` passes at every level and both revisions. The
+hand-off views of release 1.0 are the ones that ``make handoff`` builds at
+that commit; in the clean clone of release 1.0 every SDC of both revisions
+read back cleanly on its netlist and SPEF at every corner (``runs/release.rst``).
+Top sign-off 8, on back end 14 finished with
 commit ceec702, passed setup and hold at every corner in both modes (+5.9 ps
 setup and +4.8 ps hold at SS), slew and capacitance, clock slew and the
 port-register skew, routing and LVS with no short or open, and IR drop

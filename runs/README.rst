@@ -1066,6 +1066,83 @@ layout pictures are the ``.png`` files beside it.
      - 0
      - 88,488 die, 38,355 cells
      - release.rst
+   * - all
+     - clean run 2 of ``make signoff`` (release 1.0)
+     - 8fe0b41
+     - the same clone as clean run 1, from its finished stages: the top's finish and ECO round again (DEF byte-identical to the signed-off ones), all six sign-offs SIGNOFF PASS (bank 28 and 29 passed, sampling 27 and 28, top 29 and 30), ECO, floorplan and own checks pass; ``signoff: 14 passed, 0 failed``; figures written equal the committed ``signoff.csv``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - make_signoff.rst
+   * - rcu_bank
+     - release 1.0 run at 1,040 ps
+     - 8fe0b41
+     - ``--release``, SIGNOFF PASS (29 passed)
+     - +13.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 14,760 die
+     - release.rst
+   * - rcu_bank
+     - release 1.0 run at 1,000 ps
+     - 8fe0b41
+     - ``--release``, SIGNOFF PASS (30 passed)
+     - +5.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 14,760 die
+     - release.rst
+   * - rcu_sample
+     - release 1.0 run at 1,040 ps
+     - 8fe0b41
+     - ``--release``, SIGNOFF PASS (28 passed)
+     - +11.8
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 8,632 die
+     - release.rst
+   * - rcu_sample
+     - release 1.0 run at 1,000 ps
+     - 8fe0b41
+     - ``--release``, SIGNOFF PASS (29 passed)
+     - +5.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 8,632 die
+     - release.rst
+   * - rcu_top
+     - release 1.0 run at 1,040 ps
+     - 8fe0b41
+     - ``--release``, SIGNOFF PASS (30 passed)
+     - +5.9
+     - 0
+     - +4.8 (SS)
+     - 0
+     - 0
+     - 88,488 die, 38,355 cells
+     - release.rst
+   * - rcu_top
+     - release 1.0 run at 1,000 ps
+     - 8fe0b41
+     - ``--release``, SIGNOFF PASS (31 passed)
+     - +5.1
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 88,488 die, 38,355 cells
+     - release.rst
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
 (CI run of 564739c, 14 min 50 s on a shared machine): bench, coverage and
@@ -1080,7 +1157,7 @@ of commits b75e19a (9 min 42 s), 9420c2a (10 min 41 s) and a2cd854 (12 min
 and a throughput figure of 104.65. In clean clones with an empty HOME, CI
 gave ``ci: 13 passed, 0 failed`` on commits 81fd120 (about 17 minutes),
 0336a9d (about 16 minutes), ceec702 (16 min 46 s), b76cf1f (16 min 10 s),
-aff5f7b (11 min 36 s) and 0f297b5 (7 min 42 s).
+aff5f7b (11 min 36 s), 0f297b5 (7 min 42 s) and 4d1eaa3 (8 min 21 s).
 
 The partitions' databases of bank sign-off 6 and sampling sign-off 6 were
 built up to the route stage with the scripts of commit 2886d54 and finished
