@@ -66,6 +66,19 @@ SS in ``func``:
 
 The last three lines are the 1,000 ps revision.
 
+Two more DRC draws on the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ``drc`` check runs the deck on 183 of the die's 912 windows of
+10 um, drawn by the run. To look at more of the die, ``signoff run
+signoff/rcu_top.toml --only drc --seed 2`` and ``--seed 3`` (``-j 7`` each,
+23:16 to 00:09, own ``--out`` folders) ran on the release 1.0 GDS of the
+1,040 ps top. Both pass (3 of 3 items); 63,584 and 62,228 markers lie in the
+15 rules that stock blocks break too and are not judged. We did not read
+which windows the three draws share, so together they cover at least 183
+and at most 549 of the 912 windows. The 1,000 ps top's GDS was not drawn
+again; its ECO round resized, swapped or moved 122 cells of that layout.
+
 Release runs on the working tree's build
 ----------------------------------------
 
