@@ -1143,6 +1143,17 @@ layout pictures are the ``.png`` files beside it.
      - 0
      - 88,488 die, 38,355 cells
      - release.rst
+   * - rcu_top
+     - DRC draws 2 and 3 (``--only drc --seed 2``, ``--seed 3``) on the release 1.0 GDS at 1,040 ps
+     - 8fe0b41
+     - DRC only, 3 of 3 items pass in each draw of 183 windows
+     -
+     -
+     -
+     -
+     - 0
+     - 88,488 die
+     - release.rst
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
 (CI run of 564739c, 14 min 50 s on a shared machine): bench, coverage and
