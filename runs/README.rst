@@ -1168,7 +1168,8 @@ of commits b75e19a (9 min 42 s), 9420c2a (10 min 41 s) and a2cd854 (12 min
 and a throughput figure of 104.65. In clean clones with an empty HOME, CI
 gave ``ci: 13 passed, 0 failed`` on commits 81fd120 (about 17 minutes),
 0336a9d (about 16 minutes), ceec702 (16 min 46 s), b76cf1f (16 min 10 s),
-aff5f7b (11 min 36 s), 0f297b5 (7 min 42 s) and 4d1eaa3 (8 min 21 s).
+aff5f7b (11 min 36 s), 0f297b5 (7 min 42 s), 4d1eaa3 (8 min 21 s) and 657b99e
+(8 min 0 s).
 
 The partitions' databases of bank sign-off 6 and sampling sign-off 6 were
 built up to the route stage with the scripts of commit 2886d54 and finished
