@@ -33,6 +33,7 @@
       "rtl/rcu_result_queue.v",
       "rtl/rcu_sample.v",
       "rtl/rcu_step.v",
+      "rtl/rcu_outside.v",
       "rtl/rcu_fill_fifo.v",
       "rtl/rcu_loader.v",
       "rtl/rcu_sync.v",

@@ -37,6 +37,7 @@
       "rtl/rcu_reset.v",
       "rtl/rcu_result_queue.v",
       "rtl/rcu_step.v",
+      "rtl/rcu_outside.v",
       "rtl/rcu_clock_gate.v",
       "rtl/rcu_sram_256x128.v",
       "rtl/rcu_sram_256x64.v",

@@ -528,7 +528,7 @@ proc report_areas {file_name} {
     lassign [dict get $areas $name] x1 y1 x2 y2
     set used [expr {[dict exists $area $name] ? [dict get $area $name] / 1e6 : 0.0}]
     set units {}
-    foreach unit {u_input u_table u_step u_arbiter u_address u_request u_queue u_fill u_reset} {
+    foreach unit {u_input u_table u_step u_arbiter u_address u_request u_outside u_queue u_fill u_reset} {
       if {[dict exists $registers $name,$unit]} {
         lappend units "$unit [dict get $registers $name,$unit]"
       }

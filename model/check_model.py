@@ -192,9 +192,116 @@ def check_word_crossing():
           % (sum(len(r) for r in crossing.values()), worst))
 
 
+# Scenes loaded straight into the model: every voxel of the given bricks mapped
+
+def direct_scene(field, bricks, weight=9):
+    model = rm.RcuModel()
+    words = [0] * 256
+    for slot, (bx, by, bz) in enumerate(bricks):
+        voxels = [[[((field(bx * 8 + lx, by * 8 + ly, bz * 8 + lz) & 0xFFF) << 4) | weight
+                    for lx in range(8)] for ly in range(8)] for lz in range(8)]
+        model.fill_beat(True, rm.brick_header(slot))
+        for word in rm.brick_beats(voxels):
+            model.fill_beat(False, word)
+        words[gc.brick_address((bx, by, bz))] |= (0x80 | slot) << (8 * (bx & 7))
+    for address, word in enumerate(words):
+        if word:
+            model.fill_beat(True, rm.indirection_packet(address, word))
+    model.fill_beat(True, rm.fence_packet(1))
+    return model
+
+
+def direct_ray(model, trunc, scale, start, direction, limit=64):
+    model.ray_packet(rm.config_packet(1, trunc, scale, limit, (0, 0, 0)))
+    position = [gc.fixed(value * 256) & rm.MASK22 for value in start]
+    packet = rm.ray_packet(1, position, gc.direction_fixed(direction))
+    return model.ray_packet(packet)
+
+
+def box_bricks(low, high):
+    return [(bx, by, bz) for bz in range(low[2], high[2] + 1)
+            for by in range(low[1], high[1] + 1) for bx in range(low[0], high[0] + 1)]
+
+
+# Gather sums cancel exactly: a constant field gives no normal, a one-axis field
+# gives zero on the other two axes
+
+def check_exact_gradient():
+    bricks = box_bricks((0, 0, 0), (3, 3, 3))
+    model = direct_scene(lambda x, y, z: 2047 if x < 10 else -2048, bricks)
+    trace = direct_ray(model, 32, 255, (4.0, 12.390625, 12.390625), (1, 0, 0), limit=40)
+    result = rm.decode_result(trace.packet)
+    check(result["hit"] and trace.gradient == ((0, 0, 0), True) and not result["normal_valid"]
+          and result["normal"] == (0, 0, 0),
+          "constant field: hit with G = 0 and no normal (got %r, %r)" % (trace.gradient, result))
+    wrong = 0
+    hits = 0
+    for axis in range(3):
+        for k in range(12):
+            surface = 10.3 + 0.37 * k
+
+            def field(x, y, z, axis=axis, surface=surface):
+                return max(-2048, min(2047, round((surface - (x, y, z)[axis]) * 512)))
+
+            model = direct_scene(field, bricks)
+            start = [11.0 + 0.21 * k, 12.0 + 0.13 * k, 11.5 + 0.17 * k]
+            start[axis] = 4.0
+            direction = [0.0, 0.0, 0.0]
+            direction[axis] = 1.0
+            trace = direct_ray(model, 64, 128, start, direction)
+            if not trace.hit:
+                wrong += 1
+                continue
+            hits += 1
+            gradient = trace.gradient[0]
+            wrong += any(gradient[other] != 0 for other in range(3) if other != axis)
+    check(wrong == 0 and hits == 36, "one-axis fields: %d of 36 hits, %d with a nonzero cross term"
+          % (hits, wrong))
+    print("exact gradient: constant field G = %r, %d one-axis hits with zero cross terms"
+          % (trace.gradient[0] if False else (0, 0, 0), hits - wrong))
+
+
+# Rays that enter the window through a face find a surface MIN_STEP or more inside it
+
+def check_face_entry():
+    checked = 0
+    missed = []
+    for axis in range(3):
+        size = rm.WINDOW[axis]
+        for upper in (False, True):
+            for depth in (0.25, 0.32, 0.87, 1.6):
+                for outside in (0.1, 0.5, 2.0, 7.3):
+                    face = float(size - 1) if upper else 0.0
+                    surface = face - depth if upper else face + depth
+                    sign = -1.0 if upper else 1.0
+
+                    def field(x, y, z, axis=axis, surface=surface, sign=sign):
+                        distance = sign * (surface - (x, y, z)[axis])
+                        return max(-2048, min(2047, round(distance / 4 * 2048)))
+
+                    low = [2, 2, 2]
+                    high = [5, 5, 5]
+                    low[axis] = 0 if not upper else size // 8 - 4
+                    high[axis] = 3 if not upper else size // 8 - 1
+                    model = direct_scene(field, box_bricks(low, high), weight=7)
+                    start = [20.3, 21.7, 22.1]
+                    start[axis] = face + outside if upper else face - outside
+                    direction = [0.0, 0.0, 0.0]
+                    direction[axis] = sign
+                    trace = direct_ray(model, 64, 128, start, direction)
+                    result = rm.decode_result(trace.packet)
+                    expected = outside + depth
+                    checked += 1
+                    if not result["hit"] or abs(result["t"] / 256 - expected) > 0.1:
+                        missed.append((axis, upper, depth, outside, result["hit"], result["t"] / 256))
+    check(not missed, "face entry: %d of %d rays lose the surface or its distance: %r"
+          % (len(missed), checked, missed[:4]))
+    print("face entry: %d rays through the six faces, %d missed" % (checked, len(missed)))
+
+
 def main():
     for test in (check_memory_map, check_sphere, check_zero_sample, check_invalid_advance,
-                 check_word_crossing):
+                 check_word_crossing, check_exact_gradient, check_face_entry):
         try:
             test()
         except Exception as error:

@@ -9,6 +9,8 @@ RAYS = 18
 LOOP_CYCLES = 17
 
 WINDOW = (128, 128, 64)
+# last voxel coordinate of the window on each axis
+WINDOW_LAST = tuple(size - 1 for size in WINDOW)
 
 MASK16 = 0xFFFF
 MASK20 = 0xFFFFF
@@ -298,6 +300,24 @@ class RcuModel:
             fraction.append(offset & 0xFF)
         return cell, fraction
 
+    @staticmethod
+    def outside(cell):
+        """Whether a corner of the cell lies outside the window."""
+        return any(not 0 <= c <= last - 1 for c, last in zip(cell, WINDOW_LAST))
+
+    @staticmethod
+    def outside_distance(cell, fraction):
+        """Largest distance, over the axes, from the sample point to the cells
+        whose corners all lie in the window, in 1/256 voxel."""
+        distance = 0
+        for c, f, last in zip(cell, fraction, WINDOW_LAST):
+            r = (c << 8) + f
+            if r < 0:
+                distance = max(distance, -r)
+            elif c >= last:
+                distance = max(distance, r - (last << 8))
+        return distance
+
     def sample(self, cell, fraction, reads):
         x0, y0, z0 = cell
         fx, fy, fz = fraction
@@ -337,10 +357,14 @@ class RcuModel:
             z_outer = z0 - 1 if z_up else z0 + 2
             wy = fy if y_up else 256 - fy
             wz = fz if z_up else 256 - fz
-            cy_corner = 256 - fy if y_up else -fy
-            cz_corner = 256 - fz if z_up else -fz
-            cy_outer = -(256 - fy) if y_up else fy
-            cz_outer = -(256 - fz) if z_up else fz
+            # weight magnitudes of both rows, rounded before their sign is applied
+            ey = ((wz * (256 - wy)) >> 8)
+            ez = ((wy * (256 - wz)) >> 8)
+            # sign of the rows: -1 for y0 and y0 - 1, +1 for y0 + 1 and y0 + 2
+            sy_corner = 1 if y_up else -1
+            sz_corner = 1 if z_up else -1
+            sy_outer = -sy_corner
+            sz_outer = -sz_corner
             wyz = (wy * wz) >> 8
 
             beats = (
@@ -360,15 +384,15 @@ class RcuModel:
                 if op == OP_CORNER:
                     gc = ((b << 8) - fx * (a + b)) >> 4
                     part = ((wyz * gc) >> 8,
-                            (((wz * cy_corner) >> 8) * s) >> 8,
-                            (((wy * cz_corner) >> 8) * s) >> 8)
+                            sy_corner * ((ey * s) >> 8),
+                            sz_corner * ((ez * s) >> 8))
                 elif op == OP_XOUTER:
-                    go = ((fx * (a + b)) - (a << 8)) >> 4
-                    part = ((wyz * go) >> 8, 0, 0)
+                    go = ((a << 8) - fx * (a + b)) >> 4
+                    part = (-((wyz * go) >> 8), 0, 0)
                 elif op == OP_YOUTER:
-                    part = (0, (((wz * cy_outer) >> 8) * s) >> 8, 0)
+                    part = (0, sy_outer * ((ey * s) >> 8), 0)
                 else:
-                    part = (0, 0, (((wy * cz_outer) >> 8) * s) >> 8)
+                    part = (0, 0, sz_outer * ((ez * s) >> 8))
                 for axis in range(3):
                     total[axis] += check_signed(part[axis], 18, "partial sum")
 
@@ -440,6 +464,9 @@ class RcuModel:
                 step = max((s * step_scale) >> 18, MIN_STEP)
             elif valid:
                 step = MIN_STEP
+            elif self.outside(cell):
+                step = min(max(self.outside_distance(cell, fraction), MIN_STEP),
+                           (cfg.trunc << 4) - DIAG)
             else:
                 step = (cfg.trunc << 4) - DIAG
 

@@ -388,8 +388,11 @@ module rcu_bank (
 
     // weight product and the coefficient magnitudes times the other row weight
     wire        [16:0] row_product = {3'd0, s6_product_low} + {s6_product_high, 5'd0};
+    // only the upper bits are kept: the weight magnitude is rounded down here
+    /* verilator lint_off UNUSEDSIGNAL */
     wire        [16:0] rest_y = {s6_row_weight_z, 8'd0} - row_product;
     wire        [16:0] rest_z = {s6_row_weight_y, 8'd0} - row_product;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     reg                s7_valid;
     reg         [2:0]  s7_op;
@@ -399,9 +402,10 @@ module rcu_bank (
     reg signed  [12:0] s7_difference;
     reg signed  [12:0] s7_x_base;
     reg signed  [13:0] s7_x_sum;
+    reg                s7_x_outer;
     reg         [8:0]  s7_weight_x;
-    reg         [16:0] s7_rest_y;
-    reg         [16:0] s7_rest_z;
+    reg         [8:0]  s7_rest_y;
+    reg         [8:0]  s7_rest_z;
     reg                s7_negative_y;
     reg                s7_negative_z;
 
@@ -421,9 +425,10 @@ module rcu_bank (
         s7_difference <= difference;
         s7_x_base <= x_base;
         s7_x_sum <= x_sum;
+        s7_x_outer <= x_outer;
         s7_weight_x <= row_product[16:8];
-        s7_rest_y <= rest_y;
-        s7_rest_z <= rest_z;
+        s7_rest_y <= rest_y[16:8];
+        s7_rest_z <= rest_z[16:8];
         s7_negative_y <= s6_negative_y;
         s7_negative_z <= s6_negative_z;
     end
@@ -431,7 +436,11 @@ module rcu_bank (
     // Stage 8: x-interpolation and x terms
     wire signed [8:0]  fx_signed = $signed({1'b0, s7_fx});
     wire signed [21:0] low_scaled = {{2{s7_low_sdf[11]}}, s7_low_sdf, 8'd0};
-    wire signed [21:0] base_scaled = {s7_x_base[12], s7_x_base, 8'd0};
+    // The x-outer term enters the sum negated (see the x term below). It is
+    // rounded as (a << 8) - fx * (a + b) would be and then negated, which is
+    // the same as adding 15 before the shift: the low byte of the scaled base
+    // is zero, so the 15 costs no adder.
+    wire signed [21:0] base_scaled = {s7_x_base[12], s7_x_base, 4'd0, {4{s7_x_outer}}};
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [21:0] sample_full = low_scaled + fx_signed * s7_difference;
     wire signed [21:0] x_full = base_scaled + fx_signed * s7_x_sum;
@@ -446,23 +455,49 @@ module rcu_bank (
     wire               sample_response = rst_q & s7_valid & (s7_op == 3'd0);
     wire               gather_response = rst_q & s7_valid & s7_op[2];
 
-    // signed y and z weights, zero for the axes that a beat does not feed
+    // Signed y and z weights, zero for the axes that a beat does not feed. The
+    // magnitude wz * (256 - wy) is rounded first and the sign applied after, so
+    // the two rows of a partition get weights of equal size and opposite sign.
     wire               op_corner = (s7_op == 3'd4);
     wire               uses_x = op_corner | (s7_op == 3'd5);
     wire               uses_y = op_corner | (s7_op == 3'd6);
     wire               uses_z = op_corner | (s7_op == 3'd7);
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [17:0] signed_rest_y = s7_negative_y ? -{1'b0, s7_rest_y} : {1'b0, s7_rest_y};
-    wire signed [17:0] signed_rest_z = s7_negative_z ? -{1'b0, s7_rest_z} : {1'b0, s7_rest_z};
+    wire signed [9:0]  signed_rest_y = s7_negative_y ? -{1'b0, s7_rest_y} : {1'b0, s7_rest_y};
+    wire signed [9:0]  signed_rest_z = s7_negative_z ? -{1'b0, s7_rest_z} : {1'b0, s7_rest_z};
     /* verilator lint_on UNUSEDSIGNAL */
+
+    // radix-4 Booth digits {negate, double, single} of a 10-bit signed weight
+    function [14:0] booth_digits;
+        input [9:0] weight;
+        integer     index;
+        reg   [10:0] bits;
+        reg   [2:0]  group;
+        begin
+            bits = {weight, 1'b0};
+            for (index = 0; index < 5; index = index + 1) begin
+                group = bits[2*index +: 3];
+                booth_digits[3*index] = group[1] ^ group[0];
+                booth_digits[3*index+1] = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);
+                booth_digits[3*index+2] = group[2];
+            end
+        end
+    endfunction
+
+    wire [9:0] weight_x = uses_x ? {1'b0, s7_weight_x} : 10'd0;
+    wire [9:0] weight_y = uses_y ? signed_rest_y : 10'd0;
+    wire [9:0] weight_z = uses_z ? signed_rest_z : 10'd0;
 
     reg                s8_valid;
     reg                s8_usable;
     reg signed  [15:0] s8_sample;
     reg signed  [16:0] s8_x_term;
-    reg         [8:0]  s8_weight_x;
-    reg signed  [9:0]  s8_weight_y;
-    reg signed  [9:0]  s8_weight_z;
+    reg         [14:0] s8_digits_x;
+    reg         [14:0] s8_digits_y;
+    reg         [14:0] s8_digits_z;
+    reg                s8_round_x;
+    reg                s8_round_y;
+    reg                s8_round_z;
 
     always @(posedge clk) begin
         if (!rst_q) begin
@@ -480,16 +515,41 @@ module rcu_bank (
         s8_usable <= s7_usable;
         s8_sample <= sample_x;
         s8_x_term <= x_term;
-        s8_weight_x <= uses_x ? s7_weight_x : 9'd0;
-        s8_weight_y <= uses_y ? signed_rest_y[17:8] : 10'sd0;
-        s8_weight_z <= uses_z ? signed_rest_z[17:8] : 10'sd0;
+        s8_digits_x <= booth_digits(weight_x);
+        s8_digits_y <= booth_digits(weight_y);
+        s8_digits_z <= booth_digits(weight_z);
+        s8_round_x <= s7_x_outer;
+        s8_round_y <= weight_y[9];
+        s8_round_z <= weight_z[9];
     end
 
     // Stage 9: gather products
+    // A term with a negative sign is the negated product of its magnitude,
+    // -((m * v) >>> 8), which equals ((-m * v) + 255) >>> 8. Terms that cancel
+    // in exact arithmetic therefore cancel after rounding as well. The 255 goes
+    // into the same sum as the Booth partial products, so it costs no adder of
+    // its own behind the multiplier.
+    function [25:0] gather_product;
+        input [16:0] value;
+        input [14:0] digits;
+        input        round;
+        integer      index;
+        reg   [17:0] magnitude;
+        reg   [17:0] term;
+        begin
+            gather_product = {18'd0, {8{round}}};
+            for (index = 0; index < 5; index = index + 1) begin
+                magnitude = ({18{digits[3*index]}} & {value[16], value}) | ({18{digits[3*index+1]}} & {value, 1'b0});
+                term = magnitude ^ {18{digits[3*index+2]}};
+                gather_product = gather_product + ({{8{term[17]}}, term} << (2 * index)) + ({25'd0, digits[3*index+2]} << (2 * index));
+            end
+        end
+    endfunction
+
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [25:0] gradient_x = $signed({1'b0, s8_weight_x}) * s8_x_term;
-    wire signed [25:0] gradient_y = s8_weight_y * s8_sample;
-    wire signed [25:0] gradient_z = s8_weight_z * s8_sample;
+    wire        [25:0] gradient_x = gather_product(s8_x_term, s8_digits_x, s8_round_x);
+    wire        [25:0] gradient_y = gather_product({s8_sample[15], s8_sample}, s8_digits_y, s8_round_y);
+    wire        [25:0] gradient_z = gather_product({s8_sample[15], s8_sample}, s8_digits_z, s8_round_z);
     /* verilator lint_on UNUSEDSIGNAL */
     wire               gather_usable = rst_q & s8_valid & s8_usable;
 

@@ -28,10 +28,15 @@ module rcu_fill_path (
   wire         fifo_pop;
   wire [128:0] head_data;
 
-  wire push = fill_valid && fill_ready_q;
+  // The synchronized reset masks fill_ready and the push, so from the edge that
+  // asserts the reset no beat is taken: the register's own reset would only act
+  // an edge later.
+  assign fill_ready = fill_ready_q && fill_rst_n;
+  wire push = fill_valid && fill_ready;
   wire read_rst_n = core_rst_n && core_fill_rst_n;
 
-  // fill_ready leaves a register to meet the output budget of the fill port
+  // fill_ready leaves a register, behind only the reset mask, to meet the
+  // output budget of the fill port
   rcu_sync u_sync_clear (
     .clk      (clk_fill),
     .data_in  (clear_done),
@@ -78,7 +83,5 @@ module rcu_fill_path (
     .fence_tile      (fence_tile),
     .clear_done      (clear_done)
   );
-
-  assign fill_ready = fill_ready_q;
 
 endmodule

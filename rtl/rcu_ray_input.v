@@ -2,8 +2,10 @@
 // Every packet lands in one holding register. A ray leaves it for the ray
 // table in the next cycle, kinds 2 and 3 are dropped, and a configuration
 // stays until no ray is in flight and the fence register carries its tile.
-// ray_ready is registered, so it is computed from the occupancy that the
-// current cycle's transfers leave behind. result_pop comes from a register
+// ray_ready comes from a register, so it is computed from the occupancy that
+// the current cycle's transfers leave behind. The synchronized reset masks it,
+// so from the edge that asserts the reset no ray is taken: the register's own
+// reset would only act an edge later. result_pop comes from a register
 // in the result queue a cycle after the result left, so for that cycle the
 // occupancy is one too high and ray_ready errs low.
 module rcu_ray_input #(
@@ -14,7 +16,7 @@ module rcu_ray_input #(
     input              scan_en,
 
     input              ray_valid,
-    output reg         ray_ready,
+    output             ray_ready,
     input      [127:0] ray_data,
 
     input              clear_done,
@@ -51,6 +53,10 @@ module rcu_ray_input #(
     reg [4:0]   occupancy;
     reg [4:0]   in_flight;
 
+    reg        ready_q;
+
+    assign ray_ready = ready_q & rst_n;
+
     wire       accept = ray_valid & ray_ready;
     wire       held_config = held_valid & (held_kind == 2'd1);
 
@@ -68,12 +74,12 @@ module rcu_ray_input #(
             held_valid <= 1'b0;
             occupancy <= 5'd0;
             in_flight <= 5'd0;
-            ray_ready <= 1'b0;
+            ready_q <= 1'b0;
         end else begin
             held_valid <= accept | (held_config & ~apply);
             occupancy <= occupancy_next;
             in_flight <= in_flight_next;
-            ray_ready <= clear_done & (occupancy_next < RAYS) & ~config_next;
+            ready_q <= clear_done & (occupancy_next < RAYS) & ~config_next;
         end
     end
 

@@ -82,7 +82,15 @@ module rcu_request #(
     output reg [15:0]     tag_prev_s,
     output reg [15:0]     tag_cur_s,
     output reg [19:0]     tag_prev_t,
-    output reg [19:0]     tag_cur_t
+    output reg [19:0]     tag_cur_t,
+
+    // distance outside the window of a sample beat, for the step rule
+    output reg            outside_valid,
+    output reg [RAYS-1:0] outside_ray,
+    output reg            outside_flag,
+    output reg [12:0]     outside_x,
+    output reg [12:0]     outside_y,
+    output reg [12:0]     outside_z
 );
 
     wire address_read = address_valid & ~address_write;
@@ -262,6 +270,44 @@ module rcu_request #(
     // one shared data register, since every write goes to one target or to all four
     always @(posedge write_clk) begin
         wr_data <= address_wr_data;
+    end
+
+    // Distance of the sample point outside the cells whose two corners lie in
+    // the window, in 1/256 voxel, saturated at 8191: -r below the window and
+    // r - (LAST << 8) at or above its last cell, with r = (base << 8) + f.
+    function [13:0] outside_axis;
+        input [16:0] base;
+        input [7:0]  fraction;
+        input [16:0] last;
+        reg   [16:0] above;
+        begin
+            above = base - last;
+            if (base[16])
+                outside_axis = {1'b1, (&base[16:4]) ? -{base[4:0], fraction} : 13'h1FFF};
+            else if (!above[16])
+                outside_axis = {1'b1, (above[16:5] == 12'd0) ? {above[4:0], fraction} : 13'h1FFF};
+            else
+                outside_axis = 14'd0;
+        end
+    endfunction
+
+    wire [13:0] outside_axis_x = outside_axis(base_x, address_fx, 17'd127);
+    wire [13:0] outside_axis_y = outside_axis(base_y, address_fy, 17'd127);
+    wire [13:0] outside_axis_z = outside_axis(base_z, address_fz, 17'd63);
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            outside_valid <= 1'b0;
+        else
+            outside_valid <= address_read & (address_op == 3'd0);
+    end
+
+    always @(posedge read_clk) begin
+        outside_ray <= address_ray;
+        outside_flag <= outside_axis_x[13] | outside_axis_y[13] | outside_axis_z[13];
+        outside_x <= outside_axis_x[12:0];
+        outside_y <= outside_axis_y[12:0];
+        outside_z <= outside_axis_z[12:0];
     end
 
     // ray index as a number

@@ -32,6 +32,8 @@ module rcu_step #(
     input                 state_prev_valid,
     input                 state_prev_negative,
     input      [19:0]     state_t,
+    input                 state_outside,
+    input      [12:0]     state_outside_step,
     output     [RAYS-1:0] dir_select,
     input      [15:0]     dir_x,
     input      [15:0]     dir_y,
@@ -162,10 +164,12 @@ module rcu_step #(
     wire [33:0] scaled = booth_product({1'b0, sample_value[14:0]}, scale_digits);
     reg  [12:0] fixed_step;
 
-    // the scaled step of rule 1 is chosen in stage 14, when the product is known
+    // the scaled step of rule 1 is chosen in stage 14, when the product is known;
+    // an invalid sample whose cell reaches outside the window takes the step
+    // that the request stage formed from its distance to the window
     always @* begin
         if (!sample_ok)
-            fixed_step = invalid_step;
+            fixed_step = state_outside ? state_outside_step : invalid_step;
         else if (hit)
             fixed_step = 13'd0;
         else

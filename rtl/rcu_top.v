@@ -150,6 +150,14 @@ module rcu_top (
     wire [19:0]     gather_prev_t;
     wire [19:0]     gather_t;
     wire [RAYS-1:0] state_select;
+    wire            state_outside;
+    wire [12:0]     state_outside_step;
+    wire            outside_valid;
+    wire [RAYS-1:0] outside_ray;
+    wire            outside_flag;
+    wire [12:0]     outside_x;
+    wire [12:0]     outside_y;
+    wire [12:0]     outside_z;
     wire [7:0]      state_tag;
     wire [7:0]      state_count;
     wire            state_prev_valid;
@@ -471,7 +479,13 @@ module rcu_top (
         .tag_prev_s         (tag_prev_s),
         .tag_cur_s          (tag_cur_s),
         .tag_prev_t         (tag_prev_t),
-        .tag_cur_t          (tag_cur_t)
+        .tag_cur_t          (tag_cur_t),
+        .outside_valid      (outside_valid),
+        .outside_ray        (outside_ray),
+        .outside_flag       (outside_flag),
+        .outside_x          (outside_x),
+        .outside_y          (outside_y),
+        .outside_z          (outside_z)
     );
 
     // bank partitions
@@ -723,6 +737,23 @@ module rcu_top (
     wire [7:0]  miss_count;
     wire [19:0] miss_t;
 
+    // step of an invalid sample outside the window (stage 4)
+    rcu_outside #(.RAYS(RAYS)) u_outside (
+        .clk                (clk),
+        .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
+        .invalid_step       (invalid_step),
+        .outside_valid      (outside_valid),
+        .outside_ray        (outside_ray),
+        .outside_flag       (outside_flag),
+        .outside_x          (outside_x),
+        .outside_y          (outside_y),
+        .outside_z          (outside_z),
+        .state_select       (state_select),
+        .state_outside      (state_outside),
+        .state_outside_step (state_outside_step)
+    );
+
     rcu_step #(.RAYS(RAYS)) u_step (
         .clk                 (clk),
         .rst_n               (core_rst_n),
@@ -741,6 +772,8 @@ module rcu_top (
         .state_prev_valid    (state_prev_valid),
         .state_prev_negative (state_prev_negative),
         .state_t             (state_t),
+        .state_outside       (state_outside),
+        .state_outside_step  (state_outside_step),
         .dir_select          (dir_select),
         .dir_x               (dir_x),
         .dir_y               (dir_y),
