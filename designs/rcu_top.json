@@ -77,7 +77,10 @@
       "+test=faces",
       "+test=steplimit",
       "+test=reset_sweep",
-      "+test=fill_traffic +period_ns=2.6"
+      "+test=fill_traffic +period_ns=2.6",
+      "+test=flat_field",
+      "+test=face_entry",
+      "+test=reset_edge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1366,6 +1366,234 @@ def natural_counts(tile, mapping, origin, rays):
     return [(trace.hit, trace.samples) for trace in evaluate(trial)[0].traces]
 
 
+# Flat and one-axis fields
+
+# Each group holds 64 rays, so that bits 7:6 of a tag name its group:
+# 0 a field that is constant over the gather, 1 to 3 a field along x, y or z.
+FLAT_GROUP = 64
+
+
+def step_field(axis, boundary, heading):
+    """Saturated distances, positive on the side that a ray with the given
+    heading (+1 or -1) along axis comes from."""
+    def field(x, y, z):
+        return 100.0 if heading * ((x, y, z)[axis] - boundary) < 0 else -100.0
+    return field
+
+
+def column(axis, cross, low, high):
+    """Bricks low..high along axis at the brick coordinates cross of the
+    other two axes."""
+    bricks = []
+    for along in range(low, high + 1):
+        brick = list(cross)
+        brick.insert(axis, along)
+        bricks.append(tuple(brick))
+    return bricks
+
+
+def axis_point(axis, along, cross):
+    point = list(cross)
+    point.insert(axis, along)
+    return tuple(point)
+
+
+# (axis, heading, surface, brick coordinates across, first and last brick along)
+FLAT_STEPS = [(0, 1, 20.0, (1, 1), 0, 3), (1, -1, 12.0, (1, 3), 0, 3), (2, 1, 52.0, (3, 3), 4, 7)]
+FLAT_PLANES = [(0, 1, 14.5, (5, 1), 0, 3), (0, 1, 17.37, (7, 1), 0, 3),
+               (1, -1, 11.6, (5, 3), 0, 3), (1, -1, 15.25, (7, 3), 0, 3),
+               (2, 1, 50.4, (5, 5), 4, 7), (2, 1, 47.8, (7, 5), 4, 7)]
+
+
+def flat_candidates(rng, regions, count, tilt):
+    rays = []
+    for number in range(count):
+        axis, heading, surface, cross, low, high = regions[number % len(regions)]
+        start = surface - heading * rng.uniform(5.0, 15.0)
+        lateral = [8 * c + rng.uniform(1.0, 6.0) for c in cross]
+        direction = axis_point(axis, float(heading), [rng.uniform(-tilt, tilt) for _ in cross])
+        rays.append((axis_point(axis, start, lateral), direction))
+    return rays
+
+
+def pick_rays(tile, mapping, config, rays, keep, count):
+    """The first count rays whose traces pass keep on a freshly loaded tile."""
+    trial = Case("trial", "")
+    phase = trial.phase()
+    trial.load_bricks(phase, tile, mapping)
+    trial.load_table(phase, mapping)
+    phase.fence(1)
+    phase.config(1, **config)
+    for start, heading in rays:
+        phase.ray(start, heading)
+    chosen = [ray for ray, trace in zip(rays, evaluate(trial)[0].traces) if keep(trace)]
+    if len(chosen) < count:
+        raise CaseError("only %d of %d rays fit" % (len(chosen), count))
+    return chosen[:count]
+
+
+def one_axis_normal(trace, axis):
+    normal = rm.decode_result(trace.packet)["normal"]
+    return (trace.hit and normal_valid(trace) and normal[axis] != 0
+            and all(normal[a] == 0 for a in range(3) if a != axis))
+
+
+def case_flat_field():
+    case = Case("flat_field", "hits in fields that are constant over the gather or change along one axis")
+    phase = case.phase()
+    rng = random.Random(1212)
+    tile = Tile(4.0)
+    for axis, heading, surface, cross, low, high in FLAT_STEPS:
+        for brick in column(axis, cross, low, high):
+            tile.add(brick, step_field(axis, surface, heading), deep=True)
+    for axis, heading, surface, cross, low, high in FLAT_PLANES:
+        for brick in column(axis, cross, low, high):
+            tile.add(brick, plane(axis, surface, -heading), deep=True)
+    mapping = tile.assign(range(64))
+    case.load_bricks(phase, tile, mapping)
+    case.load_table(phase, mapping)
+    phase.fence(1)
+
+    # Saturated samples take steps of almost four voxels, so the hit sample
+    # often lands where the whole gather is past the step
+    steep = dict(trunc=32, scale=255, limit=40, origin=(0, 0, 0))
+    candidates = [((4.0, 12.390625, 12.390625), (1.0, 0.0, 0.0))]
+    candidates += flat_candidates(rng, FLAT_STEPS, 600, 0.0)
+
+    def constant(trace):
+        return trace.hit and trace.gradient == ((0, 0, 0), True)
+    phase.config(1, **steep)
+    for start, heading in pick_rays(tile, mapping, steep, candidates, constant, FLAT_GROUP):
+        phase.ray(start, heading)
+
+    gentle = dict(trunc=64, scale=128, limit=40, origin=(0, 0, 0))
+    phase.config(1, **gentle)
+    for axis in range(3):
+        regions = [region for region in FLAT_PLANES if region[0] == axis]
+        candidates = flat_candidates(rng, regions, 2 * FLAT_GROUP, 0.08)
+        chosen = pick_rays(tile, mapping, gentle, candidates,
+                           lambda trace, a=axis: one_axis_normal(trace, a), FLAT_GROUP)
+        for start, heading in chosen:
+            phase.ray(start, heading)
+
+    def grouped(runs):
+        traces = runs[0].traces
+        return (len(traces) == 4 * FLAT_GROUP
+                and all(constant(t) and not normal_valid(t) for t in traces[:FLAT_GROUP])
+                and all(one_axis_normal(t, (t.tag >> 6) - 1) for t in traces[FLAT_GROUP:]))
+    case.goal("constant gathers without a normal, one-axis fields with a normal on that axis alone", grouped)
+    case.goal("many hit fractions",
+              lambda runs: len({t.hit_cell[1] for t in runs[0].traces}) > 3 * FLAT_GROUP)
+    return case
+
+
+# Rays entering through a face
+
+# Depth of the surface inside the entry face, in 1/256 voxel, by tag mod 8
+FACE_DEPTHS = (64, 82, 128, 223, 320, 448, 640, 896)
+# largest distance between a hit and the plane along the ray, in 1/256 voxel
+FACE_BOUND = 32
+FACE_ORIGIN = (3, -5, 2)
+
+
+def face_column(face, depth_index):
+    """Brick that holds the surface of a face and depth, and the lateral
+    brick coordinates of that brick."""
+    axis, high = face // 2, face % 2
+    lateral = (2 + depth_index, (2, 5, 3, 4, 11, 11)[face])
+    along = rm.WINDOW[axis] // 8 - 1 if high else 0
+    return axis_point(axis, along, lateral), lateral
+
+
+def geometric_t(packet, origin):
+    """Distance in 1/256 voxel along the ray from its start to the plane
+    FACE_DEPTHS[tag % 8] inside the face that it enters through."""
+    position = [rm.signed(packet >> (8 + 22 * a), 22) - (origin[a] << 8) for a in range(3)]
+    direction = [rm.signed(packet >> (74 + 16 * a), 16) for a in range(3)]
+    entry = []
+    for a in range(3):
+        last = rm.WINDOW_LAST[a] << 8
+        if position[a] < 0 and direction[a] > 0:
+            entry.append((-position[a] * 16384 / direction[a], -position[a], direction[a]))
+        elif position[a] > last and direction[a] < 0:
+            entry.append(((position[a] - last) * 16384 / -direction[a], position[a] - last, -direction[a]))
+    _, gap, speed = max(entry)
+    return (gap + FACE_DEPTHS[(packet & 0xFF) % 8]) * 16384 / speed
+
+
+def case_face_entry():
+    case = Case("face_entry", "rays from outside the window onto surfaces just inside each face")
+    phase = case.phase()
+    rng = random.Random(1313)
+    tile = Tile(4.0)
+    for face in range(6):
+        axis, high = face // 2, face % 2
+        for index, depth in enumerate(FACE_DEPTHS):
+            surface = rm.WINDOW_LAST[axis] - depth / 256 if high else depth / 256
+            brick, _ = face_column(face, index)
+            tile.add(brick, plane(axis, surface, 1 if high else -1))
+    mapping = tile.assign(range(64))
+    case.load_bricks(phase, tile, mapping)
+    case.load_table(phase, mapping)
+    phase.fence(1)
+    phase.config(1, trunc=64, scale=128, limit=64, origin=FACE_ORIGIN)
+
+    # tag mod 8 gives the depth, and the gap runs from 0.02 to 40 voxels
+    for number in range(240):
+        index = number % 8
+        face = (number // 8) % 6
+        axis, high = face // 2, face % 2
+        _, lateral = face_column(face, index)
+        gap = 0.02 * 2000 ** rng.random()
+        tilt = 0.5 / (gap + 6.0)
+        start = rm.WINDOW_LAST[axis] + gap if high else -gap
+        heading = -1.0 if high else 1.0
+        phase.ray(axis_point(axis, start, [8 * c + rng.uniform(2.5, 5.5) for c in lateral]),
+                  axis_point(axis, heading, [rng.uniform(-tilt, tilt) for _ in lateral]))
+
+    def near_plane(runs):
+        traces = runs[0].traces
+        lines = [packet for _, packet in phase.ray_lines if packet >> 126 == 0]
+        return all(t.hit and abs(rm.decode_result(t.packet)["t"] - geometric_t(packet, FACE_ORIGIN)) <= FACE_BOUND
+                   for t, packet in zip(traces, lines))
+    case.goal("every ray hits within FACE_BOUND of its plane", near_plane)
+    case.goal("gaps from under a tenth of a voxel to over 30 voxels",
+              lambda runs: max(t.samples for t in runs[0].traces) > 14)
+    return case
+
+
+def case_reset_edge():
+    name = "reset_edge"
+    case = Case(name, "both resets while a ray and a fill beat are offered, then a fresh tile", reset=name)
+    phase = case.phase(0)
+    rng = random.Random(1414)
+    one, targets_one = object_scene(RESET_TILE_ONE, 4.0)
+    mapping_one = one.assign(range(40))
+    case.load_bricks(phase, one, mapping_one)
+    case.load_table(phase, mapping_one)
+    phase.fence(1)
+    phase.config(1, trunc=64, scale=128, limit=32, origin=(0, 0, 0))
+
+    # Each ray waits for the result eight rays back, so that ray_ready stays
+    # high, while tile 2 bricks stream into slots that tile 1 leaves free
+    for number in range(120):
+        camera_rays(phase, rng, targets_one, 1, 0.2, distance=(14, 22))
+        phase.ray_lines[-1] = (max(0, number - 8), phase.ray_lines[-1][1])
+    two, targets_two = object_scene(RESET_TILE_TWO, 4.0)
+    mapping_two = two.assign(range(40, 64))
+    for number, (brick, slot) in enumerate(sorted(mapping_two.items(), key=lambda item: item[1])):
+        phase.brick(slot, two.bricks[brick], wait=2 + 5 * number)
+
+    after = case.phase(160)
+    case.table = [0] * 256
+    case.load_bricks(after, two, mapping_two)
+    case.load_table(after, mapping_two)
+    after.fence(2)
+    after.config(2, trunc=64, scale=128, limit=40, origin=(-3, 2, 1))
+    camera_rays(after, random.Random(1415), targets_two, 60, 0.2, distance=(14, 22))
+    return case
+
+
 CASES_BUILT = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -1378,6 +1606,9 @@ CASES_BUILT = {
     "straddle": case_straddle,
     "faces": case_faces,
     "steplimit": case_steplimit,
+    "flat_field": case_flat_field,
+    "face_entry": case_face_entry,
+    "reset_edge": case_reset_edge,
 }
 
 

@@ -22,6 +22,7 @@ module rcu_tb;
   localparam real FILL_PHASE = 0.333;
   localparam real RESET_NS = 10.0;
   localparam real EDGE_OFFSET = 0.1;
+  localparam FACE_BOUND = 32;
 
   // dut ports
   reg clk;
@@ -72,6 +73,7 @@ module rcu_tb;
   integer expect_line [0:MAX_RESULTS-1];
   integer expect_state [0:MAX_RESULTS-1];
   integer expect_cycle [0:MAX_RESULTS-1];
+  real surface_t [0:MAX_RAY_LINES-1];
 
   integer phases;
   integer ray_base [0:MAX_PHASES-1];
@@ -92,6 +94,7 @@ module rcu_tb;
   reg reset_core;
   reg reset_fill;
   reg sweep;
+  reg reset_offered;
 
   // stream state
   integer cycle;
@@ -243,6 +246,79 @@ module rcu_tb;
     end
   endfunction
 
+  // face_entry geometry
+  function automatic integer face_depth(input integer index);
+    case (index)
+      0: face_depth = 64;
+      1: face_depth = 82;
+      2: face_depth = 128;
+      3: face_depth = 223;
+      4: face_depth = 320;
+      5: face_depth = 448;
+      6: face_depth = 640;
+      default: face_depth = 896;
+    endcase
+  endfunction
+
+  // Path length from the ray start to the plane face_depth(tag mod 8) inside
+  // the face that the ray enters through, in 1/256 voxel, or -1 when the ray
+  // enters through no face
+  function automatic real entry_surface(input [143:0] line, input integer origin_x,
+                                        input integer origin_y, input integer origin_z);
+    integer axis;
+    integer position;
+    integer direction;
+    integer last;
+    integer gap;
+    integer speed;
+    real entry;
+    real best;
+    begin
+      best = -1.0;
+      gap = 0;
+      speed = 1;
+      for (axis = 0; axis < 3; axis = axis + 1) begin
+        position = $signed(line[8 + 22 * axis +: 22]);
+        position = position - 256 * ((axis == 0) ? origin_x : ((axis == 1) ? origin_y : origin_z));
+        direction = $signed(line[74 + 16 * axis +: 16]);
+        last = 256 * ((axis == 2) ? 63 : 127);
+        entry = -1.0;
+        if (position < 0 && direction > 0)
+          entry = -position * 16384.0 / direction;
+        else if (position > last && direction < 0)
+          entry = (position - last) * 16384.0 / -direction;
+        if (entry > best) begin
+          best = entry;
+          gap = (position < 0) ? -position : position - last;
+          speed = (direction < 0) ? -direction : direction;
+        end
+      end
+      entry_surface = (best < 0.0) ? -1.0 : (gap + face_depth(line[7:0] % 8)) * 16384.0 / speed;
+    end
+  endfunction
+
+  task automatic face_entry_surfaces;
+    integer line;
+    integer origin_x;
+    integer origin_y;
+    integer origin_z;
+    begin
+      origin_x = 0;
+      origin_y = 0;
+      origin_z = 0;
+      for (line = 0; line < ray_count[0]; line = line + 1)
+        if (ray_line[line][127:126] == 2'd1) begin
+          origin_x = $signed(ray_line[line][47:32]);
+          origin_y = $signed(ray_line[line][63:48]);
+          origin_z = $signed(ray_line[line][79:64]);
+        end else if (ray_line[line][127:126] == 2'd0) begin
+          surface_t[line] = entry_surface(ray_line[line], origin_x, origin_y, origin_z);
+          if (surface_t[line] < 0.0)
+            fail($sformatf("face_entry ray line %0d enters the window through no face", line));
+        end
+    end
+  endtask
+
   task automatic load_cases;
     string folder;
     string path;
@@ -353,6 +429,8 @@ module rcu_tb;
           if (fill_line[line][131:129] != 3'd0)
             fail($sformatf("phase %0d fill line %0d has nonzero bits 131:129", phase, line - fill_base[phase]));
       end
+      if (test_name == "face_entry")
+        face_entry_surfaces();
       if (errors > 0)
         stop_run();
     end
@@ -366,6 +444,41 @@ module rcu_tb;
       for (index = open_low[phase]; index < expect_base[phase] + accepted_rays[phase] && find_outstanding < 0; index = index + 1)
         if (expect_state[index] == 1 && expect_packet[index][7:0] == tag)
           find_outstanding = index;
+    end
+  endfunction
+
+  // Checks from geometry alone. In flat_field, tag bits 7:6 give the field:
+  // 0 constant over the gather, 1 to 3 changing along x, y or z only.
+  function automatic void check_geometry(input integer line, input [127:0] packet);
+    integer axis;
+    integer group;
+    integer t;
+    reg [47:0] normal;
+    begin
+      normal = packet[95:48];
+      if (test_name == "flat_field") begin
+        group = packet[7:6];
+        if (!packet[8])
+          fail($sformatf("flat_field ray line %0d missed: %s", line, describe(packet)));
+        else if (group == 0 && (packet[9] || normal != 48'd0))
+          fail($sformatf("flat_field ray line %0d in a constant field gave a normal: %s", line, describe(packet)));
+        else if (group != 0) begin
+          axis = group - 1;
+          if (!packet[9] || normal[16 * axis +: 16] == 16'd0)
+            fail($sformatf("flat_field ray line %0d gave no normal along its field's axis: %s", line, describe(packet)));
+          for (group = 0; group < 3; group = group + 1)
+            if (group != axis && normal[16 * group +: 16] != 16'd0)
+              fail($sformatf("flat_field ray line %0d gave a normal off its field's axis: %s", line, describe(packet)));
+        end
+      end else if (test_name == "face_entry") begin
+        t = packet[43:24];
+        if (!packet[8])
+          fail($sformatf("face_entry ray line %0d missed the surface %0d/256 voxel inside its entry face: %s",
+                         line, face_depth(packet[7:0] % 8), describe(packet)));
+        else if (t < surface_t[line] - FACE_BOUND || t > surface_t[line] + FACE_BOUND)
+          fail($sformatf("face_entry ray line %0d hit at t %0d, the surface is at %0.1f: %s",
+                         line, t, surface_t[line], describe(packet)));
+      end
     end
   endfunction
 
@@ -392,6 +505,7 @@ module rcu_tb;
                        phase, result_data[7:0], describe(result_data)));
       end else begin
         expect_state[found] = 2;
+        check_geometry(expect_line[found] - ray_base[phase], result_data);
         if (result_data !== expect_packet[found])
           fail($sformatf("result mismatch for phase %0d ray line %0d (accepted at cycle %0d)\n    got      %s\n    expected %s",
                          phase, expect_line[found] - ray_base[phase], expect_cycle[found],
@@ -442,6 +556,10 @@ module rcu_tb;
       clk_since_rise = clk_since_rise + 1;
       clk_since_fall = 0;
     end
+
+    // the value that this edge samples, so a ray offered now must not be taken
+    if (!rst_n && clk_since_fall >= 3 && ray_ready !== 1'b0)
+      fail($sformatf("ray_ready not low at clk edge %0d after rst_n fell", clk_since_fall));
 
     // result stream
     if (checks_on) begin
@@ -526,6 +644,9 @@ module rcu_tb;
       fill_since_rise = fill_since_rise + 1;
       fill_since_fall = 0;
     end
+
+    if ((!rst_n || !rst_fill_n) && fill_since_fall >= 3 && fill_ready !== 1'b0)
+      fail($sformatf("fill_ready not low at clk_fill edge %0d after a reset fell", fill_since_fall));
 
     fill_taken = 0;
     if (checks_on && fill_valid && fill_ready) begin
@@ -667,14 +788,52 @@ module rcu_tb;
     end
   endtask
 
-  task automatic run_core_reset(input integer phase, input bit both);
+  // reset_edge resets just after a clk edge that leaves a ray and a fill beat offered to ready ports
+  task automatic find_offered_edge;
+    reg found;
+    begin
+      found = 0;
+      while (!found) begin
+        @(posedge clk);
+        #(EDGE_OFFSET);
+        found = ray_valid === 1'b1 && ray_ready === 1'b1 && fill_valid === 1'b1 && fill_ready === 1'b1 &&
+                accepted_rays[0] - result_total[0] < RAYS - 4;
+        if (!found && fill_pointer == fill_end && ray_pointer == ray_end) begin
+          fail("phase 0 ended without a ray and a fill beat offered to ready ports");
+          stop_run();
+        end
+      end
+      $display("rcu_tb: reset with a ray and a fill beat offered, %0d rays in flight",
+               accepted_rays[0] - result_total[0]);
+    end
+  endtask
+
+  task automatic run_core_reset(input integer phase, input bit both, input bit hold);
+    real fall_time;
     begin
       rst_n = 0;
       if (both)
         rst_fill_n = 0;
-      ray_abort = 1;
-      fill_abort = 1;
-      #(RESET_NS);
+      fall_time = $realtime;
+
+      // hold both offers past the third edge of each clock, where the ports must refuse them
+      if (hold) begin
+        fork
+          begin
+            repeat (4) @(posedge clk);
+            ray_abort = 1;
+          end
+          begin
+            repeat (4) @(posedge clk_fill);
+            fill_abort = 1;
+          end
+        join
+        #(fall_time + RESET_NS - $realtime);
+      end else begin
+        ray_abort = 1;
+        fill_abort = 1;
+        #(RESET_NS);
+      end
       cut_open = 0;
       overlap = 0;
       start_phase(phase + 1, 1, 1);
@@ -745,7 +904,7 @@ module rcu_tb;
         if (kind == 2)
           run_fill_reset(phase);
         else
-          run_core_reset(phase, kind == 3);
+          run_core_reset(phase, kind == 3, 0);
       end
       wait_phase_done(phases - 1);
       if (overlap)
@@ -839,15 +998,17 @@ module rcu_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       $display("rcu_tb: no +period_ns given, clk runs at %0.3f ns", period_ns);
     random_gaps = (test_name == "backpressure");
-    reset_core = (test_name == "reset_core" || test_name == "reset_both");
-    reset_fill = (test_name == "reset_fill" || test_name == "reset_both");
+    reset_offered = (test_name == "reset_edge");
+    reset_core = (test_name == "reset_core" || test_name == "reset_both" || reset_offered);
+    reset_fill = (test_name == "reset_fill" || test_name == "reset_both" || reset_offered);
     sweep = (test_name == "reset_sweep");
     // the sweep's rays take at most 20 samples, so a shorter watchdog ends a hung mutant sooner
     stall_limit = sweep ? SWEEP_STALL_LIMIT : STALL_LIMIT;
     if (test_name != "workload" && test_name != "backpressure" && test_name != "config" &&
         test_name != "fill_traffic" && test_name != "reset_core" && test_name != "reset_fill" &&
         test_name != "reset_both" && test_name != "straddle" && test_name != "faces" &&
-        test_name != "steplimit" && test_name != "reset_sweep") begin
+        test_name != "steplimit" && test_name != "reset_sweep" && test_name != "flat_field" &&
+        test_name != "face_entry" && test_name != "reset_edge") begin
       fail("unknown run name");
       stop_run();
     end
@@ -879,12 +1040,16 @@ module rcu_tb;
     end else if (phases == 1) begin
       wait_phase_done(0);
     end else begin
-      cut_phase_zero();
-      if (reset_core) begin
+      if (reset_offered) begin
+        find_offered_edge();
+        run_core_reset(0, 1, 1);
+      end else if (reset_core) begin
+        cut_phase_zero();
         @(posedge clk);
         #(EDGE_OFFSET);
-        run_core_reset(0, reset_fill);
+        run_core_reset(0, reset_fill, 0);
       end else begin
+        cut_phase_zero();
         @(posedge clk_fill);
         #(EDGE_OFFSET);
         run_fill_reset(0);
