@@ -6,11 +6,12 @@ every chain, a four-state reset run, flat timing across the three levels and
 the plan targets of the floorplan. Each is driven by make, prints one line per
 finding that starts with its own name, and fails when it cannot run. A missing
 tool, database, report or report section, a line it cannot parse, a crash and
-a time-out all count as failures. ``make own-checks`` runs all four and counts
-the failures. The scratch files go to ``build/scratch_checks/``.
+a time-out all count as failures. ``make own-checks`` runs them all, flat
+timing once for each revision, and counts the failures. The scratch files go
+to ``build/scratch_checks/``.
 
 Each check has a selftest that must see it fail on a broken input, and
-``make own-checks-selftest`` runs all four.
+``make own-checks-selftest`` runs them all.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +26,11 @@ Each check has a selftest that must see it fail on a broken input, and
      - the RTL, then each level's latest database
      - a control output is unknown after reset, or data is unknown while its
        valid is high
-   * - ``flat-timing``
-     - every level's netlist and parasitics, the top's SDC
-     - setup or hold slack is negative at SS or FF, in func or shift
+   * - ``flat-timing``, ``flat-timing-1000``
+     - every level's netlist and parasitics, the top's SDC, for the 1,040 ps
+       and the 1,000 ps revision
+     - setup or hold slack is negative at SS or FF, in func or shift, or a
+       register behind a clock gate is not timed
    * - ``check-targets``
      - every level's placed and latest database
      - a target of the plan listed below is missed
@@ -43,6 +46,8 @@ Each check has a selftest that must see it fail on a broken input, and
      - a copy of the bank RTL whose ``rsp_valid`` is not reset
    * - ``flat-timing-selftest``
      - the top's func constraints with ``clk`` at 700 ps
+   * - ``flat-timing-gates-selftest``
+     - the SS shift run with the kit's SEQ Liberty as installed
    * - ``check-targets-selftest``
      - the top database with a signal wire on M7 track 302, an M6 to M7
        via on track 305 and a router's patch from track 306 to track 308
@@ -119,12 +124,40 @@ hits and gathers, and reads of unknown voxel data.
 Flat timing
 -----------
 
-``scripts/flat_timing.tcl`` first prepares each level in OpenROAD. From a
-routed database (``final`` or ``route``) it writes the netlist and extracts
-parasitics with the kit's rules. When a full sign-off run of the same
-``final.odb`` has written ``build/signoff_LEVEL_full/layout/final.v`` and a
-SPEF per corner, those are taken instead. From a placed database it writes estimated parasitics, and
-every later line says so.
+``scripts/flat_timing.tcl`` times the whole block flat, with every level's
+netlist and parasitics. ``make flat-timing`` times the 1,040 ps revision and
+``make flat-timing-1000`` the 1,000 ps revision. Each revision has its own
+work folder (``build/scratch_checks/flat_timing/`` and
+``build/scratch_checks/flat_timing_1000/``), so the two never share a netlist,
+a SPEF or a Liberty copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Databases
+     - Sign-off files taken when current
+     - func constraints
+     - shift constraints
+   * - 1,040 ps
+     - ``build/LEVEL/final.odb``, else the most advanced stage
+     - ``build/signoff_LEVEL_full/``
+     - ``constraints/rcu_top.func.sdc``
+     - ``constraints/rcu_top.shift.sdc``
+   * - 1,000 ps
+     - ``build/eco/LEVEL/final.odb``, the last ECO round
+     - ``build/signoff_LEVEL_1000_full/``
+     - ``constraints/rcu_top_1000.func.sdc``
+     - ``constraints/rcu_top.shift.sdc``
+
+The script first prepares each level in OpenROAD. From a routed database
+(``final`` or ``route``) it writes the netlist and extracts parasitics with
+the kit's rules. When a full sign-off run of the same database has written
+``layout/final.v`` and a SPEF per corner, those are taken instead. From a
+placed database it writes estimated parasitics, and every later line says so.
+The 1,000 ps revision exists only as ECO rounds on the routed layout, so a
+level without ``build/eco/LEVEL/final.odb`` fails, and an ECO database older
+than the level's 1,040 ps ``final.odb`` gets a note.
 
 Our own extraction leaves out via resistance, which the kit's rules do not
 hold and sign-off's parasitics include, so its slack is slightly optimistic.
@@ -135,15 +168,33 @@ Sign-off's own files are read as they are.
 
 One ``sta`` session per corner and mode then reads the SS or FF libraries,
 the three netlists, links ``rcu_top`` and reads the top's SPEF and each
-partition's SPEF with ``-path`` for each instance. It reads the top's SDC,
-which must name nothing that the netlist lacks, and reports the worst setup
-and hold slack, the worst paths and how many nets were left without
+partition's SPEF with ``-path`` for each instance. It reads the revision's
+SDC, which must name nothing that the netlist lacks, and reports the worst
+setup and hold slack, the worst paths and how many nets were left without
 parasitics. It also gives the worst setup and hold path through the
-partitions' pins, since those paths are timed whole only here. Clocks are propagated only when every level has a clock tree.
-Otherwise they are ideal,
+partitions' pins, since those paths are timed whole only here. Clocks are
+propagated only when every level has a clock tree. Otherwise they are ideal,
 because the top's clock net before clock tree synthesis is one unbuffered
 wire. The memories are timed from their typical view at both corners, since
 the kit has no other.
+
+The kit's SEQ Liberty puts ``when : "(ENA) + (!ENA * SE)"`` on the falling
+``CLK`` to ``GCLK`` arc of every ICG cell. OpenSTA then drops the gate's
+default arc, so in shift mode, where ``scan_en`` is held at 1, no rising clock
+edge passes a gate and no path into or out of a register behind one is timed.
+Each session therefore reads copies of the SEQ files with that condition
+removed, as sign-off does. The copies are written to ``liberty/CORNER.MODE/``
+in the work folder, and a file in which the count of removed conditions
+differs from its count of ICG cells fails the run.
+
+Each session then checks the registers before it looks at slack. Every
+register clock pin must have a rising and a falling clock arrival. The
+registers behind a clock gate are found by tracing each ICG output through
+buffers, inverters and level boundaries, and each of them must have a data pin
+with a finite setup slack. A result line gives how many registers are clocked
+and timed, of all and of those behind a gate. A register clock pin without a
+clock, a gated register that ends no timed path, or no gated register at all
+fails the run at once, since its slack figures would then be meaningless.
 
 Target check
 ------------

@@ -4,12 +4,15 @@
 CHECK_LEVELS := rcu_bank rcu_sample rcu_top
 CHECK_SCRATCH := $(BUILD)/scratch_checks
 
-.PHONY: own-checks own-checks-selftest scan-flush reset-xcheck flat-timing check-targets
-.PHONY: scan-flush-selftest reset-xcheck-selftest flat-timing-selftest check-targets-selftest flat-timing-prepare
+.PHONY: own-checks own-checks-selftest scan-flush reset-xcheck flat-timing flat-timing-1000 check-targets
+.PHONY: scan-flush-selftest reset-xcheck-selftest flat-timing-selftest flat-timing-gates-selftest check-targets-selftest
+.PHONY: flat-timing-prepare
 .PHONY: $(addprefix scan-flush-,$(CHECK_LEVELS))
 
 # Every check runs even after another failed, and the last line counts them
-OWN_CHECKS := scan-flush reset-xcheck flat-timing check-targets
+OWN_CHECKS := scan-flush reset-xcheck flat-timing flat-timing-1000 check-targets
+OWN_SELFTESTS := scan-flush-selftest reset-xcheck-selftest flat-timing-selftest flat-timing-gates-selftest \
+  check-targets-selftest
 
 own-checks:
 	@passed=0; failed=0; \
@@ -22,9 +25,9 @@ own-checks:
 
 own-checks-selftest:
 	@passed=0; failed=0; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check-selftest; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "own-checks-selftest: $$check-selftest failed"; fi; \
+	for selftest in $(OWN_SELFTESTS); do \
+	  if $(MAKE) --no-print-directory $$selftest; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "own-checks-selftest: $$selftest failed"; fi; \
 	done; \
 	echo "own-checks-selftest: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -80,8 +83,10 @@ reset-xcheck-selftest:
 	@grep "RESET XCHECK UNKNOWN" $(CHECK_SCRATCH)/selftest_xcheck.log | head -n 3
 	@echo "reset-xcheck-selftest: the run fails on an unreset valid, as it must"
 
-# Flat timing: each level's netlist and parasitics, then one sta session per corner and mode
-FLAT_WORK := $(CHECK_SCRATCH)/flat_timing
+# Flat timing: each level's netlist and parasitics, then one sta session per corner and mode.
+# FLAT_REVISION=1000 times the ECO databases against the 1,000 ps constraints in a folder of its own.
+FLAT_REVISION := 1040
+FLAT_WORK := $(CHECK_SCRATCH)/flat_timing$(if $(filter 1000,$(FLAT_REVISION)),_1000)
 FLAT_RUNS := SS.func SS.shift FF.func FF.shift
 
 flat-timing-prepare:
@@ -89,7 +94,7 @@ flat-timing-prepare:
 	@rm -f $(FLAT_WORK)/*.source
 	@failed=0; pids=""; \
 	for level in $(CHECK_LEVELS); do \
-	  FLAT_STEP=prepare FLAT_WORK=$(FLAT_WORK) LEVEL=$$level \
+	  FLAT_STEP=prepare FLAT_WORK=$(FLAT_WORK) FLAT_REVISION=$(FLAT_REVISION) LEVEL=$$level \
 	    timeout 1800 openroad -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \
 	    > $(FLAT_WORK)/prepare_$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
@@ -100,7 +105,7 @@ flat-timing-prepare:
 flat-timing: flat-timing-prepare
 	@pids=""; \
 	for run in $(FLAT_RUNS); do \
-	  FLAT_STEP=time FLAT_WORK=$(FLAT_WORK) CORNER=$${run%.*} MODE=$${run#*.} \
+	  FLAT_STEP=time FLAT_WORK=$(FLAT_WORK) FLAT_REVISION=$(FLAT_REVISION) CORNER=$${run%.*} MODE=$${run#*.} \
 	    timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_WORK)/time_$$run.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || true; done
@@ -110,19 +115,32 @@ flat-timing: flat-timing-prepare
 	  grep -h "^flat-timing: \(NOTE\|RESULT\|FAIL\)" $$log | sort -u || true; \
 	  grep -q "^flat-timing: PASS" $$log || { failed=$$((failed + 1)); echo "flat-timing: FAIL $$run, log in $$log"; }; \
 	done; \
-	echo "flat-timing: $$failed of $(words $(FLAT_RUNS)) corner and mode runs failed"; \
+	echo "flat-timing: $$failed of $(words $(FLAT_RUNS)) corner and mode runs failed at $(FLAT_REVISION) ps"; \
 	[ $$failed -eq 0 ]
+
+flat-timing-1000:
+	@$(MAKE) --no-print-directory flat-timing FLAT_REVISION=1000
 
 # Flat timing must fail on the func constraints with the clk period cut to 700 ps
 flat-timing-selftest: flat-timing-prepare
 	@sed 's/^set clk_period 1040$$/set clk_period 700/' constraints/rcu_top.func.sdc > $(FLAT_WORK)/rcu_top.tight.sdc
 	@grep -q "^set clk_period 700$$" $(FLAT_WORK)/rcu_top.tight.sdc
-	@if FLAT_STEP=time FLAT_WORK=$(FLAT_WORK) CORNER=SS MODE=func FLAT_SDC=$(FLAT_WORK)/rcu_top.tight.sdc \
+	@if FLAT_STEP=time FLAT_WORK=$(FLAT_WORK) FLAT_REVISION=$(FLAT_REVISION) CORNER=SS MODE=func FLAT_SDC=$(FLAT_WORK)/rcu_top.tight.sdc \
 	    timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_WORK)/selftest.log 2>&1; then \
 	  echo "flat-timing-selftest: a 700 ps clock passed"; exit 1; fi
 	@grep "^flat-timing: RESULT SS func setup" $(FLAT_WORK)/selftest.log
 	@grep "^flat-timing: FAIL SS func has negative slack" $(FLAT_WORK)/selftest.log
 	@echo "flat-timing-selftest: flat timing fails on a clock it cannot meet, as it must"
+
+# Shift timing must fail on the kit's SEQ Liberty as installed, whose ICG arcs pass no clock
+# through a gate that scan_en holds open
+flat-timing-gates-selftest: flat-timing-prepare
+	@if FLAT_STEP=time FLAT_WORK=$(FLAT_WORK) FLAT_REVISION=$(FLAT_REVISION) CORNER=SS MODE=shift FLAT_KIT_SEQ=1 \
+	    timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_WORK)/selftest_gates.log 2>&1; then \
+	  echo "flat-timing-gates-selftest: shift timing with the kit's ICG arcs passed"; exit 1; fi
+	@grep "^flat-timing: RESULT SS shift registers:" $(FLAT_WORK)/selftest_gates.log
+	@grep "^flat-timing: FAIL SS shift: .* register clock pins see no clock" $(FLAT_WORK)/selftest_gates.log
+	@echo "flat-timing-gates-selftest: flat timing fails when a held-open clock gate passes no clock, as it must"
 
 # Targets: the floorplan check on each placed database, then Vt shares, cells and M7 on the latest ones
 TARGET_WORK := $(CHECK_SCRATCH)/targets

@@ -1,22 +1,53 @@
 # Flat timing of rcu_top with the partitions' netlists, one corner and mode per session
 # FLAT_STEP=prepare (openroad, one level) writes a netlist and SPEF; FLAT_STEP=time (sta) times them.
 
-set step $::env(FLAT_STEP)
-set work $::env(FLAT_WORK)
-set platform $::env(FLOW_HOME)/platforms/asap7
-set partitions {rcu_bank rcu_sample}
-set instances {u_bank0 rcu_bank u_bank1 rcu_bank u_bank2 rcu_bank u_bank3 rcu_bank u_sample rcu_sample}
-
 proc fail {message} {
   puts "flat-timing: FAIL $message"
   exit 1
 }
 
-proc read_corner_libs {corner} {
+set step $::env(FLAT_STEP)
+set work $::env(FLAT_WORK)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set revision 1040
+if {[info exists ::env(FLAT_REVISION)]} {
+  set revision $::env(FLAT_REVISION)
+}
+if {$revision ni {1040 1000}} {
+  fail "unknown revision $revision"
+}
+set partitions {rcu_bank rcu_sample}
+set instances {u_bank0 rcu_bank u_bank1 rcu_bank u_bank2 rcu_bank u_bank3 rcu_bank u_sample rcu_sample}
+
+# The kit's ICG cells put when "(ENA) + (!ENA * SE)" on their falling CLK to GCLK arc. OpenSTA
+# then disables the default arc, so a gate that case analysis holds open (scan_en at 1 in shift)
+# passes no rising edge and every register behind it goes untimed. We read copies without that
+# condition, written to seq_dir, as sign-off does. An empty seq_dir reads the kit's files.
+proc seq_liberty {path seq_dir} {
+  if {$seq_dir eq ""} {
+    return $path
+  }
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set gates [regexp -all {cell \(ICG\w+\)} $text]
+  set mended [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$gates == 0 || $mended != $gates} {
+    fail "[file tail $path]: $mended ICG fall arcs mended for $gates ICG cells"
+  }
+  file mkdir $seq_dir
+  set copy $seq_dir/[file tail $path]
+  set handle [open $copy w]
+  puts -nonewline $handle $text
+  close $handle
+  return $copy
+}
+
+proc read_corner_libs {corner {seq_dir ""}} {
   global platform
   set lib_dir $platform/lib/NLDM
   foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty [seq_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib $seq_dir]
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
     foreach group {AO OA SIMPLE} {
       read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
@@ -63,9 +94,9 @@ proc pick_database {check level stages} {
 }
 
 # Signoff's own parasitics of a corner, when a full run has written them
-proc signoff_spef {level corner} {
+proc signoff_spef {folder corner} {
   set aliases [dict get {SS {ss slow max} FF {ff fast min}} $corner]
-  foreach path [glob -nocomplain build/signoff_${level}_full/parasitics/*.spef] {
+  foreach path [glob -nocomplain $folder/parasitics/*.spef] {
     set stem [string tolower [file rootname [file tail $path]]]
     if {$stem in $aliases} {
       return $path
@@ -74,35 +105,95 @@ proc signoff_spef {level corner} {
   return ""
 }
 
+# Register clock pins fed by an ICG output, through buffers, inverters and level boundaries
+proc gated_clock_pins {clock_pins} {
+  set registers [dict create]
+  foreach pin $clock_pins {
+    dict set registers [get_full_name $pin] $pin
+  }
+  set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *]
+  set nets {}
+  foreach pin [get_pins -quiet -of_objects $gates -filter "direction == output"] {
+    lappend nets {*}[get_nets -quiet -of_objects $pin]
+  }
+  set gated {}
+  set seen [dict create]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set name [get_full_name $load]
+        if {[dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        if {[dict exists $registers $name]} {
+          lappend gated [dict get $registers $name]
+        } elseif {[get_property $load is_hierarchical]} {
+          # A port's net inside the instance carries the port's name
+          lappend next {*}[get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} [get_property [get_cells -of_objects $load] ref_name]]} {
+          foreach output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+            lappend next {*}[get_nets -quiet -of_objects $output]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $gated
+}
+
 if {$step eq "prepare"} {
   set level $::env(LEVEL)
-  set source [pick_database flat-timing $level {final route cts scan place}]
-  if {$source eq ""} {
-    fail "$level has no placed or routed database"
+
+  # Database, sign-off run and partition views of the revision
+  if {$revision eq "1040"} {
+    set source [pick_database flat-timing $level {final route cts scan place}]
+    if {$source eq ""} {
+      fail "$level has no placed or routed database"
+    }
+    set database build/$level/$source.odb
+    set signoff_run build/signoff_${level}_full
+  } else {
+    # The 1,000 ps revision exists only as the last ECO round on the routed 1,040 ps layout
+    set source final
+    set database build/eco/$level/final.odb
+    if {![file exists $database]} {
+      fail "$level has no 1,000 ps database ($database)"
+    }
+    if {[file exists build/$level/final.odb] && [file mtime build/$level/final.odb] > [file mtime $database]} {
+      puts "flat-timing: NOTE $database is older than build/$level/final.odb, so the ECO rounds have not seen the latest layout"
+    }
+    set signoff_run build/signoff_${level}_1000_full
   }
   set routed [expr {$source in {final route}}]
   set tree [expr {$source in {final route cts}}]
   set info [open $work/$level.source w]
-  set signoff_netlist build/signoff_${level}_full/layout/final.v
+  set signoff_netlist $signoff_run/layout/final.v
   set signoff_current [expr {$source eq "final" && [file exists $signoff_netlist] &&
-    [file mtime $signoff_netlist] >= [file mtime build/$level/final.odb]}]
+    [file mtime $signoff_netlist] >= [file mtime $database]}]
   if {$source eq "final" && [file exists $signoff_netlist] && !$signoff_current} {
-    puts "flat-timing: NOTE signoff's files of $level are older than final.odb, so we extract our own"
+    puts "flat-timing: NOTE signoff's files of $level are older than $database, so we extract our own"
   }
-  if {$source eq "final" && $signoff_current && [signoff_spef $level SS] ne "" && [signoff_spef $level FF] ne ""} {
+  if {$source eq "final" && $signoff_current && [signoff_spef $signoff_run SS] ne "" && [signoff_spef $signoff_run FF] ne ""} {
     file copy -force $signoff_netlist $work/$level.v
-    puts $info "$level $source $tree signoff [signoff_spef $level SS] [signoff_spef $level FF]"
+    puts $info "$level $source $tree signoff [signoff_spef $signoff_run SS] [signoff_spef $signoff_run FF]"
     close $info
-    puts "flat-timing: $level takes signoff's netlist and parasitics"
+    puts "flat-timing: $level takes signoff's netlist and parasitics from $signoff_run"
     exit 0
   }
-  read_db build/$level/$source.odb
+  read_db $database
   read_corner_libs SS
   if {$level eq "rcu_top"} {
     foreach block $partitions {
-      set view build/$block/final_views/${block}_ss.lib
-      if {![file exists $view]} {
-        set view build/$block/views/${block}_ss.lib
+      if {$revision eq "1040"} {
+        set view build/$block/final_views/${block}_ss.lib
+        if {![file exists $view]} {
+          set view build/$block/views/${block}_ss.lib
+        }
+      } else {
+        set view build/eco/views/${block}_ss.lib
       }
       read_liberty $view
     }
@@ -144,7 +235,7 @@ if {$step eq "prepare"} {
   }
   puts $info "$level $source $tree $kind $work/$level.spef $work/$level.spef"
   close $info
-  puts "flat-timing: $level from build/$level/$source.odb, parasitics $kind"
+  puts "flat-timing: $level from $database, parasitics $kind"
   exit 0
 }
 
@@ -169,7 +260,13 @@ foreach level {rcu_top rcu_bank rcu_sample} {
   dict set sources $level $fields
 }
 
-read_corner_libs $corner
+# FLAT_KIT_SEQ=1 reads the kit's SEQ files as they are, for the selftest
+set seq_dir $work/liberty/$corner.$mode
+if {[info exists ::env(FLAT_KIT_SEQ)] && $::env(FLAT_KIT_SEQ) eq "1"} {
+  set seq_dir ""
+  puts "flat-timing: NOTE the kit's SEQ Liberty as installed, with the ICG fall arcs' condition"
+}
+read_corner_libs $corner $seq_dir
 foreach level {rcu_bank rcu_sample rcu_top} {
   read_verilog $work/$level.v
 }
@@ -220,11 +317,15 @@ if {[llength $placed]} {
 if {$all_trees} {
   set ::clock_tree_built 1
 }
+# Shift runs at 10 ns in both revisions, so only func has a 1,000 ps file
 set sdc constraints/rcu_top.$mode.sdc
+if {$revision eq "1000" && $mode eq "func"} {
+  set sdc constraints/rcu_top_1000.func.sdc
+}
 if {[info exists ::env(FLAT_SDC)]} {
   set sdc $::env(FLAT_SDC)
 }
-puts "flat-timing: constraints $sdc"
+puts "flat-timing: $revision ps revision, constraints $sdc"
 sta::redirect_string_begin
 read_sdc $sdc
 set sdc_log [sta::redirect_string_end]
@@ -251,6 +352,54 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
   fail "no parasitic annotation summary"
 }
 puts "flat-timing: RESULT $corner $mode annotation: $unannotated drivers without parasitics, $partial partly without"
+
+# Registers: every clock pin must see both clock edges, and every register behind a
+# clock gate must end a timed path
+set clock_pins [all_registers -clock_pins]
+set register_count [llength $clock_pins]
+if {$register_count == 0} {
+  fail "$corner $mode: no register clock pins"
+}
+set unclocked [dict create]
+foreach pin $clock_pins {
+  if {[string match *INF* [get_property $pin arrival_max_rise]] ||
+      [string match *INF* [get_property $pin arrival_max_fall]]} {
+    dict set unclocked [get_full_name $pin] 1
+  }
+}
+set timed_registers [dict create]
+foreach pin [all_registers -data_pins] {
+  if {![string match *INF* [get_property $pin slack_max]]} {
+    set name [get_full_name $pin]
+    dict set timed_registers [string range $name 0 [string last / $name]-1] 1
+  }
+}
+set gated [gated_clock_pins $clock_pins]
+set gated_unclocked 0
+set gated_untimed {}
+foreach pin $gated {
+  set name [get_full_name $pin]
+  if {[dict exists $unclocked $name]} {
+    incr gated_unclocked
+  }
+  if {![dict exists $timed_registers [string range $name 0 [string last / $name]-1]]} {
+    lappend gated_untimed $name
+  }
+}
+set gated_count [llength $gated]
+puts [format "flat-timing: RESULT %s %s registers: %d of %d clocked, %d timed; behind clock gates %d, of which %d clocked and %d timed" \
+  $corner $mode [expr {$register_count - [dict size $unclocked]}] $register_count [dict size $timed_registers] \
+  $gated_count [expr {$gated_count - $gated_unclocked}] [expr {$gated_count - [llength $gated_untimed]}]]
+# Slack means little while registers go untimed, so this fails at once
+if {$gated_count == 0} {
+  fail "$corner $mode: no register found behind a clock gate"
+}
+if {[dict size $unclocked]} {
+  fail "$corner $mode: [dict size $unclocked] register clock pins see no clock on one edge, first: [lindex [dict keys $unclocked] 0]"
+}
+if {[llength $gated_untimed]} {
+  fail "$corner $mode: [llength $gated_untimed] registers behind clock gates end no timed path, first: [lindex $gated_untimed 0]"
+}
 
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
