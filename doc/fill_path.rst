@@ -15,9 +15,10 @@ keeps a 4-bit binary pointer and a registered Gray copy of it, and only the
 Gray copies cross, bit by bit through ``rcu_sync``. The read side is empty
 when its Gray pointer equals the synchronized write pointer. The write side
 computes whether it will be full after the current edge, and ``fill_ready`` is
-registered from that, so the port's output budget only sees a clock-to-output
-delay. The prediction uses a read pointer that can only be older than the real
-one, so it errs towards full.
+registered from that. Only the AND with ``fill_rst_n`` stands between that
+register and the port, so the port's output budget sees a clock-to-output
+delay and one gate. The prediction uses a read pointer that can only be older
+than the real one, so it errs towards full.
 
 Each entry has its own ``rcu_clock_gate``, enabled when the entry is written.
 The storage flops then need no hold muxes, and the 129-bit ``fill_data`` bus
@@ -52,10 +53,11 @@ Resets
 
 Each signal is its reset through two plain flops, so it falls two edges after
 the reset falls and rises two edges after it rises. The registers that it
-resets change at the third edge. With ``rst_fill_n`` alone the loader only
-drops its open packet and the beat it holds. A write already offered stays
-offered until it is granted, and the clear and the fence register are
-untouched.
+resets change at the third edge. ``fill_ready`` and the push are gated by
+``fill_rst_n`` as well, so no beat is taken at the third edge. With
+``rst_fill_n`` alone the loader only drops its open packet and the beat it
+holds. A write already offered stays offered until it is granted, and the
+clear and the fence register are untouched.
 
 The two FIFO sides leave reset at different times, and each must then see the
 other side's pointer as zero. Otherwise a stale pointer from before the reset

@@ -141,19 +141,28 @@ flight.
    * - Reset
      - Clears
      - Held low for at least
+     - After the fall
      - After release
    * - ``rst_n``
      - rays in flight, results, configuration, fence register, fill FIFO,
        loader and the indirection copies (the pool keeps its contents)
      - 8 cycles of ``clk`` and 8 of ``clk_fill``
+     - ``ray_ready`` is low at the third rising ``clk`` edge and
+       ``fill_ready`` at the third rising ``clk_fill`` edge, and both stay
+       low, so neither stream transfers from that edge on. ``result_valid``
+       is cleared by the third ``clk`` edge, and a result taken at it is
+       whole.
      - ``ray_ready`` and ``fill_ready`` stay low while the indirection
-       copies are cleared, at most 300 ``clk`` cycles (plus two ``clk_fill``
-       cycles for ``fill_ready``)
+       copies are cleared, at most 300 ``clk`` cycles (plus three
+       ``clk_fill`` cycles for ``fill_ready``)
    * - ``rst_fill_n``
      - fill FIFO and loader
      - 8 cycles of ``clk`` and 8 of ``clk_fill``
-     - ``fill_ready`` is high again from the third rising ``clk_fill`` edge,
-       unless an indirection clear is running
+     - ``fill_ready`` is low at the third rising ``clk_fill`` edge and
+       stays low, so no beat is taken from that edge on
+     - unless an indirection clear is running, ``fill_ready`` is high again
+       from the third rising ``clk_fill`` edge, and the first beat can be
+       taken at the fourth
 
 The minimum length is 10 ns in both revisions, set by the eight ``clk_fill``
 cycles. Asserting both resets together acts as ``rst_n``.
@@ -276,7 +285,9 @@ no cell was added or moved and no wire changed. On the top, what the swaps
 could not mend was sized up: 6 cells, one of which moved, and 12 nets were
 routed again.
 
-.. list-table::
+.. list-table:: Slack at SS (setup) and FF (hold). The figures of the bank
+   and the top are estimates, because the bank's SRAM macros have only a
+   typical Liberty view, derated by 10% at every corner.
    :header-rows: 1
 
    * - Level

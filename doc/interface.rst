@@ -128,9 +128,12 @@ the data unchanged, until the transfer.
 
 The ray input accepts rays while the ray table has a free entry, no
 configuration is waiting, and the result queue has a free entry for every ray
-in flight. A result's entry counts as taken until the cycle after its
-transfer, so ``ray_ready`` rises two cycles after the transfer that frees the
-last entry. ``ray_ready`` does not depend on the packet offered, so a
+in flight. The result queue has ``RAYS`` entries, so rays in flight and
+results not yet taken number at most 18 together. A result's entry counts as
+taken until the cycle after its transfer. ``ray_ready`` therefore rises two
+cycles after the transfer that frees the last entry, so a ray can be taken at
+the second rising ``clk`` edge after that transfer, and not at the first.
+``ray_ready`` does not depend on the packet offered, so a
 configuration or a packet of kind 2 or 3 also waits while the table or the
 queue is full. Results may leave in any order and carry their ray's tag. The
 source should keep the tags of rays in flight distinct; the block does not
@@ -155,8 +158,10 @@ Where requests meet
      - the configuration waits until the fence register equals its tile
        number; a fence passed before the configuration arrived counts
    * - several fences before a configuration
-     - only the most recent one counts; a configuration naming an older tile
-       waits until a fence with its number arrives again
+     - only the most recent one counts, and a configuration naming an older
+       tile waits until a fence with its number arrives again. The fill
+       source sends a fence only after the configuration that waits for the
+       one before it has been applied. ``ray_ready`` rises again only then.
    * - miss and hit in one cycle
      - the hit enters the result queue in that cycle and the miss in the
        next; their order on the result stream is free
@@ -193,11 +198,15 @@ Each may be asserted alone or together with the other, at any time.
        defaults) and the fence register (0) are cleared. The fill FIFO is
        emptied and the loader waits for ``fill_first``. The pool keeps its
        contents, and the indirection copies are then written to zero.
-     - ``ray_ready`` and ``result_valid`` are low from the third rising
-       ``clk`` edge after ``rst_n`` falls. ``fill_ready`` is low from the
-       third rising ``clk_fill`` edge. ``ray_ready`` and ``fill_ready`` stay
-       low until the indirection clear has finished, at most 300 ``clk``
-       cycles after ``rst_n`` rises plus two ``clk_fill`` cycles for
+     - ``ray_ready`` is already low at the third rising ``clk`` edge after
+       ``rst_n`` falls, and ``fill_ready`` at the third rising ``clk_fill``
+       edge. Neither stream makes a transfer from that edge on.
+       ``result_valid`` is cleared by the third rising ``clk`` edge. A result
+       taken at that edge is whole, and no result from before the reset is
+       offered after it.
+       ``ray_ready`` and ``fill_ready`` stay low while the reset lasts and
+       until the indirection clear has finished, at most 300 ``clk`` cycles
+       after ``rst_n`` rises plus three ``clk_fill`` cycles for
        ``fill_ready``. A ray offered in the first cycle in which ``ray_ready``
        is high is accepted.
    * - ``rst_fill_n`` alone
@@ -205,11 +214,14 @@ Each may be asserted alone or together with the other, at any time.
        unfinished brick keeps the words already written. A write that the
        loader had already offered before the reset reached it is still
        issued. Rays, results, the configuration and the fence register are
-       untouched.
-     - ``fill_ready`` is low from the third rising ``clk_fill`` edge after
-       ``rst_fill_n`` falls, until the third after it rises. With no
-       indirection clear running, it is high again from that third edge.
-       The ray and result streams carry on.
+       untouched. Which beats transferred before the reset are written is
+       free, so the source sends the open tile's packets and its fence again.
+     - ``fill_ready`` is already low at the third rising ``clk_fill`` edge
+       after ``rst_fill_n`` falls, so no beat is taken from that edge on. It
+       stays low until the third edge after ``rst_fill_n`` rises. With no
+       indirection clear running, it is high again from that third edge, and
+       the first beat can be taken at the fourth. The ray and result streams
+       carry on.
    * - both
      - as ``rst_n``
      - as ``rst_n``

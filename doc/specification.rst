@@ -222,6 +222,8 @@ with the words already written left in place.
      - ignored
      - none
 
+Other bits of a first beat are ignored.
+
 Data beat ``i`` of a brick packet (0 to 63) goes to partition ``i[5:4]``,
 x-parity bank ``i[3]``, word ``i[2:0]`` of the slot. The voxel at brick-local
 coordinates ``(lx, ly, lz)`` therefore travels in beat
@@ -297,11 +299,27 @@ sample of the ray (none for the first) and ``TS = trunc * scale`` (u5.11).
    does not move. It enters gather phase at the same cell, even when this was
    its ``L``-th sample.
 3. Any other valid ``S < 0`` advances by ``MIN_STEP``.
-4. An invalid sample advances by ``(trunc << 4) - DIAG``. A corner that is
-   unmapped or unobserved lies at least one truncation distance from the
-   surface, and the sample point is within one cell diagonal of it, so this
-   advance never passes a surface. ``TRUNC_MIN`` keeps it at or above
-   ``MIN_STEP``.
+4. An invalid sample whose eight corners lie in the window advances by
+   ``(trunc << 4) - DIAG``. One of its corners is unmapped or unobserved, so
+   it lies at least one truncation distance from the surface, and the sample
+   point is within one cell diagonal of it, so this advance never passes a
+   surface. ``TRUNC_MIN`` keeps it at or above ``MIN_STEP``.
+5. An invalid sample with a corner outside the window advances by
+   ``min(max(E, MIN_STEP), (trunc << 4) - DIAG)``. ``E`` is the largest, over
+   the three axes, of the distance from the sample point to the cells whose
+   corners all lie in the window: ``-r`` where ``r < 0``, ``r - (127 << 8)``
+   where ``c0 >= 127`` (63 in z), and 0 otherwise, with ``r`` and ``c0`` as
+   in the address step.
+
+Rule 4 cannot serve a corner outside the window, since a surface just inside
+the window may lie any distance from it. An advance by ``step`` moves each
+coordinate by at most ``step``, so under rule 5 a ray reaches the cells in
+the window at most ``MIN_STEP`` past the face that it enters through. Its
+first valid sample then lies in front of any surface that is at least
+``MIN_STEP`` inside that face, and rules 1 and 2 find the first surface from
+there. For example, with ``trunc`` 64 a ray at x = -0.5 voxel that heads
+along the x axis advances by 128 to the face, where rule 4 would move it 2.25
+voxels into the window.
 
 An advance by ``step`` sets ``t = t + step`` (modulo 2^20) and, on each axis,
 ``position = position + ((step * d) >>> 14)``. After a sample that is not a
@@ -328,23 +346,30 @@ lower-x voxel ``a`` and the upper-x voxel ``b`` of a beat:
 
    s  = ((a << 8) + fx * (b - a)) >>> 4              corner, y-outer, z-outer
    gc = ((b << 8) - fx * (a + b)) >>> 4              corner beat, x term
-   go = ((fx * (a + b)) - (a << 8)) >>> 4            x-outer beat, x term
+   go = ((a << 8) - fx * (a + b)) >>> 4              x-outer beat, x term
    wy = fy if the corner row is y0 + 1, else 256 - fy
-   cy = 256 - fy if the corner row is y0 + 1, else -fy        (corner row)
-   cy = -(256 - fy) if the outer row is y0 - 1, else fy       (outer row)
+   ey = (wz * (256 - wy)) >> 8                       y weight of both rows
+   sy = +1 for the rows y0 + 1 and y0 + 2, -1 for the rows y0 and y0 - 1
 
-``wz`` and ``cz`` follow the same rules in z. The partial sums of one beat are
+``wz``, ``ez`` and ``sz`` follow the same rules in z, with
+``ez = (wy * (256 - wz)) >> 8``. The partial sums of one beat are
 
 .. code-block:: text
 
-   corner:   gx = (((wy*wz) >> 8) * gc) >>> 8
-             gy = (((wz*cy) >>> 8) * s) >>> 8      with cy of the corner row
-             gz = (((wy*cz) >>> 8) * s) >>> 8      with cz of the corner row
-   x-outer:  gx = (((wy*wz) >> 8) * go) >>> 8,     gy = gz = 0
-   y-outer:  gy = (((wz*cy) >>> 8) * s) >>> 8      with cy of the outer row,  gx = gz = 0
-   z-outer:  gz = (((wy*cz) >>> 8) * s) >>> 8      with cz of the outer row,  gx = gy = 0
+   corner:   gx =   (((wy*wz) >> 8) * gc) >>> 8
+             gy = sy * ((ey * s) >>> 8)            with sy of the corner row
+             gz = sz * ((ez * s) >>> 8)            with sz of the corner row
+   x-outer:  gx = -((((wy*wz) >> 8) * go) >>> 8),  gy = gz = 0
+   y-outer:  gy = sy * ((ey * s) >>> 8)            with sy of the outer row,  gx = gz = 0
+   z-outer:  gz = sz * ((ez * s) >>> 8)            with sz of the outer row,  gx = gy = 0
 
-each 18 bits signed. A beat's partial sums are usable when both of its voxels
+each 18 bits signed. Every rounding acts on a weight or a term before its
+sign is applied. The corner and x-outer x terms of a row are equal when the
+row is constant along x, and the two rows of a partition get weights of equal
+size and opposite sign, so terms that cancel in exact arithmetic also cancel
+after rounding. A field that is constant over the 32 voxels gives a zero sum
+and no valid normal, and a field that changes along one axis only gives zero
+on the other two. A beat's partial sums are usable when both of its voxels
 are usable. The sampling partition adds the 16 partial sums of each axis into
 ``(Gx, Gy, Gz)`` (22 bits signed). The normal is valid when all 32 voxels
 were usable and the sum is not zero. It is then
@@ -407,7 +432,8 @@ A ray picked at cycle ``c`` returns its sample to the step unit at
      - window subtraction, cell and fraction split
    * - 3
      - top
-     - per-partition request registers, tag bus to the sampling partition
+     - per-partition request registers, tag bus to the sampling partition,
+       distance outside the window (kept for the step unit one stage later)
    * - 4
      - bank
      - input register
@@ -472,7 +498,9 @@ Clocks and resets
 
 ``clk`` runs at 1,040 ps (961.5 MHz) and ``clk_fill`` at 1,250 ps (800 MHz).
 They are asynchronous, and the block works at any ratio of the two, where a
-slower ``clk`` only throttles ``fill_ready``. ``rst_n`` and ``rst_fill_n`` are
+slower ``clk`` only throttles ``fill_ready``. Either clock may also stop
+between resets. With ``clk`` stopped, ``fill_ready`` falls once the FIFO's 8
+entries are full. ``rst_n`` and ``rst_fill_n`` are
 asynchronous and active low. Each is synchronized by a two-flop chain in each
 domain and then used synchronously, so every flop can be a scan flop. The FIFO
 is held in reset while either reset is asserted. Clock gates are ``ICGx*``
