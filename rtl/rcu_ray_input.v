@@ -60,8 +60,20 @@ module rcu_ray_input #(
     wire       accept = ray_valid & ray_ready;
     wire       held_config = held_valid & (held_kind == 2'd1);
 
-    // configuration wait
-    wire apply = held_config & (in_flight == 5'd0) & (fence_tile == held_data[7:0]);
+    // Configuration wait
+    // The fence register sits with the loader at the far end of the die. A copy
+    // here keeps its compare off the long path into ready_q; a configuration
+    // then applies one cycle after its fence at the earliest.
+    reg [7:0] fence_seen;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            fence_seen <= 8'd0;
+        else
+            fence_seen <= fence_tile;
+    end
+
+    wire apply = held_config & (in_flight == 5'd0) & (fence_seen == held_data[7:0]);
     wire config_next = (accept & (ray_data[127:126] == 2'd1)) | (held_config & ~apply);
 
     // admission counters
