@@ -64,12 +64,9 @@
       "+test=reset_both",
       "+test=straddle",
       "+test=faces",
-      "+test=steplimit",
       "+test=reset_sweep",
       "+test=fill_traffic +period_ns=2.6",
-      "+test=flat_field",
-      "+test=face_entry",
-      "+test=reset_edge"
+      "+test=geometry"
     ]
   },
   "spec": "doc/specification.rst",

@@ -798,14 +798,29 @@ def case_reset(name, title):
     mapping_two = two.assign(streaming)
     bricks = sorted(mapping_two.items(), key=lambda item: item[1])
 
-    # Phase 0 streams tile 2 bricks while rays march. Each brick sends half
-    # its beats and holds the rest until the next one starts, so from the
-    # fourth result on a brick is open whenever the reset comes.
-    count = 6
-    waits = [4 + number * (rays - 8) // count for number in range(count)] + [rays]
-    for number, (brick, slot) in enumerate(bricks[:count]):
-        phase.brick(slot, two.bricks[brick], wait=waits[number], beats=32,
-                    tail_wait=waits[number + 1])
+    # Phase 0 streams tile 2 bricks while rays march. In reset_core and
+    # reset_fill each brick sends half its beats and holds the rest until the
+    # next one starts, so from the fourth result on a brick is open whenever
+    # the reset comes.
+    if name != "reset_both":
+        count = 6
+        waits = [4 + number * (rays - 8) // count for number in range(count)] + [rays]
+        for number, (brick, slot) in enumerate(bricks[:count]):
+            phase.brick(slot, two.bricks[brick], wait=waits[number], beats=32,
+                        tail_wait=waits[number + 1])
+
+    # reset_both falls while a ray and a brick data beat are offered to ready
+    # ports. Each ray waits for the result eight rays back, so ray_ready is
+    # high when a result frees the next ray, and whole bricks follow each
+    # other closely enough that one is nearly always open.
+    else:
+        number = 0
+        for line, (wait, packet) in enumerate(phase.ray_lines):
+            if packet >> 126 == 0:
+                phase.ray_lines[line] = (max(0, number - 8), packet)
+                number += 1
+        for number, (brick, slot) in enumerate(bricks):
+            phase.brick(slot, two.bricks[brick], wait=2 + 5 * number)
 
     after = case.phase(160)
     if name != "reset_fill":
@@ -1302,19 +1317,20 @@ def case_faces():
 
 # Step limit
 
-def case_steplimit():
-    case = Case("steplimit", "rays that stop at the step limit, a hit on the last sample, limits 1 and 256")
-    phase = case.phase()
+def limit_rays(case, phase, wait, number):
+    """Tile number with a sphere and a box, loaded once wait results are in,
+    and rays that stop at the step limit, hit on the last sample or run
+    with limits 1, 2, 255 and 256."""
     rng = random.Random(909)
     objects = [("sphere", (63.5, 63.5, 31.5), 5.0), ("box", (31.5, 95.5, 31.5), (3.0, 3.0, 3.0))]
     tile, targets = object_scene(objects, 4.0)
     mapping = tile.assign(range(64))
-    case.load_bricks(phase, tile, mapping)
-    case.load_table(phase, mapping)
-    phase.fence(1)
+    case.load_bricks(phase, tile, mapping, wait)
+    case.load_table(phase, mapping, wait)
+    phase.fence(number, wait)
     origin = (10, 20, -5)
 
-    phase.config(1, trunc=64, scale=128, limit=1, origin=origin)
+    phase.config(number, trunc=64, scale=128, limit=1, origin=origin)
     camera_rays(phase, rng, targets, 8, 0.2)
 
     # Natural sample counts of probe rays, found with limit 256
@@ -1326,31 +1342,36 @@ def case_steplimit():
     if not all(hit for hit, _ in natural):
         raise CaseError("a step limit probe ray misses")
     for (start, heading), (_, samples) in zip(probes, natural):
-        phase.config(1, trunc=64, scale=128, limit=samples & 0xFF, origin=origin)
+        phase.config(number, trunc=64, scale=128, limit=samples & 0xFF, origin=origin)
         phase.ray(start, heading)
-        phase.config(1, trunc=64, scale=128, limit=samples - 1, origin=origin)
+        phase.config(number, trunc=64, scale=128, limit=samples - 1, origin=origin)
         phase.ray(start, heading)
 
-    phase.config(1, trunc=64, scale=128, limit=0, origin=origin)
+    phase.config(number, trunc=64, scale=128, limit=0, origin=origin)
     for offset in range(4):
         phase.ray((-300.0 + offset, 10.0 * offset, 70.0), (-1.0, 0.2, 0.3))
     camera_rays(phase, rng, targets, 20, 0.5)
-    phase.config(1, trunc=64, scale=128, limit=255, origin=origin)
+    phase.config(number, trunc=64, scale=128, limit=255, origin=origin)
     phase.ray((64.0, 20.0, 5.0), (0.0, -1.0, 0.0))
 
     # Limit 2: rays that start just in front of a face and hit on sample 2
     near = [((28.0 + 0.05 * k, 95.5 + 0.3 * (k % 3), 31.5 - 0.2 * (k % 2)), (1.0, 0.0, 0.0))
             for k in range(10)]
     near += [((58.0 + 0.05 * k, 63.5, 31.5), (1.0, 0.0, 0.0)) for k in range(8)]
-    phase.config(1, trunc=64, scale=128, limit=2, origin=origin)
+    phase.config(number, trunc=64, scale=128, limit=2, origin=origin)
     for (start, heading), (hit, samples) in zip(near, natural_counts(tile, mapping, origin, near)):
         phase.ray(start, heading)
     if sum(1 for hit, samples in natural_counts(tile, mapping, origin, near) if hit and samples == 2) < 3:
         raise CaseError("too few rays hit on sample 2")
-    case.goal("misses after one sample", lambda runs: any(t.samples == 1 and not t.hit for t in runs[0].traces))
-    case.goal("misses after 256 samples", lambda runs: any(t.samples == 256 for t in runs[0].traces))
-    case.goal("hits after more than 64 samples", lambda runs: any(t.hit and t.samples > 64 for t in runs[0].traces))
-    return case
+
+
+def limit_goals(case, first):
+    """Goals of the step limit rays, which start at ray first."""
+    case.goal("misses after one sample",
+              lambda runs: any(t.samples == 1 and not t.hit for t in runs[0].traces[first:]))
+    case.goal("misses after 256 samples", lambda runs: any(t.samples == 256 for t in runs[0].traces[first:]))
+    case.goal("hits after more than 64 samples",
+              lambda runs: any(t.hit and t.samples > 64 for t in runs[0].traces[first:]))
 
 
 def natural_counts(tile, mapping, origin, rays):
@@ -1438,9 +1459,13 @@ def one_axis_normal(trace, axis):
             and all(normal[a] == 0 for a in range(3) if a != axis))
 
 
-def case_flat_field():
-    case = Case("flat_field", "hits in fields that are constant over the gather or change along one axis")
-    phase = case.phase()
+def constant_gather(trace):
+    return trace.hit and trace.gradient == ((0, 0, 0), True)
+
+
+def flat_rays(case, phase):
+    """Tile 1 with step fields and one-axis planes, and four groups of
+    FLAT_GROUP rays onto them. The bricks take slots from 0 up."""
     rng = random.Random(1212)
     tile = Tile(4.0)
     for axis, heading, surface, cross, low, high in FLAT_STEPS:
@@ -1459,11 +1484,8 @@ def case_flat_field():
     steep = dict(trunc=32, scale=255, limit=40, origin=(0, 0, 0))
     candidates = [((4.0, 12.390625, 12.390625), (1.0, 0.0, 0.0))]
     candidates += flat_candidates(rng, FLAT_STEPS, 600, 0.0)
-
-    def constant(trace):
-        return trace.hit and trace.gradient == ((0, 0, 0), True)
     phase.config(1, **steep)
-    for start, heading in pick_rays(tile, mapping, steep, candidates, constant, FLAT_GROUP):
+    for start, heading in pick_rays(tile, mapping, steep, candidates, constant_gather, FLAT_GROUP):
         phase.ray(start, heading)
 
     gentle = dict(trunc=64, scale=128, limit=40, origin=(0, 0, 0))
@@ -1476,16 +1498,6 @@ def case_flat_field():
         for start, heading in chosen:
             phase.ray(start, heading)
 
-    def grouped(runs):
-        traces = runs[0].traces
-        return (len(traces) == 4 * FLAT_GROUP
-                and all(constant(t) and not normal_valid(t) for t in traces[:FLAT_GROUP])
-                and all(one_axis_normal(t, (t.tag >> 6) - 1) for t in traces[FLAT_GROUP:]))
-    case.goal("constant gathers without a normal, one-axis fields with a normal on that axis alone", grouped)
-    case.goal("many hit fractions",
-              lambda runs: len({t.hit_cell[1] for t in runs[0].traces}) > 3 * FLAT_GROUP)
-    return case
-
 
 # Rays entering through a face
 
@@ -1494,6 +1506,7 @@ FACE_DEPTHS = (64, 82, 128, 223, 320, 448, 640, 896)
 # largest distance between a hit and the plane along the ray, in 1/256 voxel
 FACE_BOUND = 32
 FACE_ORIGIN = (3, -5, 2)
+FACE_RAYS = 240
 
 
 def face_column(face, depth_index):
@@ -1521,9 +1534,10 @@ def geometric_t(packet, origin):
     return (gap + FACE_DEPTHS[(packet & 0xFF) % 8]) * 16384 / speed
 
 
-def case_face_entry():
-    case = Case("face_entry", "rays from outside the window onto surfaces just inside each face")
-    phase = case.phase()
+def face_rays(case, phase, wait):
+    """Tile 2 with planes just inside each face, loaded once wait results
+    are in, and FACE_RAYS rays from outside the window onto them. The ray
+    number modulo 8 gives the depth."""
     rng = random.Random(1313)
     tile = Tile(4.0)
     for face in range(6):
@@ -1533,13 +1547,13 @@ def case_face_entry():
             brick, _ = face_column(face, index)
             tile.add(brick, plane(axis, surface, 1 if high else -1))
     mapping = tile.assign(range(64))
-    case.load_bricks(phase, tile, mapping)
-    case.load_table(phase, mapping)
-    phase.fence(1)
-    phase.config(1, trunc=64, scale=128, limit=64, origin=FACE_ORIGIN)
+    case.load_bricks(phase, tile, mapping, wait)
+    case.load_table(phase, mapping, wait)
+    phase.fence(2, wait)
+    phase.config(2, trunc=64, scale=128, limit=64, origin=FACE_ORIGIN)
 
-    # tag mod 8 gives the depth, and the gap runs from 0.02 to 40 voxels
-    for number in range(240):
+    # the gap runs from 0.02 to 40 voxels
+    for number in range(FACE_RAYS):
         index = number % 8
         face = (number // 8) % 6
         axis, high = face // 2, face % 2
@@ -1551,46 +1565,44 @@ def case_face_entry():
         phase.ray(axis_point(axis, start, [8 * c + rng.uniform(2.5, 5.5) for c in lateral]),
                   axis_point(axis, heading, [rng.uniform(-tilt, tilt) for _ in lateral]))
 
+
+def case_geometry():
+    case = Case("geometry", "hits in flat fields on tile 1, rays entering through each face on tile 2, "
+                "step limits on tile 3")
+    phase = case.phase()
+    flat_rays(case, phase)
+    flat_total = phase.rays
+    face_rays(case, phase, flat_total)
+    face_total = phase.rays
+    limit_rays(case, phase, face_total, number=3)
+    face_lines = [packet for _, packet in phase.ray_lines if packet >> 126 == 0][flat_total:face_total]
+
+    # the flat rays keep tags 0 to 255, so bits 7:6 still name the group
+    def grouped(runs):
+        traces = runs[0].traces[:flat_total]
+        return (len(traces) == 4 * FLAT_GROUP
+                and all(constant_gather(t) and not normal_valid(t) for t in traces[:FLAT_GROUP])
+                and all(one_axis_normal(t, (t.tag >> 6) - 1) for t in traces[FLAT_GROUP:]))
+
     def near_plane(runs):
-        traces = runs[0].traces
-        lines = [packet for _, packet in phase.ray_lines if packet >> 126 == 0]
-        return all(t.hit and abs(rm.decode_result(t.packet)["t"] - geometric_t(packet, FACE_ORIGIN)) <= FACE_BOUND
-                   for t, packet in zip(traces, lines))
-    case.goal("every ray hits within FACE_BOUND of its plane", near_plane)
+        traces = runs[0].traces[flat_total:face_total]
+        return len(traces) == FACE_RAYS and all(
+            t.hit and abs(rm.decode_result(t.packet)["t"] - geometric_t(packet, FACE_ORIGIN)) <= FACE_BOUND
+            for t, packet in zip(traces, face_lines))
+    case.goal("constant gathers without a normal, one-axis fields with a normal on that axis alone", grouped)
+    case.goal("many hit fractions",
+              lambda runs: len({t.hit_cell[1] for t in runs[0].traces[:flat_total]}) > 3 * FLAT_GROUP)
+    case.goal("every face ray hits within FACE_BOUND of its plane", near_plane)
     case.goal("gaps from under a tenth of a voxel to over 30 voxels",
-              lambda runs: max(t.samples for t in runs[0].traces) > 14)
-    return case
+              lambda runs: max(t.samples for t in runs[0].traces[flat_total:face_total]) > 14)
 
-
-def case_reset_edge():
-    name = "reset_edge"
-    case = Case(name, "both resets while a ray and a fill beat are offered, then a fresh tile", reset=name)
-    phase = case.phase(0)
-    rng = random.Random(1414)
-    one, targets_one = object_scene(RESET_TILE_ONE, 4.0)
-    mapping_one = one.assign(range(40))
-    case.load_bricks(phase, one, mapping_one)
-    case.load_table(phase, mapping_one)
-    phase.fence(1)
-    phase.config(1, trunc=64, scale=128, limit=32, origin=(0, 0, 0))
-
-    # Each ray waits for the result eight rays back, so that ray_ready stays
-    # high, while tile 2 bricks stream into slots that tile 1 leaves free
-    for number in range(120):
-        camera_rays(phase, rng, targets_one, 1, 0.2, distance=(14, 22))
-        phase.ray_lines[-1] = (max(0, number - 8), phase.ray_lines[-1][1])
-    two, targets_two = object_scene(RESET_TILE_TWO, 4.0)
-    mapping_two = two.assign(range(40, 64))
-    for number, (brick, slot) in enumerate(sorted(mapping_two.items(), key=lambda item: item[1])):
-        phase.brick(slot, two.bricks[brick], wait=2 + 5 * number)
-
-    after = case.phase(160)
-    case.table = [0] * 256
-    case.load_bricks(after, two, mapping_two)
-    case.load_table(after, mapping_two)
-    after.fence(2)
-    after.config(2, trunc=64, scale=128, limit=40, origin=(-3, 2, 1))
-    camera_rays(after, random.Random(1415), targets_two, 60, 0.2, distance=(14, 22))
+    def tile_starts(runs):
+        first = {}
+        for done, tile, _ in runs[0].configs:
+            first.setdefault(tile, done)
+        return first == {1: 0, 2: flat_total, 3: face_total}
+    case.goal("each tile starts once every result of the tile before is in", tile_starts)
+    limit_goals(case, face_total)
     return case
 
 
@@ -1605,10 +1617,7 @@ CASES_BUILT = {
     "reset_sweep": case_reset_sweep,
     "straddle": case_straddle,
     "faces": case_faces,
-    "steplimit": case_steplimit,
-    "flat_field": case_flat_field,
-    "face_entry": case_face_entry,
-    "reset_edge": case_reset_edge,
+    "geometry": case_geometry,
 }
 
 

@@ -74,12 +74,19 @@ module rcu_ray_input #(
     end
 
     wire apply = held_config & (in_flight == 5'd0) & (fence_seen == held_data[7:0]);
-    wire config_next = (accept & (ray_data[127:126] == 2'd1)) | (held_config & ~apply);
+    wire config_stays = held_config & ~apply;
 
-    // admission counters
-    wire       accept_ray = accept & (ray_data[127:126] == 2'd0);
-    wire [4:0] occupancy_next = occupancy + {4'd0, accept_ray} - {4'd0, result_pop};
-    wire [4:0] in_flight_next = in_flight + {4'd0, accept_ray} - {4'd0, miss_push} - {4'd0, hit_push};
+    // Admission counters
+    // The port's valid and kind arrive late, so each next value is formed both
+    // with and without an accepted ray and the transfer only selects.
+    wire       ray_kind = ray_data[127:126] == 2'd0;
+    wire       config_kind = ray_data[127:126] == 2'd1;
+    wire [4:0] occupancy_kept = occupancy - {4'd0, result_pop};
+    wire [4:0] occupancy_added = occupancy_kept + 5'd1;
+    wire [4:0] in_flight_kept = in_flight - {4'd0, miss_push} - {4'd0, hit_push};
+    wire [4:0] in_flight_added = in_flight_kept + 5'd1;
+    wire       ready_kept = clear_done & (occupancy_kept < RAYS) & ~config_stays;
+    wire       ready_added = clear_done & (occupancy_added < RAYS) & ~config_stays;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -88,10 +95,13 @@ module rcu_ray_input #(
             in_flight <= 5'd0;
             ready_q <= 1'b0;
         end else begin
-            held_valid <= accept | (held_config & ~apply);
-            occupancy <= occupancy_next;
-            in_flight <= in_flight_next;
-            ready_q <= clear_done & (occupancy_next < RAYS) & ~config_next;
+            held_valid <= accept | config_stays;
+            occupancy <= (accept & ray_kind) ? occupancy_added : occupancy_kept;
+            in_flight <= (accept & ray_kind) ? in_flight_added : in_flight_kept;
+            if (!accept)
+                ready_q <= ready_kept;
+            else
+                ready_q <= ray_kind ? ready_added : (~config_kind & ready_kept);
         end
     end
 

@@ -30,3 +30,8 @@ macro_mw.fakeram_256x64 = 0.9
 [[goal]]
 figure = "core_area_um2"
 max = 14160
+
+# Die of that core with its 1.08 um side and 2.16 um top and bottom margins (159.840 x 92.340 um)
+[[goal]]
+figure = "die_area_um2"
+max = 14760

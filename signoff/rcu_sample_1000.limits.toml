@@ -26,3 +26,8 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "core_area_um2"
 max = 7350
+
+# Die of that core with its 1.08 um side and 2.16 um top and bottom margins (319.704 x 27.000 um)
+[[goal]]
+figure = "die_area_um2"
+max = 8640

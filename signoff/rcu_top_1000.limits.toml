@@ -74,3 +74,9 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_throughput_pct"
 min = 95
+
+# Outline: two bank rows with the sampling bar and two channels of at most 12 um
+# between them, at 1.6:1 (376.272 x 235.170 um)
+[[goal]]
+figure = "die_area_um2"
+max = 88500

@@ -23,6 +23,9 @@ module rcu_tb;
   localparam real RESET_NS = 10.0;
   localparam real EDGE_OFFSET = 0.1;
   localparam FACE_BOUND = 32;
+  localparam FLAT_TILE = 1;
+  localparam FACE_TILE = 2;
+  localparam LIMIT_TILE = 3;
 
   // dut ports
   reg clk;
@@ -74,6 +77,7 @@ module rcu_tb;
   integer expect_state [0:MAX_RESULTS-1];
   integer expect_cycle [0:MAX_RESULTS-1];
   real surface_t [0:MAX_RAY_LINES-1];
+  integer line_tile [0:MAX_RAY_LINES-1];
 
   integer phases;
   integer ray_base [0:MAX_PHASES-1];
@@ -246,7 +250,7 @@ module rcu_tb;
     end
   endfunction
 
-  // face_entry geometry
+  // geometry of the face rays
   function automatic integer face_depth(input integer index);
     case (index)
       0: face_depth = 64;
@@ -297,25 +301,49 @@ module rcu_tb;
     end
   endfunction
 
-  task automatic face_entry_surfaces;
+  // The tile of the configuration before a ray picks its check: flat
+  // fields on FLAT_TILE, face entries on FACE_TILE and the model alone on
+  // LIMIT_TILE
+  task automatic geometry_lines;
     integer line;
+    integer tile;
     integer origin_x;
     integer origin_y;
     integer origin_z;
+    integer flat_rays;
+    integer face_rays;
+    integer limit_rays;
     begin
+      tile = -1;
       origin_x = 0;
       origin_y = 0;
       origin_z = 0;
-      for (line = 0; line < ray_count[0]; line = line + 1)
+      flat_rays = 0;
+      face_rays = 0;
+      limit_rays = 0;
+      for (line = 0; line < ray_count[0]; line = line + 1) begin
+        line_tile[line] = tile;
         if (ray_line[line][127:126] == 2'd1) begin
+          tile = ray_line[line][7:0];
           origin_x = $signed(ray_line[line][47:32]);
           origin_y = $signed(ray_line[line][63:48]);
           origin_z = $signed(ray_line[line][79:64]);
-        end else if (ray_line[line][127:126] == 2'd0) begin
+        end else if (ray_line[line][127:126] == 2'd0 && tile == FLAT_TILE) begin
+          flat_rays = flat_rays + 1;
+        end else if (ray_line[line][127:126] == 2'd0 && tile == FACE_TILE) begin
+          face_rays = face_rays + 1;
           surface_t[line] = entry_surface(ray_line[line], origin_x, origin_y, origin_z);
           if (surface_t[line] < 0.0)
-            fail($sformatf("face_entry ray line %0d enters the window through no face", line));
+            fail($sformatf("face ray line %0d enters the window through no face", line));
+        end else if (ray_line[line][127:126] == 2'd0 && tile == LIMIT_TILE) begin
+          limit_rays = limit_rays + 1;
+        end else if (ray_line[line][127:126] == 2'd0) begin
+          fail($sformatf("ray line %0d runs on tile %0d, which no part of the run uses", line, tile));
         end
+      end
+      if (flat_rays == 0 || face_rays == 0 || limit_rays == 0)
+        fail($sformatf("%0d flat field rays, %0d face rays and %0d step limit rays, each part needs at least one",
+                       flat_rays, face_rays, limit_rays));
     end
   endtask
 
@@ -429,8 +457,8 @@ module rcu_tb;
           if (fill_line[line][131:129] != 3'd0)
             fail($sformatf("phase %0d fill line %0d has nonzero bits 131:129", phase, line - fill_base[phase]));
       end
-      if (test_name == "face_entry")
-        face_entry_surfaces();
+      if (test_name == "geometry")
+        geometry_lines();
       if (errors > 0)
         stop_run();
     end
@@ -447,8 +475,8 @@ module rcu_tb;
     end
   endfunction
 
-  // Checks from geometry alone. In flat_field, tag bits 7:6 give the field:
-  // 0 constant over the gather, 1 to 3 changing along x, y or z only.
+  // Checks from geometry alone. On the flat tile, tag bits 7:6 give the
+  // field: 0 constant over the gather, 1 to 3 changing along x, y or z only.
   function automatic void check_geometry(input integer line, input [127:0] packet);
     integer axis;
     integer group;
@@ -456,27 +484,27 @@ module rcu_tb;
     reg [47:0] normal;
     begin
       normal = packet[95:48];
-      if (test_name == "flat_field") begin
+      if (test_name == "geometry" && line_tile[line] == FLAT_TILE) begin
         group = packet[7:6];
         if (!packet[8])
-          fail($sformatf("flat_field ray line %0d missed: %s", line, describe(packet)));
+          fail($sformatf("flat field ray line %0d missed: %s", line, describe(packet)));
         else if (group == 0 && (packet[9] || normal != 48'd0))
-          fail($sformatf("flat_field ray line %0d in a constant field gave a normal: %s", line, describe(packet)));
+          fail($sformatf("flat field ray line %0d in a constant field gave a normal: %s", line, describe(packet)));
         else if (group != 0) begin
           axis = group - 1;
           if (!packet[9] || normal[16 * axis +: 16] == 16'd0)
-            fail($sformatf("flat_field ray line %0d gave no normal along its field's axis: %s", line, describe(packet)));
+            fail($sformatf("flat field ray line %0d gave no normal along its field's axis: %s", line, describe(packet)));
           for (group = 0; group < 3; group = group + 1)
             if (group != axis && normal[16 * group +: 16] != 16'd0)
-              fail($sformatf("flat_field ray line %0d gave a normal off its field's axis: %s", line, describe(packet)));
+              fail($sformatf("flat field ray line %0d gave a normal off its field's axis: %s", line, describe(packet)));
         end
-      end else if (test_name == "face_entry") begin
+      end else if (test_name == "geometry" && line_tile[line] == FACE_TILE) begin
         t = packet[43:24];
         if (!packet[8])
-          fail($sformatf("face_entry ray line %0d missed the surface %0d/256 voxel inside its entry face: %s",
+          fail($sformatf("face ray line %0d missed the surface %0d/256 voxel inside its entry face: %s",
                          line, face_depth(packet[7:0] % 8), describe(packet)));
         else if (t < surface_t[line] - FACE_BOUND || t > surface_t[line] + FACE_BOUND)
-          fail($sformatf("face_entry ray line %0d hit at t %0d, the surface is at %0.1f: %s",
+          fail($sformatf("face ray line %0d hit at t %0d, the surface is at %0.1f: %s",
                          line, t, surface_t[line], describe(packet)));
       end
     end
@@ -788,7 +816,8 @@ module rcu_tb;
     end
   endtask
 
-  // reset_edge resets just after a clk edge that leaves a ray and a fill beat offered to ready ports
+  // reset_both resets just after a clk edge that leaves a ray and a data
+  // beat of an open brick offered to ready ports, with rays in flight
   task automatic find_offered_edge;
     reg found;
     begin
@@ -797,14 +826,15 @@ module rcu_tb;
         @(posedge clk);
         #(EDGE_OFFSET);
         found = ray_valid === 1'b1 && ray_ready === 1'b1 && fill_valid === 1'b1 && fill_ready === 1'b1 &&
-                accepted_rays[0] - result_total[0] < RAYS - 4;
+                accepted_rays[0] > result_total[0] && accepted_rays[0] - result_total[0] < RAYS - 4 &&
+                cut_open && cut_beats >= CUT_BEATS && cut_beats < BRICK_BEATS;
         if (!found && fill_pointer == fill_end && ray_pointer == ray_end) begin
-          fail("phase 0 ended without a ray and a fill beat offered to ready ports");
+          fail("phase 0 ended without a ray and a brick data beat offered to ready ports while rays were in flight");
           stop_run();
         end
       end
-      $display("rcu_tb: reset with a ray and a fill beat offered, %0d rays in flight",
-               accepted_rays[0] - result_total[0]);
+      $display("rcu_tb: reset with a ray and data beat %0d of the brick at phase 0 fill line %0d offered, %0d rays in flight",
+               cut_beats + 1, cut_line - fill_base[0], accepted_rays[0] - result_total[0]);
     end
   endtask
 
@@ -998,17 +1028,16 @@ module rcu_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       $display("rcu_tb: no +period_ns given, clk runs at %0.3f ns", period_ns);
     random_gaps = (test_name == "backpressure");
-    reset_offered = (test_name == "reset_edge");
-    reset_core = (test_name == "reset_core" || test_name == "reset_both" || reset_offered);
-    reset_fill = (test_name == "reset_fill" || test_name == "reset_both" || reset_offered);
+    reset_offered = (test_name == "reset_both");
+    reset_core = (test_name == "reset_core" || reset_offered);
+    reset_fill = (test_name == "reset_fill" || reset_offered);
     sweep = (test_name == "reset_sweep");
     // the sweep's rays take at most 20 samples, so a shorter watchdog ends a hung mutant sooner
     stall_limit = sweep ? SWEEP_STALL_LIMIT : STALL_LIMIT;
     if (test_name != "workload" && test_name != "backpressure" && test_name != "config" &&
         test_name != "fill_traffic" && test_name != "reset_core" && test_name != "reset_fill" &&
         test_name != "reset_both" && test_name != "straddle" && test_name != "faces" &&
-        test_name != "steplimit" && test_name != "reset_sweep" && test_name != "flat_field" &&
-        test_name != "face_entry" && test_name != "reset_edge") begin
+        test_name != "reset_sweep" && test_name != "geometry") begin
       fail("unknown run name");
       stop_run();
     end
