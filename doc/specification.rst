@@ -433,7 +433,8 @@ A ray picked at cycle ``c`` returns its sample to the step unit at
    * - 3
      - top
      - per-partition request registers, tag bus to the sampling partition,
-       distance outside the window (kept for the step unit one stage later)
+       distance outside the window (limited and stored for each ray in stages
+       4 and 5)
    * - 4
      - bank
      - input register
