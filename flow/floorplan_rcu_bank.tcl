@@ -15,12 +15,16 @@ set macro_span [expr {5 * $ram_width + 2 * $channel + $index_channel + $gap + 4 
 
 # Outline
 # The macros stand the full height of the core, so the bank is as low as they
-# allow and as wide as its area then needs. The top's outline is shaped by the
-# regions beside the bank rows (see the top's floorplan), and a low bank leaves
-# them the most width.
+# allow. The top's outline is shaped by the regions beside the bank rows (see the
+# top's floorplan), and a low bank leaves them the most width.
 set core_area [expr {($cell_area + $macro_area) / $target_util}]
 set core_height [snap_up [expr {$ram_height + 2 * $macro_halo}] 0.27]
-set core_width [snap_up [expr {$core_area / $core_height}] $grid_x]
+# The outline is frozen with the RTL at 365 columns (a die of 159.84 x 92.34 um), which
+# the sampling bar and the top's rows are built around; a netlist of another size
+# fills the same outline
+set core_width [expr {365 * $grid_x}]
+puts [format "floorplan: %.3f um of core width at the target utilization, %.3f um frozen" \
+  [snap_up [expr {$core_area / $core_height}] $grid_x] $core_width]
 set east_logic [expr {$core_width - $macro_span - $macro_halo}]
 if {$east_logic < $east_logic_min} {
   error [format "floorplan: %.2f um east of the macro row, %.1f needed" $east_logic $east_logic_min]
