@@ -65,9 +65,9 @@ workload = "test=workload +period_ns=1.0"
 start = "build/rcu_bank/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 
-# Cells added or moved over all rounds: 3% of the 8,440 cells of the 1,040 ps layout
+# Cells added or moved over all rounds: 3% of the 8,152 cells of the 1,040 ps layout
 # that bank sign-off 9 signs off (the finish stage's count, as the ECO round's)
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
-max = 253
+max = 244
