@@ -34,8 +34,13 @@ $(addprefix cts-,$(BACK_LEVELS)): cts-%: $$(call upstream,scan-%)
 	  $(if $(filter rcu_top,$*),flow/clock_trunk.tcl)
 	@cat $(BUILD)/$*/reports/cts_summary.txt
 
+# The top goes on to detailed routing from 50 ps short at global route. Its worst
+# paths there are the step unit's multiplies behind clock gates, whose branches
+# reach the capturing registers early; the finish stage's threshold swaps close them.
+route_floor_rcu_top := ROUTE_SETUP_FLOOR_PS=-50
+
 $(addprefix route-,$(BACK_LEVELS)): route-%: $$(call upstream,cts-%)
-	$(call phys_env,$*) flow/stage.sh $* route $(BACK_COMMON) flow/config_$*.tcl flow/route.tcl \
+	$(call phys_env,$*) $(route_floor_$*) flow/stage.sh $* route $(BACK_COMMON) flow/config_$*.tcl flow/route.tcl \
 	  constraints/$*.func.sdc $(BUILD)/$*/cts.stamp $(back_inputs_$*)
 	@cat $(BUILD)/$*/reports/route_summary.txt
 
