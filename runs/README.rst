@@ -1154,6 +1154,138 @@ layout pictures are the ``.png`` files beside it.
      - 0
      - 88,488 die
      - release.rst
+   * - rcu_bank
+     - back end on the repaired RTL, outline sized by the netlist
+     - a3023f9
+     - full sign-off, fails only record (not written)
+     - +10.0
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 14,680 die, 8,440 cells
+     - repairs_build.rst
+   * - rcu_sample
+     - back end on a bank of 160.272 um
+     - a3023f9
+     - full sign-off, fails goals (die 8,655.3 um2 against 8,640)
+     - +11.6
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 8,655 die, 31,030 cells
+     - repairs_build.rst
+   * - rcu_sample
+     - back end on a bank of 158.976 um
+     - a3023f9
+     - finish stage stopped (GRT-0116)
+     - -37.5 (global route)
+     - -
+     - +9.7
+     - 0
+     - -
+     - 8,585 die
+     - repairs_build.rst
+   * - rcu_top
+     - places 36 to 39 on the repaired RTL
+     - a3023f9, 49f0fa9, 56e5992, 1810f52
+     - placement
+     - -87.8, -53.5, -2.4, +0.4
+     - -114.6, -53.5, -44.2, 0
+     - -
+     - -
+     - -
+     - 88,488 die
+     - repairs_build.rst
+   * - rcu_bank
+     - back end on the frozen outline
+     - 8110c0b
+     - final views
+     - -3.9 (finish)
+     - -
+     - +3.4
+     - 0
+     - 0
+     - 14,760 die, 8,152 cells
+     - repairs_build.rst
+   * - rcu_sample
+     - back end on the frozen outline
+     - 8110c0b
+     - final views
+     - +10.0 (finish)
+     - -
+     - +4.5
+     - 0
+     - 0
+     - 8,632 die, 30,970 cells
+     - repairs_build.rst
+   * - rcu_bank
+     - sign-off 9 (recorded)
+     - 8110c0b
+     - full sign-off, SIGNOFF PASS
+     - +12.6
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 14,760 die, 8,152 cells
+     - repairs_build.rst
+   * - rcu_bank
+     - 1,000 ps round 1 and 1,000 ps sign-off 4 (recorded)
+     - 8110c0b
+     - full sign-off, SIGNOFF PASS; 76 cells swapped, none added or moved
+     - +4.6
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 14,760 die, 8,152 cells
+     - repairs_build.rst
+   * - rcu_sample
+     - sign-off 9 (recorded)
+     - 8110c0b
+     - full sign-off, SIGNOFF PASS
+     - +11.8
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 8,632 die, 30,970 cells
+     - repairs_build.rst
+   * - rcu_sample
+     - 1,000 ps round 1 and 1,000 ps sign-off 3 (recorded)
+     - 8110c0b
+     - full sign-off, SIGNOFF PASS; 273 cells swapped, none added or moved
+     - +5.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 8,632 die, 30,970 cells
+     - repairs_build.rst
+   * - rcu_top
+     - place 40
+     - 8110c0b
+     - placement
+     - +2.2
+     - 0
+     - -
+     - -
+     - -
+     - 88,488 die
+     - repairs_build.rst
+   * - rcu_top
+     - back end 15, route stage
+     - 8110c0b
+     - stopped at the -40 ps floor
+     - -42.0 (global route)
+     - -
+     - +9.3
+     - 0
+     - -
+     - 88,488 die
+     - repairs_build.rst
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
 (CI run of 564739c, 14 min 50 s on a shared machine): bench, coverage and

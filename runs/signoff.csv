@@ -1,35 +1,35 @@
 name,figure,value
-rcu_bank,bench_cycles,35332
-rcu_bank,bench_throughput_pct,104.65
-rcu_bank,cell_area_um2,1083.72
+rcu_bank,bench_cycles,35381
+rcu_bank,bench_throughput_pct,104.6
+rcu_bank,cell_area_um2,1032.15
 rcu_bank,core_area_um2,13879
 rcu_bank,die_area_um2,14759.6
 rcu_bank,excepted_endpoints,0
 rcu_bank,exceptions,2
-rcu_bank,hold_slack_ns,0.005079
+rcu_bank,hold_slack_ns,0.004176
 rcu_bank,period_ns,1.04
-rcu_bank,power_mw,24.214
-rcu_bank,setup_slack_ns,0.013712
-rcu_bank,synth_cells,6434
-rcu_bank,timed_endpoints,4254
-rcu_bank,wire_length_um,76566.2
-rcu_bank_1000,bench_cycles,35332
-rcu_bank_1000,bench_throughput_pct,104.65
-rcu_bank_1000,cell_area_um2,1083.72
+rcu_bank,power_mw,23.6938
+rcu_bank,setup_slack_ns,0.012643
+rcu_bank,synth_cells,5991
+rcu_bank,timed_endpoints,4290
+rcu_bank,wire_length_um,74853.3
+rcu_bank_1000,bench_cycles,35381
+rcu_bank_1000,bench_throughput_pct,104.6
+rcu_bank_1000,cell_area_um2,1032.15
 rcu_bank_1000,core_area_um2,13879
 rcu_bank_1000,die_area_um2,14759.6
 rcu_bank_1000,eco_cells,0
 rcu_bank_1000,excepted_endpoints,0
 rcu_bank_1000,exceptions,2
-rcu_bank_1000,hold_slack_ns,0.005079
+rcu_bank_1000,hold_slack_ns,0.00425
 rcu_bank_1000,period_ns,1
-rcu_bank_1000,power_mw,24.8593
-rcu_bank_1000,setup_slack_ns,0.0057
-rcu_bank_1000,synth_cells,6434
-rcu_bank_1000,timed_endpoints,4254
-rcu_bank_1000,wire_length_um,76566.2
-rcu_sample,bench_cycles,35332
-rcu_sample,bench_throughput_pct,104.65
+rcu_bank_1000,power_mw,24.3203
+rcu_bank_1000,setup_slack_ns,0.004626
+rcu_bank_1000,synth_cells,5991
+rcu_bank_1000,timed_endpoints,4290
+rcu_bank_1000,wire_length_um,74853.3
+rcu_sample,bench_cycles,35381
+rcu_sample,bench_throughput_pct,104.6
 rcu_sample,cell_area_um2,4546.99
 rcu_sample,core_area_um2,7201.35
 rcu_sample,die_area_um2,8632.01
@@ -37,13 +37,13 @@ rcu_sample,excepted_endpoints,0
 rcu_sample,exceptions,2
 rcu_sample,hold_slack_ns,0.004592
 rcu_sample,period_ns,1.04
-rcu_sample,power_mw,11.438
+rcu_sample,power_mw,11.4458
 rcu_sample,setup_slack_ns,0.011768
 rcu_sample,synth_cells,26723
 rcu_sample,timed_endpoints,19010
 rcu_sample,wire_length_um,137654
-rcu_sample_1000,bench_cycles,35332
-rcu_sample_1000,bench_throughput_pct,104.65
+rcu_sample_1000,bench_cycles,35381
+rcu_sample_1000,bench_throughput_pct,104.6
 rcu_sample_1000,cell_area_um2,4546.99
 rcu_sample_1000,core_area_um2,7201.35
 rcu_sample_1000,die_area_um2,8632.01
@@ -52,7 +52,7 @@ rcu_sample_1000,excepted_endpoints,0
 rcu_sample_1000,exceptions,2
 rcu_sample_1000,hold_slack_ns,0.004592
 rcu_sample_1000,period_ns,1
-rcu_sample_1000,power_mw,11.899
+rcu_sample_1000,power_mw,11.9071
 rcu_sample_1000,setup_slack_ns,0.005212
 rcu_sample_1000,synth_cells,26723
 rcu_sample_1000,timed_endpoints,19010

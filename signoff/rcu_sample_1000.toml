@@ -60,9 +60,9 @@ workload = "test=workload +period_ns=1.0"
 start = "build/rcu_sample/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 
-# Cells added or moved over all rounds: 3% of the 31,030 cells of the 1,040 ps layout
+# Cells added or moved over all rounds: 3% of the 30,970 cells of the 1,040 ps layout
 # that sampling sign-off 9 signs off (the finish stage's count, as the ECO round's)
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
-max = 930
+max = 929
