@@ -10,9 +10,9 @@ delivered as GDS, an abstract LEF, Liberty views at SS, TT and FF, the final
 Verilog netlist, SPEF for each corner and the SDC of both modes. ``make``
 rebuilds all of them from the repository.
 
-Both revisions are signed off at every level: release 1.0 is commit 8fe0b41
-(see Sign-off status below). Each figure on this page names the sign-off
-run that gave it.
+The RTL is frozen at commit 1810f52. On it the partitions are signed off at
+both revisions and the top is not yet (see Sign-off status below). Each
+figure on this page names the run that gave it.
 
 Pins and layers
 ---------------
@@ -254,16 +254,16 @@ typical-only abstracts, so every figure that rests on them is an estimate.
      - 1,000 ps
    * - ``rcu_bank``
      - 0.7%
-     - 0.397% (bank sign-off 8)
-     - 0.41% (bank 1,000 ps sign-off 2)
+     - 0.444% (bank sign-off 9)
+     - 0.462% (bank 1,000 ps sign-off 4)
    * - ``rcu_sample``
      - 0.7%
-     - 0.295% (sampling sign-off 8)
-     - 0.31% (sampling 1,000 ps sign-off 1)
+     - 0.294% (sampling sign-off 9)
+     - 0.306% (sampling 1,000 ps sign-off 3)
    * - ``rcu_top``
      - 1.3%
-     - 0.89% on VDD, 1.02% on VSS (top sign-off 8)
-     - 0.94% on VDD, 1.06% on VSS (top 1,000 ps sign-off 2)
+     - 1.37% on VDD, 1.73% on VSS, over the share (top sign-off 9)
+     - not made
 
 Revisions
 ---------
@@ -279,11 +279,10 @@ supply grid and the macros. For the chip the two revisions therefore have the
 same pins, outline, supply grid and clock tree. They differ in the timing
 views, and in the netlist and GDS by the swapped and resized cells.
 
-Each level has had one round. Cells on the failing paths were swapped one
-flavour faster (RVT to LVT, LVT to SLVT). On the partitions that was all, and
-no cell was added or moved and no wire changed. On the top, what the swaps
-could not mend was sized up: 6 cells, one of which moved, and 12 nets were
-routed again.
+Each partition has had one round. Cells on the failing paths were swapped
+one flavour faster (RVT to LVT, LVT to SLVT), and no cell was added or moved
+and no wire changed. On the top a round also sizes up what the swaps cannot
+mend; its round waits for the top's 1,040 ps sign-off.
 
 .. list-table:: Slack at SS (setup) and FF (hold). The figures of the bank
    and the top are estimates, because the bank's SRAM macros have only a
@@ -294,15 +293,15 @@ routed again.
      - 1,040 ps
      - 1,000 ps
    * - ``rcu_bank``
-     - +13.7 ps setup at SS, +5.1 ps hold at FF (bank sign-off 8)
-     - +5.7 ps, +5.1 ps, 64 cells swapped (bank 1,000 ps sign-off 2)
+     - +12.6 ps setup at SS, +4.2 ps hold at FF (bank sign-off 9)
+     - +4.6 ps, +4.3 ps, 76 cells swapped (bank 1,000 ps sign-off 4)
    * - ``rcu_sample``
-     - +11.8 ps, +4.6 ps (sampling sign-off 8)
-     - +5.2 ps, +4.6 ps, 273 cells swapped (sampling 1,000 ps sign-off 1)
+     - +11.8 ps, +4.6 ps (sampling sign-off 9)
+     - +5.2 ps, +4.6 ps, 273 cells swapped (sampling 1,000 ps sign-off 3)
    * - ``rcu_top``
-     - +5.9 ps, +6.3 ps (top sign-off 8)
-     - +5.1 ps, +4.2 ps, 115 cells swapped, 6 resized, 1 moved (top
-       1,000 ps sign-off 2)
+     - not signed off: one output path at -1.7 ps, every register path met
+       (top sign-off 9)
+     - not made
 
 In the top's 1,000 ps constraints only the core period, its setup uncertainty
 and the budgets that follow the period change. ``clk_fill``, the fill ports'
@@ -311,28 +310,23 @@ and the budgets that follow the period change. ``clk_fill``, the fill ports'
 Sign-off status
 ---------------
 
-The 1,040 ps revision is signed off at every level: bank sign-off 8,
-sampling sign-off 8 and top sign-off 8 give SIGNOFF PASS. So is the 1,000 ps
-revision: bank 1,000 ps sign-off 3, sampling 1,000 ps sign-off 2 and top
-1,000 ps sign-off 2 give SIGNOFF PASS (top: +5.1 ps setup at SS, +4.2 ps
-hold at FF, IR drop 0.94% on VDD and 1.06% on VSS). Release 1.0 is commit 8fe0b41:
-``make signoff`` from a clean checkout rebuilt both revisions of every level
-and gave SIGNOFF PASS in all six sign-offs with the own checks passing
-(``signoff: 14 passed, 0 failed``, clean run 2 of ``make signoff``), from
-DEF files byte-identical to those of the sign-offs named here, and
-``signoff run --release`` passes at every level and both revisions. The
-hand-off views of release 1.0 are the ones that ``make handoff`` builds at
-that commit; in the clean clone of release 1.0 every SDC of both revisions
-read back cleanly on its netlist and SPEF at every corner (``runs/release.rst``).
-Top sign-off 8, on back end 14 finished with
-commit ceec702, passed setup and hold at every corner in both modes (+5.9 ps
-setup and +4.8 ps hold at SS), slew and capacitance, clock slew and the
-port-register skew, routing and LVS with no short or open, and IR drop
-(0.89% on VDD and 1.02% on VSS against the top's 1.3%), and DRC on 183
-of 912 windows. Flat timing across the three levels passes on its
-netlists and parasitics (+5.9 ps setup and +4.8 ps hold at SS). On that
-layout the scan flush passes on all 52 of the top's chains, the reset run
-passes and the target check passes.
+On the RTL of commit 1810f52 the partitions are signed off at both
+revisions: bank sign-off 9, sampling sign-off 9, bank 1,000 ps sign-off 4
+and sampling 1,000 ps sign-off 3 give SIGNOFF PASS. The top is built to GDS
+on them, and top sign-off 9 fails on three items: slew at 55 pins, the ``SE``
+pins of the ray table's clock gate clones and one repeater's input
+(385.5 ps against 320 ps), and the output path from ``u_bank3/scan_out[1]``
+to ``scan_out[13]`` by 1.7 ps at SS, and static IR drop (1.37% on VDD and
+1.73% on VSS against the top's 1.3%, in the south channel under the pin
+stretch, where the M5 straps are taken off). Flat timing of the three levels fails
+its SS ``func`` run by 4.8 ps from ``scan_in[4]`` into ``u_bank1``'s chain.
+The block is therefore not signed off on this RTL, and hand-off views built
+from these databases are for planning only. The scan flush passes on all 52
+of the top's chains and the reset run passes on every netlist.
+
+Release 1.0 (commit 8fe0b41) is signed off at both revisions on the RTL
+before the repairs of commit a3023f9, whose three faults at the ports it
+has (``runs/repairs_build.rst``).
 
 Hand-off files
 --------------

@@ -1286,6 +1286,39 @@ layout pictures are the ``.png`` files beside it.
      - -
      - 88,488 die
      - repairs_build.rst
+   * - rcu_top
+     - back end 16 (route floor -50 ps in make)
+     - d1bd5eb
+     - finish, 1,040 ps
+     - -2.6 (finish estimate)
+     - -
+     - -
+     - 0
+     - 0
+     - 88,488 die, 40,308 cells
+     - repairs_build.rst
+   * - rcu_top
+     - sign-off 9 (recorded)
+     - d1bd5eb
+     - full sign-off, SIGNOFF FAIL: slew at 55 pins, one output path, IR drop 1.37% and 1.73%
+     - -1.7 (one output path)
+     - -1.7
+     - +4.7
+     - 0
+     - 0 (183 windows)
+     - 88,488 die, 40,308 cells
+     - repairs_build.rst
+   * - rcu_top
+     - 1,000 ps round 1 on the unsigned 1,040 ps layout, timing run
+     - d1bd5eb
+     - ``--only timing``: fails slack and electrical; no full sign-off
+     - -21.6
+     - -66.0
+     - +4.8
+     - 0
+     - -
+     - 88,488 die
+     - repairs_build.rst
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
 (CI run of 564739c, 14 min 50 s on a shared machine): bench, coverage and

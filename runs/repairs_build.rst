@@ -145,3 +145,86 @@ round the same 273 swaps.
 The ECO checks of both partitions pass (grid and macros equal to the 1,040
 ps layouts; SLVT 7.5% and 10.2% after the rounds), and the floorplan check
 passes on both placed databases (1,170 and 1,421 checks).
+
+Top
+---
+
+Top place 40 on the frozen outlines gave +2.2 ps (0 TNS), with the west and
+east regions at 44% and 33%. Its back end:
+
+.. list-table:: Top back ends 15 and 16, commit 8110c0b (slack in ps)
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - tree
+     - -29.9 setup at SS, +10.0 hold at FF after repair (-845.6 and -69.3
+       before), 42,339 instances
+   * - global route (back end 15)
+     - 0 overflow; -76.4 setup and -48.3 hold, after repair -42.0 and +9.3;
+       stopped at the stage's floor of -40
+   * - route (back end 16, the top's floor at -50 in make, commit d1bd5eb)
+     - the same global route; 0 router violations after 6 optimization
+       passes
+   * - finish
+     - -86.5 setup on extracted parasitics, -32.3 after 95 threshold swaps
+       (72 RVT to LVT, 23 LVT to SLVT), -2.6 after sizing the result
+       queue's enable paths; 11 cells changed or added, 6 hold buffers;
+       40,308 cells
+   * - top sign-off 9 (``--record``)
+     - SIGNOFF FAIL, 26 passed; fails ``ir``, ``slack`` and ``electrical``
+       (below). Setup -1.7 ps on one output path, every register path met;
+       hold +6.9 ps at SS and +4.7 ps at FF; power 119.3 mW; DRC clean on
+       183 of 912 windows; ``levels``, ``goals``, bench, coverage, mutants
+       (100% and 85%), gatesim, equiv, rtl, LVS and routing pass
+
+The worst paths at global route are the step unit's ``length_step`` to
+``move_delta_*`` (stage 15), launched about 115 ps late on a gated branch;
+release 1.0's top went on from -47.3 ps on the same paths. After the finish
+stage the misses are the result queue's enable paths, which sizing mends,
+and the banks' scan outputs into the top's ``scan_out`` ports, which no
+swap reaches.
+
+Top sign-off 9 fails three items:
+
+- slew at 55 pins, the ``SE`` pins of the ray table's clock gate clones
+  (``u_table.entry[*].u_entry.u_prev_gate`` and ``u_state_gate``) and the
+  input of the repeater ``wire3901``, worst 385.5 ps against 320 ps at every
+  corner;
+- ``output_setup`` at SS in ``func``: ``u_bank3/scan_out[1]`` to
+  ``scan_out[13]``, -1.7 ps, the only endpoint of 141 that misses;
+- IR drop: 1.37% on VDD and 1.73% on VSS against the top's 1.3%, worst at
+  cells at (195.1, 93.2) and (196.3, 92.9) um, in the south channel under
+  the pin stretch (177.7 to 210.3 um) where place takes the M5 straps off.
+
+The top's 1,000 ps round on this unsigned layout (``make eco-rcu_top``) was
+run to see how far it is: -28.7 ps at the start, 151 swaps (96 RVT to LVT, 55
+LVT to SLVT) and sizing left -21.6 ps on the same scan output paths
+(``scan_out[13]``, ``scan_out[10]``), with hold at +4.8 ps. Its own timing
+run fails slack and electrical; no 1,000 ps sign-off of the top was run.
+
+Own checks on the final databases
+---------------------------------
+
+- floorplan check: passes at all three levels (1,170, 1,421 and 1,549
+  checks);
+- scan flush: passes on 4, 12 and 52 chains (longest 180, 392 and 392
+  flops);
+- reset run: passes in all five runs;
+- target check: 103,886 placed cells (bank 8,152 x 4, sampling 30,970, top
+  40,308), SLVT 7.5%, 10.1% and 3.5%, no top M7 shape near a reserved track;
+- flat timing at 1,040 ps, on sign-off's netlists and parasitics: SS
+  ``func`` fails by 4.8 ps on ``scan_in[4]`` into a scan flop of
+  ``u_bank1``; SS ``shift``, FF ``func`` and FF ``shift`` pass. Every run
+  reports 16,656 of 16,656 registers clocked and timed, 8,798 of them
+  behind clock gates, so the shift runs now time the gated registers;
+- flat timing at 1,000 ps: not run, since the top has no 1,000 ps layout.
+
+``runs/signoff.csv`` holds the figures of every sign-off of this build,
+written with ``--record``; the top's rows are those of top sign-off 9, which
+fails the three items above.
+
+Not run: ``make signoff`` as one command from a clean checkout on this RTL
+(its stages were built here stage by stage, and the partitions' sign-offs
+and rounds by their own make targets), ``signoff run --release``, and the
+hand-off views.

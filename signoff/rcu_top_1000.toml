@@ -100,10 +100,9 @@ workload = "test=workload +period_ns=1.0"
 start = "build/rcu_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 
-# Cells added or moved over all rounds: 3% of the top's cells. Until the top's
-# 1,040 ps sign-off gives its cell count, the 41,777 instances of top back end 9
-# after its clock tree stand in for it (0.03 * 41,777 = 1,253).
+# Cells added or moved over all rounds: 3% of the 40,308 cells of the 1,040 ps layout
+# that top sign-off 9 judges (the finish stage's count, as the ECO round's)
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
-max = 1253
+max = 1209
