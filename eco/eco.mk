@@ -1,7 +1,13 @@
-# ECO rounds of the 1,000 ps revision on the routed levels
-# Round N of a level runs eco/LEVEL_N.tcl on the database before it (the level's
-# signed-off 1,040 ps final.odb for round 1) and writes build/eco/LEVEL/roundN; the
-# last round is copied to build/eco/LEVEL/final, which signoff/LEVEL_1000.toml reads.
+# ECO rounds on the routed levels
+# Closing rounds at 1,040 ps: round N of a level that lists close_rounds_LEVEL runs
+# eco/LEVEL_close_N.tcl on the database before it (the back end's final.odb for round 1)
+# and writes build/LEVEL/close/roundN; the last round is copied to build/LEVEL/close/final,
+# the level's 1,040 ps layout, which signoff/LEVEL.toml reads. A level without closing
+# rounds signs off its back end's final.odb.
+# Rounds of the 1,000 ps revision: round N of a level runs eco/LEVEL_N.tcl on the
+# database before it (the level's signed-off 1,040 ps layout for round 1) and writes
+# build/eco/LEVEL/roundN; the last round is copied to build/eco/LEVEL/final, which
+# signoff/LEVEL_1000.toml reads.
 
 ECO_LEVELS := rcu_bank rcu_sample rcu_top
 ECO_PARTITIONS := rcu_bank rcu_sample
@@ -9,12 +15,33 @@ eco_rounds_rcu_bank := 1
 eco_rounds_rcu_sample := 1
 eco_rounds_rcu_top := 1
 ECO_THREADS ?= 4
+close_rounds_rcu_top := 1
+CLOSE_THREADS ?= 8
 ECO_SIGNOFF_JOBS ?= 6
 ECO_DIR := $(BUILD)/eco
 
 .SECONDEXPANSION:
 .PHONY: $(foreach step,eco eco-signoff eco-check,$(addprefix $(step)-,$(ECO_LEVELS))) eco-check-selftest
 .PHONY: $(addprefix eco-views-,$(ECO_PARTITIONS))
+
+# Each closing round reads sign-off's parasitics of its start, as the 1,000 ps rounds do
+define close_round
+$(BUILD)/$(1)/close/round$(2).odb: $(3).odb eco/$(1)_close_$(2).tcl eco/eco.tcl flow/vt_swap.tcl \
+    constraints/$(1).func.sdc signoff/$(1).toml signoff/$(1).limits.toml
+	@mkdir -p $(BUILD)/$(1)/close
+	@status=0; signoff run signoff/$(1).toml --only timing -j $(CLOSE_THREADS) -D layout=$(3) \
+	  --out $(BUILD)/$(1)/close/round$(2)_start > $(BUILD)/$(1)/close/round$(2)_start.log 2>&1 || status=$$$$?; \
+	grep -E "^(PASS|FAIL)  (parasitics|slack)|^SIGNOFF" $(BUILD)/$(1)/close/round$(2)_start.log; \
+	grep -q "^PASS  parasitics" $(BUILD)/$(1)/close/round$(2)_start.log && [ $$$$status -le 1 ]
+	@echo "eco: closing round $(2) of $(1), log in $(BUILD)/$(1)/close/round$(2).log"
+	@LEVEL=$(1) ECO_REVISION=1040 ECO_ROUND=$(2) ECO_START=$(3).odb \
+	  ECO_PARASITICS=$(BUILD)/$(1)/close/round$(2)_start/parasitics \
+	  ECO_LOG=$(BUILD)/$(1)/close/round$(2).log ECO_THREADS=$(CLOSE_THREADS) \
+	  openroad -no_init -no_splash -threads $(CLOSE_THREADS) -exit eco/$(1)_close_$(2).tcl \
+	  > $(BUILD)/$(1)/close/round$(2).log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/close/round$(2).log; rm -f $$@; exit 1; }
+	@grep "^eco:" $(BUILD)/$(1)/close/round$(2).log
+endef
 
 # Each round reads sign-off's parasitics of its start, from a timing run at 1,000 ps
 # in its own folder (whose reports show the paths the round was planned from). That
@@ -29,7 +56,7 @@ $(ECO_DIR)/$(1)/round$(2).odb: $(3).odb eco/$(1)_$(2).tcl eco/eco.tcl flow/vt_sw
 	grep -q "^PASS  parasitics" $(ECO_DIR)/$(1)/round$(2)_start.log && [ $$$$status -le 1 ]
 	@echo "eco: round $(2) of $(1), log in $(ECO_DIR)/$(1)/round$(2).log"
 	@LEVEL=$(1) ECO_ROUND=$(2) ECO_START=$(3).odb ECO_PARASITICS=$(ECO_DIR)/$(1)/round$(2)_start/parasitics \
-	  ECO_LOG=$(ECO_DIR)/$(1)/round$(2).log ECO_THREADS=$(ECO_THREADS) \
+	  ECO_ORIGIN=$(signed_$(1)).odb ECO_LOG=$(ECO_DIR)/$(1)/round$(2).log ECO_THREADS=$(ECO_THREADS) \
 	  openroad -no_init -no_splash -threads $(ECO_THREADS) -exit eco/$(1)_$(2).tcl > $(ECO_DIR)/$(1)/round$(2).log 2>&1 \
 	  || { tail -n 20 $(ECO_DIR)/$(1)/round$(2).log; rm -f $$@; exit 1; }
 	@grep "^eco:" $(ECO_DIR)/$(1)/round$(2).log
@@ -40,8 +67,27 @@ endef
 # So a round waits for the back end in a parallel make, and follows it when it reran.
 $(addprefix $(BUILD)/,$(addsuffix /final.odb,$(ECO_LEVELS))): $(BUILD)/%/final.odb: $$(call upstream,backend-%) ;
 
+# The 1,040 ps layout of each level, without extension: signed_LEVEL
 $(foreach level,$(ECO_LEVELS),\
-  $(eval eco_last := $(BUILD)/$(level)/final)\
+  $(eval close_last := $(BUILD)/$(level)/final)\
+  $(foreach round,$(close_rounds_$(level)),\
+    $(eval $(call close_round,$(level),$(round),$(close_last)))\
+    $(eval close_last := $(BUILD)/$(level)/close/round$(round)))\
+  $(eval signed_$(level) := $(if $(close_rounds_$(level)),$(BUILD)/$(level)/close/final,$(BUILD)/$(level)/final)))
+
+CLOSE_LEVELS := $(foreach level,$(ECO_LEVELS),$(if $(close_rounds_$(level)),$(level)))
+.PHONY: $(addprefix close-,$(CLOSE_LEVELS))
+$(addprefix $(BUILD)/,$(addsuffix /close/final.odb,$(CLOSE_LEVELS))): $(BUILD)/%/close/final.odb: \
+    $(BUILD)/%/close/round$$(lastword $$(close_rounds_$$*)).odb
+	cp $(<:.odb=.gds) $(BUILD)/$*/close/final.gds
+	cp $(<:.odb=.def) $(BUILD)/$*/close/final.def
+	cp $< $@
+
+$(addprefix close-,$(CLOSE_LEVELS)): close-%: $(BUILD)/%/close/final.odb
+signoff-rcu_top: $(BUILD)/rcu_top/close/final.odb
+
+$(foreach level,$(ECO_LEVELS),\
+  $(eval eco_last := $(signed_$(level)))\
   $(foreach round,$(eco_rounds_$(level)),\
     $(eval $(call eco_round,$(level),$(round),$(eco_last)))\
     $(eval eco_last := $(ECO_DIR)/$(level)/round$(round)))\
@@ -75,9 +121,10 @@ $(addprefix $(ECO_DIR)/views/,$(addsuffix .lef,$(ECO_PARTITIONS))): $(ECO_DIR)/v
 	done
 	cp $(ECO_DIR)/$*/final_views/$*_{ss,tt,ff}.lib $(ECO_DIR)/$*/final_views/$*.lef $(ECO_DIR)/views/
 
-# The top's rounds and sign-off read the partitions' 1,000 ps views
+# The top's rounds buffer partition pins, and read the partitions' 1,000 ps views
 eco_top_views := $(addprefix $(ECO_DIR)/views/,$(addsuffix .lef,$(ECO_PARTITIONS)))
 $(foreach round,$(firstword $(eco_rounds_rcu_top)),$(eval $(ECO_DIR)/rcu_top/round$(round).odb: $(eco_top_views)))
+$(foreach round,$(eco_rounds_rcu_top),$(eval $(ECO_DIR)/rcu_top/round$(round).odb: eco/partition_pins.tcl))
 eco-signoff-rcu_top: $(eco_top_views)
 
 # Full sign-off of the 1,000 ps revision; it takes a while, so start it in the background
@@ -90,7 +137,7 @@ $(addprefix eco-signoff-,$(ECO_LEVELS)): eco-signoff-%: eco-%
 # layout's, and the threshold shares stay under the cap
 $(addprefix eco-check-,$(ECO_LEVELS)): eco-check-%: eco-%
 	@mkdir -p $(ECO_DIR)/checks
-	@ECO_START=$(BUILD)/$*/final.odb ECO_FINAL=$(ECO_DIR)/$*/final.odb LEVEL=$* \
+	@ECO_START=$(signed_$*).odb ECO_FINAL=$(ECO_DIR)/$*/final.odb LEVEL=$* \
 	  openroad -no_init -no_splash -exit scripts/check_eco_grid.tcl > $(ECO_DIR)/checks/grid_$*.log 2>&1 \
 	  || { grep "^check-eco-grid" $(ECO_DIR)/checks/grid_$*.log || tail -n 5 $(ECO_DIR)/checks/grid_$*.log; exit 1; }
 	@grep "^check-eco-grid" $(ECO_DIR)/checks/grid_$*.log
@@ -110,3 +157,6 @@ eco-check-selftest: $(BUILD)/rcu_bank/final.odb
 	  echo "eco-check-selftest: a moved strap passed"; exit 1; fi
 	@grep "^check-eco-grid: FAIL" $(ECO_DIR)/checks/selftest/check.log | head -n 3
 	@echo "eco-check-selftest: the grid check fails on a moved strap, as it must"
+
+# The hand-off of a level with closing rounds waits for the last one
+$(addprefix handoff-,$(CLOSE_LEVELS)): handoff-%: $(BUILD)/%/close/final.odb

@@ -1,8 +1,25 @@
-# Shared steps of the 1,000 ps ECO rounds on a routed level
+# Shared steps of the ECO rounds on a routed level: the 1,000 ps revision's rounds, and
+# with ECO_REVISION=1040 the closing rounds of a level at its signed-off 1,040 ps period
 
 set level $::env(LEVEL)
 set round $::env(ECO_ROUND)
-set eco_dir build/eco/$level
+set revision [expr {[info exists ::env(ECO_REVISION)] ? $::env(ECO_REVISION) : 1000}]
+# A closing round reads the 1,040 ps constraints and the partitions' 1,040 ps views and
+# layouts, and writes build/LEVEL/close; a 1,000 ps round reads the 1,000 ps ones.
+if {$revision == 1040} {
+  set eco_dir build/$level/close
+  set sdc constraints/${level}.func.sdc
+  set partition_views final_views
+  set partition_lef_dir {build/$partition/final_views}
+  set partition_gds_dir {build/$partition}
+} else {
+  set eco_dir build/eco/$level
+  set sdc constraints/${level}_1000.func.sdc
+  # The top reads the partitions' 1,000 ps views, which make gathers in build/eco/views
+  set partition_views ../eco/views
+  set partition_lef_dir build/eco/views
+  set partition_gds_dir {build/eco/$partition}
+}
 set ::env(BUILD_DIR) $eco_dir
 set ::env(FLOW_DIR) flow
 source flow/common.tcl
@@ -10,11 +27,12 @@ set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) :
 suppress_message STA 1212
 file mkdir $eco_dir/logs
 
-set origin_path build/$level/final.odb
+# The cell budget counts from the level's 1,040 ps layout: the finish stage's, or the
+# last closing round's where the level has them (ECO_ORIGIN)
+set origin_path [expr {[info exists ::env(ECO_ORIGIN)] ? $::env(ECO_ORIGIN) : "build/$level/final.odb"}]
 set start_db $::env(ECO_START)
 set parasitics $::env(ECO_PARASITICS)
 set out_path $eco_dir/round$round
-set sdc constraints/${level}_1000.func.sdc
 set cell_budget_pct 3.0
 set slvt_cap_pct 25.0
 
@@ -26,12 +44,11 @@ proc net_pins {net} {
 
 # Load and open
 proc eco_begin {} {
-  global level start_db parasitics sdc origin_path origin before net_before block
+  global level start_db parasitics sdc origin_path origin before net_before block partition_views
   read_db $start_db
   set block [ord::get_db_block]
   define_corners ss ff
-  # The top reads the partitions' 1,000 ps views, which make gathers in build/eco/views
-  set views [expr {$level eq "rcu_top" ? "../eco/views" : "final_views"}]
+  set views [expr {$level eq "rcu_top" ? $partition_views : "final_views"}]
   read_kit_libs SS ss $views
   read_kit_libs FF ff $views
   set_layers_and_rc
@@ -245,7 +262,7 @@ proc eco_end {} {
 # KLayout finds the LEFs from the technology file, so a copy with absolute paths is
 # written next to the DEF, as in the finish stage. Cells stay instances.
 proc eco_write_gds {} {
-  global platform level partitions out_path
+  global platform level partitions out_path partition_lef_dir partition_gds_dir
   set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
   foreach vt {R L SL} {
     lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -255,11 +272,11 @@ proc eco_write_gds {} {
   foreach vt {R L SL} {
     lappend gds_files $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
   }
-  # The top streams the partitions' ECO layouts
+  # The top streams the partitions' layouts of its own revision
   if {$level eq "rcu_top"} {
     foreach partition $partitions {
-      lappend lef_files [file normalize build/eco/views/$partition.lef]
-      lappend gds_files [file normalize build/eco/$partition/final.gds]
+      lappend lef_files [file normalize [subst $partition_lef_dir]/$partition.lef]
+      lappend gds_files [file normalize [subst $partition_gds_dir]/final.gds]
     }
   }
   set technology [exec cat $platform/KLayout/asap7.lyt]

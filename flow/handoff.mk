@@ -6,7 +6,7 @@ HANDOFF_LEVELS := rcu_bank rcu_sample rcu_top
 # Database, constraints and output folder of a level. A later revision reuses the
 # recipe below in targets of its own that set these for them. The stamp and logs
 # stay in build/LEVEL, so building one revision's views makes the other's rerun.
-HANDOFF_DB = $(BUILD)/$*/final.odb
+HANDOFF_DB = $(signed_$*).odb
 HANDOFF_GDS = $(HANDOFF_DB:.odb=.gds)
 HANDOFF_FUNC_SDC = constraints/$*.func.sdc
 HANDOFF_SHIFT_SDC = constraints/$*.shift.sdc

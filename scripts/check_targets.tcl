@@ -42,7 +42,8 @@ if {$step eq "total"} {
 # The most advanced database that no earlier stage has overtaken, else the most
 # advanced one with a note, since the back end may rerun an early stage while later ones stand
 proc pick_database {check level stages} {
-  set order {floorplan pdn place scan cts route final}
+  # close/final is the last closing round at 1,040 ps, where a level has them
+  set order {floorplan pdn place scan cts route final close/final}
   set found {}
   foreach stage $stages {
     if {[file exists build/$level/$stage.odb]} {
@@ -78,7 +79,7 @@ set level $::env(LEVEL)
 if {[info exists ::env(TARGET_DB)]} {
   set database $::env(TARGET_DB)
 } else {
-  set stage [pick_database check-targets $level {final route cts scan place}]
+  set stage [pick_database check-targets $level {close/final final route cts scan place}]
   set database [expr {$stage eq "" ? "" : "build/$level/$stage.odb"}]
 }
 if {$database eq "" || ![file exists $database]} {

@@ -62,7 +62,8 @@ proc read_corner_libs {corner {seq_dir ""}} {
 # The most advanced database that no earlier stage has overtaken, else the most
 # advanced one with a note, since the back end may rerun an early stage while later ones stand
 proc pick_database {check level stages} {
-  set order {floorplan pdn place scan cts route final}
+  # close/final is the last closing round at 1,040 ps, where a level has them
+  set order {floorplan pdn place scan cts route final close/final}
   set found {}
   foreach stage $stages {
     if {[file exists build/$level/$stage.odb]} {
@@ -149,7 +150,7 @@ if {$step eq "prepare"} {
 
   # Database, sign-off run and partition views of the revision
   if {$revision eq "1040"} {
-    set source [pick_database flat-timing $level {final route cts scan place}]
+    set source [pick_database flat-timing $level {close/final final route cts scan place}]
     if {$source eq ""} {
       fail "$level has no placed or routed database"
     }
@@ -162,21 +163,22 @@ if {$step eq "prepare"} {
     if {![file exists $database]} {
       fail "$level has no 1,000 ps database ($database)"
     }
-    if {[file exists build/$level/final.odb] && [file mtime build/$level/final.odb] > [file mtime $database]} {
-      puts "flat-timing: NOTE $database is older than build/$level/final.odb, so the ECO rounds have not seen the latest layout"
+    set signed build/$level/[expr {[file exists build/$level/close/final.odb] ? "close/final" : "final"}].odb
+    if {[file exists $signed] && [file mtime $signed] > [file mtime $database]} {
+      puts "flat-timing: NOTE $database is older than $signed, so the ECO rounds have not seen the latest layout"
     }
     set signoff_run build/signoff_${level}_1000_full
   }
-  set routed [expr {$source in {final route}}]
-  set tree [expr {$source in {final route cts}}]
+  set routed [expr {$source in {close/final final route}}]
+  set tree [expr {$source in {close/final final route cts}}]
   set info [open $work/$level.source w]
   set signoff_netlist $signoff_run/layout/final.v
-  set signoff_current [expr {$source eq "final" && [file exists $signoff_netlist] &&
+  set signoff_current [expr {$source in {final close/final} && [file exists $signoff_netlist] &&
     [file mtime $signoff_netlist] >= [file mtime $database]}]
-  if {$source eq "final" && [file exists $signoff_netlist] && !$signoff_current} {
+  if {$source in {final close/final} && [file exists $signoff_netlist] && !$signoff_current} {
     puts "flat-timing: NOTE signoff's files of $level are older than $database, so we extract our own"
   }
-  if {$source eq "final" && $signoff_current && [signoff_spef $signoff_run SS] ne "" && [signoff_spef $signoff_run FF] ne ""} {
+  if {$source in {final close/final} && $signoff_current && [signoff_spef $signoff_run SS] ne "" && [signoff_spef $signoff_run FF] ne ""} {
     file copy -force $signoff_netlist $work/$level.v
     puts $info "$level $source $tree signoff [signoff_spef $signoff_run SS] [signoff_spef $signoff_run FF]"
     close $info

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_flush import (CheckError, LEVELS, MACRO_MODELS, SCRATCH, kit_models, latest_database,  # noqa: E402
                         run, say)
 
-NETLIST_STAGES = ("final", "route", "cts", "scan", "place")
+NETLIST_STAGES = ("close/final", "final", "route", "cts", "scan", "place")
 
 
 def rtl_files():
@@ -26,9 +26,9 @@ def level_netlist(level, work):
     stage, database = latest_database(level, NETLIST_STAGES, "reset-xcheck")
     if database is None:
         return None, None
-    netlist = os.path.join(work, f"{level}_{stage}.v")
+    netlist = os.path.join(work, f"{level}_{stage.replace('/', '_')}.v")
     run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", "scripts/reset_xcheck.tcl"],
-        os.path.join(work, f"{level}_{stage}.openroad.log"), 600,
+        os.path.join(work, f"{level}_{stage.replace('/', '_')}.openroad.log"), 600,
         {"DB": database, "NETLIST_OUT": netlist})
     if not os.path.isfile(netlist):
         raise CheckError(f"OpenROAD wrote no netlist for {database}")

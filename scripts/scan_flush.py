@@ -9,7 +9,7 @@ import sys
 
 LEVELS = ("rcu_bank", "rcu_sample", "rcu_top")
 PARTITIONS = ("rcu_bank", "rcu_sample")
-STITCHED_STAGES = ("final", "route", "cts", "scan")
+STITCHED_STAGES = ("close/final", "final", "route", "cts", "scan")
 KIT_GROUPS = ("INVBUF", "SIMPLE", "AO", "OA", "SEQ")
 FLAVOURS = ("R", "L", "SL")
 MACRO_MODELS = ("tb/models/fakeram_256x64.v", "tb/models/fakeram_256x128.v")
@@ -24,7 +24,8 @@ def say(check, message):
     print(f"{check}: {message}", flush=True)
 
 
-FLOW_STAGES = ("floorplan", "pdn", "place", "scan", "cts", "route", "final")
+# close/final is the last closing round at 1,040 ps, where a level has them
+FLOW_STAGES = ("floorplan", "pdn", "place", "scan", "cts", "route", "final", "close/final")
 
 
 def latest_database(level, stages=STITCHED_STAGES, check="scan-flush"):

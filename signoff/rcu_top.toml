@@ -1,10 +1,14 @@
 include = "signoff/rcu_top.limits.toml"
 design = "designs/rcu_top.json"
 
+# The last closing round's result; make reads each round's start with -D layout=...
+[vars]
+layout = "build/rcu_top/close/final"
+
 [files]
 synth = "build/rcu_top/synth.v"
-odb = "build/rcu_top/final.odb"
-gds = "build/rcu_top/final.gds"
+odb = "${layout}.odb"
+gds = "${layout}.gds"
 
 [[macro]]
 name = "rcu_bank"

@@ -97,7 +97,7 @@ workload = "test=workload +period_ns=1.0"
 
 # The ECO rounds start from the 1,040 ps layout, once top sign-off passes on it
 [frozen]
-start = "build/rcu_top/final.odb"
+start = "build/rcu_top/close/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 
 # Cells added or moved over all rounds: 3% of the 40,308 cells of the 1,040 ps layout
