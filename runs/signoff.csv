@@ -59,19 +59,19 @@ rcu_sample_1000,timed_endpoints,19010
 rcu_sample_1000,wire_length_um,137654
 rcu_top,bench_cycles,35381
 rcu_top,bench_throughput_pct,104.6
-rcu_top,cell_area_um2,6878.96
+rcu_top,cell_area_um2,6881.88
 rcu_top,core_area_um2,88487.9
 rcu_top,die_area_um2,88487.9
 rcu_top,excepted_endpoints,568
 rcu_top,exceptions,14
-rcu_top,hold_slack_ns,0.004743
+rcu_top,hold_slack_ns,0.004658
 rcu_top,max_delays_ns,1
 rcu_top,period_ns,1.04
-rcu_top,power_mw,119.313
-rcu_top,setup_slack_ns,-0.00168
+rcu_top,power_mw,119.314
+rcu_top,setup_slack_ns,0.00349
 rcu_top,synth_cells,29722
 rcu_top,timed_endpoints,43144
-rcu_top,wire_length_um,416201
+rcu_top,wire_length_um,416472
 rcu_top_1000,bench_cycles,35332
 rcu_top_1000,bench_throughput_pct,104.65
 rcu_top_1000,cell_area_um2,6572.56
