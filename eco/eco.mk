@@ -82,6 +82,7 @@ $(addprefix $(BUILD)/,$(addsuffix /close/final.odb,$(CLOSE_LEVELS))): $(BUILD)/%
 	cp $(<:.odb=.gds) $(BUILD)/$*/close/final.gds
 	cp $(<:.odb=.def) $(BUILD)/$*/close/final.def
 	cp $< $@
+	python3 -c "$$ROUTE_IMAGE" $(BUILD)/$*/close/final.gds $* runs/$*_route.png
 
 $(addprefix close-,$(CLOSE_LEVELS)): close-%: $(BUILD)/%/close/final.odb
 signoff-rcu_top: $(BUILD)/rcu_top/close/final.odb
@@ -121,10 +122,10 @@ $(addprefix $(ECO_DIR)/views/,$(addsuffix .lef,$(ECO_PARTITIONS))): $(ECO_DIR)/v
 	done
 	cp $(ECO_DIR)/$*/final_views/$*_{ss,tt,ff}.lib $(ECO_DIR)/$*/final_views/$*.lef $(ECO_DIR)/views/
 
-# The top's rounds buffer partition pins, and read the partitions' 1,000 ps views
+# The top's rounds make netlist edits of their own, and read the partitions' 1,000 ps views
 eco_top_views := $(addprefix $(ECO_DIR)/views/,$(addsuffix .lef,$(ECO_PARTITIONS)))
 $(foreach round,$(firstword $(eco_rounds_rcu_top)),$(eval $(ECO_DIR)/rcu_top/round$(round).odb: $(eco_top_views)))
-$(foreach round,$(eco_rounds_rcu_top),$(eval $(ECO_DIR)/rcu_top/round$(round).odb: eco/partition_pins.tcl))
+$(foreach round,$(eco_rounds_rcu_top),$(eval $(ECO_DIR)/rcu_top/round$(round).odb: eco/top_edits.tcl))
 eco-signoff-rcu_top: $(eco_top_views)
 
 # Full sign-off of the 1,000 ps revision; it takes a while, so start it in the background

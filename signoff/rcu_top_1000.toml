@@ -100,8 +100,8 @@ workload = "test=workload +period_ns=1.0"
 start = "build/rcu_top/close/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 
-# Cells added or moved over all rounds: 3% of the 40,308 cells of the 1,040 ps layout
-# that top sign-off 9 judges (the finish stage's count, as the ECO round's)
+# Cells added or moved over all rounds: 3% of the 40,333 cells of the 1,040 ps layout
+# that top sign-off 10 judges (its placed_cells, after the closing round), rounded down
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
