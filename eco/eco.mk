@@ -13,7 +13,7 @@ ECO_LEVELS := rcu_bank rcu_sample rcu_top
 ECO_PARTITIONS := rcu_bank rcu_sample
 eco_rounds_rcu_bank := 1
 eco_rounds_rcu_sample := 1
-eco_rounds_rcu_top := 1
+eco_rounds_rcu_top := 1 2
 ECO_THREADS ?= 4
 close_rounds_rcu_top := 1
 CLOSE_THREADS ?= 8
