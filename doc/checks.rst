@@ -140,7 +140,8 @@ a SPEF or a Liberty copy.
      - func constraints
      - shift constraints
    * - 1,040 ps
-     - ``build/LEVEL/final.odb``, else the most advanced stage
+     - ``build/LEVEL/close/final.odb`` where the level has closing rounds,
+       else ``build/LEVEL/final.odb``, else the most advanced stage
      - ``build/signoff_LEVEL_full/``
      - ``constraints/rcu_top.func.sdc``
      - ``constraints/rcu_top.shift.sdc``
@@ -151,13 +152,13 @@ a SPEF or a Liberty copy.
      - ``constraints/rcu_top.shift.sdc``
 
 The script first prepares each level in OpenROAD. From a routed database
-(``final`` or ``route``) it writes the netlist and extracts parasitics with
+(``close/final``, ``final`` or ``route``) it writes the netlist and extracts parasitics with
 the kit's rules. When a full sign-off run of the same database has written
 ``layout/final.v`` and a SPEF per corner, those are taken instead. From a
 placed database it writes estimated parasitics, and every later line says so.
 The 1,000 ps revision exists only as ECO rounds on the routed layout, so a
 level without ``build/eco/LEVEL/final.odb`` fails, and an ECO database older
-than the level's 1,040 ps ``final.odb`` gets a note.
+than the level's 1,040 ps layout gets a note.
 
 Our own extraction leaves out via resistance, which the kit's rules do not
 hold and sign-off's parasitics include, so its slack is slightly optimistic.

@@ -99,8 +99,9 @@ that test or run does not exist yet, the row says so and gives the reason.
        and its spacing reaches into the reserved tracks.
      - Top M7 supply straps are minimum-width wires on tracks ``3k`` and
        ``3k + 1``, and track ``3k + 2`` stays free.
-     - The layer check of the floorplan check, and signoff's drc once the top
-       is routed. Open: the top is not routed yet.
+     - The layer check of the floorplan check, and signoff's drc on the routed
+       top (top sign-off 10: no violation on its 183 windows; the target
+       check finds no top M7 shape near a reserved track).
    * - R10
      - medium
      - Two ECO rounds that each insert 2.5% of a bank's cells add up to 5%.

@@ -438,13 +438,20 @@ In top back end 9 the router's violations at the pin groups stood at the
 straps' x (178.6, 184.0, 189.4 and 200.2 um, in its second pass), and its last
 few dozen violations did not clear in 50 more passes. So the top's placement
 stage takes those straps and their vias off (12 straps in each channel, with
-the VSS strap that ran through the gap between the copies of a row). The M2
-rails there are fed from the straps on either side (at 173.0 to 173.4 um and
-210.8 to 211.2 um, read from the power grid database), and only repair's
-repeaters may stand on them, since the channel's soft blockage keeps global
-placement out. A hard blockage over the stretch is not used: the rows' taps
-stand inside it, and placement's checks stop on them (``DPL-0033``)
-(``flow/place_rcu_top.tcl``).
+the VSS strap that ran through the gap between the copies of a row). The
+channel's soft blockage keeps global placement out of them, and a hard
+blockage is not used: the rows' taps stand inside it, and placement's checks
+stop on them (``DPL-0033``) (``flow/place_rcu_top.tcl``). Repair still put
+cells there, 259 of them in the south channel's stretch on top back end 16,
+among them clock trunk buffers, 35 flops and 10 clock gates, and with the
+M2 rails fed only from the straps on either side (at 173.0 to 173.4 um and
+210.8 to 211.2 um), 32 um apart, the drop under the stretch reached 1.73%
+(top sign-off 9). The pins leave one gap in the middle of each stretch,
+3.05 um wide (192.312 to 195.360 um), where the two banks of a row meet, and
+the top's closing round at 1,040 ps (``eco/rcu_top_close_1.tcl``) puts the
+grid's strap pair back there with its vias (VSS at 194.640 um), so the rails'
+unfed length is halved; the worst drop is then 1.035% on VSS, at the west
+edge (top sign-off 10).
 
 The same probe found the top's own ports standing on or beside the straps'
 ends at the die's edges (scan ports on the north edge, fill ports on the

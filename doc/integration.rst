@@ -10,9 +10,8 @@ delivered as GDS, an abstract LEF, Liberty views at SS, TT and FF, the final
 Verilog netlist, SPEF for each corner and the SDC of both modes. ``make``
 rebuilds all of them from the repository.
 
-The RTL is frozen at commit 1810f52. On it the partitions are signed off at
-both revisions and the top is not yet (see Sign-off status below). Each
-figure on this page names the run that gave it.
+The RTL is frozen at commit 1810f52. On it every level is signed off at both revisions (see Sign-off status
+below). Each figure on this page names the run that gave it.
 
 Pins and layers
 ---------------
@@ -255,21 +254,23 @@ typical-only abstracts, so every figure that rests on them is an estimate.
    * - ``rcu_bank``
      - 0.7%
      - 0.444% (bank sign-off 9)
-     - 0.462% (bank 1,000 ps sign-off 4)
+     - 0.462% (bank 1,000 ps sign-off 5)
    * - ``rcu_sample``
      - 0.7%
      - 0.294% (sampling sign-off 9)
-     - 0.306% (sampling 1,000 ps sign-off 3)
+     - 0.306% (sampling 1,000 ps sign-off 4)
    * - ``rcu_top``
      - 1.3%
-     - 1.37% on VDD, 1.73% on VSS, over the share (top sign-off 9)
-     - not made
+     - 0.874% on VDD, 1.035% on VSS (top sign-off 10)
+     - 0.909% on VDD, 1.076% on VSS (top 1,000 ps sign-off 4)
 
 Revisions
 ---------
 
 The first revision runs ``clk`` at 1,040 ps and is built by the flow from
-synthesis to GDS. The second runs it at 1,000 ps and is made by ECO rounds on
+synthesis to GDS, the top with one closing round on its routed database
+(``eco/rcu_top_close_1.tcl``: a strap pair in each channel's pin gap and 25
+buffers). The second runs it at 1,000 ps and is made by ECO rounds on
 the routed 1,040 ps databases, each level starting from its own signed-off
 1,040 ps layout. A round may add or move at most 3% of a level's cells over
 all its rounds. Everything else stays as it is, and the 1,000 ps sign-off
@@ -279,10 +280,12 @@ supply grid and the macros. For the chip the two revisions therefore have the
 same pins, outline, supply grid and clock tree. They differ in the timing
 views, and in the netlist and GDS by the swapped and resized cells.
 
-Each partition has had one round. Cells on the failing paths were swapped
-one flavour faster (RVT to LVT, LVT to SLVT), and no cell was added or moved
-and no wire changed. On the top a round also sizes up what the swaps cannot
-mend; its round waits for the top's 1,040 ps sign-off.
+Each level has had one round. Cells on the failing paths were swapped one
+flavour faster (RVT to LVT, LVT to SLVT); in the partitions no cell was added
+or moved and no wire changed. On the top the round also put a buffer beside
+``u_bank2/scan_out[2]``, took two hold buffers off the ``result_ready`` paths
+into the result queue and and a second round swapped three cells of the path to ``scan_out[10]`` (148
+swaps, 1 cell added, 2 removed, none moved over both rounds).
 
 .. list-table:: Slack at SS (setup) and FF (hold). The figures of the bank
    and the top are estimates, because the bank's SRAM macros have only a
@@ -294,14 +297,14 @@ mend; its round waits for the top's 1,040 ps sign-off.
      - 1,000 ps
    * - ``rcu_bank``
      - +12.6 ps setup at SS, +4.2 ps hold at FF (bank sign-off 9)
-     - +4.6 ps, +4.3 ps, 76 cells swapped (bank 1,000 ps sign-off 4)
+     - +4.6 ps, +4.3 ps, 76 cells swapped (bank 1,000 ps sign-off 5)
    * - ``rcu_sample``
      - +11.8 ps, +4.6 ps (sampling sign-off 9)
-     - +5.2 ps, +4.6 ps, 273 cells swapped (sampling 1,000 ps sign-off 3)
+     - +5.2 ps, +4.6 ps, 273 cells swapped (sampling 1,000 ps sign-off 4)
    * - ``rcu_top``
-     - not signed off: one output path at -1.7 ps, every register path met
-       (top sign-off 9)
-     - not made
+     - +3.5 ps, +4.7 ps (top sign-off 10)
+     - +5.0 ps, +0.4 ps, 148 cells swapped, 1 added, 2 removed (top
+       1,000 ps sign-off 4)
 
 In the top's 1,000 ps constraints only the core period, its setup uncertainty
 and the budgets that follow the period change. ``clk_fill``, the fill ports'
@@ -310,19 +313,24 @@ and the budgets that follow the period change. ``clk_fill``, the fill ports'
 Sign-off status
 ---------------
 
-On the RTL of commit 1810f52 the partitions are signed off at both
-revisions: bank sign-off 9, sampling sign-off 9, bank 1,000 ps sign-off 4
-and sampling 1,000 ps sign-off 3 give SIGNOFF PASS. The top is built to GDS
-on them, and top sign-off 9 fails on three items: slew at 55 pins, the ``SE``
-pins of the ray table's clock gate clones and one repeater's input
-(385.5 ps against 320 ps), and the output path from ``u_bank3/scan_out[1]``
-to ``scan_out[13]`` by 1.7 ps at SS, and static IR drop (1.37% on VDD and
-1.73% on VSS against the top's 1.3%, in the south channel under the pin
-stretch, where the M5 straps are taken off). Flat timing of the three levels fails
-its SS ``func`` run by 4.8 ps from ``scan_in[4]`` into ``u_bank1``'s chain.
-The block is therefore not signed off on this RTL, and hand-off views built
-from these databases are for planning only. The scan flush passes on all 52
-of the top's chains and the reset run passes on every netlist.
+On the RTL of commit 1810f52 every level is signed off at 1,040 ps (bank
+sign-off 9, sampling sign-off 9, top sign-off 10) and the partitions at
+1,000 ps (bank 1,000 ps sign-off 5, sampling 1,000 ps sign-off 4), all
+SIGNOFF PASS, and the top at 1,000 ps after two ECO rounds on its closed
+layout (top 1,000 ps sign-off 4), SIGNOFF PASS: the block is signed off at
+both revisions. The top's 1,040 ps layout is back end 16 after
+one closing round on the routed database (``build/rcu_top/close/final``).
+Flat timing of the three levels passes all four runs at 1,040 ps (setup
++2.2 ps at SS in ``func``, hold +4.2 ps at FF) and at 1,000 ps (+3.3 ps,
++4.2 ps). The scan flush passes on all
+52 of the top's chains and the reset run passes on every netlist.
+
+Every partition input that the top drives is held to no slew limit: the
+partitions' timing views carry none on their inputs, and on top sign-off 9's
+parasitics 276 of them were reached with more than 0.32 ns, up to 0.72 ns
+(``wr_data[76]`` into all four banks). Flat timing, which sees the
+partitions' own input buffers, passes them; a chip-level flat slew check
+would list them.
 
 Release 1.0 (commit 8fe0b41) is signed off at both revisions on the RTL
 before the repairs of commit a3023f9, whose three faults at the ports it

@@ -1319,6 +1319,83 @@ layout pictures are the ``.png`` files beside it.
      - -
      - 88,488 die
      - repairs_build.rst
+   * - rcu_top
+     - closing round 1, first form (cells kept out of the pin stretches), timing run
+     - not committed
+     - dropped: -54.6 ps setup, clock slew and taps fail
+     - -54.6
+     - -
+     - -
+     - -
+     - 0
+     - 88,488 die
+     - repairs_build.rst
+   * - rcu_top
+     - closing round 1 (strap pair in the pin gaps, 25 cells added)
+     - 66bb0ae
+     - routed, 0 violations
+     - +4.5 (estimate)
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 88,488 die, 40,333 cells
+     - repairs_build.rst
+   * - rcu_top
+     - sign-off 10 (recorded)
+     - 66bb0ae
+     - full sign-off, SIGNOFF PASS
+     - +3.5
+     - 0
+     - +4.7
+     - 0
+     - 0 (183 windows)
+     - 88,488 die, 40,333 cells
+     - repairs_build.rst
+   * - rcu_bank
+     - 1,000 ps round 1 again and 1,000 ps sign-off 5 (recorded)
+     - 66bb0ae
+     - full sign-off, SIGNOFF PASS; the same 76 swaps and layout
+     - +4.6
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 14,760 die, 8,152 cells
+     - repairs_build.rst
+   * - rcu_sample
+     - 1,000 ps round 1 again and 1,000 ps sign-off 4 (recorded)
+     - 66bb0ae
+     - full sign-off, SIGNOFF PASS; the same 273 swaps and layout
+     - +5.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 8,632 die, 30,970 cells
+     - repairs_build.rst
+   * - rcu_top
+     - 1,000 ps round 1 (151 swaps, 1 buffer, 2 hold buffers off) and 1,000 ps sign-off 3, stopped after timing
+     - b7b6453
+     - SIGNOFF FAIL in its timing checks: ``scan_out[10]`` -16.1 ps
+     - -16.1
+     - -16.1
+     - +0.4
+     - 0
+     - -
+     - 88,488 die, 40,332 cells
+     - repairs_build.rst
+   * - rcu_top
+     - 1,000 ps round 2 (3 swaps) and 1,000 ps sign-off 4 (recorded)
+     - 259a9ac
+     - full sign-off, SIGNOFF PASS
+     - +5.0
+     - 0
+     - +0.4
+     - 0
+     - 0 (183 windows)
+     - 88,488 die, 40,332 cells
+     - repairs_build.rst
 
 The function checks ran in a clean clone of commit 564739c under ``make ci``
 (CI run of 564739c, 14 min 50 s on a shared machine): bench, coverage and

@@ -197,34 +197,123 @@ Top sign-off 9 fails three items:
   cells at (195.1, 93.2) and (196.3, 92.9) um, in the south channel under
   the pin stretch (177.7 to 210.3 um) where place takes the M5 straps off.
 
-The top's 1,000 ps round on this unsigned layout (``make eco-rcu_top``) was
-run to see how far it is: -28.7 ps at the start, 151 swaps (96 RVT to LVT, 55
-LVT to SLVT) and sizing left -21.6 ps on the same scan output paths
-(``scan_out[13]``, ``scan_out[10]``), with hold at +4.8 ps. Its own timing
-run fails slack and electrical; no 1,000 ps sign-off of the top was run.
+Top closing round at 1,040 ps
+-----------------------------
+
+``make close-rcu_top`` runs ``eco/rcu_top_close_1.tcl`` on back end 16's
+``final.odb`` with the parasitics of a sign-off timing run of it (the same
+layout as top sign-off 9) and writes ``build/rcu_top/close/final``, the top's
+1,040 ps layout, which ``signoff/rcu_top.toml`` reads. It mends the three
+items on the routed database:
+
+- IR: the partitions' pins leave a gap of 3.05 um (192.312 to 195.360 um)
+  in the middle of each channel's pin stretch, where the two banks of a row
+  meet, and the place stage had merged it into the stretch. The round puts
+  back the grid's strap pair there (VSS at 194.640 um, VDD beside it), copied
+  from the pair three pitches east with its vias and pads (179 and 178 shapes
+  in the south and north channel), which halves the rails' unfed length.
+- Slew: the three ``SE`` nets of the ray table's clock gates (64, 41 and 55
+  loads) get 22 buffers, one for each group of at most 12 loads within 30 um.
+  The tree stage's gate clones hang their ``SE`` on the gate's net after
+  placement's repair, and ``repair_design`` on sign-off's parasitics leaves
+  those pins alone (it found one violation only, ``wire3901/A``).
+- Three long wires get a buffer each: beside ``u_bank3/scan_out[1]`` (the
+  path to ``scan_out[13]``), halfway to ``u_bank1/scan_in[0]`` (flat timing's
+  -4.8 ps from ``scan_in[4]``, where the pin was reached with 0.50 ns of
+  slew) and at the corner of the 200 um wire into ``wire3901`` round
+  ``u_bank0``.
+
+25 cells are added and none moved; the incremental detailed route of 31 nets
+and the new grid shapes went from 553 violations after its first pass to 0.
+A first form of the round kept cells out of the stretches instead (a
+placement blockage over each, 272 cells moved out, 44 taps taken off): its
+timing run gave -54.6 ps of setup on 161 endpoints, from nets split across
+the stretch (the arbiter's cells stand there), clock slew at TT of 62.6 ps
+and cells 43.7 um from a tap, so it was dropped before its sign-off ended.
+
+Top sign-off 10 (``--record``) on the closed layout: SIGNOFF PASS, 29 checks
+passed. Setup +3.5 ps at SS (``result_ready`` to ``u_queue.filled[4]``),
+output setup +5.7 ps (``scan_out[10]``), hold +4.7 ps at FF, no slew or
+capacitance over its limit (worst slew 0.300 ns against 0.32), IR drop
+0.874% on VDD and 1.035% on VSS (the VSS worst at the west edge, 0.4 um in),
+DRC on 183 windows, 40,333 cells.
+
+Mutant survivors of top sign-off 10, all in the control draw, which passes at
+85%: ``u_bank0.s5_odd_in`` stuck at 1 (``rtl/rcu_bank.v`` line 195),
+``address_op == 3'd0`` stuck at 1 in the logic of ``u_request.outside_valid``
+(``rtl/rcu_request.v`` line 302) and ``head_fence`` inverted in
+``u_fill.u_loader.head_waits`` (``rtl/rcu_loader.v`` line 56). No test was
+added for them in this build; they are listed as open.
+
+A weakness that the round does not mend: on sign-off 9's parasitics, 276 of
+the partitions' input pins are reached with more than 0.32 ns of slew, up to
+0.72 ns (``wr_data[76]`` into all four banks). The partitions' timing views
+carry no slew limit on their inputs, so neither the top's repair nor the
+sign-off's electrical check holds those nets to one; flat timing, which
+sees the partitions' own input buffers, passes them in every run.
+
+Top at 1,000 ps
+---------------
+
+Round 1 (``eco/rcu_top_1.tcl``) starts from the closed 1,040 ps layout at
+-28.5 ps (85 endpoints). 151 swaps (97 RVT to LVT, 54 LVT to SLVT, 3 undone
+for hold) leave the result queue's ``result_ready`` paths (-14.5 ps at
+``u_queue.filled[4]``) and ``scan_out[10]`` (-13.8 ps), whose cells are all
+SLVT. The round puts a buffer beside ``u_bank2/scan_out[2]`` and takes two of
+the three hold buffers on ``result_ready`` off (``hold12039``, ``hold12040``;
+hold stays at +4.7 ps at FF), for an estimate of +2.7 ps: 146 cells swapped,
+1 added, 2 removed, none moved; the incremental route of 4 nets ended with 0
+violations after 5 passes. Top 1,000 ps sign-off 3 on it was stopped after
+its timing checks: ``output_setup`` at SS fails by 16.1 ps on
+``u_bank2/scan_out[2]`` to ``scan_out[10]``, the only miss, because the new
+buffer (RVT) was legalized away from the pin, which still drives 11.0 fF.
+Every other timing, electrical, placement, grid and frozen check had passed.
+
+Round 2 (``eco/rcu_top_2.tcl``) starts from round 1 at -15.3 ps on that one
+path and swaps three of its cells, the new buffer among them, one flavour
+faster (1 RVT to LVT, 3 LVT to SLVT), for an estimate of +5.0 ps; no wire
+changes, so it is not routed again. Over both rounds: 148 cells swapped, 1
+added, 2 removed, none moved, 1 of the 1,209 cells that the budget allows;
+SLVT 3.7%.
+
+Top 1,000 ps sign-off 4 (``--record``) on round 2: SIGNOFF PASS. Setup
++5.0 ps at SS, hold +0.4 ps at FF (``result_ready`` to
+``u_queue.result_valid``: the hold buffers that round 1 took off cost more
+hold than the round's estimate on the old parasitics read, +4.7 ps), IR drop
+0.909% on VDD and 1.076% on VSS. Flat timing at 1,000 ps on its
+netlists and parasitics passes all four runs (setup +3.3 ps at SS in
+``func``, hold +4.2 ps at FF), and the ECO check passes (grid and macros equal
+to the closed 1,040 ps layout, SLVT 3.7%).
 
 Own checks on the final databases
 ---------------------------------
 
-- floorplan check: passes at all three levels (1,170, 1,421 and 1,549
-  checks);
+On the partitions' final databases and the top's closed 1,040 ps layout
+(``make scan-flush reset-xcheck check-targets``, ``make flat-timing``):
+
+- floorplan check: passes at all three levels on the placed databases;
 - scan flush: passes on 4, 12 and 52 chains (longest 180, 392 and 392
-  flops);
+  flops), the top's read from ``build/rcu_top/close/final.odb``;
 - reset run: passes in all five runs;
-- target check: 103,886 placed cells (bank 8,152 x 4, sampling 30,970, top
-  40,308), SLVT 7.5%, 10.1% and 3.5%, no top M7 shape near a reserved track;
-- flat timing at 1,040 ps, on sign-off's netlists and parasitics: SS
-  ``func`` fails by 4.8 ps on ``scan_in[4]`` into a scan flop of
-  ``u_bank1``; SS ``shift``, FF ``func`` and FF ``shift`` pass. Every run
-  reports 16,656 of 16,656 registers clocked and timed, 8,798 of them
-  behind clock gates, so the shift runs now time the gated registers;
-- flat timing at 1,000 ps: not run, since the top has no 1,000 ps layout.
+- target check: 103,911 placed cells (bank 8,152 x 4, sampling 30,970, top
+  40,333), SLVT 7.5%, 10.1% and 3.5%, no top M7 shape near a reserved track;
+- flat timing at 1,040 ps, on sign-off's netlists and parasitics (top
+  sign-off 10): passes all four runs, setup +2.2 ps at SS in ``func``
+  (+12.3 ps across the partitions' pins), hold +4.2 ps at FF. Every run
+  reports 16,656 of 16,656 registers clocked and timed, 8,798 of them behind
+  clock gates;
+- flat timing at 1,000 ps, on the ECO layouts and the netlists and
+  parasitics of bank 1,000 ps sign-off 5, sampling 1,000 ps sign-off 4 and
+  top 1,000 ps sign-off 4 (``make flat-timing-1000``): passes all four runs,
+  setup +3.3 ps at SS in ``func``, hold +4.2 ps at FF;
+- ECO checks (``make eco-check-LEVEL``): pass at every level.
 
 ``runs/signoff.csv`` holds the figures of every sign-off of this build,
-written with ``--record``; the top's rows are those of top sign-off 9, which
-fails the three items above.
+written with ``--record``: bank sign-off 9, sampling sign-off 9, top
+sign-off 10, bank 1,000 ps sign-off 5, sampling 1,000 ps sign-off 4 and top
+1,000 ps sign-off 4.
 
 Not run: ``make signoff`` as one command from a clean checkout on this RTL
-(its stages were built here stage by stage, and the partitions' sign-offs
-and rounds by their own make targets), ``signoff run --release``, and the
-hand-off views.
+(its stages were built here stage by stage, and the sign-offs and rounds by
+their own make targets or by their recipes' commands), ``signoff run
+--release``, and the hand-off views.

@@ -72,19 +72,19 @@ rcu_top,setup_slack_ns,0.00349
 rcu_top,synth_cells,29722
 rcu_top,timed_endpoints,43144
 rcu_top,wire_length_um,416472
-rcu_top_1000,bench_cycles,35332
-rcu_top_1000,bench_throughput_pct,104.65
-rcu_top_1000,cell_area_um2,6572.56
+rcu_top_1000,bench_cycles,35381
+rcu_top_1000,bench_throughput_pct,104.6
+rcu_top_1000,cell_area_um2,6881.47
 rcu_top_1000,core_area_um2,88487.9
 rcu_top_1000,die_area_um2,88487.9
 rcu_top_1000,eco_cells,1
 rcu_top_1000,excepted_endpoints,568
 rcu_top_1000,exceptions,14
-rcu_top_1000,hold_slack_ns,0.00418
+rcu_top_1000,hold_slack_ns,0.000428
 rcu_top_1000,max_delays_ns,1
 rcu_top_1000,period_ns,1
-rcu_top_1000,power_mw,124.409
-rcu_top_1000,setup_slack_ns,0.005081
-rcu_top_1000,synth_cells,28601
-rcu_top_1000,timed_endpoints,41334
-rcu_top_1000,wire_length_um,405029
+rcu_top_1000,power_mw,122.786
+rcu_top_1000,setup_slack_ns,0.00503
+rcu_top_1000,synth_cells,29722
+rcu_top_1000,timed_endpoints,43144
+rcu_top_1000,wire_length_um,416451
