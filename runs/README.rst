@@ -1412,8 +1412,8 @@ gave ``ci: 13 passed, 0 failed`` on commits 81fd120 (about 17 minutes),
 0336a9d (about 16 minutes), ceec702 (16 min 46 s), b76cf1f (16 min 10 s),
 aff5f7b (11 min 36 s), 0f297b5 (7 min 42 s), 4d1eaa3 (8 min 21 s) and 657b99e
 (8 min 0 s). On the repaired RTL, CI gave ``ci: 13 passed, 0 failed`` in clean
-clones with an empty HOME of commits d9ecb53 (about 10 minutes) and 45fa136
-(under 7 minutes).
+clones with an empty HOME of commits d9ecb53 (about 10 minutes), 45fa136
+(under 7 minutes), b7b6453 and 1f010d3 (about 7 minutes each).
 
 The partitions' databases of bank sign-off 6 and sampling sign-off 6 were
 built up to the route stage with the scripts of commit 2886d54 and finished
