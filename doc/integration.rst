@@ -280,11 +280,11 @@ supply grid and the macros. For the chip the two revisions therefore have the
 same pins, outline, supply grid and clock tree. They differ in the timing
 views, and in the netlist and GDS by the swapped and resized cells.
 
-Each level has had one round. Cells on the failing paths were swapped one
+The partitions have had one round each and the top two. Cells on the failing paths were swapped one
 flavour faster (RVT to LVT, LVT to SLVT); in the partitions no cell was added
 or moved and no wire changed. On the top the round also put a buffer beside
 ``u_bank2/scan_out[2]``, took two hold buffers off the ``result_ready`` paths
-into the result queue and and a second round swapped three cells of the path to ``scan_out[10]`` (148
+into the result queue and a second round swapped three cells of the path to ``scan_out[10]`` (148
 swaps, 1 cell added, 2 removed, none moved over both rounds).
 
 .. list-table:: Slack at SS (setup) and FF (hold). The figures of the bank
